@@ -1,0 +1,77 @@
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# clock margins
+# setup uncertainty is 3% of the period, rounded up to 10 ps so that it never falls below the specification's figure
+set_clock_uncertainty -setup [expr {ceil($core_period * 3.0 - 1e-6) / 100.0}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {ceil($port_period * 3.0 - 1e-6) / 100.0}] [get_clocks port_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk port_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set port_reference [at_mean_arrival port_clk]
+
+# front end samples
+set front_end [get_ports {fe_i[*] fe_q[*] fe_valid fe_window}]
+set_input_delay {*}$core_reference -max [expr {0.4049 * $core_period}] $front_end
+set_input_delay {*}$core_reference -min 0.0 $front_end
+
+# gap link
+set gap_inputs [get_ports {gap_data[*] gap_valid}]
+set_input_delay {*}$core_reference -max [expr {0.4859 * $core_period}] $gap_inputs
+set_input_delay {*}$core_reference -min 0.0 $gap_inputs
+set_output_delay {*}$core_reference -max [expr {0.4859 * $core_period}] [get_ports gap_ready]
+set_output_delay {*}$core_reference -min 0.0 [get_ports gap_ready]
+
+# interrupt and epoch
+set events [get_ports {irq epoch}]
+set_output_delay {*}$core_reference -max [expr {0.4859 * $core_period}] $events
+set_output_delay {*}$core_reference -min 0.0 $events
+
+# register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$port_reference -max [expr {0.45 * $port_period}] $register_inputs
+set_input_delay {*}$port_reference -min 0.0 $register_inputs
+set_output_delay {*}$port_reference -max [expr {0.45 * $port_period}] $register_outputs
+set_output_delay {*}$port_reference -min 0.0 $register_outputs
+
+# scan data
+# chains 0 to 6 run on the core clock and chain 7 on the port clock
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core_reference -min 0.0 $core_scan_in
+set_output_delay {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core_reference -min 0.0 $core_scan_out
+set_input_delay {*}$port_reference -max [expr {0.40 * $port_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$port_reference -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port_reference -max [expr {0.40 * $port_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$port_reference -min 0.0 [get_ports {scan_out[7]}]
+
+# clock crossings
+# core_clk and port_clk are asynchronous: every path between them ends at a two-flop synchronizer or is data that a synchronized handshake holds still, so it is bounded to one core period at 135.04 MHz
+set_max_delay 7.41 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
+# no hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
+# bounded like the other direction, for the same reason
+set_max_delay 7.41 -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
+# no hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
+
+# resets
+# both resets assert asynchronously and are released through reset synchronizers, so only their delay to every reset pin is bounded
+set_max_delay 7.41 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# an asynchronous input has no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
