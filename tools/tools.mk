@@ -1,0 +1,38 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# the stock flow and the layout scripts run in the router, which takes OpenROAD's command line
+OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
+PNR := $(PNR_TOOL) -exit
+
+SIM := $(SIM_TOOL) sim
+
+# synthesis
+N_LANES ?= 6
+SYNTH_PERIOD ?= 7.41
+SYNTH_THREADS ?= 4
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/gbb.v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(SYNTH_DIR) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+
+# equivalence against the rtl
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+EQUIV := N_LANES=$(N_LANES) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh tools/equiv.tcl
+
+.PHONY: synth equiv-synth
+synth: $(SYNTH_NETLIST)
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(SYNTH_DIR)/equiv
+
+# a netlist after the flow, whose scan outputs now carry the chains: $(call equiv-layout,NETLIST,FOLDER)
+equiv-layout = $(EQUIV) $(1) $(SYNTH_STAGES) $(2) scan
