@@ -1,0 +1,920 @@
+Specification
+=============
+
+The block ``gbb`` is the GNSS L1 C/A snapshot correlator of the modem. The
+L-band front end serves GNSS only in windows between NTN slots, so the block
+captures each window of 4.092 MS/s samples into a snapshot ring and replays it
+through ``N_LANES`` correlator lanes at four samples a cycle, far faster than
+real time. A lane correlates one channel at a time and writes a dump record for
+every millisecond of the window into a result buffer, which firmware on the
+modem CPU reads over the register port to close its tracking loops. When the
+NTN scheduler reports the length of the gap that follows a window, the gap
+extrapolator advances the code and carrier phase of all 256 channels by their
+rates times that length, so tracking resumes at the next window without a new
+search. A channel's phases after a gap are equal, bit for bit, to those reached
+by stepping its NCOs through the gap one sample period at a time.
+
+The block is implemented flat, as one level, in IHP SG13G2. Its core clock runs
+at 130.94 MHz in the base revision and at 135.04 MHz in the ECO revision, and the
+register port has its own 50 MHz clock. Ports, registers and the outcome of
+colliding requests are specified in *Interface*. The connection to the chip is
+described in *Integration*.
+
+Data flow
+---------
+
+Samples arrive on ``fe_i``, ``fe_q`` and ``fe_valid``. The capture unit packs
+sixteen of them into a 64-bit word and writes the word into the ring held in the
+eight ``snap_ram`` macros. When ``fe_window`` falls, the window is sealed as a
+descriptor. The channel sequencer replays the oldest sealed window once for each
+group of ``N_LANES`` channels. It loads the group's states from the state RAM
+into the lanes, the capture unit reads the window back as one quarter-word (four
+samples) a cycle onto the sample bus, and the lanes accumulate one millisecond
+segment after another. At each segment end the sequencer moves the lanes'
+results into the dump ring held in the three ``dump_ram`` macros. After the last
+segment the lanes' states are written back and the next group is loaded.
+
+Gap records from the NTN scheduler enter a one-entry register and are paired
+with descriptors by sequence number. Once the last group of a window has been
+written back and its record is present, the extrapolator streams through the
+state RAM and advances every channel. Firmware reads dump records in the port
+domain straight from the dump macros, and reaches every other register through
+a handshake into the core domain.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 18 48
+
+   * - Unit
+     - Module
+     - Instance
+     - Contents
+   * - Snapshot capture and bank sequencer
+     - ``capture``
+     - ``u_capture``
+     - sample packing, write buffer, ring pointers, descriptor queue, replay
+       read, pair read registers, bank and quarter mux, sample bus
+   * - Correlator lane
+     - ``corr_lane``, ``ca_gen``
+     - ``g_lane[i].u_lane``
+     - carrier and code NCOs, C/A code generator, carrier wipe-off, six taps
+       of I and Q accumulators, dump registers
+   * - Channel sequencer
+     - ``chan_seq``
+     - ``u_seq``
+     - replay schedule, lane loads and write-backs, dump drain, state RAM
+       port and frame, hold
+   * - Gap extrapolator
+     - ``gap_extrap``
+     - ``u_extrap``
+     - seven-cycle read, multiply-add and write pipeline
+   * - Result buffer and register port
+     - ``result_buf``, ``reg_port``
+     - ``u_result``, ``u_port``
+     - dump ring pointers, core registers, port-domain request logic, DUMP
+       reads, the handshake between the domains
+
+Every kit cell that the RTL names sits in a wrapper: ``sram_sp_256x64``
+(RM_IHPSG13_1P_256x64_c2_bm_bist), ``sram_dp_256x32``
+(RM_IHPSG13_2P_256x32_c2_bm_bist), ``clock_gate`` (sg13g2_slgcp_1),
+``sync_2ff`` and ``reset_sync``. The wrapper instances are named ``snap_ram0``
+to ``snap_ram7``, ``state_ram0``, ``state_ram1`` and ``dump_ram0`` to
+``dump_ram2`` at the top level, and each holds its kit macro as ``u_macro``. The
+BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+The macros' clock-to-output is 5.15 to 5.30 ns at the slow corner, 5.57 ns with
+the 5% derate. At 7.41 ns that leaves 1.84 ns, or 1.6 ns after the setup
+uncertainty, for the wire and the flop's setup. Every macro output is therefore
+registered beside the macro's pins, behind at most a 2:1 select.
+
+Capture
+~~~~~~~
+
+Samples are registered at the input. For the n-th sample of a word the capture
+unit places the nibble ``{fe_i, fe_q}`` in bits 4n+3:4n of a packing register.
+A full word, or the last word of a window padded with zero nibbles, moves into a
+one-word write buffer, which writes it into its macro in the first cycle in
+which that macro is not being read for replay. Replay reads have priority.
+Because replay reads any one macro at most once in four cycles and a word takes
+at least sixteen samples to fill, the buffer is always empty again before the
+next word arrives.
+
+The macros form four pairs, pair p being ``snap_ram``\ p and ``snap_ram``\
+(p + 4), so consecutive words lie in different pairs. Replay reads one word
+every four cycles and passes it to the lanes one quarter at a time.
+
+.. list-table:: Replay read pipeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - c
+     - address and chip select of the word reach its macro from a register
+   * - c + 1
+     - the macro output passes the pair's 2:1 select and is registered in the
+       pair's 64-bit read register, which sits in the pair's pin channel
+       under the ``A_DOUT`` pins
+   * - c + 2
+     - the bank mux selects one of the four pair registers and the quarter mux
+       one of its four 16-bit quarters, registered on the sample bus
+   * - c + 3
+     - a repeater register beside each pair of lanes drives the lanes'
+       ``smp_*`` inputs
+
+The bank and quarter mux sits at the east side of the west macro column at
+mid-height. Every repeater is fed straight from the bus register, so all lanes
+see the same sample in the same cycle. A pair's read register holds its word for
+sixteen cycles, longer than the four cycles of quarters it serves.
+
+Correlator lane
+~~~~~~~~~~~~~~~
+
+A lane holds one channel's state (see `Channel state`_) in registers loaded
+from ``load_state``. Its carrier NCO adds n times the carrier rate to the phase
+in every cycle that takes n samples, and its code NCO adds n times the code
+increment to the fraction, whose carry of 0, 1 or 2 steps the chip index and the
+code generator. Both updates are single-cycle loops. On a load the code
+generator jumps its two shift registers to the states of the loaded chip index
+by precomputed powers of their shift matrices. This takes a fixed number of
+cycles, after which ``ready`` is high. From then on it presents five consecutive
+chips (chip index - 1 to chip index + 3) every cycle, which covers every tap of
+the four samples.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - NCO update
+     - phases of the cycle's first sample, stepped for the next cycle
+   * - 1
+     - carrier sector and code position of each of the four samples
+   * - 2
+     - carrier wipe-off and the chip of each tap for each sample
+   * - 3
+     - accumulation into the six I and six Q sums
+   * - dump
+     - saturation into the dump registers, ``dump_valid`` pulse
+
+The dump registers hold a segment's results until the next segment ends, so the
+drain overlaps the next segment. Before a segment shorter than the drain (a
+window's last) the sequencer waits for the drain to finish. Each lane's datapath
+registers are clocked through its own ``clock_gate``, enabled from the load
+until the write-back has read ``state_out``.
+
+Channel sequencer
+~~~~~~~~~~~~~~~~~
+
+The sequencer owns the state RAM port. Outside an extrapolation it may use it in
+every cycle. A group switch writes back each lane's ``state_out`` (one 128-bit
+write of both macros a lane), reads the next group's states (registered in the
+state read register two cycles after the read) and pulses each lane's ``load``.
+With six lanes this takes about 15 cycles, including the code generator's
+set-up. At a segment end it writes the header word of each record itself and
+takes the tap and code phase words from the lanes through ``dump_sel``. It
+writes three words a cycle, one into each dump macro, in ascending global word
+order.
+
+State RAM frame
+~~~~~~~~~~~~~~~
+
+While the extrapolator runs, the state RAM follows a four-cycle frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Slot
+     - User
+   * - 0
+     - extrapolator read, channel 0 to 255 in turn
+   * - 1
+     - sequencer
+   * - 2
+     - sequencer
+   * - 3
+     - extrapolator write
+
+The first frame's slot 0 is the cycle after ``start``. Channel k is read in
+cycle t\ :sub:`0` + 4k and written in cycle t\ :sub:`0` + 4k + 7, which is slot 3
+of the next frame, so the extrapolator is busy from t\ :sub:`0` to
+t\ :sub:`0` + 1,027. A group of the next window may load channel k only after
+its extrapolated value has been written (k below ``done_count``), so channels 0
+to 5 can be loaded from cycle t\ :sub:`0` + 28. No other read of a channel may
+fall between the extrapolator's read and write of it. A testbench assertion
+checks that, and that each write follows its read by seven cycles. The frame and
+the hold are also model-checked, as described in *Protocol models*.
+
+Gap extrapolator
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Extrapolator pipeline for the channel read in cycle c
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Cycle
+     - Slot
+     - Step
+   * - c
+     - 0
+     - ``rd_en`` and ``rd_addr`` reach the state macros
+   * - c + 1
+     - 1
+     - macro access, output registered in the sequencer's state read register
+   * - c + 2
+     - 2
+     - ``rd_data`` valid, arithmetic stage 1
+   * - c + 3 to c + 6
+     - 3, 0, 1, 2
+     - arithmetic stages 2 to 5
+   * - c + 7
+     - 3
+     - ``wr_en`` with the result from the stage 5 register
+
+The stages hold the products rate × L (low 32 bits) and offset × L, the 42-bit
+sum s and the chip index modulo 1,023 (see `Extrapolation`_). The split of the
+arithmetic among the five stages is free, provided that the write comes in cycle
+c + 7.
+
+Result buffer and register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dump macros are written on their A port in the core domain and read on their
+B port in the port domain, so DUMP reads do not cross domains. Every other
+register lives in the core domain. The port side passes each such request to the
+core through a four-phase request and acknowledge handshake with two-flop
+synchronizers both ways, holding address and data still while the request is
+high. The core performs the access in one cycle and returns the read data the
+same way.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - Instances
+     - Macro
+     - Contents
+     - Ports
+   * - ``snap_ram0`` to ``snap_ram7``
+     - 1P 256x64
+     - ring of 2,048 words of 16 samples, 32,768 samples or 8.008 ms
+     - core clock
+   * - ``state_ram0``, ``state_ram1``
+     - 1P 256x64
+     - 256 channel states, bits 63:0 in ``state_ram0``
+     - core clock
+   * - ``dump_ram0`` to ``dump_ram2``
+     - 2P 256x32
+     - 96 dump records of eight words
+     - A write on ``core_clk``, B read on ``port_clk``
+
+Ring addressing
+~~~~~~~~~~~~~~~
+
+Ring word w (0 to 2,047) is row floor(w / 8) of ``snap_ram``\ (w mod 8). Sample n
+of a word (0 to 15) is in bits 4n+3:4n, and quarter q holds samples 4q to 4q + 3.
+Every window starts on a new word. A window of S samples starting at word b
+occupies words b to b + ceil(S / 16) - 1, modulo 2,048. A word is allocated at
+its first sample and stays in use until the last group of its window has read it,
+or until a flush. A window with no samples uses no words. After a core reset or a
+flush the next window starts at word 0.
+
+Channel state
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - carrier phase
+     - cycles, 2\ :sup:`-32` units
+   * - 63:32
+     - carrier rate
+     - signed, cycles per sample in 2\ :sup:`-32` units
+   * - 95:64
+     - code phase fraction
+     - chips, 2\ :sup:`-32` units
+   * - 105:96
+     - chip index
+     - 0 to 1,022
+   * - 111:106
+     - PRN
+     - 1 to 63, 0 turns the channel off
+   * - 127:112
+     - code rate offset
+     - signed, added to 2\ :sup:`30` per sample (a quarter chip, ±31 chips/s
+       range)
+
+A channel's state refers to the next sample period that it will process (see
+`Time reference`_).
+
+Dump record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:24, 23:16, 15:12, 11:0
+     - channel, window sequence number, millisecond index, sample count of
+       the segment
+   * - 1 to 6
+     - 31:16, 15:0
+     - tap 0 to 5, I and Q, 16-bit saturated
+   * - 7
+     - 31:22, 21:0
+     - code phase at the segment's first sample: chip index and fraction
+       bits 31:10
+
+The sequence number is the descriptor's first sequence number. A saturated sum
+reads 0x7FFF or 0x8000, and no flag is kept. Record r (0 to 95), word w, is
+global word g = 8r + w, stored in row floor(g / 3) of ``dump_ram``\ (g mod 3).
+
+Algorithms
+----------
+
+These are the definitions that the reference model and the testbench check. The
+sample values are those of the sample format in *Interface*. Arithmetic on
+phases is modulo 2\ :sup:`32` unless stated otherwise.
+
+Carrier NCO and wipe-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a cycle that takes n samples (4, or 1 to 3 in a window's last quarter), with
+phase P and rate R at its start, sample k (k = 0 to n - 1) uses
+
+.. math::
+
+   \theta_k = (P + kR) \operatorname{mod} 2^{32}, \qquad m_k = \lfloor \theta_k / 2^{29} \rfloor
+
+and after the cycle P becomes (P + nR) mod 2\ :sup:`32`. With the sector m the
+wiped sample is
+
+.. math::
+
+   I' = I\cos_m + Q\sin_m, \qquad Q' = Q\cos_m - I\sin_m
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+Code NCO
+~~~~~~~~
+
+A sample uses the code phase (chip index c, fraction f) before its own
+increment. After it
+
+.. math::
+
+   f' = f + 2^{30} + o, \qquad
+   c \leftarrow (c + \lfloor f' / 2^{32} \rfloor) \operatorname{mod} 1023, \qquad
+   f \leftarrow f' \operatorname{mod} 2^{32}
+
+where o is the sign-extended code rate offset. The increment is positive, so a
+sample carries at most once.
+
+Code generator
+~~~~~~~~~~~~~~
+
+G1 = 1 + x\ :sup:`3` + x\ :sup:`10` and G2 = 1 + x\ :sup:`2` + x\ :sup:`3` +
+x\ :sup:`6` + x\ :sup:`8` + x\ :sup:`9` + x\ :sup:`10`, both all ones at chip 0.
+With G1(k) and G2(k) the outputs after k shifts, the code of a PRN is
+
+.. math::
+
+   \mathrm{code}(k) = G1(k) \oplus G2((k - d_{PRN}) \operatorname{mod} 1023)
+
+where d is the G2 delay in chips of IS-GPS-200, Table 3-Ia (PRN 1 to 37) and
+Table 3-Ib (PRN 38 to 63). The first ten chips of each PRN equal the octal
+values of those tables. A code bit b has the value x = +1 for b = 0 and -1 for
+b = 1.
+
+Taps and accumulators
+~~~~~~~~~~~~~~~~~~~~~
+
+Tap j (0 to 5) sits (j - 2) / 2 chips from the sample's code phase, tap 2 being
+the prompt. For a sample with chip index c and fraction bit f\ :sub:`31` it uses
+the chip
+
+.. math::
+
+   c_j = \left(c + \left\lfloor \frac{j - 2 + f_{31}}{2} \right\rfloor\right) \operatorname{mod} 1023
+
+which gives offsets of -1, -1 or 0, 0, 0 or 1, 1, and 1 or 2 chips. Over the
+samples s of a segment each tap sums
+
+.. math::
+
+   A^I_j = \sum_s x(c_j(s))\, I'(s), \qquad A^Q_j = \sum_s x(c_j(s))\, Q'(s)
+
+in 17-bit two's complement, which cannot overflow (at most 4,092 × 9 = 36,828).
+The dump word saturates each sum to 16 bits, above 32,767 to 0x7FFF and below
+-32,768 to 0x8000.
+
+Segments
+~~~~~~~~
+
+A window of S samples is replayed as ceil(S / 4,092) segments of 4,092 samples,
+the last holding the remainder when S is not a multiple of 4,092. The
+millisecond index is the segment's number in the window (0 to 8). Accumulators
+start from zero at each segment's first sample.
+
+Extrapolation
+~~~~~~~~~~~~~
+
+For a gap of length L sample periods every channel becomes
+
+.. math::
+
+   P &\leftarrow (P + L R) \operatorname{mod} 2^{32} \\
+   s &= f + (L \operatorname{mod} 4)\, 2^{30} + o L \quad \text{(signed, 42 bits)} \\
+   f &\leftarrow s \operatorname{mod} 2^{32} \\
+   c &\leftarrow (c + \lfloor L/4 \rfloor + \lfloor s / 2^{32} \rfloor) \operatorname{mod} 1023
+
+where the division of s is an arithmetic shift right by 32. L has 25 bits. The
+result equals L steps of the NCOs one sample at a time. With G the gap length
+of the record, D the descriptor's dropped count and S its sample count, the
+length is
+
+.. math::
+
+   L_{active} = G + D, \qquad L_{inactive} = \min(G + D + S,\ 2^{25} - 1)
+
+for channels below and at or above the window's channel count. The channels at
+or above it were not replayed, so their length also covers the window's samples.
+Clipping sets the sticky error TIME_LOST. For the records of a range entry see
+`Descriptors`_.
+
+Operation
+---------
+
+Capture and window starts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fe_window`` is sampled only in cycles with ``fe_valid``. A window starts at
+the first sample with ``fe_window`` at 1 after a sample with it at 0, or after a
+core reset. The 8-bit count WINDOW_STARTS counts every start, whether capture is
+enabled or not. While capture is enabled, each window start takes the next
+sequence number (+1 modulo 256), windows dropped whole included. A window is
+sealed at the first ``fe_valid`` sample with ``fe_window`` at 0, or at once on
+CTRL.CAPTURE_STOP, which also disables capture. Capture never starts inside a
+window.
+
+Arming
+~~~~~~
+
+Firmware reads WINDOW_STARTS, chooses the sequence number of the next window
+and writes ARM with both. The write is accepted only if the count that it
+carries equals WINDOW_STARTS as it stands after the core cycle of the write, so
+a window that starts in that same cycle makes the write late. An accepted write
+enables capture, and the next window to start gets
+the written number. Otherwise it is refused with the sticky error ARM_LATE and
+capture is left as it was. This prevents a window that started unseen between
+firmware's read and its write from taking the number meant for it.
+
+Descriptors
+~~~~~~~~~~~
+
+The descriptor queue has four entries. Each holds the first and last sequence
+numbers (8 bits each), start word (11), sample count (16, 0 to 32,768), dropped
+count (24, saturating) and a sealed flag. A normal entry has equal first and
+last numbers. An entry is allocated when its window starts.
+
+.. list-table:: Allocation at a window start
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Free entries
+     - Outcome
+   * - two or more
+     - normal entry. If no ring word is free, the window is dropped whole
+       (sample count 0, its periods counted as dropped) and OVERRUN is set.
+   * - one
+     - range entry with first = last = this window's number. The window is
+       dropped whole and OVERRUN is set.
+   * - none
+     - the newest entry is then a range entry, and the window joins it. Its
+       last number becomes this window's, its periods are added to the
+       dropped count, the entry is unsealed until the window ends, and OVERRUN
+       is set.
+
+At most three normal windows therefore wait, plus range entries. A range entry's
+records are applied one by one, in order, as separate extrapolations. A record
+with number s below the last number is applied with L = G for every channel, and
+the first number then becomes s + 1. The record whose number equals the last
+number is applied once the entry is sealed, with L = G + D, and retires the
+entry. Because extrapolation is additive, this steps the NCOs through every
+period of the range once.
+
+Overrun
+~~~~~~~
+
+Capture never overwrites a word in use. When a word's first sample finds no free
+word, that sample and every later sample of the window are dropped and counted
+in its descriptor, and OVERRUN is set. A window is thus always one contiguous run
+of samples from its start. When the dropped count would pass 2\ :sup:`24` - 1 it
+stays there and TIME_LOST is set, since the channel phases can then no longer be
+trusted.
+
+Gap records and pairing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record carries the gap length G and the sequence number of the window that it
+follows (format in *Interface*). It is held in a one-entry register. The
+reference number REF is the first sequence number of the oldest unretired
+descriptor. With the queue empty it is the number that the next window will get
+if capture is enabled, and there is none if capture is disabled. In each cycle
+with the register full, with d = (record number - REF) mod 256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Condition
+     - Outcome
+   * - no REF
+     - discarded without an error
+   * - d ≥ 128
+     - older than every waiting window, discarded, GAP_STALE
+   * - d = 0
+     - matches, held until its window's extrapolation starts
+   * - 0 < d < 128, REF window being captured
+     - held until that window is sealed
+   * - 0 < d < 128, REF window sealed or not yet started
+     - out of order, discarded, GAP_ORDER
+
+A lost record therefore leaves its window waiting, shown by STATUS.GAP_WAIT.
+Firmware recovers with CTRL.FLUSH under the hold. When the record of the window
+before the first armed one arrives after the arming, it is older than REF and
+sets GAP_STALE, which firmware then clears.
+
+Replay and groups
+~~~~~~~~~~~~~~~~~
+
+The oldest descriptor is replayed once it is sealed, the previous window's
+extrapolation has started (or it is the first window since a reset or a flush),
+and no hold is requested or granted. A window with no samples has no groups,
+and only its extrapolation runs. At the start of each window's replay the
+sequencer takes the channel count C from CHANNELS, and this value holds for the
+window's groups and its extrapolation. Group g holds channels g·N_LANES to
+g·N_LANES + N_LANES - 1 below C, and the lanes of a partial last group stay
+idle. A channel with PRN 0 is replayed and written back but writes no dump
+records.
+
+The lanes of a group run every segment of the window back to back. At each
+segment end the group's records are written in lane order, channel ascending,
+and a segment end waits while fewer than ``N_LANES`` records are free. After the
+last segment the states are written back and the next group is loaded. After the
+last group the window's words are freed and its extrapolation runs once its
+record is present. The extrapolator walks all 256 channels with
+L\ :sub:`active` below C and L\ :sub:`inactive` from C up.
+
+Hold and state access
+~~~~~~~~~~~~~~~~~~~~~
+
+Channel state belongs to firmware only while a hold is granted. Once CTRL.HOLD_REQ
+is set, no new replay, group or extrapolation starts. The hold is granted
+(STATUS.HOLD_GRANT) when no group is loaded in the lanes, every write-back is
+done and the extrapolator's pipeline is empty. That is at a group boundary, after
+an extrapolation's last write, or at once if the block is idle. A group already
+loaded runs to the end of its window first, so the grant can wait for free dump
+records, and firmware must keep freeing records while it waits. Capture goes on
+during a hold. Clearing HOLD_REQ drops the grant, and work resumes where it
+stopped.
+
+Under the hold, firmware selects a channel in STATE_CHANNEL and writes
+STATE_COMMAND. Command 1 loads the channel into STATE_WORD0 to STATE_WORD3, and
+command 2 commits the four words to the channel in a single write of both
+macros, so no half-written state is ever used. CHANNELS and CTRL.FLUSH also need
+the hold. Without it they complete at once without effect and set ACCESS,
+because an access that waited on a lane could deadlock against a full result
+buffer.
+
+Time reference
+~~~~~~~~~~~~~~
+
+HOLD_INFO, stable during the hold, tells which sample period each channel's
+state refers to. A window with no samples counts as replayed with no groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - HOLD_INFO
+     - Channels refer to
+   * - started = 0
+     - the first sample period of the next window to be replayed (no replay
+       since the core reset or the flush)
+   * - started = 1, gap_applied = 1
+     - the first period of the window after window_seq
+   * - started = 1, gap_applied = 0
+     - for groups below next_group, the period after window_seq's last period
+       (samples and dropped). For the others, and the channels at or above C,
+       window_seq's first period.
+
+For a range entry, window_seq is the number of the record last applied, or the
+entry's first number before any. After CTRL.CAPTURE_STOP the periods after the
+stop are counted nowhere, so firmware rewrites the channels before it arms
+again.
+
+Flush
+~~~~~
+
+CTRL.FLUSH, under the hold, discards every descriptor, the gap register and the
+ring contents, and ends a capture in progress without sealing it. Capture stays
+enabled or disabled as it was, and the next window start under capture gets the
+next number. HOLD_INFO.started returns to 0. The dump ring, WINDOW_STARTS and
+ERRORS are kept.
+
+Epoch and interrupt
+~~~~~~~~~~~~~~~~~~~
+
+An epoch timer counts SAMPLE_CYCLES core cycles per sample period (values below
+2 act as 2) and 4,092 sample periods per epoch. ``epoch`` is high for one cycle
+at each epoch's end, so pulses are 4,092 × SAMPLE_CYCLES cycles apart. The timer
+runs freely from the release of the core reset, so the first pulse comes
+4,092 × SAMPLE_CYCLES cycles after it, and it is unrelated to ``fe_valid``. ``irq`` is
+high while DUMP_READY or an error bit is pending and enabled in IRQ_ENABLE.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Clock
+     - Port
+     - Functional period
+     - Scan shift period
+   * - ``core_clk``
+     - ``clk``
+     - 7.637 ns base, 7.41 ns ECO revision
+     - 40 ns
+   * - ``port_clk``
+     - ``reg_clk``
+     - 20 ns
+     - 40 ns
+
+The two clocks are asynchronous. The only crossings are the register handshake
+and each reset's copy in the other domain. The dump macros are written on
+``core_clk`` and read on ``port_clk`` with no synchronizer, which is safe because
+firmware reads a record only after DUMP_WRITE, passed through the handshake, has
+shown it complete. Setup uncertainty is 3% of the period and hold uncertainty
+50 ps, with 5% on-chip variation on cells and nets.
+
+Each reset is asserted asynchronously and released through a two-flop
+``reset_sync`` in its own domain, which ``test_mode`` bypasses. Each is also
+synchronized into the other domain, where it clears that side of the handshake,
+so a reset of one domain alone leaves no half-finished transfer. No interface
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 80 ns
+     - capture, WINDOW_STARTS, descriptors, gap register, sequencer, lanes,
+       extrapolator, dump pointers, epoch timer and every core register
+   * - ``reg_rst_n``
+     - 80 ns
+     - the port side: ``reg_ack``, the request in progress, the port's half
+       of the handshake, and through its synchronized copy the core's half
+
+80 ns is four ``reg_clk`` periods and more than ten ``core_clk`` periods, long
+enough for the release in each domain and for each reset's copy in the other
+domain to clear both halves of the handshake. Macro contents are not cleared.
+The channel states survive a core reset in the state RAM, but firmware must
+treat them as unknown and write them before it arms.
+
+Revisions
+~~~~~~~~~
+
+The base revision runs at 130.94 MHz with 32 core cycles per sample. A
+customer's NTN schedule with shorter GNSS windows needs the same replay sooner,
+so the ECO revision runs at 135.04 MHz (7.41 ns) with 33 cycles per sample. The
+RTL is the same, and firmware writes 33 to SAMPLE_CYCLES. Because an ECO may only
+resize, buffer and move cells, the RTL is designed for 7.41 ns from the first
+synthesis. The base layout is closed at 7.637 ns and the ECO rounds recover what
+is left at 7.41 ns, each touching at most 3% of the instances, with outline,
+pins, macros and clock tree frozen. Port budgets are given as fractions of the
+period, so both revisions keep them.
+
+Test
+----
+
+The block has full scan with eight chains. Chains 0 to 6 hold the ``core_clk``
+flops, balanced in length, and chain 7 the ``port_clk`` flops, so no chain mixes
+clocks. Flops are replaced by scan flops after the floorplan and stitched by
+location after the first global placement. No chain ends on a synchronizer's
+first stage. The clock gates are sg13g2_slgcp_1 with their test enable on
+``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are 1, both clock ports
+carry the 25 MHz shift clock, and the reset synchronizers are bypassed.
+
+Throughput
+----------
+
+A lane correlates one millisecond (4,092 samples) in 1,023 cycles at four samples
+a cycle. Overheads may add at most 3%, which is the locked goal of 1,054 cycles
+per replayed millisecond of one group (``bench_ms_cycles``).
+
+.. list-table:: Cycles per millisecond of one group, 4 ms window
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Six lanes
+     - Eight lanes
+   * - segment, 4,092 samples at four a cycle
+     - 1,023
+     - 1,023
+   * - dump drain, 8 × ``N_LANES`` words over three macros
+     - 16
+     - 22
+   * - group switch, about 15 cycles, over four milliseconds
+     - 3.75
+     - 3.75
+   * - sum if every drain stalled the lanes
+     - 1,042.75
+     - 1,048.75
+
+Since the lanes' dump registers let the drain overlap the next segment, the sum
+is an upper bound, and the goal holds at six and at eight lanes. The testbench's
+workload prints ``FIGURE ms_cycles N``. N is the cycles from a window's replay
+start to its last record write, divided by the window's milliseconds times its
+number of groups, over a window of at least 4 ms and at least four groups.
+
+At the base clock a millisecond of real time is 4,092 × 32 = 130,944 cycles.
+Replaying all 256 channels (43 groups at six lanes) takes at most
+43 × 1,054 = 45,322 cycles per millisecond of window, about 35% of real time, plus
+1,028 cycles of extrapolation per window.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 10 × 93,181 um² (784.48 × 118.78 um) and 3 × 96,267 um²
+(702.83 × 136.97 um), 1.2206 mm² in all. The standard cells are estimated at
+about 0.50 mm² at synthesis, from 32,000 logic cells at an average of 15.6 um²
+(one in five a flop of about 50 um², the rest gates of about 7 um²). At the
+specification's starting utilization of 56%, counting cells and macros over the
+core as the floorplan and placement tools report it, the core is
+(0.50 + 1.2206) / 0.56 = 3.07 mm². As a 3:2 rectangle that is 2,146 × 1,431 um.
+The core sits 10 um inside the die edge. The outline is fixed at RTL freeze with
+the same formula from the frozen netlist's cell area, and the die area then joins
+the locked limits.
+
+Macros are never rotated, so their Metal2 pins on the bottom edge stay on the
+grid. They block Metal1 to Metal4, and TopMetal1 carries no signals, so no signal
+crosses a macro north to south. Macros are therefore placed in facing pairs (R0
+above, MX below) that share a pin channel opening towards the logic that they
+serve.
+
+Columns
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Contents, north to south
+   * - West
+     - four snapshot pairs against the west edge, pair p with ``snap_ram``\ p
+       (R0) above ``snap_ram``\ (p + 4) (MX), p = 0 to 3. The pair read
+       registers sit in the channels, and the bank and quarter mux and the
+       capture logic at the column's east side at mid-height. The sample pins
+       enter through the free rows at the column's ends.
+   * - Centre
+     - the sequencer at the top beside the state channel, then the lanes
+       stacked north to south with their repeater registers
+   * - East
+     - ``state_ram0`` (R0) above ``state_ram1`` (MX) at the north edge, the
+       extrapolator at the state channel's west mouth under the gap pins, the
+       register port and result buffer logic beside the east pins, then
+       ``dump_ram0`` (MX, pins up to that logic), and ``dump_ram1`` (R0) above
+       ``dump_ram2`` (MX) at the south
+
+The west stack is four pairs of 2 × 118.78 + 60 = 297.56 um and three gaps of
+10 um between pairs that stand back to back, 1,220 um against the core height of
+1,431 um, which leaves 211 um of free rows at its ends. The east column holds the
+state pair (327.56 um), ``dump_ram0`` (136.97 um), a 10 um gap and the dump pair
+(333.94 um), 808 um in all, which leaves 623 um for the register port, result
+buffer and extrapolator. Between the two 784.48 um columns and their 10 um
+halos, the centre band is about 557 um wide.
+
+The dump macros sit against the column's west side, which leaves a strip of
+784.48 - 702.83 = 81 um along the east edge. Through it the B-port nets of
+``dump_ram1`` and ``dump_ram2`` (about 84, read data, address and selects)
+reach the register port logic on Metal2 and Metal4, where they need about
+27 um. The A-port nets enter the pair's channel from the centre band.
+
+Pin channels
+~~~~~~~~~~~~
+
+A channel carries its nets on Metal3 and Metal5, the horizontal layers, at about
+75% of their tracks. At a 0.48 um pitch a channel of width W offers
+2 × 0.75 × W / 0.48 = 3.125 W usable tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Channel
+     - Nets
+     - Width needed
+     - Width
+   * - snapshot pair
+     - about 145: 64 read data after the select, 64 write data, two
+       addresses, selects and write enables
+     - 46 um
+     - 60 um
+   * - state pair
+     - about 275: 128 read bits, 128 write bits, address, enables and masks
+     - 88 um
+     - 90 um
+   * - dump pair
+     - about 166: A-port data, addresses and enables, B-port read data,
+       addresses and selects of both macros
+     - 53 um
+     - 60 um
+
+The snapshot channels are wider than their nets need because each also holds
+its pair's read register and select (two rows of the 784 um channel after scan
+replacement) and the delay cells that hold time at the macro inputs. The
+horizontal layers' tracks are in fact 0.42 um apart, and the 14% of tracks that
+this derivation leaves unused covers the Metal5 stripes that run along the
+channels. A halo on a pin side is no wider than the channel, since the
+platform's default of 40 um would fill it. Halos on the other sides are 10 um.
+A partial placement blockage holds the cell density in a channel to 30%, so that
+only the cells that serve its macros are placed there.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 follow-pins along the rows, horizontal Metal5 stripes,
+which also run over the macros and join their Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), and vertical TopMetal1 stripes, which carry the block's
+supply pins. TopMetal2 belongs to the chip. Signals use Metal1 to Metal5. The
+feed from the chip and the share of the IR-drop limit are given in
+*Integration*.
+
+Sizing
+------
+
+``N_LANES`` (4 to 8) is the sizing parameter. After the first synthesis it is set
+to the lane count whose logic cell count (the synthesized netlist without
+buffers and ties) comes nearest 32,000. The cell counts for each lane count come
+from that run and are kept in its run record. Replay capacity scales with the
+choice, since a window needs ceil(C / ``N_LANES``) groups, and the dump drain
+with it (22 cycles at eight lanes). Cell area, timing and utilization figures are
+set by the first synthesis and the placed run, not by this document.
