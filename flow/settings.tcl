@@ -1,0 +1,58 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set netlist [env_or NETLIST $root_dir/build/synth/gbb.v]
+set sdc_func [env_or SDC_FUNC $root_dir/constraints/gbb_func.sdc]
+set results [env_or RESULTS $root_dir/build/layout]
+set threads [env_or THREADS 4]
+file mkdir $results
+
+# libraries
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set snap_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set dump_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_lefs [list $kit/sg13g2_sram/lef/$snap_macro.lef $kit/sg13g2_sram/lef/$dump_macro.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${snap_macro}_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${dump_macro}_slow_1p08V_125C.lib]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_utilization 0.56
+set aspect_ratio [expr {3.0 / 2.0}]
+set core_margin_x 10.08
+set core_margin_y 11.34
+set snap_channel 60.0
+set state_channel 90.0
+set dump_channel 60.0
+set back_to_back_gap 10.0
+set pin_side_halo 2.0
+set side_halo 10.0
+set signal_layers Metal1-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 30.24
+set metal5_spacing 9.34
+set topmetal1_width 4.0
+set topmetal1_pitch 90.0
+
+# placement
+set place_density 0.62
+set periods {7.637 7.41}
