@@ -1,0 +1,67 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/pnr.mk
+
+LAYOUT_DIR ?= build/pnr
+NETLIST ?= $(SYNTH_NETLIST)
+SDC_FUNC ?= constraints/gbb_func.sdc
+THREADS ?= 4
+PICTURE := doc/images/gbb_placed.png
+
+export NETLIST := $(abspath $(NETLIST))
+export SDC_FUNC := $(abspath $(SDC_FUNC))
+export RESULTS := $(abspath $(LAYOUT_DIR))
+export THREADS
+
+# a stage reruns when the content of its inputs changes, not their dates
+content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# runs a stage, keeps its log and adds its run time to runtime.txt
+run_stage = start=$$(date +%s) && $(LAYOUT) $(1) 2>&1 | tee $(LAYOUT_DIR)/$(2).log && \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtime.txt
+
+FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl flow/floorplan.tcl
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc $(wildcard flow/scan_*.tcl)
+
+.PHONY: floorplan pdn place congestion pictures check-floorplan clean FORCE
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+place: $(LAYOUT_DIR)/3_place.odb
+congestion: $(LAYOUT_DIR)/4_congestion.rpt
+pictures: $(PICTURE)
+
+$(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	@$(call content_stamp,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/pdn.inputs: $(PDN_INPUTS) FORCE
+	@$(call content_stamp,$(PDN_INPUTS))
+
+$(LAYOUT_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
+	@$(call content_stamp,$(PLACE_INPUTS))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/pdn.inputs
+	$(call run_stage,flow/pdn.tcl,2_pdn)
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/place.inputs
+	$(call run_stage,flow/place.tcl,3_place)
+
+$(LAYOUT_DIR)/4_congestion.rpt: $(LAYOUT_DIR)/3_place.odb flow/congestion.tcl
+	$(call run_stage,flow/congestion.tcl,4_congestion)
+
+$(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	  --placed $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/scan_chains.tsv
+
+clean:
+	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)
