@@ -97,13 +97,15 @@ module capture #(
   end
 
   // arming
-  logic arm_accept;
-  logic enabled_now;
-  logic open_now;
+  logic       arm_accept;
+  logic       enabled_now;
+  logic       open_now;
+  logic [7:0] open_seq;
 
   assign arm_accept = arm_write && arm_expected == window_starts;
   assign enabled_now = (capture_enabled || arm_accept) && !capture_stop;
   assign open_now = window_rise && enabled_now && !flush;
+  assign open_seq = arm_accept ? arm_seq : next_seq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,14 +120,13 @@ module capture #(
         capture_enabled <= 1'b1;
       end
       if (open_now) begin
-        next_seq <= win_seq + 8'd1;
+        next_seq <= open_seq + 8'd1;
       end else if (arm_accept) begin
         next_seq <= arm_seq;
       end
     end
   end
 
-  assign win_seq = arm_accept ? arm_seq : next_seq;
 
   // capture mode and ring accounting
   mode_t       mode;
@@ -185,7 +186,13 @@ module capture #(
   end
 
   assign capturing = mode != MODE_IDLE;
-  assign win_start_word = head_word;
+
+  always_ff @(posedge clk) begin
+    if (open_now) begin
+      win_seq <= open_seq;
+      win_start_word <= head_word;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
