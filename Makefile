@@ -32,7 +32,7 @@ PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_com
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
-congestion: $(LAYOUT_DIR)/4_congestion.rpt
+congestion: $(LAYOUT_DIR)/4_congestion_timing.rpt
 pictures: $(PICTURE)
 
 $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/pdn.inputs
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/place.inputs
 	$(call run_stage,flow/place.tcl,3_place)
 
-$(LAYOUT_DIR)/4_congestion.rpt: $(LAYOUT_DIR)/3_place.odb flow/congestion.tcl
+$(LAYOUT_DIR)/4_congestion_timing.rpt: $(LAYOUT_DIR)/3_place.odb flow/congestion.tcl
 	$(call run_stage,flow/congestion.tcl,4_congestion)
 
 $(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
