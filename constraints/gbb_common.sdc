@@ -71,6 +71,9 @@ set_max_delay 7.41 -ignore_clock_latency -from [get_clocks port_clk] -to [get_cl
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 
 # resets
+# the resets carry a zero delay only so that every input has one; the bound below replaces its clocked check
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+set_input_delay 0.0 -clock port_clk [get_ports reg_rst_n]
 # both resets assert asynchronously and are released through reset synchronizers, so only their delay to every reset pin is bounded
 set_max_delay 7.41 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # an asynchronous input has no hold relation to either clock

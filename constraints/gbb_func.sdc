@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] gbb_common.sdc]
 
 # scan ports
-# scan data moves only in shift, which the shift mode times, so the chain ends carry nothing in functional mode
-set_false_path -from [get_ports {scan_in[*]}]
-# same reason as the scan inputs
+# scan data moves only in shift, which the shift mode times; the scan inputs are bounded rather than cut so that the chain heads stay timed
+set_max_delay 7.41 -from [get_ports {scan_in[*]}]
+# scan outputs carry chain data only in shift
 set_false_path -to [get_ports {scan_out[*]}]
