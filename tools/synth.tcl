@@ -59,7 +59,7 @@ read_sdc -read_dir /opt/signoff constraints/gbb_func.sdc
 
 synthesize -stages $out/stages
 report_results
-write_netlist $out/$top.v
+write_netlist $out/${top}_synth.v
 write_register_record $out/$top.registers.tsv
 report_checks -path_count 20 > $out/$top.paths.txt
 report_cell_usage -flat > $out/$top.cells.txt

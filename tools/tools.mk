@@ -14,7 +14,7 @@ N_LANES ?= 6
 SYNTH_PERIOD ?= 7.41
 SYNTH_THREADS ?= 4
 SYNTH_DIR ?= build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/gbb.v
+SYNTH_NETLIST := $(SYNTH_DIR)/gbb_synth.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
