@@ -102,9 +102,9 @@ Because replay reads any one macro at most once in four cycles and a word takes
 at least sixteen samples to fill, the buffer is always empty again before the
 next word arrives.
 
-The macros form four pairs, pair p being ``snap_ram``\ p and ``snap_ram``\
-(p + 4), so consecutive words lie in different pairs. Replay reads one word
-every four cycles and passes it to the lanes one quarter at a time.
+The macros form four pairs, pair p being ``snap_ram``\ (2p) and
+``snap_ram``\ (2p + 1), so words 2p and 2p + 1 of every eight share a pair. Replay reads one word every four cycles and passes it to
+the lanes one quarter at a time.
 
 .. list-table:: Replay read pipeline
    :header-rows: 1
@@ -113,7 +113,8 @@ every four cycles and passes it to the lanes one quarter at a time.
    * - Cycle
      - Step
    * - c
-     - address and chip select of the word reach its macro from a register
+     - address and chip select of the word, decoded from the replay
+       counter's register, reach its macro
    * - c + 1
      - the macro output passes the pair's 2:1 select and is registered in the
        pair's 64-bit read register, which sits in the pair's pin channel
@@ -127,8 +128,9 @@ every four cycles and passes it to the lanes one quarter at a time.
 
 The bank and quarter mux sits at the east side of the west macro column at
 mid-height. Every repeater is fed straight from the bus register, so all lanes
-see the same sample in the same cycle. A pair's read register holds its word for
-sixteen cycles, longer than the four cycles of quarters it serves.
+see the same sample in the same cycle. A pair's read register holds each word
+for the four cycles of its quarters, and is loaded again at the earliest at the
+edge that ends the word's last quarter on the bus.
 
 Correlator lane
 ~~~~~~~~~~~~~~~
@@ -508,12 +510,12 @@ Arming
 
 Firmware reads WINDOW_STARTS, chooses the sequence number of the next window
 and writes ARM with both. The write is accepted only if the count that it
-carries equals WINDOW_STARTS as it stands after the core cycle of the write, so
-a window that starts in that same cycle makes the write late. An accepted write
-enables capture, and the next window to start gets
-the written number. Otherwise it is refused with the sticky error ARM_LATE and
+carries equals WINDOW_STARTS as it stood before the core cycle of the write. An
+accepted write enables capture from that cycle on, and the next window to start
+gets the written number, a window that starts in the write's own cycle
+included. Otherwise the write is refused with the sticky error ARM_LATE and
 capture is left as it was. This prevents a window that started unseen between
-firmware's read and its write from taking the number meant for it.
+firmware's read and its write from taking the number meant for the next one.
 
 Descriptors
 ~~~~~~~~~~~
@@ -675,8 +677,9 @@ Epoch and interrupt
 An epoch timer counts SAMPLE_CYCLES core cycles per sample period (values below
 2 act as 2) and 4,092 sample periods per epoch. ``epoch`` is high for one cycle
 at each epoch's end, so pulses are 4,092 × SAMPLE_CYCLES cycles apart. The timer
-runs freely from the release of the core reset, so the first pulse comes
-4,092 × SAMPLE_CYCLES cycles after it, and it is unrelated to ``fe_valid``. ``irq`` is
+runs freely from the release of the core reset, counted from the first cycle
+after the reset synchronizer, so the first pulse comes 4,092 × SAMPLE_CYCLES
+cycles after it. It is unrelated to ``fe_valid``. ``irq`` is
 high while DUMP_READY or an error bit is pending and enabled in IRQ_ENABLE.
 
 Clocks and resets
@@ -829,11 +832,12 @@ Columns
    * - Column
      - Contents, north to south
    * - West
-     - four snapshot pairs against the west edge, pair p with ``snap_ram``\ p
-       (R0) above ``snap_ram``\ (p + 4) (MX), p = 0 to 3. The pair read
+     - four snapshot pairs against the west edge, centred in height, pair p
+       with ``snap_ram``\ (2p + 1) (R0) above ``snap_ram``\ (2p) (MX),
+       p = 3 at the north to p = 0 at the south. The pair read
        registers sit in the channels, and the bank and quarter mux and the
        capture logic at the column's east side at mid-height. The sample pins
-       enter through the free rows at the column's ends.
+       enter through the free rows at the column's south end.
    * - Centre
      - the sequencer at the top beside the state channel, then the lanes
        stacked north to south with their repeater registers
@@ -894,9 +898,9 @@ replacement) and the delay cells that hold time at the macro inputs. The
 horizontal layers' tracks are in fact 0.42 um apart, and the 14% of tracks that
 this derivation leaves unused covers the Metal5 stripes that run along the
 channels. A halo on a pin side is no wider than the channel, since the
-platform's default of 40 um would fill it. Halos on the other sides are 10 um.
-A partial placement blockage holds the cell density in a channel to 30%, so that
-only the cells that serve its macros are placed there.
+platform's default of 40 um would fill it. The halos are 2 um on a macro's north
+and south edges and 10 um on its east and west edges, and the 10 um gap between
+macros that stand back to back is a placement blockage.
 
 Power grid
 ~~~~~~~~~~
