@@ -91,8 +91,6 @@ module ca_gen (
     return {value[8:0], ^(value & G2_TAPS)};
   endfunction
 
-  logic [9:0] chip_q;
-  logic [5:0] prn_q;
   logic [9:0] g1_index;
   logic [9:0] g2_index;
   logic [10:0] g2_sum;
@@ -102,18 +100,11 @@ module ca_gen (
   logic [9:0] g2;
   logic [4:0] setup;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      chip_q <= chip;
-      prn_q <= prn;
-    end
-  end
-
   // registers start one chip early, so the window runs from chip - 1
-  assign g2_sum = {1'b0, chip_q} + 11'd1022 - {1'b0, g2_delay(prn_q)};
+  assign g2_sum = {1'b0, chip} + 11'd1022 - {1'b0, g2_delay(prn)};
 
   always_ff @(posedge clk) begin
-    g1_index <= (chip_q == 10'd0) ? 10'd1022 : chip_q - 10'd1;
+    g1_index <= (chip == 10'd0) ? 10'd1022 : chip - 10'd1;
     g2_index <= (g2_sum >= 11'd1023) ? 10'(g2_sum - 11'd1023) : g2_sum[9:0];
   end
 

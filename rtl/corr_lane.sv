@@ -82,7 +82,7 @@ module corr_lane (
 
   logic [31:0] rate_x3;
   logic [33:0] code_inc;
-  logic [33:0] code_inc_x3;
+  logic [32:0] code_inc_x3;
 
   logic        take;
   logic [31:0] rate_step;
@@ -120,7 +120,7 @@ module corr_lane (
 
   always_ff @(posedge gclk) begin
     rate_x3 <= carrier_rate + {carrier_rate[30:0], 1'b0};
-    code_inc_x3 <= code_inc + {code_inc[32:0], 1'b0};
+    code_inc_x3 <= 33'(code_inc) + {code_inc[31:0], 1'b0};
   end
 
   // numerically controlled oscillators
@@ -138,7 +138,7 @@ module corr_lane (
       end
       3'd3: begin
         rate_step = rate_x3;
-        code_step = code_inc_x3;
+        code_step = {1'b0, code_inc_x3};
       end
       default: begin
         rate_step = {carrier_rate[29:0], 2'b00};
@@ -156,8 +156,8 @@ module corr_lane (
     .clk     (gclk),
     .rst_n   (rst_n),
     .load    (load),
-    .chip    (load_state[105:96]),
-    .prn     (load_state[111:106]),
+    .chip    (code_chip),
+    .prn     (prn),
     .advance (take),
     .step    (chip_step),
     .ready   (code_ready),
@@ -179,26 +179,7 @@ module corr_lane (
     end
   end
 
-  // stage 1: sample phases
-  logic        s1_valid;
-  logic        s1_first;
-  logic        s1_last;
-  logic [2:0]  s1_count;
-  logic [15:0] s1_data;
-  logic [31:0] s1_phase;
-  logic [31:0] s1_frac;
-  logic [4:0]  s1_window;
-
-  always_ff @(posedge gclk) begin
-    s1_first <= smp_first;
-    s1_last <= smp_last;
-    s1_count <= smp_count;
-    s1_data <= smp_data;
-    s1_phase <= carrier_phase;
-    s1_frac <= code_frac;
-    s1_window <= window;
-  end
-
+  // sample phases and code positions
   logic [2:0] sector_1;
   logic [2:0] sector_2;
   logic [2:0] sector_3;
@@ -206,37 +187,42 @@ module corr_lane (
   logic [1:0] position_2;
   logic [1:0] position_3;
 
-  // position is chip offset and half-chip bit of the sample, 0 to 3 half chips
-  assign sector_1 = 3'((s1_phase + carrier_rate) >> 29);
-  assign sector_2 = 3'((s1_phase + {carrier_rate[30:0], 1'b0}) >> 29);
-  assign sector_3 = 3'((s1_phase + rate_x3) >> 29);
-  assign position_1 = 2'(({1'b0, s1_frac} + code_inc[32:0]) >> 31);
-  assign position_2 = 2'(({1'b0, s1_frac} + {code_inc[31:0], 1'b0}) >> 31);
-  assign position_3 = 2'(({1'b0, s1_frac} + code_inc_x3[32:0]) >> 31);
+  // a position counts half chips from the sample's chip, 0 to 3
+  assign sector_1 = 3'((carrier_phase + carrier_rate) >> 29);
+  assign sector_2 = 3'((carrier_phase + {carrier_rate[30:0], 1'b0}) >> 29);
+  assign sector_3 = 3'((carrier_phase + rate_x3) >> 29);
+  assign position_1 = 2'(({1'b0, code_frac} + code_inc[32:0]) >> 31);
+  assign position_2 = 2'(({1'b0, code_frac} + {code_inc[31:0], 1'b0}) >> 31);
+  assign position_3 = 2'(({1'b0, code_frac} + code_inc_x3[32:0]) >> 31);
 
-  // stage 2: wipe-off and tap codes
-  logic        s2_valid;
-  logic        s2_first;
-  logic        s2_last;
-  logic [2:0]  s2_count;
-  logic [15:0] s2_data;
-  logic [11:0] s2_sector;
-  logic [7:0]  s2_position;
-  logic [4:0]  s2_window;
+  logic        s1_valid;
+  logic        s1_first;
+  logic        s1_last;
+  logic [2:0]  s1_count;
+  logic [15:0] s1_data;
+  logic [11:0] s1_sector;
+  logic [7:0]  s1_position;
+  logic [4:0]  s1_window;
 
+  // a cycle without a quarter passes a count of 0, which adds nothing to the accumulators
   always_ff @(posedge gclk) begin
-    s2_first <= s1_first;
-    s2_last <= s1_last;
-    s2_count <= s1_count;
-    s2_data <= s1_data;
-    s2_sector <= {sector_3, sector_2, sector_1, s1_phase[31:29]};
-    s2_position <= {position_3, position_2, position_1, 1'b0, s1_frac[31]};
-    s2_window <= s1_window;
+    s1_count <= take ? smp_count : 3'd0;
+    s1_data <= smp_data;
+    s1_sector <= {sector_3, sector_2, sector_1, carrier_phase[31:29]};
+    s1_position <= {position_3, position_2, position_1, 1'b0, code_frac[31]};
+    s1_window <= window;
   end
 
+  // wipe-off and correlation
   logic signed [4:0] wiped_i [4];
   logic signed [4:0] wiped_q [4];
   logic [3:0]        tap_code [6];
+  logic [7:0]        window_bits;
+  logic signed [6:0] tap_i [6];
+  logic signed [6:0] tap_q [6];
+
+  // positions reach 4 at most, the upper entries are never read
+  assign window_bits = {3'b000, s1_window};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -244,85 +230,65 @@ module corr_lane (
       logic signed [4:0] value_q;
       logic signed [4:0] cos_k;
       logic signed [4:0] sin_k;
-      logic signed [4:0] sum_i;
-      logic signed [4:0] sum_q;
       logic [2:0] position;
-      value_i = 5'(level(s2_data[4*k+2 +: 2]));
-      value_q = 5'(level(s2_data[4*k +: 2]));
-      cos_k = 5'(cosine(s2_sector[3*k +: 3]));
-      sin_k = 5'(sine(s2_sector[3*k +: 3]));
-      sum_i = value_i * cos_k + value_q * sin_k;
-      sum_q = value_q * cos_k - value_i * sin_k;
-      if (3'(k) < s2_count) begin
-        wiped_i[k] = sum_i;
-        wiped_q[k] = sum_q;
+      value_i = 5'(level(s1_data[4*k+2 +: 2]));
+      value_q = 5'(level(s1_data[4*k +: 2]));
+      cos_k = 5'(cosine(s1_sector[3*k +: 3]));
+      sin_k = 5'(sine(s1_sector[3*k +: 3]));
+      if (3'(k) < s1_count) begin
+        wiped_i[k] = value_i * cos_k + value_q * sin_k;
+        wiped_q[k] = value_q * cos_k - value_i * sin_k;
       end else begin
         wiped_i[k] = '0;
         wiped_q[k] = '0;
       end
       for (int j = 0; j < 6; j++) begin
-        position = 3'((4'(s2_position[2*k +: 2]) + 4'(j)) >> 1);
-        tap_code[j][k] = s2_window[position];
+        position = 3'((4'(s1_position[2*k +: 2]) + 4'(j)) >> 1);
+        tap_code[j][k] = window_bits[position];
       end
     end
   end
 
-  // stage 3: accumulate
-  logic              s3_valid;
-  logic              s3_first;
-  logic              s3_last;
-  logic signed [4:0] s3_i [4];
-  logic signed [4:0] s3_q [4];
-  logic [3:0]        s3_code [6];
-
-  always_ff @(posedge gclk) begin
-    s3_first <= s2_first;
-    s3_last <= s2_last;
-    s3_i <= wiped_i;
-    s3_q <= wiped_q;
-    s3_code <= tap_code;
+  // code bit 1 stands for a chip value of -1
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      tap_i[j] = '0;
+      tap_q[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        tap_i[j] = tap_i[j] + (tap_code[j][k] ? -7'(wiped_i[k]) : 7'(wiped_i[k]));
+        tap_q[j] = tap_q[j] + (tap_code[j][k] ? -7'(wiped_q[k]) : 7'(wiped_q[k]));
+      end
+    end
   end
 
   logic signed [16:0] accum_i [6];
   logic signed [16:0] accum_q [6];
-  logic signed [16:0] next_i [6];
-  logic signed [16:0] next_q [6];
-
-  always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      next_i[j] = s3_first ? '0 : accum_i[j];
-      next_q[j] = s3_first ? '0 : accum_q[j];
-      for (int k = 0; k < 4; k++) begin
-        if (s3_code[j][k]) begin
-          next_i[j] = next_i[j] - 17'(s3_i[k]);
-          next_q[j] = next_q[j] - 17'(s3_q[k]);
-        end else begin
-          next_i[j] = next_i[j] + 17'(s3_i[k]);
-          next_q[j] = next_q[j] + 17'(s3_q[k]);
-        end
-      end
-    end
-  end
 
   always_ff @(posedge gclk) begin
-    if (s3_valid) begin
-      accum_i <= next_i;
-      accum_q <= next_q;
+    for (int j = 0; j < 6; j++) begin
+      accum_i[j] <= (s1_first ? 17'sd0 : accum_i[j]) + 17'(tap_i[j]);
+      accum_q[j] <= (s1_first ? 17'sd0 : accum_q[j]) + 17'(tap_q[j]);
     end
   end
 
   // dump registers
   logic        dump_pending;
+  logic        dump_gclk;
   logic [31:0] dump_tap [6];
   logic [31:0] dump_phase;
 
-  always_ff @(posedge gclk) begin
-    if (dump_pending) begin
-      for (int j = 0; j < 6; j++) begin
-        dump_tap[j] <= {saturate(accum_i[j]), saturate(accum_q[j])};
-      end
-      dump_phase <= held_phase;
+  clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (active & dump_pending),
+    .test_enable (scan_en),
+    .gclk        (dump_gclk)
+  );
+
+  always_ff @(posedge dump_gclk) begin
+    for (int j = 0; j < 6; j++) begin
+      dump_tap[j] <= {saturate(accum_i[j]), saturate(accum_q[j])};
     end
+    dump_phase <= held_phase;
   end
 
   always_comb begin
@@ -341,19 +307,19 @@ module corr_lane (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
+      s1_first <= 1'b0;
+      s1_last <= 1'b0;
       dump_pending <= 1'b0;
       dump_valid <= 1'b0;
     end else begin
       s1_valid <= take;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
-      dump_pending <= s3_valid & s3_last;
+      s1_first <= take & smp_first;
+      s1_last <= take & smp_last;
+      dump_pending <= s1_last;
       dump_valid <= dump_pending;
     end
   end
 
-  assign busy = s1_valid | s2_valid | s3_valid | dump_pending | dump_valid;
+  assign busy = s1_valid | dump_pending | dump_valid;
 
 endmodule

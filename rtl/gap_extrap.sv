@@ -68,13 +68,24 @@ module gap_extrap (
     end
   end
 
+  // rate, PRN and offset go back unchanged
+  // the held copy moves on in slot 1, after the previous write and before the next read lands
+  logic [53:0] kept_read;
+  logic [53:0] kept_written;
+
+  always_ff @(posedge clk) begin
+    if (slot == 2'd2) begin
+      kept_read <= {rd_data[127:106], rd_data[63:32]};
+    end
+    if (slot == 2'd1) begin
+      kept_written <= kept_read;
+    end
+  end
+
   // stage 1: partial products
   logic [31:0]        e1_phase;
-  logic [31:0]        e1_rate;
   logic [31:0]        e1_frac;
   logic [9:0]         e1_chip;
-  logic [5:0]         e1_prn;
-  logic [15:0]        e1_offset;
   logic [1:0]         e1_len_low;
   logic [22:0]        e1_quarters;
   logic [31:0]        e1_rate_low;
@@ -99,11 +110,8 @@ module gap_extrap (
   always_ff @(posedge clk) begin
     if (busy && slot == 2'd2 && !frame[8]) begin
       e1_phase <= rd_data[31:0];
-      e1_rate <= rd_data[63:32];
       e1_frac <= rd_data[95:64];
       e1_chip <= rd_data[105:96];
-      e1_prn <= rd_data[111:106];
-      e1_offset <= rd_data[127:112];
       e1_len_low <= len[1:0];
       e1_quarters <= len[24:2];
       e1_rate_low <= rate_low;
@@ -116,10 +124,7 @@ module gap_extrap (
 
   // stage 2: product sums and chip base
   logic [31:0]        e2_phase;
-  logic [31:0]        e2_rate;
   logic [31:0]        e2_frac;
-  logic [5:0]         e2_prn;
-  logic [15:0]        e2_offset;
   logic [1:0]         e2_len_low;
   logic [23:0]        e2_chip_base;
   logic [31:0]        e2_rate_product;
@@ -128,10 +133,7 @@ module gap_extrap (
   // chip base carries one extra period of 1,023 so that the total stays positive
   always_ff @(posedge clk) begin
     e2_phase <= e1_phase;
-    e2_rate <= e1_rate;
     e2_frac <= e1_frac;
-    e2_prn <= e1_prn;
-    e2_offset <= e1_offset;
     e2_len_low <= e1_len_low;
     e2_chip_base <= 24'(e1_chip) + 24'(e1_quarters) + 24'd1023;
     e2_rate_product <= e1_rate_low + {e1_rate_mid, 8'd0} + {e1_rate_high, 16'd0};
@@ -140,35 +142,23 @@ module gap_extrap (
 
   // stage 3: phase and code sums
   logic [31:0]        e3_phase;
-  logic [31:0]        e3_rate;
-  logic [5:0]         e3_prn;
-  logic [15:0]        e3_offset;
   logic [23:0]        e3_chip_base;
   logic signed [41:0] e3_code_sum;
 
   always_ff @(posedge clk) begin
     e3_phase <= e2_phase + e2_rate_product;
-    e3_rate <= e2_rate;
-    e3_prn <= e2_prn;
-    e3_offset <= e2_offset;
     e3_chip_base <= e2_chip_base;
     e3_code_sum <= $signed({10'd0, e2_frac}) + $signed({10'd0, e2_len_low, 30'd0}) + e2_offset_product;
   end
 
   // stage 4: chip total
   logic [31:0] e4_phase;
-  logic [31:0] e4_rate;
   logic [31:0] e4_frac;
-  logic [5:0]  e4_prn;
-  logic [15:0] e4_offset;
   logic [23:0] e4_chip_total;
 
   always_ff @(posedge clk) begin
     e4_phase <= e3_phase;
-    e4_rate <= e3_rate;
     e4_frac <= e3_code_sum[31:0];
-    e4_prn <= e3_prn;
-    e4_offset <= e3_offset;
     e4_chip_total <= e3_chip_base + 24'($signed(e3_code_sum[41:32]));
   end
 
@@ -176,25 +166,19 @@ module gap_extrap (
   logic [11:0] fold_1;
   logic [10:0] fold_2;
   logic [31:0] e5_phase;
-  logic [31:0] e5_rate;
   logic [31:0] e5_frac;
   logic [9:0]  e5_chip;
-  logic [5:0]  e5_prn;
-  logic [15:0] e5_offset;
 
   assign fold_1 = 12'(e4_chip_total[23:20]) + 12'(e4_chip_total[19:10]) + 12'(e4_chip_total[9:0]);
   assign fold_2 = 11'(fold_1[9:0]) + 11'(fold_1[11:10]);
 
   always_ff @(posedge clk) begin
     e5_phase <= e4_phase;
-    e5_rate <= e4_rate;
     e5_frac <= e4_frac;
     e5_chip <= (fold_2 >= 11'd1023) ? 10'(fold_2 - 11'd1023) : fold_2[9:0];
-    e5_prn <= e4_prn;
-    e5_offset <= e4_offset;
   end
 
-  assign wr_data = {e5_offset, e5_prn, e5_chip, e5_frac, e5_rate, e5_phase};
+  assign wr_data = {kept_written[53:38], kept_written[37:32], e5_chip, e5_frac, kept_written[31:0], e5_phase};
 
   start_while_idle: assert property (@(posedge clk) start |-> !busy);
 
