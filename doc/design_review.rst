@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan of ``gbb`` was reviewed before design work by engineers who had no part
+in it and worked concrete cases through it. The first reading found the nine
+faults in rows 1 to 9, and a second reading found the five in rows 10 to 14.
+Each was fixed in the plan, and the fixes stand in *Specification* and
+*Interface*. Bench runs are named as they are started (``+test=NAME``), and the
+model check is the reference model's test, ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The gap length was counted from a window's last sample to the next
+       window's first. Windows at periods 10,000 and 10,010 then give 10
+       where only 9 periods have no sample, so after every gap the carrier is
+       one rate step and the code a quarter chip ahead.
+     - high
+     - G counts the sample periods with no sample between the windows (9 in
+       the example).
+     - bench run ``gaps`` (windows one and two periods apart, gaps of 1 to 8
+       against stepping), model check
+   * - 2
+     - The code extrapolation as length / 4 chips plus the carry of fraction
+       plus offset × length drops (L mod 4)·2\ :sup:`30` and allows only a
+       one-bit carry. For L = 9, fraction 0xC000_0000, offset 0 and chip 100,
+       stepping gives chip 103 and fraction 0, the formula chip 102 and
+       0xC000_0000. L = 2\ :sup:`20` with offset ±2\ :sup:`14` moves 4 chips
+       either way and needs a borrow.
+     - high
+     - s = fraction + (L mod 4)·2\ :sup:`30` + offset·L as a signed 42-bit
+       sum, new fraction s mod 2\ :sup:`32`, new chip (chip + floor(L / 4) +
+       (s >> 32)) mod 1,023.
+     - model check (random L, both signs of offset, L = 2\ :sup:`24` - 1,
+       against stepping), bench run ``gaps``
+   * - 3
+     - A frame of extrapolator read, extrapolator write, sequencer and firmware
+       lets a write land only 1, 5 or 9 cycles after its read. With the read
+       register and four to six stages it lands at 9, past the eight-cycle
+       limit, or in another unit's slot.
+     - high
+     - Frame of extrapolator read, sequencer, sequencer, extrapolator write.
+       The write lands seven cycles after the read, behind the read register
+       and five stages.
+     - RTL assertions in every bench run (no read between the extrapolator's
+       read and write of a channel, write seven cycles after read), Protocol
+       models (state RAM pipeline)
+   * - 4
+     - Firmware writes race the extrapolator. It reads channel 10 in cycle 40
+       and writes it in 49, and a rate write by firmware in cycle 43 is
+       acknowledged and then lost. A grant at the end of group 0 can overlap
+       a running extrapolation, and a four-word channel write can be split by
+       it.
+     - high
+     - Channel state belongs to firmware only under a granted hold, which
+       blocks new replays, groups and extrapolations. The firmware slot is
+       removed from the frame, the four staged words are committed in one
+       write, and an access without the hold has no effect and sets ACCESS.
+     - Protocol models (ownership, no lost update, no deadlock against a full
+       result buffer), bench run ``state_access``
+   * - 5
+     - Window A (7 ms) is still replaying when window B fills the 257 free
+       words. B drops about 3,500 samples and then resumes inside itself as
+       words free up, so one side of the hole is correlated at the wrong code
+       phase. A window dropped whole has no descriptor for its gap record.
+     - high
+     - Once a window drops a sample, the rest of it is dropped. The dropped
+       count stays in that window's descriptor and is added to its own gap. A
+       window dropped whole keeps a descriptor with no samples.
+     - bench run ``overrun`` (two windows, slow replay, phases against the
+       model after the next gap), model check
+   * - 6
+     - Records paired with windows by position: one lost or repeated record
+       shifts every later gap by a window, and a record held on the link
+       through a core reset is applied to the wrong window.
+     - high
+     - Pairing by sequence number, with older records discarded under
+       GAP_STALE. Capture is enabled by firmware with the next window's number
+       and starts at a window's first sample.
+     - Protocol models (lost, repeated, early, late and stale records), bench
+       runs ``gap_records`` and ``resets`` (core reset with ``gap_valid``
+       held)
+   * - 7
+     - The eight-word record cannot hold its header. Channel, sequence,
+       millisecond, sample count and twelve saturation flags make 44 bits, and
+       the code phase word needs 42. A ninth word cuts the buffer to 85
+       records and raises the drain at eight lanes past the 31-cycle budget.
+     - medium
+     - No saturation flags, since a saturated sum reads its limit. The code
+       phase word holds the chip index and the top 22 fraction bits.
+     - bench runs ``saturation`` and ``workload`` (record format,
+       ``bench_ms_cycles``)
+   * - 8
+     - The state pin channel cannot carry its bus. About 275 nets leave a 50 um
+       channel whose Metal3 and Metal5 give at most 208 tracks before the grid
+       stripes, and the platform's default halo of 40 um fills any 50 um
+       channel.
+     - high
+     - State channel 90 um, snapshot channels 60 um, pin-side halos no wider
+       than the channel.
+     - global-route run (overflow per channel), floorplan check in CI
+       (channel widths and halos)
+   * - 9
+     - In a stacked column only one dump macro can face the result buffer
+       logic. The facing pair's channel opens east and west only, and its
+       B-port nets must climb around the upper macro.
+     - medium
+     - ``dump_ram0`` faces up to the register port logic, and the pair sits
+       against the column's west side, leaving an 81 um strip on the east edge
+       for its B-port nets.
+     - global-route run, floorplan check in CI
+   * - 10
+     - A hold granted after an extrapolation's last write (cycle 1,027) finds
+       channels 0 to 5 loaded for the next window, which could take them once
+       they were written by cycle 27 and keeps them past cycle 4,100 for a
+       4 ms window. Firmware commits a new PRN to channel 2 and the
+       group's write-back then restores the old state, with no error. A short
+       first group that ends near cycle 150 grants the hold while the
+       extrapolator is still writing channels.
+     - high
+     - The hold is granted only when no group is loaded, every write-back is
+       done and the extrapolator's pipeline is empty. Once it is requested, no
+       new group or extrapolation starts.
+     - bench run ``state_access``, Protocol models, model check
+   * - 11
+     - With capture off after a core reset, record 5 enters the register, is
+       not discarded and keeps ``gap_ready`` low. Armed 256 windows later, the
+       new window 5 matches it and takes its old length silently. Armed 200
+       windows later, window 205 sees it as 56 newer, never discards it, and
+       replay waits for ever.
+     - high
+     - With capture disabled and no descriptor queued there is no reference
+       number, and every record, including one already held, is discarded
+       without an error.
+     - bench runs ``gap_records`` and ``resets``, Protocol models
+   * - 12
+     - Firmware writes 9 as the next number in the gap before window 9, but
+       its enable comes after window 9 has begun. Capture starts at window 10
+       and labels it 9, so record 9 (40,000 periods) is applied after window
+       10, whose gap is 60,000, and the code ends 908 chips off (5,000 modulo
+       1,023). All numbers match, so nothing is flagged.
+     - high
+     - WINDOW_STARTS counts every window start. The ARM write carries the
+       count that firmware read and is refused under ARM_LATE if a window has
+       started since.
+     - bench run ``arming``, model check
+   * - 13
+     - Firmware stops draining dumps for 1 s. The ring fills and replay
+       stalls while 50 windows arrive, each needing a descriptor, and the
+       plan gives no queue depth and no rule for a full queue. With eight
+       entries about 42 windows and their gaps are lost, so every channel
+       resumes with wrong phases.
+     - high
+     - Four entries. The last free entry becomes a range entry that covers
+       wholly dropped windows by first and last number and total dropped
+       count. Each record in the range is applied in order as its own
+       extrapolation.
+     - bench runs ``overrun`` (behind a full result buffer) and
+       ``full_buffer``, model check
+   * - 14
+     - Window n is replayed and its record of 50,000 periods has arrived when
+       firmware asks for a hold to load a new satellite. A grant at the last
+       group's boundary needs phases for the end of window n, a grant after
+       the extrapolation phases for the start of window n + 1, and a grant
+       between groups mixes both. The grant bit cannot tell them apart, and a
+       wrong guess puts the code 224 chips off (12,500 modulo 1,023).
+     - medium
+     - HOLD_INFO shows the window number, the next group and whether the gap
+       is applied, stable during the hold, and defines each channel's time
+       reference.
+     - bench run ``state_access``, Protocol models, model check
+
+The bench runs ``full_buffer`` and ``gap_records`` and the Murphi model of the
+state RAM pipeline do not exist yet. Until they do, rows 3, 6, 11 and 13 rest on
+the RTL assertions, the message model, the model check and the runs ``resets``
+and ``overrun``. The global-route run that covers rows 8 and 9 has no run record
+yet.
