@@ -103,8 +103,9 @@ at least sixteen samples to fill, the buffer is always empty again before the
 next word arrives.
 
 The macros form four pairs, pair p being ``snap_ram``\ (2p) and
-``snap_ram``\ (2p + 1), so words 2p and 2p + 1 of every eight share a pair. Replay reads one word every four cycles and passes it to
-the lanes one quarter at a time.
+``snap_ram``\ (2p + 1), so words 2p and 2p + 1 of every eight share a pair.
+Replay reads one word every four cycles and passes it to the lanes one quarter
+at a time.
 
 .. list-table:: Replay read pipeline
    :header-rows: 1
@@ -208,8 +209,8 @@ of the next frame, so the extrapolator is busy from t\ :sub:`0` to
 t\ :sub:`0` + 1,027. A group of the next window may load channel k only after
 its extrapolated value has been written (k below ``done_count``), so channels 0
 to 5 can be loaded from cycle t\ :sub:`0` + 28. No other read of a channel may
-fall between the extrapolator's read and write of it. A testbench assertion
-checks that, and that each write follows its read by seven cycles. The frame and
+fall between the extrapolator's read and write of it. Assertions check that in
+every simulation, and that each write follows its read by seven cycles. The frame and
 the hold are also model-checked, as described in *Protocol models*.
 
 Gap extrapolator
@@ -501,7 +502,8 @@ the first sample with ``fe_window`` at 1 after a sample with it at 0, or after a
 core reset. The 8-bit count WINDOW_STARTS counts every start, whether capture is
 enabled or not. While capture is enabled, each window start takes the next
 sequence number (+1 modulo 256), windows dropped whole included. A window is
-sealed at the first ``fe_valid`` sample with ``fe_window`` at 0, or at once on
+sealed when ``fe_window`` falls, at the first ``fe_valid`` sample with it at 0,
+or at once on
 CTRL.CAPTURE_STOP, which also disables capture. Capture never starts inside a
 window.
 
@@ -653,8 +655,8 @@ state refers to. A window with no samples counts as replayed with no groups.
    * - started = 1, gap_applied = 1
      - the first period of the window after window_seq
    * - started = 1, gap_applied = 0
-     - for groups below next_group, the period after window_seq's last period
-       (samples and dropped). For the others, and the channels at or above C,
+     - for channels of groups below next_group, the period after window_seq's
+       last period (samples and dropped). For the others, and the channels at or above C,
        window_seq's first period.
 
 For a range entry, window_seq is the number of the record last applied, or the
@@ -679,8 +681,8 @@ An epoch timer counts SAMPLE_CYCLES core cycles per sample period (values below
 at each epoch's end, so pulses are 4,092 × SAMPLE_CYCLES cycles apart. The timer
 runs freely from the release of the core reset, counted from the first cycle
 after the reset synchronizer, so the first pulse comes 4,092 × SAMPLE_CYCLES
-cycles after it. It is unrelated to ``fe_valid``. ``irq`` is
-high while DUMP_READY or an error bit is pending and enabled in IRQ_ENABLE.
+cycles after it. It is unrelated to ``fe_valid``. ``irq`` is high while
+DUMP_READY or an error bit is pending and enabled in IRQ_ENABLE.
 
 Clocks and resets
 -----------------
@@ -725,7 +727,8 @@ accepts a transfer while the logic behind it is in reset.
    * - ``rst_n``
      - 80 ns
      - capture, WINDOW_STARTS, descriptors, gap register, sequencer, lanes,
-       extrapolator, dump pointers, epoch timer and every core register
+       extrapolator, dump pointers, epoch timer, and every core register to
+       its reset value
    * - ``reg_rst_n``
      - 80 ns
      - the port side: ``reg_ack``, the request in progress, the port's half
@@ -781,15 +784,17 @@ per replayed millisecond of one group (``bench_ms_cycles``).
    * - dump drain, 8 × ``N_LANES`` words over three macros
      - 16
      - 22
-   * - group switch, about 15 cycles, over four milliseconds
+   * - group switch over four milliseconds, about 15 cycles at six lanes and
+       19 at eight (one write-back and one load more per lane)
      - 3.75
-     - 3.75
+     - 4.75
    * - sum if every drain stalled the lanes
      - 1,042.75
-     - 1,048.75
+     - 1,049.75
 
 Since the lanes' dump registers let the drain overlap the next segment, the sum
-is an upper bound, and the goal holds at six and at eight lanes. The testbench's
+is an upper bound, and the goal is met with margin at six and at eight lanes.
+The workload run measures it. The testbench's
 workload prints ``FIGURE ms_cycles N``. N is the cycles from a window's replay
 start to its last record write, divided by the window's milliseconds times its
 number of groups, over a window of at least 4 ms and at least four groups.
