@@ -77,9 +77,9 @@ model check is the reference model's test, ``model/test_model.py``.
      - bench run ``overrun`` (two windows, slow replay, phases against the
        model after the next gap), model check
    * - 6
-     - Records paired with windows by position: one lost or repeated record
-       shifts every later gap by a window, and a record held on the link
-       through a core reset is applied to the wrong window.
+     - With records paired to windows by position, one lost or repeated
+       record shifts every later gap by a window, and a record held on the
+       link through a core reset is applied to the wrong window.
      - high
      - Pairing by sequence number, with older records discarded under
        GAP_STALE. Capture is enabled by firmware with the next window's number

@@ -467,14 +467,14 @@ ARM
      - EXPECTED_STARTS / WINDOW_STARTS
      - RW
      - 0
-     - written: the WINDOW_STARTS value that firmware read. Read: the current
-       WINDOW_STARTS.
+     - a write gives the WINDOW_STARTS value that firmware read, and a read
+       returns the current WINDOW_STARTS
    * - 7:0
      - NEXT_SEQ
      - RW
      - 0
-     - written: the sequence number of the next window to start. Read: the
-       number that the next window to start will get.
+     - a write gives the sequence number of the next window to start, and a
+       read returns the number that the next window to start will get
 
 A write is accepted only if EXPECTED_STARTS equals WINDOW_STARTS as it stood
 before the write's core cycle. It then enables capture, and the next window to

@@ -342,8 +342,8 @@ Dump record
      - tap 0 to 5, I and Q, 16-bit saturated
    * - 7
      - 31:22, 21:0
-     - code phase at the segment's first sample: chip index and fraction
-       bits 31:10
+     - code phase at the segment's first sample, the chip index and the
+       fraction's bits 31:10
 
 The sequence number is the descriptor's first sequence number. A saturated sum
 reads 0x7FFF or 0x8000, and no flag is kept. Record r (0 to 95), word w, is
