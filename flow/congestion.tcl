@@ -15,6 +15,8 @@ set_routing_layers -signal $signal_layers
 global_route -allow_congestion -verbose -congestion_report_file $results/4_congestion.rpt
 estimate_parasitics -global_routing
 set report $results/4_congestion_timing.rpt
-tee -file $report {report_wns -digits 3}
+tee -file $report {report_worst_slack -max -digits 3}
+tee -file $report -append {report_wns -digits 3}
 tee -file $report -append {report_tns -digits 3}
+tee -file $report -append {report_checks -path_delay max -group_path_count 10 -format end}
 tee -file $report -append {report_checks -path_delay max -fields {fanout cap slew} -digits 3}

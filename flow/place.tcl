@@ -13,7 +13,7 @@ proc read_constraints {period} {
   tee -variable messages [list read_sdc $::sdc_func]
   set unmatched [regexp -all -line {not found|does nothing|matches nothing|no objects} $messages]
   if {$unmatched > 0} {
-    error "$unmatched constraints in $::sdc_func match nothing"
+    error "constraints in $::sdc_func match nothing ($unmatched warnings)"
   }
 }
 read_constraints [lindex $periods 0]
@@ -69,6 +69,7 @@ foreach period $periods {
   set handle [open $report w]
   puts $handle "core_clk period $period ns"
   close $handle
+  tee -file $report -append {report_worst_slack -max -digits 3}
   tee -file $report -append {report_wns -digits 3}
   tee -file $report -append {report_tns -digits 3}
   tee -file $report -append {report_checks -path_delay max -group_path_count 10 -format end}
