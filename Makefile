@@ -56,8 +56,11 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/place.inputs
 $(LAYOUT_DIR)/4_congestion_timing.rpt: $(LAYOUT_DIR)/3_place.odb flow/congestion.tcl
 	$(call run_stage,flow/congestion.tcl,4_congestion)
 
+# the full-colour render is about 1 MB, so it is reduced to a palette for the repository
 $(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
-	IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+	IMAGE=$(abspath $(LAYOUT_DIR))/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | \
+	  tee $(LAYOUT_DIR)/picture.log
+	pngquant --force --quality 40-80 --output $@ $(LAYOUT_DIR)/placed.png
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \

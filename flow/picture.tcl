@@ -11,11 +11,10 @@ set image [env_or IMAGE $root_dir/doc/images/gbb_placed.png]
 file mkdir [file dirname $image]
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set microns_per_pixel [expr {double([$die dx]) / [$block getDbUnitsPerMicron] / [env_or IMAGE_WIDTH 720]}]
+set microns_per_pixel [expr {double([$die dx]) / [$block getDbUnitsPerMicron] / [env_or IMAGE_WIDTH 1000]}]
 
 save_image -resolution $microns_per_pixel \
   -display_option {Layers/* false} \
-  -display_option {Layers/TopMetal1 true} \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   $image
