@@ -47,19 +47,6 @@ set_input_delay {*}$port_reference -min 0.0 $register_inputs
 set_output_delay {*}$port_reference -max [expr {0.45 * $port_period}] $register_outputs
 set_output_delay {*}$port_reference -min 0.0 $register_outputs
 
-# scan data
-# chains 0 to 6 run on the core clock and chain 7 on the port clock
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_in
-set_input_delay {*}$core_reference -min 0.0 $core_scan_in
-set_output_delay {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_out
-set_output_delay {*}$core_reference -min 0.0 $core_scan_out
-set_input_delay {*}$port_reference -max [expr {0.40 * $port_period}] [get_ports {scan_in[7]}]
-set_input_delay {*}$port_reference -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$port_reference -max [expr {0.40 * $port_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$port_reference -min 0.0 [get_ports {scan_out[7]}]
-
 # clock crossings
 # core_clk and port_clk are asynchronous: every path between them ends at a two-flop synchronizer or is data that a synchronized handshake holds still, so it is bounded to one core period at 135.04 MHz
 set_max_delay 7.41 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]

@@ -20,7 +20,11 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] gbb_common.sdc]
 
 # scan ports
-# scan data moves only in shift, which the shift mode times; the scan inputs are bounded rather than cut so that the chain heads stay timed
+set_input_delay 0.0 -clock core_clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 0.0 -clock port_clk [get_ports {scan_in[7]}]
+set_output_delay 0.0 -clock core_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay 0.0 -clock port_clk [get_ports {scan_out[7]}]
+# scan data moves only in shift, which the shift mode times; here the scan inputs keep a zero delay under a bound rather than a cut, so that the chain heads stay timed
 set_max_delay 7.41 -from [get_ports {scan_in[*]}]
 # scan outputs carry chain data only in shift
 set_false_path -to [get_ports {scan_out[*]}]
