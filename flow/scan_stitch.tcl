@@ -163,6 +163,19 @@ dict for {chain ordered} $chains {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+
+  # start at the end nearer the scan input pin
+  set pin [$scan_in getBBox]
+  if {[$pin xMax] > [$pin xMin] || [$pin yMax] > [$pin yMin]} {
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [lindex $ordered 0 0] first_x first_y
+    lassign [lindex $ordered end 0] last_x last_y
+    if {abs($last_x - $pin_x) + abs($last_y - $pin_y) < abs($first_x - $pin_x) + abs($first_y - $pin_y)} {
+      set ordered [lreverse $ordered]
+    }
+  }
+
   set position 0
   foreach unit $ordered {
     foreach inst [lindex $unit 1] {
