@@ -1,7 +1,10 @@
 lassign $argv netlist stages out scan
 set root [pwd]
 set design_json [expr {[info exists env(DESIGN_JSON)] ? $env(DESIGN_JSON) : "design.json"}]
-set lanes [expr {[info exists env(N_LANES)] ? $env(N_LANES) : 6}]
+set parameters {}
+if {[info exists env(N_LANES)] && $env(N_LANES) ne ""} {
+  set parameters [list -G N_LANES=$env(N_LANES)]
+}
 set threads [expr {[info exists env(EQUIV_THREADS)] ? $env(EQUIV_THREADS) : 4}]
 set wall [expr {[info exists env(EQUIV_WALL_S)] ? $env(EQUIV_WALL_S) : 3600}]
 
@@ -34,8 +37,18 @@ set remove {}
 if {$scan eq "scan"} {
   set remove [list --remove-port scan_out]
 }
-exec gatesyn ref --top $top {*}$lib_words -G N_LANES=$lanes {*}$remove \
+exec gatesyn ref --top $top {*}$lib_words {*}$parameters {*}$remove \
   --findings $work/in/ref.findings -o $work/in/ref.v {*}$rtl_files >@stdout 2>@stderr
+
+# an x that the rtl leaves open (a read past an array's end) may take any value in the netlist
+set golden_x free
+set handle [open $work/in/ref.findings]
+foreach line [split [read $handle] \n] {
+  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
+    set golden_x dont_care
+  }
+}
+close $handle
 
 # candidate
 # after scan stitching the scan outputs carry chain data that the rtl ties low, so the port is taken off the netlist too
@@ -59,7 +72,7 @@ set handle [open [file join [file dirname [info script]] equiv_job.yaml]]
 set job [read $handle]
 close $handle
 set quoted [join [lmap library $libraries { format '%s' $library }] ", "]
-set job [string map [list @TOP@ $top @LIBERTY@ $quoted @THREADS@ $threads @WALL@ $wall] $job]
+set job [string map [list @TOP@ $top @LIBERTY@ $quoted @THREADS@ $threads @WALL@ $wall @GOLDEN_X@ $golden_x] $job]
 set handle [open $work/job.yaml w]
 puts -nonewline $handle $job
 close $handle

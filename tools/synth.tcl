@@ -7,7 +7,7 @@ proc setting {name default} {
 
 set design_json [setting DESIGN_JSON design.json]
 set out [setting SYNTH_OUT build/synth]
-set lanes [setting N_LANES 6]
+set lanes [setting N_LANES ""]
 set threads [setting SYNTH_THREADS 4]
 set ::CORE_PERIOD [setting CORE_PERIOD 7.41]
 file mkdir $out
@@ -44,7 +44,12 @@ unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # design
-read_rtl -top $top -parameter N_LANES=$lanes {*}$rtl_files
+# N_LANES overrides the rtl's own default only for trial builds, since sign-off elaborates the rtl as written
+set parameters {}
+if {$lanes ne ""} {
+  set parameters [list -parameter N_LANES=$lanes]
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 set_thread_count $threads
 set_reset_inputs {rst_n reg_rst_n}
 
@@ -84,7 +89,7 @@ foreach cell [get_cells *] {
   }
 }
 set handle [open $out/$top.counts.txt w]
-puts $handle "n_lanes\t$lanes"
+puts $handle "n_lanes\t[expr {$lanes eq "" ? "rtl default" : $lanes}]"
 puts $handle "period_ns\t$::CORE_PERIOD"
 dict for {kind count} $counts {
   puts $handle "$kind\t$count"

@@ -10,7 +10,7 @@ PNR := $(PNR_TOOL) -exit
 SIM := $(SIM_TOOL) sim
 
 # synthesis
-N_LANES ?= 6
+N_LANES ?=
 SYNTH_PERIOD ?= 7.41
 SYNTH_THREADS ?= 4
 SYNTH_DIR ?= build/synth
