@@ -234,10 +234,9 @@ module gbb_tb;
           fail("epoch high for two cycles");
         if (last_epoch < 0) begin
           if (sample_cycles_since == core_release_cycle) begin
-            longint after = cycle - core_release_cycle;
             epochs_checked++;
-            if (after < epoch_length(32) || after > epoch_length(32) + 6)
-              fail($sformatf("first epoch %0d cycles after reset, expected %0d", after, epoch_length(32)));
+            if (cycle - core_release_cycle < epoch_length(32) || cycle - core_release_cycle > epoch_length(32) + 6)
+              fail($sformatf("first epoch %0d cycles after reset, expected %0d", cycle - core_release_cycle, epoch_length(32)));
           end
         end else if (last_epoch >= sample_cycles_since) begin
           epochs_checked++;
@@ -263,11 +262,13 @@ module gbb_tb;
   bit [31:0] port_result;
 
   initial begin
+    bit [44:0] request;
+    int waited;
     forever begin
       @(negedge reg_clk);
       if (port_requests.size() > 0 && !port_lock) begin
-        bit [44:0] request = port_requests.pop_front();
-        int waited = 0;
+        request = port_requests.pop_front();
+        waited = 0;
         port_lock = 1;
         reg_req = 1;
         reg_we = request[44];
@@ -552,24 +553,26 @@ module gbb_tb;
           int first = expected_group * lanes;
           int last = first + lanes;
           int segments = (w.kept + SEGMENT_SAMPLES - 1) / SEGMENT_SAMPLES;
-          record_t block [9][$];
+          chan_t running [8];
+          bit active [8];
           if (last > w.channels)
             last = w.channels;
           for (int ch = first; ch < last; ch++) begin
-            chan_t s = pre_state(ch, expected_window);
-            if (s[111:106] != 0) begin
-              for (int m = 0; m < segments; m++) begin
-                int count = w.kept - m * SEGMENT_SAMPLES;
-                if (count > SEGMENT_SAMPLES)
-                  count = SEGMENT_SAMPLES;
-                block[m].push_back(correlate(w, m * SEGMENT_SAMPLES, count, ch, m, s));
+            running[ch - first] = pre_state(ch, expected_window);
+            active[ch - first] = running[ch - first][111:106] != 0;
+          end
+          for (int m = 0; m < segments; m++) begin
+            int count = w.kept - m * SEGMENT_SAMPLES;
+            if (count > SEGMENT_SAMPLES)
+              count = SEGMENT_SAMPLES;
+            for (int ch = first; ch < last; ch++)
+              if (active[ch - first]) begin
+                chan_t s = running[ch - first];
+                expected.push_back(correlate(w, m * SEGMENT_SAMPLES, count, ch, m, s));
+                running[ch - first] = s;
               end
-            end
           end
           expected_group++;
-          for (int m = 0; m < segments; m++)
-            for (int r = 0; r < block[m].size(); r++)
-              expected.push_back(block[m][r]);
           if (expected.size() > 0)
             return 1;
         end
