@@ -351,7 +351,7 @@ module gbb_tb;
         fail($sformatf("register 0x%03h reads %h, expected %h (mask %h)", addr, data, expected, mask));
     endtask
 
-    task automatic status_wait(int bit_index, bit value, int limit_us = 2000);
+    task automatic status_wait(int bit_index, bit value, int limit_us = 500);
       bit [31:0] data;
       realtime limit = $realtime + limit_us * 1000.0;
       do begin
@@ -401,9 +401,15 @@ module gbb_tb;
       return gap_queue.size() == 0 && gap_valid == 0 && gap_ready === 1'b1;
     endfunction
 
-    task automatic gap_drain();
-      while (gap_queue.size() > 0 || gap_valid)
+    task automatic gap_drain(int limit_us = 1000);
+      realtime limit = $realtime + limit_us * 1000.0;
+      while (gap_queue.size() > 0 || gap_valid) begin
         @(negedge clk);
+        if ($realtime > limit) begin
+          fail($sformatf("gap record %h not taken", gap_data));
+          return;
+        end
+      end
     endtask
 
     // reference model of the channel states along the sequence of captured windows
@@ -598,9 +604,15 @@ module gbb_tb;
       return count;
     endfunction
 
-    task automatic records_wait();
-      while (records_outstanding() != 0)
+    task automatic records_wait(int limit_us = 1000);
+      realtime limit = $realtime + limit_us * 1000.0;
+      while (records_outstanding() != 0) begin
         core_cycles(20);
+        if ($realtime > limit) begin
+          fail($sformatf("%0d records did not arrive", records_outstanding()));
+          return;
+        end
+      end
     endtask
 
     function automatic void check_record(bit [31:0] words[8]);
@@ -656,7 +668,7 @@ module gbb_tb;
     endtask
 
     // waits until every expected record is read and the link and replay are quiet
-    task automatic wait_idle(int limit_us = 3000);
+    task automatic wait_idle(int limit_us = 1000);
       bit [31:0] data;
       int quiet = 0;
       realtime limit = $realtime + limit_us * 1000.0;
@@ -1048,9 +1060,8 @@ module gbb_tb;
       reader_on = 1;
 
       w = new_window(1500, 1);
-      queue_gap(w, 5);
-      core_cycles(100);
       send_window(w);
+      queue_gap(w, 5);
       wait_idle();
 
       waiting = new_window(800, 1);
@@ -1130,6 +1141,18 @@ module gbb_tb;
       hold_take(info);
       if (info[17:16] != 2'b11 || info[7:0] != 8'(w.seq))
         fail($sformatf("HOLD_INFO %h after the reset", info));
+      states_check_all(lanes, 2);
+      hold_release(info);
+
+      // a record that arrives before its window starts waits for it
+      w = new_window(1100, 1);
+      queue_gap(w, 21);
+      gap_drain();
+      core_cycles(100);
+      send_window(w);
+      wait_idle();
+      errors_expect(0);
+      hold_take(info);
       states_check_all(lanes, 2);
       hold_release(info);
     endtask
