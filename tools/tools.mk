@@ -36,3 +36,8 @@ equiv-synth: $(SYNTH_NETLIST)
 
 # a netlist after the flow, whose scan outputs now carry the chains: $(call equiv-layout,NETLIST,FOLDER)
 equiv-layout = $(EQUIV) $(1) $(SYNTH_STAGES) $(2) scan
+
+# the placed netlist of the layout flow, with its scan chains stitched (after make place)
+.PHONY: equiv-place
+equiv-place:
+	$(call equiv-layout,$(LAYOUT_DIR)/3_place.v,$(LAYOUT_DIR)/equiv)
