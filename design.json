@@ -20,24 +20,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.637, "target_ns": 7.41},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.637,
+      "target_ns": 7.637
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gbb_tb",
-    "files": ["tb/gbb_tb.sv"],
+    "files": [
+      "tb/gbb_model_pkg.sv",
+      "tb/gbb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=overrun",
+      "+test=gap_link",
+      "+test=state_access",
+      "+test=arming",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=saturation",
+      "+test=irq_epoch"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gbb_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gbb_func.sdc"]},
-  "goal": {"figure": "bench_ms_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gbb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ms_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

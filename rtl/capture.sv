@@ -1,5 +1,5 @@
 module capture #(
-  parameter int N_LANES = 6,
+  parameter int N_LANES = 4,
   localparam int N_REPEATERS = (N_LANES + 1) / 2
 ) (
   input  logic                         clk,

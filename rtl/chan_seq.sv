@@ -1,5 +1,5 @@
 module chan_seq #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 4
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -386,7 +386,7 @@ module chan_seq #(
       segment_length <= remaining > 16'd4092 ? 13'd4092 : remaining[12:0];
     end
     if (wb_take) begin
-      wb_data <= lane_state[write_index];
+      wb_data <= write_index < 4'(N_LANES) ? lane_state[write_index] : 128'd0;
       wb_addr <= group_base[7:0] + 8'(write_index);
     end
   end

@@ -1,5 +1,5 @@
 module core_regs #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

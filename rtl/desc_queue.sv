@@ -161,8 +161,9 @@ module desc_queue (
   logic        discard;
   logic        last_of_entry;
 
-  assign ref_valid = count != 3'd0 || capture_enabled;
-  assign ref_seq = count != 3'd0 ? first_seq[head] : next_seq;
+  // a window that opened last cycle is in neither the queue nor next_seq yet, so it is named here
+  assign ref_valid = count != 3'd0 || win_open || capture_enabled;
+  assign ref_seq = count != 3'd0 ? first_seq[head] : win_open ? win_seq : next_seq;
   assign ref_open = count != 3'd0 && !sealed[head] && first_seq[head] == last_seq[head];
   assign distance = record_seq - ref_seq;
 

@@ -78,7 +78,7 @@ module reg_port (
       if (state == P_IDLE) begin
         reg_rdata <= 32'd0;
       end else if (state == P_DATA) begin
-        reg_rdata <= dump_rdata[data_macro];
+        reg_rdata <= data_macro == 2'd3 ? 32'd0 : dump_rdata[data_macro];
       end else if (state == P_CORE && xfer_req && ack_seen) begin
         reg_rdata <= xfer_rdata;
       end

@@ -1,5 +1,5 @@
 module result_buf #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -225,7 +225,7 @@ module result_buf #(
       if (drain_word == 3'd0) begin
         slot_data[j] <= {drain_base + 8'(lane), drain_seq, drain_ms, drain_samples};
       end else begin
-        slot_data[j] <= dump_word[lane];
+        slot_data[j] <= {1'b0, lane} < 4'(N_LANES) ? dump_word[lane] : 32'd0;
       end
     end
   end
