@@ -218,7 +218,12 @@ module capture #(
         pack <= {60'd0, in_nibble};
         pack_word <= head_word;
       end else begin
-        pack[4 * nibble_index +: 4] <= in_nibble;
+        // constant slices, because the netlist form of a variable-offset write loses every nibble above the first
+        for (int n = 0; n < 16; n++) begin
+          if (nibble_index == 4'(n)) begin
+            pack[4 * n +: 4] <= in_nibble;
+          end
+        end
       end
     end
   end
