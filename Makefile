@@ -8,7 +8,7 @@ include tools/pnr.mk
 LAYOUT_DIR ?= build/pnr
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= constraints/gbb_func.sdc
-THREADS ?= 4
+THREADS ?= 8
 PICTURE := doc/images/gbb_placed.png
 
 export NETLIST := $(abspath $(NETLIST))
@@ -25,7 +25,8 @@ run_stage = start=$$(date +%s) && $(LAYOUT) $(1) 2>&1 | tee $(LAYOUT_DIR)/$(2).l
 
 FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc $(wildcard flow/scan_*.tcl)
+PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc \
+  $(wildcard flow/scan_*.tcl)
 
 .PHONY: floorplan pdn place congestion pictures check-floorplan clean FORCE
 

@@ -2,21 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 read_db $results/2_pdn.odb
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-
-# a constraint that matches nothing stops the run
-proc read_constraints {period} {
-  set ::CORE_PERIOD $period
-  set ::env(CORE_PERIOD) $period
-  tee -variable messages [list read_sdc $::sdc_func]
-  set unmatched [regexp -all -line {not found|does nothing|matches nothing|no objects} $messages]
-  if {$unmatched > 0} {
-    error "constraints in $::sdc_func match nothing ($unmatched warnings)"
-  }
-}
-read_constraints [lindex $periods 0]
+read_libraries
+read_constraints $repair_period
 source $rc_script
 set_routing_layers -signal $signal_layers
 
@@ -27,7 +14,12 @@ if {[file exists $scan_swap]} {
   global_connect
 }
 
+# Timing-driven placement may buffer the net between the two stages of a synchronizer, which hides the
+# pair from the scan stitch, so those nets are held while the cells are placed.
+set synchronizer_nets [get_nets *.meta]
+set_dont_touch $synchronizer_nets
 global_placement -timing_driven -density $place_density
+unset_dont_touch $synchronizer_nets
 
 set scan_stitch $flow_dir/scan_stitch.tcl
 if {[file exists $scan_stitch]} {
@@ -42,9 +34,10 @@ if {[string trim $setup_messages] ne ""} {
   error "constraint check failed"
 }
 
-
+# timing repair at the slow corner, then legalization
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 file delete $results/3_place_check.rpt
 check_placement -verbose -report_file_name $results/3_place_check.rpt
@@ -58,20 +51,6 @@ write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
 
-# slow-corner timing at each period
 estimate_parasitics -placement
 report_design_area
-foreach period $periods {
-  if {$period != [lindex $periods 0]} {
-    read_constraints $period
-  }
-  set report $results/3_place_timing_$period.rpt
-  set handle [open $report w]
-  puts $handle "core_clk period $period ns"
-  close $handle
-  tee -file $report -append {report_worst_slack -max -digits 3}
-  tee -file $report -append {report_wns -digits 3}
-  tee -file $report -append {report_tns -digits 3}
-  tee -file $report -append {report_checks -path_delay max -group_path_count 10 -format end}
-  tee -file $report -append {report_checks -path_delay max -fields {fanout cap slew} -digits 3}
-}
+report_periods 3_place

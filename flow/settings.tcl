@@ -26,6 +26,7 @@ set slow_libs [list \
   $kit/sg13g2_sram/lib/${snap_macro}_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${dump_macro}_slow_1p08V_125C.lib]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/timing.tcl
 
 # floorplan
 set site CoreSite
@@ -53,6 +54,8 @@ set metal5_spacing 9.34
 set topmetal1_width 4.0
 set topmetal1_pitch 90.0
 
-# placement
+# placement and timing repair
+# The layout is repaired at the faster revision's period and reported at both periods.
 set place_density 0.62
 set periods {7.637 7.41}
+set repair_period [env_or REPAIR_PERIOD 7.41]
