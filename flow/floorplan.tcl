@@ -158,6 +158,13 @@ for {set pair 0} {$pair < 3} {incr pair} {
 set y [expr {$core_y0 + 2 * $dump_height + $dump_channel}]
 create_blockage -region [list [expr {$east_x - $side_halo}] $y $core_x1 [expr {$y + $back_to_back_gap}]]
 
+# state channel mouth
+# Every wire of the state pair leaves its channel by the west mouth, where the placer also crowds the
+# extrapolator. A soft blockage keeps the first stretch of the channel for those wires.
+set channel_y0 [expr {$core_y1 - $snap_height - $state_channel}]
+set channel_y1 [expr {$core_y1 - $snap_height}]
+create_blockage -region [list [expr {$east_x - $side_halo}] $channel_y0 [expr {$east_x + $state_mouth_depth}] $channel_y1] -soft
+
 # pins by edge
 set band_x0 [expr {$west_edge + 20.0}]
 set band_x1 [expr {$east_x - 20.0}]

@@ -38,6 +38,7 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set snap_channel 60.0
 set state_channel 90.0
+set state_mouth_depth 200.0
 set dump_channel 60.0
 set back_to_back_gap 10.0
 set pin_side_halo 2.0
