@@ -27,13 +27,15 @@ FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc \
   $(wildcard flow/scan_*.tcl)
+STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc
 
-.PHONY: floorplan pdn place congestion pictures check-floorplan clean FORCE
+.PHONY: floorplan pdn place congestion cts pictures check-floorplan clean FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 congestion: $(LAYOUT_DIR)/4_congestion_timing.rpt
+cts: $(LAYOUT_DIR)/4_cts.odb
 pictures: $(PICTURE)
 
 $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
@@ -56,6 +58,9 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/place.inputs
 
 $(LAYOUT_DIR)/4_congestion_timing.rpt: $(LAYOUT_DIR)/3_place.odb flow/congestion.tcl
 	$(call run_stage,flow/congestion.tcl,4_congestion)
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(STAGE_INPUTS)
+	$(call run_stage,flow/cts.tcl,4_cts)
 
 # the full-colour render is about 1 MB, so it is reduced to a palette for the repository
 $(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl

@@ -25,6 +25,10 @@ set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${snap_macro}_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${dump_macro}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${snap_macro}_fast_1p32V_m55C.lib \
+  $kit/sg13g2_sram/lib/${dump_macro}_fast_1p32V_m55C.lib]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source $flow_dir/timing.tcl
 
@@ -60,3 +64,13 @@ set topmetal1_pitch 90.0
 set place_density 0.62
 set periods {7.637 7.41}
 set repair_period [env_or REPAIR_PERIOD 7.41]
+
+# clock tree
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_buffer_distance 200.0
+set clock_max_skew 0.15
+set hold_margin 0.03
+set sram_hold_margin 0.1
+

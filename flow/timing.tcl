@@ -50,3 +50,10 @@ proc report_periods {stage} {
   read_constraints $::repair_period
 }
 
+# hold repair, with a wider margin at the SRAMs' inputs given as extra uncertainty at their clock pins
+proc repair_hold {} {
+  set clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "is_clock"]
+  set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin - $::hold_margin}] $clock_pins
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_clock_uncertainty -hold $clock_pins
+}
