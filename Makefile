@@ -29,13 +29,15 @@ PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) con
   $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc
 
-.PHONY: floorplan pdn place congestion cts pictures check-floorplan clean FORCE
+.PHONY: floorplan pdn place congestion cts global-route route pictures check-floorplan clean FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 congestion: $(LAYOUT_DIR)/4_congestion_timing.rpt
 cts: $(LAYOUT_DIR)/4_cts.odb
+global-route: $(LAYOUT_DIR)/5_global_route.odb
+route: $(LAYOUT_DIR)/6_route.odb
 pictures: $(PICTURE)
 
 $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
@@ -61,6 +63,12 @@ $(LAYOUT_DIR)/4_congestion_timing.rpt: $(LAYOUT_DIR)/3_place.odb flow/congestion
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(STAGE_INPUTS)
 	$(call run_stage,flow/cts.tcl,4_cts)
+
+$(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(STAGE_INPUTS)
+	$(call run_stage,flow/global_route.tcl,5_global_route)
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_global_route.odb flow/route.tcl $(STAGE_INPUTS)
+	$(call run_stage,flow/route.tcl,6_route)
 
 # the full-colour render is about 1 MB, so it is reduced to a palette for the repository
 $(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl

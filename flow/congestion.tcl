@@ -9,7 +9,10 @@ set ::CORE_PERIOD [lindex $periods 0]
 set ::env(CORE_PERIOD) $::CORE_PERIOD
 read_sdc $sdc_func
 source $rc_script
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $route_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route as a congestion estimate, nothing is written back
 global_route -allow_congestion -verbose -congestion_report_file $results/4_congestion.rpt

@@ -30,6 +30,7 @@ set fast_libs [list \
   $kit/sg13g2_sram/lib/${snap_macro}_fast_1p32V_m55C.lib \
   $kit/sg13g2_sram/lib/${dump_macro}_fast_1p32V_m55C.lib]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 source $flow_dir/timing.tcl
 
 # floorplan
@@ -74,3 +75,13 @@ set clock_max_skew 0.15
 set hold_margin 0.03
 set sram_hold_margin 0.1
 
+# routing
+# Wires start on Metal2 because Metal1 carries the rails and the cells' pins.
+set route_layers Metal2-Metal5
+# Global routing sees every track. The pin channels were sized for three quarters of the horizontal
+# tracks, and any derating of Metal2 or Metal3 overflowed their mouths.
+set layer_adjustments [env_or LAYER_ADJUSTMENTS {Metal2 0 Metal3 0 Metal4 0 Metal5 0}]
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
