@@ -16,11 +16,14 @@ set threads [env_or THREADS 4]
 file mkdir $results
 
 # libraries
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The technology and cell views are the platform's, as sign-off reads them. Its technology LEF names other
+# via rules for TopVia1 than the kit's, so a layout made with the kit's cannot be read there.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set snap_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set dump_macro RM_IHPSG13_2P_256x32_c2_bm_bist
-set macro_lefs [list $kit/sg13g2_sram/lef/$snap_macro.lef $kit/sg13g2_sram/lef/$dump_macro.lef]
+set macro_lefs [list $platform_dir/lef/$snap_macro.lef $kit/sg13g2_sram/lef/$dump_macro.lef]
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${snap_macro}_slow_1p08V_125C.lib \
@@ -29,8 +32,8 @@ set fast_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${snap_macro}_fast_1p32V_m55C.lib \
   $kit/sg13g2_sram/lib/${dump_macro}_fast_1p32V_m55C.lib]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 source $flow_dir/timing.tcl
 
 # floorplan
