@@ -33,6 +33,44 @@ add_pdn_connect -grid macros -layers {Metal4 Metal5}
 
 pdngen
 
+# overlapping TopVia1 arrays
+# Where a stripe that the grid builder adds beside the dump macros ends on a Metal5 stripe, its clipped via
+# array overlaps the rail's via stack of the same net, which the router counts as a cut short.
+# The smaller array of such a pair is removed.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set columns {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      set y0 inf
+      set y1 -inf
+      foreach cut [$via getBoxes] {
+        if {[[$cut getTechLayer] getName] eq "TopVia1"} {
+          set y0 [expr {min($y0, $y + [$cut yMin])}]
+          set y1 [expr {max($y1, $y + [$cut yMax])}]
+        }
+      }
+      dict lappend columns $x [list $y0 $y1 $box]
+    }
+  }
+  dict for {x arrays} $columns {
+    set arrays [lsort -real -index 0 $arrays]
+    for {set i 1} {$i < [llength $arrays]} {incr i} {
+      lassign [lindex $arrays [expr {$i - 1}]] lower_y0 lower_y1 lower
+      lassign [lindex $arrays $i] upper_y0 upper_y1 upper
+      if {$upper_y0 < $lower_y1} {
+        set smaller [expr {$lower_y1 - $lower_y0 < $upper_y1 - $upper_y0 ? $lower : $upper}]
+        puts "pdn: removed an overlapping TopVia1 array of $name at x [expr {$x / double([$block getDbUnitsPerMicron])}]"
+        odb::dbSBox_destroy $smaller
+      }
+    }
+  }
+}
+
 # every supply pin on a net, every net one connected grid
 set block [ord::get_db_block]
 set loose 0
