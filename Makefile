@@ -9,7 +9,9 @@ LAYOUT_DIR ?= build/pnr
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= constraints/gbb_func.sdc
 THREADS ?= 8
+PYTHON_EXE ?= python3
 PICTURE := doc/images/gbb_placed.png
+ROUTED_PICTURE := doc/images/gbb_routed.png
 
 export NETLIST := $(abspath $(NETLIST))
 export SDC_FUNC := $(abspath $(SDC_FUNC))
@@ -29,7 +31,7 @@ PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) con
   $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc
 
-.PHONY: floorplan pdn place congestion cts global-route route pictures check-floorplan clean FORCE
+.PHONY: floorplan pdn place congestion cts global-route route gds pictures check-floorplan clean FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -38,7 +40,8 @@ congestion: $(LAYOUT_DIR)/4_congestion_timing.rpt
 cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_global_route.odb
 route: $(LAYOUT_DIR)/6_route.odb
-pictures: $(PICTURE)
+gds: $(LAYOUT_DIR)/gbb.gds
+pictures: $(PICTURE) $(ROUTED_PICTURE)
 
 $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	@$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -70,11 +73,20 @@ $(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_global_route.odb flow/route.tcl $(STAGE_INPUTS)
 	$(call run_stage,flow/route.tcl,6_route)
 
+$(LAYOUT_DIR)/gbb.gds: $(LAYOUT_DIR)/6_route.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT_DIR)/gbb_routed.def --output $@ 2>&1 | \
+	  tee $(LAYOUT_DIR)/gds.log
+
 # the full-colour render is about 1 MB, so it is reduced to a palette for the repository
 $(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	IMAGE=$(abspath $(LAYOUT_DIR))/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | \
 	  tee $(LAYOUT_DIR)/picture.log
 	pngquant --force --quality 40-80 --output $@ $(LAYOUT_DIR)/placed.png
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/6_route.odb flow/picture.tcl
+	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/routed.png WIRES=1 IMAGE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/routed_picture.log
+	pngquant --force --quality 20-50 --output $@ $(LAYOUT_DIR)/routed.png
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \

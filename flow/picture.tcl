@@ -5,7 +5,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $results/3_place.def
+read_def [env_or LAYOUT $results/3_place.def]
 
 set image [env_or IMAGE $root_dir/doc/images/gbb_placed.png]
 file mkdir [file dirname $image]
@@ -13,8 +13,16 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set microns_per_pixel [expr {double([$die dx]) / [$block getDbUnitsPerMicron] / [env_or IMAGE_WIDTH 1000]}]
 
-save_image -resolution $microns_per_pixel \
-  -display_option {Layers/* false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  $image
+# placed cells alone, or the signal wires over them without the supply grid
+if {[env_or WIRES 0]} {
+  save_image -resolution $microns_per_pixel \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $image
+} else {
+  save_image -resolution $microns_per_pixel \
+    -display_option {Layers/* false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    $image
+}
