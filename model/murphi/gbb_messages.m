@@ -27,7 +27,7 @@ type
 
   replay_t: enum {Waiting, Loaded, Boundary};
 
-  -- Unknown: firmware must rewrite it; Fresh: first sample of the next window processed
+  -- the sample instant a channel refers to, fresh being the first period of the next window processed
   reference_t: enum {Unknown, Fresh, AtStart, AtEnd};
   position_t: record
     reference: reference_t;
@@ -56,6 +56,7 @@ var
 
   -- sequencer, lanes and result buffer
   channels: count_t;
+  window_channels: count_t;
   replay: replay_t;
   next_group: group_count_t;
   lane_known: array [lane_t] of boolean;
@@ -65,6 +66,7 @@ var
   extrap_busy: boolean;
   extrap_group: group_t;
   extrap_entry: descriptor_t;
+  extrap_channels: count_t;
 
   -- hold and register state
   hold_req: boolean;
@@ -88,7 +90,7 @@ var
 
 function group_count(): group_count_t;
 begin
-  return (channels + LANES - 1) / LANES;
+  return (window_channels + LANES - 1) / LANES;
 end;
 
 function lane_channel(group: group_count_t; lane: lane_t): count_t;
@@ -98,7 +100,7 @@ end;
 
 function group_active(group: group_count_t; lane: lane_t): boolean;
 begin
-  return lane_channel(group, lane) < channels;
+  return lane_channel(group, lane) < window_channels;
 end;
 
 -- a lane loads a channel only once the extrapolator has written it
@@ -140,7 +142,7 @@ begin
   elsif info_gap_applied then
     p.reference := AtStart;
     p.window := next_of(info_seq);
-  elsif c < channels & c / LANES < info_next_group then
+  elsif c < window_channels & c / LANES < info_next_group then
     p.reference := AtEnd;
     p.window := info_seq;
   else
@@ -231,6 +233,7 @@ end;
 procedure clear_replay();
 begin
   replay := Waiting;
+  undefine window_channels;
   undefine next_group;
   undefine lane_known;
 end;
@@ -279,6 +282,7 @@ begin
   extrap_busy := false;
   undefine extrap_group;
   undefine extrap_entry;
+  undefine extrap_channels;
   hold_req := false;
   hold_grant := false;
   clear_info();
@@ -316,7 +320,7 @@ ruleset ring_free: boolean do
       error "window start while a window is being captured";
     end;
 
-    -- numbers come round to the oldest waiting window: capture stops and TIME_LOST is set
+    -- the numbers have come round to the oldest waiting window, so capture stops with TIME_LOST
     if capture_enabled & queued > 0 & next_seq = queue[0].first_seq then
       capture_enabled := false;
       undefine next_seq;
@@ -404,11 +408,13 @@ end;
 
 -- sequencer
 
+-- the channel count is taken here and holds for the window's groups and its extrapolation
 rule "replay starts"
   queued > 0 & queue[0].samples & queue[0].sealed & replay = Waiting & !hold_req
 ==>
 begin
   resolve_fresh(queue[0].first_seq);
+  window_channels := channels;
   info_started := true;
   info_seq := queue[0].first_seq;
   info_gap_applied := false;
@@ -476,8 +482,11 @@ rule "extrapolation starts"
   & (!queue[0].samples -> replay = Waiting)
 ==>
 begin
-  if !queue[0].samples then
+  if queue[0].samples then
+    extrap_channels := window_channels;
+  else
     resolve_fresh(queue[0].opening_seq);
+    extrap_channels := 0;
   end;
   extrap_entry := queue[0];
   extrap_busy := true;
@@ -508,11 +517,11 @@ begin
     case Unknown:
     case AtStart:
       assert position[c].window = extrap_entry.opening_seq "gap applied at the wrong time";
-      assert !extrap_entry.samples | c >= channels "replayed channel missed its replay";
+      assert c >= extrap_channels "replayed channel missed its replay";
       position[c].window := next_of(extrap_entry.last_seq);
     case AtEnd:
       assert position[c].window = extrap_entry.last_seq "gap applied to another window";
-      assert extrap_entry.samples & c < channels "samples applied twice";
+      assert c < extrap_channels "samples applied twice";
       position[c].reference := AtStart;
       position[c].window := next_of(extrap_entry.last_seq);
     else
@@ -532,6 +541,7 @@ begin
     extrap_busy := false;
     undefine extrap_group;
     undefine extrap_entry;
+    undefine extrap_channels;
   else
     extrap_group := extrap_group + 1;
   end;
@@ -579,10 +589,7 @@ ruleset count: count_t do
     hold_grant & (count = 1 | count = 3) & channels != count
   ==>
   begin
-    -- a window between its replay start and its gap keeps the count it was replayed with
-    if !info_started | info_gap_applied then
-      channels := count;
-    end;
+    channels := count;
   end;
 end;
 

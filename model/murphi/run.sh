@@ -1,7 +1,4 @@
 #!/bin/bash
-# Checks the protocol models. Arguments name other model files (default: both models here).
-# Exits nonzero when a model fails to build, runs out of time or finds an error.
-
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -10,6 +7,7 @@ build=${MODEL_BUILD:-$root/build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_SECONDS:-300}
 
+# model files to check instead of both models here
 if [ $# -gt 0 ]; then
   models=("$@")
 else

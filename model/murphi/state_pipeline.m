@@ -77,7 +77,7 @@ begin
   return g * LANES + lane;
 end;
 
--- value a channel holds at the start of window w, and after its replay
+-- value of a channel at the start of window w, one more after its replay
 function start_value(w: window_t): value_t;
 begin
   return (2 * w) % VALUE_MOD;
