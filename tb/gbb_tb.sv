@@ -1484,12 +1484,112 @@ module gbb_tb;
       end
     endtask
 
+    // port transfers timed in reg_clk cycles
+    task automatic port_wait_ack(output int cycles);
+      cycles = 0;
+      do begin
+        @(negedge reg_clk);
+        cycles++;
+      end while (reg_ack !== 1'b1 && cycles < 100);
+    endtask
+
+    task automatic held_through_core_reset(bit mode, bit [11:0] addr, realtime offset, output int cycles, output bit [31:0] data);
+      test_mode = mode;
+      port_take();
+      @(negedge reg_clk);
+      #1ns;
+      rst_n = 0;
+      core_reset_at = $realtime;
+      @(negedge reg_clk);
+      reg_req = 1;
+      reg_we = 0;
+      reg_addr = addr;
+      repeat (4) @(negedge reg_clk);
+      #(offset);
+      rst_n = 1;
+      core_release_at = $realtime;
+      port_wait_ack(cycles);
+      data = reg_rdata;
+      @(negedge reg_clk);
+      reg_req = 0;
+      port_lock = 0;
+      test_mode = 0;
+    endtask
+
+    // back-to-back writes; the bus changes right after the edge that ends each acknowledge cycle
+    task automatic back_to_back_writes(bit [11:0] addr[3], bit [31:0] value[3]);
+      int cycles;
+      port_take();
+      @(negedge reg_clk);
+      reg_req = 1;
+      reg_we = 1;
+      for (int k = 0; k < 3; k++) begin
+        reg_addr = addr[k];
+        reg_wdata = value[k];
+        port_wait_ack(cycles);
+        if (cycles >= 100)
+          fail($sformatf("no acknowledge for the write of %h at 0x%03h", value[k], addr[k]));
+        @(posedge reg_clk);
+        #1ns;
+      end
+      reg_req = 0;
+      reg_we = 0;
+      reg_addr = STATE_WORD;
+      reg_wdata = ~value[2];
+      repeat (3) @(negedge reg_clk);
+      port_lock = 0;
+    endtask
+
     task automatic test_reset_sweep();
       bit [31:0] id;
       bit [31:0] data;
       deadline_us = 1500;
       power_on();
       reg_read(ID, id);
+
+      // a request held through a core reset waits for the synchronizer, which test mode bypasses
+      begin
+        int function_total = 0;
+        int bypassed_total = 0;
+        for (int k = 0; k < 40; k++) begin
+          int function_mode;
+          int bypassed;
+          realtime offset = 1ns + k * 0.47ns;
+          held_through_core_reset(0, ID, offset, function_mode, data);
+          if (data !== id)
+            fail($sformatf("ID reads %h after a core reset in function mode", data));
+          held_through_core_reset(1, ID, offset, bypassed, data);
+          if (data !== id)
+            fail($sformatf("ID reads %h after a core reset in test mode", data));
+          if (function_mode > 15 || bypassed > 15)
+            fail($sformatf("held request acknowledged %0d (function mode) and %0d (test mode) cycles after the release",
+                           function_mode, bypassed));
+          function_total += function_mode;
+          bypassed_total += bypassed;
+        end
+        // the release phase moves the acknowledge by a cycle either way, so the two modes are compared in sum
+        $display("held requests over 40 release phases: %0d cycles in function mode, %0d in test mode",
+                 function_total, bypassed_total);
+        if (function_total - bypassed_total < 20)
+          fail($sformatf("held requests take %0d cycles in function mode and %0d in test mode over 40 releases",
+                         function_total, bypassed_total));
+        reset_values_check();
+      end
+
+      // back-to-back writes with new data in the cycle after each acknowledge
+      begin
+        bit [11:0] addr[3] = '{STATE_WORD, STATE_WORD + 12'd1, STATE_WORD + 12'd2};
+        bit [31:0] value[3] = '{32'h1111_2222, 32'h3333_4444, 32'h5555_6666};
+        back_to_back_writes(addr, value);
+        for (int k = 0; k < 3; k++)
+          reg_expect(addr[k], value[k]);
+        addr = '{IRQ_ENABLE, STATE_WORD + 12'd3, STATE_CHANNEL};
+        value = '{32'h0000_2A01, 32'h7777_8888, 32'h0000_00C3};
+        back_to_back_writes(addr, value);
+        for (int k = 0; k < 3; k++)
+          reg_expect(addr[k], value[k]);
+        reg_write(IRQ_ENABLE, 0);
+      end
 
       // a core reset in each core cycle of a core register write
       for (int offset = 0; offset < 40; offset++) begin
