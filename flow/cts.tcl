@@ -26,7 +26,7 @@ detailed_placement
 
 # setup repair with the tree's latencies
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 # hold repair

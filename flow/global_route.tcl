@@ -19,6 +19,7 @@ global_route -allow_congestion -verbose -congestion_report_file $congestion_repo
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_hold
 detailed_placement

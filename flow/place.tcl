@@ -34,9 +34,10 @@ if {[string trim $setup_messages] ne ""} {
   error "constraint check failed"
 }
 
-# timing repair at the slow corner, then legalization
+# port buffers and timing repair at the slow corner, then legalization
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 detailed_placement
 file delete $results/3_place_check.rpt

@@ -68,6 +68,9 @@ set topmetal1_pitch 90.0
 set place_density 0.62
 set periods {7.637 7.41}
 set repair_period [env_or REPAIR_PERIOD 7.41]
+# Sign-off extracts the slow corner with 12% more wire capacitance than the estimates assume.
+set slew_margin 15
+set cap_margin 15
 
 # clock tree
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
