@@ -23,6 +23,9 @@ module capture #(
   output logic                         capturing,
 
   input  logic                         range_next,
+  input  logic                         head_waiting,
+  input  logic [7:0]                   head_seq,
+  output logic                         seq_wrap,
   output logic                         win_open,
   output logic [7:0]                   win_seq,
   output logic [10:0]                  win_start_word,
@@ -99,22 +102,28 @@ module capture #(
   // arming
   logic       arm_accept;
   logic       enabled_now;
+  logic       wrap_now;
   logic       open_now;
   logic [7:0] open_seq;
 
   assign arm_accept = arm_write && arm_expected == window_starts;
   assign enabled_now = (capture_enabled || arm_accept) && !capture_stop;
-  assign open_now = window_rise && enabled_now && !flush;
   assign open_seq = arm_accept ? arm_seq : next_seq;
+
+  // a window numbered like the oldest waiting descriptor would take its gap record, so capture stops instead
+  assign wrap_now = window_rise && enabled_now && !flush && head_waiting && open_seq == head_seq;
+  assign open_now = window_rise && enabled_now && !flush && !wrap_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_enabled <= 1'b0;
       next_seq <= 8'd0;
       arm_late <= 1'b0;
+      seq_wrap <= 1'b0;
     end else begin
       arm_late <= arm_write && !arm_accept;
-      if (capture_stop) begin
+      seq_wrap <= wrap_now;
+      if (capture_stop || wrap_now) begin
         capture_enabled <= 1'b0;
       end else if (arm_accept) begin
         capture_enabled <= 1'b1;

@@ -228,13 +228,16 @@ module chan_seq #(
   logic extrap_go;
   logic window_go;
   logic window_skip;
+  logic replay_go;
   logic group_go;
   logic window_end;
+  logic extrap_last;
 
   assign window_end = state == S_IDLE && !hold_req && window_active && group_base >= channels;
   assign group_go = state == S_IDLE && !hold_req && window_active && group_base < channels;
   assign window_go = state == S_IDLE && !hold_req && !window_active && head_valid && !head_replayed && !extrap_start && !replay_done;
   assign window_skip = window_go && (head_samples == 16'd0 || channels == 9'd0);
+  assign replay_go = window_go && head_samples != 16'd0;
   assign extrap_go = state == S_IDLE && !hold_req && !window_active && head_replayed && gap_match && !ex_busy && !extrap_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,6 +253,27 @@ module chan_seq #(
   end
 
   assign ex_start = extrap_start;
+  assign extrap_last = ex_wr_en && ex_wr_addr == 8'd255;
+
+  // HOLD_INFO moves to the extrapolated window at its last write, unless the next replay has started
+  logic       info_pending;
+  logic [7:0] extrap_seq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      info_pending <= 1'b0;
+    end else if (flush || replay_go || extrap_last) begin
+      info_pending <= 1'b0;
+    end else if (extrap_go) begin
+      info_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (extrap_go) begin
+      extrap_seq <= head_seq;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (extrap_go) begin
@@ -295,15 +319,15 @@ module chan_seq #(
           end else if (window_end) begin
             window_active <= 1'b0;
           end else if (window_go) begin
-            started <= 1'b1;
-            gap_applied <= 1'b0;
-            window_seq <= head_seq;
-            next_group <= 8'd0;
+            if (replay_go) begin
+              started <= 1'b1;
+              gap_applied <= 1'b0;
+              window_seq <= head_seq;
+              next_group <= 8'd0;
+            end
             group_base <= 9'd0;
             replayed_count <= 9'd0;
             window_active <= !window_skip;
-          end else if (extrap_go) begin
-            gap_applied <= 1'b1;
           end
         end
         S_LOAD: begin
@@ -352,6 +376,11 @@ module chan_seq #(
           state <= S_IDLE;
         end
       endcase
+      if (extrap_last && info_pending && !replay_go) begin
+        started <= 1'b1;
+        gap_applied <= 1'b1;
+        window_seq <= extrap_seq;
+      end
       if (wb_take) begin
         wb_valid <= 1'b1;
       end else if (wb_issue) begin

@@ -22,6 +22,7 @@ module desc_queue (
   input  logic        replay_done,
   input  logic        extrap_start,
   output logic        head_valid,
+  output logic        head_waiting,
   output logic        head_replayed,
   output logic [7:0]  head_seq,
   output logic [10:0] head_start_word,
@@ -52,7 +53,7 @@ module desc_queue (
   // open or join
   logic allocate;
   logic retire;
-  logic advance;
+  logic absorb;
   logic [1:0] open_entry;
 
   assign allocate = win_open && count != 3'd4;
@@ -62,23 +63,38 @@ module desc_queue (
   logic [15:0] open_samples;
   logic [23:0] open_dropped;
   logic        dropped_full;
+  logic        capture_update;
 
   assign open_samples = allocate ? 16'd0 : samples[newest];
   assign open_dropped = allocate ? 24'd0 : dropped[newest];
   assign dropped_full = &open_dropped;
+  assign capture_update = win_open || win_keep || win_drop;
+
+  // gap of a range record added to the head's dropped count
+  logic [23:0] record_length;
+  logic [24:0] added_sum;
+  logic        added_full;
+  logic [23:0] added_dropped;
+
+  assign added_sum = {1'b0, dropped[head]} + {1'b0, record_length};
+  assign added_full = added_sum[24];
+  assign added_dropped = added_full ? 24'hFFFFFF : added_sum[23:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_lost <= 1'b0;
     end else begin
-      time_lost <= win_drop && dropped_full;
+      time_lost <= (win_drop && dropped_full) || (absorb && added_full);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (win_open || win_keep || win_drop) begin
+    if (capture_update) begin
       samples[open_entry] <= open_samples + {15'd0, win_keep};
       dropped[open_entry] <= open_dropped + {23'd0, win_drop && !dropped_full};
+    end
+    if (absorb) begin
+      dropped[head] <= added_dropped;
     end
     if (allocate) begin
       first_seq[tail] <= win_seq;
@@ -87,7 +103,7 @@ module desc_queue (
     if (win_open) begin
       last_seq[open_entry] <= win_seq;
     end
-    if (advance) begin
+    if (absorb) begin
       first_seq[head] <= first_seq[head] + 8'd1;
     end
   end
@@ -134,6 +150,7 @@ module desc_queue (
 
   // a range entry is ready once its first window has ended
   assign head_valid = count != 3'd0 && (sealed[head] || first_seq[head] != last_seq[head]);
+  assign head_waiting = count != 3'd0;
   assign head_seq = first_seq[head];
   assign head_start_word = start_word[head];
   assign head_samples = samples[head];
@@ -153,13 +170,13 @@ module desc_queue (
   // gap record register
   logic        gap_full;
   logic [7:0]  record_seq;
-  logic [23:0] record_length;
   logic        ref_valid;
   logic [7:0]  ref_seq;
   logic        ref_open;
   logic [7:0]  distance;
   logic        discard;
   logic        last_of_entry;
+  logic        record_matches;
 
   // a window that opened last cycle is in neither the queue nor next_seq yet, so it is named here
   assign ref_valid = count != 3'd0 || win_open || capture_enabled;
@@ -167,12 +184,15 @@ module desc_queue (
   assign ref_open = count != 3'd0 && !sealed[head] && first_seq[head] == last_seq[head];
   assign distance = record_seq - ref_seq;
 
-  assign gap_match = gap_full && ref_valid && count != 3'd0 && distance == 8'd0 && head_replayed;
-  assign discard = gap_full && (!ref_valid || distance[7] || (distance != 8'd0 && !ref_open));
+  assign record_matches = gap_full && count != 3'd0 && distance == 8'd0;
   assign last_of_entry = first_seq[head] == last_seq[head];
-  assign retire = extrap_start && last_of_entry;
-  assign advance = extrap_start && !last_of_entry;
-  assign gap_length = {1'b0, record_length} + (last_of_entry ? {1'b0, dropped[head]} : 25'd0);
+  assign gap_match = record_matches && last_of_entry && sealed[head] && head_replayed;
+  assign discard = gap_full && (!ref_valid || distance[7] || (distance != 8'd0 && !ref_open));
+  assign retire = extrap_start;
+  assign gap_length = {1'b0, record_length} + {1'b0, dropped[head]};
+
+  // a range record waits out a cycle in which capture updates the counts, at most one cycle a sample period
+  assign absorb = record_matches && !last_of_entry && !capture_update;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +203,7 @@ module desc_queue (
     end else begin
       gap_stale <= discard && ref_valid && distance[7];
       gap_order <= discard && ref_valid && !distance[7];
-      if (flush || discard || extrap_start) begin
+      if (flush || discard || extrap_start || absorb) begin
         gap_full <= 1'b0;
         gap_ready <= 1'b1;
       end else if (gap_valid && gap_ready) begin

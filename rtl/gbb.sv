@@ -165,6 +165,9 @@ module gbb #(
   logic                         capture_enabled;
   logic                         capturing;
   logic                         range_next;
+  logic                         head_waiting;
+  logic [7:0]                   head_seq;
+  logic                         seq_wrap;
   logic                         win_open;
   logic [7:0]                   win_seq;
   logic [10:0]                  win_start_word;
@@ -205,6 +208,9 @@ module gbb #(
     .capture_enabled (capture_enabled),
     .capturing       (capturing),
     .range_next      (range_next),
+    .head_waiting    (head_waiting),
+    .head_seq        (head_seq),
+    .seq_wrap        (seq_wrap),
     .win_open        (win_open),
     .win_seq         (win_seq),
     .win_start_word  (win_start_word),
@@ -234,7 +240,6 @@ module gbb #(
   logic                         extrap_start;
   logic                         head_valid;
   logic                         head_replayed;
-  logic [7:0]                   head_seq;
   logic [10:0]                  head_start_word;
   logic [15:0]                  head_samples;
   logic                         gap_match;
@@ -264,6 +269,7 @@ module gbb #(
     .replay_done     (replay_done),
     .extrap_start    (extrap_start),
     .head_valid      (head_valid),
+    .head_waiting    (head_waiting),
     .head_replayed   (head_replayed),
     .head_seq        (head_seq),
     .head_start_word (head_start_word),
@@ -562,7 +568,7 @@ module gbb #(
     .gap_stale         (gap_stale),
     .gap_order         (gap_order),
     .arm_late          (arm_late),
-    .time_lost         (time_lost),
+    .time_lost         (time_lost || seq_wrap),
     .dump_access_error (dump_access_error),
     .hold_req          (hold_req),
     .channels          (channels),
