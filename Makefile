@@ -92,5 +92,10 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/scan_chains.tsv
 
+# the protocol models, outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh
+
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

@@ -291,6 +291,7 @@ class Gbb:
         self.groups_done = 0
         self.started = False
         self.gap_applied = False
+        self.info_group = 0
         self.info_seq = 0
 
     def _log(self, *event):
@@ -329,6 +330,11 @@ class Gbb:
 
     def _window_start(self):
         seq = self.next_seq
+        if self.queue and seq == self.queue[0].first_seq:
+            self.capture_enabled = False
+            self.errors |= TIME_LOST
+            self._log("window_lost", seq)
+            return
         self.next_seq = (seq + 1) & 0xFF
         free = QUEUE_ENTRIES - len(self.queue)
         if free >= 2:
@@ -464,7 +470,7 @@ class Gbb:
 
     def hold_info(self):
         return (self.started << 17 | self.gap_applied << 16
-                | (self.groups_done & 0xFF) << 8 | self.info_seq)
+                | (self.info_group & 0xFF) << 8 | self.info_seq)
 
     def status(self):
         waiting = (self.active is not None and self.group is None
@@ -504,13 +510,19 @@ class Gbb:
                 outcome = "discard"
             else:
                 distance = (seq - reference) & 0xFF
+                head = self.queue[0] if self.queue else None
+                if distance == 0 and head is not None and head.first_seq != head.last_seq:
+                    self._count_dropped(head, length)
+                    head.first_seq = (head.first_seq + 1) & 0xFF
+                    self._log("gap_added", seq, length)
+                    self.gap_register = None
+                    continue
                 if distance == 0:
                     return
                 if distance >= 128:
                     self.errors |= GAP_STALE
                     outcome = "stale"
                 else:
-                    head = self.queue[0] if self.queue else None
                     capturing = (head is not None and not head.sealed
                                  and head.first_seq == head.last_seq)
                     if capturing:
@@ -533,7 +545,9 @@ class Gbb:
         return -(-self.active_channels // self.lanes)
 
     def _record_ready(self):
-        return self.gap_register is not None and self.gap_register[0] == self.info_seq
+        entry = self.active
+        return (self.gap_register is not None and entry is not None and entry.sealed
+                and entry.first_seq == entry.last_seq and self.gap_register[0] == entry.first_seq)
 
     def advance(self, until=None):
         while until is None or not until(self):
@@ -566,9 +580,12 @@ class Gbb:
         self.active = head
         self.active_channels = self.channels
         self.groups_done = 0
-        self.started = True
-        self.gap_applied = False
-        self.info_seq = head.first_seq
+        # a window without samples has no replay, so HOLD_INFO keeps the previous window
+        if head.samples:
+            self.started = True
+            self.gap_applied = False
+            self.info_group = 0
+            self.info_seq = head.first_seq
         if self._group_count() == 0:
             self._release_words()
         self._log("replay_start", head.first_seq, self._group_count())
@@ -611,6 +628,7 @@ class Gbb:
                 self.states[channel] = self.lane_states[lane]
             self.group = None
             self.groups_done += 1
+            self.info_group = self.groups_done
             if self.groups_done == self._group_count():
                 self._release_words()
         return True
@@ -626,22 +644,17 @@ class Gbb:
         seq, gap = self.gap_register
         self.gap_register = None
         entry = self.active
-        if entry.first_seq != entry.last_seq:
-            length_active = length_inactive = gap
-            entry.first_seq = (entry.first_seq + 1) & 0xFF
-            retire = False
-        else:
-            length_active = gap + entry.dropped
-            length_inactive = length_active + entry.samples
-            retire = True
+        length_active = gap + entry.dropped
+        length_inactive = length_active + entry.samples
         if length_inactive > LENGTH_MAX:
             length_inactive = LENGTH_MAX
             self.errors |= TIME_LOST
         for channel in range(CHANNEL_COUNT):
             length = length_active if channel < self.active_channels else length_inactive
             self.states[channel] = extrapolate(self.states[channel], length)
-        if retire:
-            self.queue.pop(0)
+        self.queue.pop(0)
         self.active = None
+        self.started = True
         self.gap_applied = True
+        self.info_seq = entry.last_seq
         self._log("extrapolate", seq, length_active, length_inactive)

@@ -392,15 +392,40 @@ def scenario_range():
     expect_equal((head.first_seq, head.last_seq, head.dropped, head.sealed), (1, 4, 200, True),
                  "range entry")
 
-    # records enter in order while the queue drains
-    for number in range(7):
+    # the first record of the range adds its gap to the dropped count and moves no channel
+    for number in range(4):
+        gbb.gap((254 + number) & 0xFF, gaps[number])
+    gbb.advance()
+    gbb.set_hold(True)
+    expect(gbb.hold_granted, "hold inside the range")
+    expect_equal(gbb.hold_info(), 1 << 17 | 1 << 16 | 1 << 8 | 0, "HOLD_INFO inside the range")
+    expect_equal((head.first_seq, head.dropped), (2, 200 + gaps[3]), "range entry after its first record")
+    check_final_states(gbb, initial, 3 * 50 + sum(gaps[:3]))
+    gbb.set_hold(False)
+
+    # the last record runs the only extrapolation of the range
+    for number in range(4, 7):
         gbb.gap((254 + number) & 0xFF, gaps[number])
     gbb.advance()
     lengths = [e[2] for e in gbb.events if e[0] == "extrapolate"]
-    expect_equal(lengths, gaps[:3] + gaps[3:6] + [gaps[6] + 200], "extrapolation lengths")
+    expect_equal(lengths, gaps[:3] + [sum(gaps[3:]) + 200], "extrapolation lengths")
+    expect_equal(gbb.hold_info(), 1 << 17 | 1 << 16 | 1 << 8 | 4, "HOLD_INFO after the range")
     expect_equal(gbb.errors, model.OVERRUN, "errors")
     expect_equal(len(gbb.records), 3 * 2, "records of the normal windows")
     check_final_states(gbb, initial, 7 * 50 + sum(gaps))
+
+    # the gaps saturate the dropped count like dropped samples
+    gbb = model.Gbb()
+    gbb.arm(0, 0)
+    for number in range(6):
+        gbb.fe(True, 10)
+        gbb.fe(False, 1)
+    for seq in (0, 1, 2):
+        gbb.gap(seq, 9)
+    gbb.advance()
+    gbb.gap(3, model.GAP_MAX)
+    expect_equal((gbb.queue[0].dropped, gbb.errors), (model.DROPPED_MAX, model.OVERRUN | model.TIME_LOST),
+                 "dropped count saturated by a gap")
 
     # a lost record inside a range is out of order, not applied
     gbb = model.Gbb()
@@ -417,6 +442,52 @@ def scenario_range():
     gbb.advance()
     expect_equal(gbb.errors, model.OVERRUN | model.GAP_ORDER, "record 5 before record 4")
     expect(gbb.status() & model.STATUS_GAP_WAIT, "range waits on its record")
+    expect_equal(len([e for e in gbb.events if e[0] == "extrapolate"]), 3, "extrapolations")
+
+
+def scenario_wrap():
+    gbb = model.Gbb()
+    initial = random_states(8)
+    gbb.states = list(initial)
+    gbb.arm(0, 0)
+
+    # record 0 is lost, so window 0 waits while 255 more windows fill the range entry
+    for number in range(256):
+        gbb.fe(True, 10)
+        gbb.fe(False, 1)
+    for seq in (1, 2):
+        gbb.gap(seq, 9)
+    gbb.advance()
+    expect_equal((gbb.queue[0].first_seq, gbb.queue[-1].last_seq), (0, 255), "queue before the wrap")
+    expect_equal(gbb.errors, model.OVERRUN | model.GAP_ORDER, "errors before the wrap")
+    expect(gbb.capture_enabled, "capture enabled before the wrap")
+
+    # the window that would take number 0 again is not captured
+    gbb.fe(True, 10)
+    gbb.fe(False, 1)
+    expect_equal((gbb.capture_enabled, gbb.errors & model.TIME_LOST), (False, model.TIME_LOST),
+                 "capture stopped by the wrap")
+    expect_equal((gbb.queue[-1].last_seq, gbb.queue[-1].sealed, gbb.current), (255, True, None),
+                 "range entry after the wrap")
+    expect_equal(gbb.window_starts, 1, "window starts")
+    gbb.fe(True, 10)
+    gbb.fe(False, 1)
+    expect_equal(gbb.queue[-1].last_seq, 255, "no capture after the wrap")
+
+    # flush, rewrite and arm again
+    gbb.set_hold(True)
+    gbb.flush()
+    fresh = random_states(9)
+    for channel, word in enumerate(fresh):
+        gbb.write_state(channel, word)
+    gbb.set_hold(False)
+    gbb.arm(gbb.window_starts, 40)
+    gbb.fe(True, 300)
+    gbb.fe(False, 1)
+    gbb.gap(40, 77)
+    gbb.advance()
+    expect_equal((gbb.queue, gbb.hold_info()), ([], 1 << 17 | 1 << 16 | 40), "window after the re-arming")
+    check_final_states(gbb, fresh, 377)
 
 
 def scenario_arm():
@@ -619,7 +690,7 @@ def scenario_dump_pointer():
 
 CHECKS = (
     check_ca_codes, check_tables, check_lane, check_memories, check_extrapolation_short,
-    check_vector_files, scenario_basic, scenario_overrun, scenario_range, scenario_arm,
+    check_vector_files, scenario_basic, scenario_overrun, scenario_range, scenario_wrap, scenario_arm,
     scenario_gap_errors, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
     scenario_dump_pointer,
 )
