@@ -426,7 +426,9 @@ as the clearing write leaves the bit set.
      - TIME_LOST
      - W1C
      - 0
-     - a dropped count saturates or an extrapolation length is clipped
+     - a dropped count saturates, an extrapolation length is clipped, or a
+       window start under capture finds its number taken by the oldest waiting
+       descriptor (capture is then disabled)
 
 IRQ_ENABLE
 ~~~~~~~~~~
@@ -590,7 +592,8 @@ HOLD_INFO
      - started
      - RO
      - 0
-     - a window has been replayed since the core reset or the last flush
+     - a window has been replayed or extrapolated since the core reset or the
+       last flush
    * - 16
      - gap_applied
      - RO
@@ -605,7 +608,7 @@ HOLD_INFO
      - window_seq
      - RO
      - 0
-     - window being or last replayed
+     - window being or last replayed, or the last one extrapolated
 
 The fields are stable while the hold is granted. The channels' time reference
 that they give is defined in *Specification*, section Time reference.
@@ -780,6 +783,10 @@ Arming
        the starting window is captured from its first sample with NEXT_SEQ.
    * - ARM write after a start that firmware did not see
      - refused with ARM_LATE. Firmware reads ARM again and rewrites it.
+   * - window start whose number equals the first number of the oldest
+       waiting descriptor
+     - the window is not captured, capture is disabled and TIME_LOST is set.
+       Firmware flushes, rewrites the channels and arms again.
 
 Flush
 ~~~~~

@@ -501,7 +501,8 @@ Capture and window starts
 the first sample with ``fe_window`` at 1 after a sample with it at 0, or after a
 core reset. The 8-bit count WINDOW_STARTS counts every start, whether capture is
 enabled or not. While capture is enabled, each window start takes the next
-sequence number (+1 modulo 256), windows dropped whole included. A window is
+sequence number (+1 modulo 256), windows dropped whole included, unless the
+number has come round (see `Sequence number wrap`_). A window is
 sealed when ``fe_window`` falls, at the first ``fe_valid`` sample with it at 0,
 or at once on
 CTRL.CAPTURE_STOP, which also disables capture. Capture never starts inside a
@@ -545,13 +546,18 @@ last numbers. An entry is allocated when its window starts.
        dropped count, the entry is unsealed until the window ends, and OVERRUN
        is set.
 
-At most three normal windows therefore wait, plus range entries. A range entry's
-records are applied one by one, in order, as separate extrapolations. A record
-with number s below the last number is applied with L = G for every channel, and
-the first number then becomes s + 1. The record whose number equals the last
-number is applied once the entry is sealed, with L = G + D, and retires the
-entry. Because extrapolation is additive, this steps the NCOs through every
-period of the range once.
+At most three normal windows therefore wait, plus range entries. A range entry
+has one extrapolation only. A record whose number s is the entry's first number,
+while s is below the last number, runs none. Its gap length is added to the
+dropped count, which saturates at 2\ :sup:`24` - 1 and sets TIME_LOST as for
+dropped samples, and the first number becomes s + 1. A range thus covers at
+most about 4.1 s of gaps and windows together. The record whose number equals
+the last number is applied once the entry is sealed, with L = G + D, where D now
+holds the dropped periods and the earlier gaps of the whole range, and it
+retires the entry. The channels stand at the start of the range's first window
+until that extrapolation and at the start of the window after the range once it
+has run. Applying each record as its own extrapolation would leave them short of
+the dropped periods in between, an instant that HOLD_INFO cannot describe.
 
 Overrun
 ~~~~~~~
@@ -584,7 +590,8 @@ with the register full, with d = (record number - REF) mod 256:
    * - d ≥ 128
      - older than every waiting window, discarded, GAP_STALE
    * - d = 0
-     - matches, held until its window's extrapolation starts
+     - matches, held until its window's extrapolation starts. A range entry's
+       first number below its last is taken at once (see `Descriptors`_).
    * - 0 < d < 128, REF window being captured
      - held until that window is sealed
    * - 0 < d < 128, REF window sealed or not yet started
@@ -641,7 +648,7 @@ Time reference
 ~~~~~~~~~~~~~~
 
 HOLD_INFO, stable during the hold, tells which sample period each channel's
-state refers to. A window with no samples counts as replayed with no groups.
+state refers to.
 
 .. list-table::
    :header-rows: 1
@@ -650,19 +657,38 @@ state refers to. A window with no samples counts as replayed with no groups.
    * - HOLD_INFO
      - Channels refer to
    * - started = 0
-     - the first sample period of the next window to be replayed (no replay
-       since the core reset or the flush)
+     - the first sample period of the next window to be processed (nothing
+       replayed or extrapolated since the core reset or the flush)
    * - started = 1, gap_applied = 1
      - the first period of the window after window_seq
    * - started = 1, gap_applied = 0
      - for channels of groups below next_group, the period after window_seq's
-       last period (samples and dropped). For the others, and the channels at or above C,
+       last captured sample. For the others, and the channels at or above C,
        window_seq's first period.
 
-For a range entry, window_seq is the number of the record last applied, or the
-entry's first number before any. After CTRL.CAPTURE_STOP the periods after the
-stop are counted nowhere, so firmware rewrites the channels before it arms
-again.
+The dropped periods of a window are applied with its extrapolation, together
+with its gap, so a replayed group does not yet include them. HOLD_INFO changes
+at three points only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - HOLD_INFO
+   * - replay start of a window with samples
+     - started = 1, gap_applied = 0, next_group = 0, window_seq = the window
+   * - group write-back
+     - next_group + 1
+   * - last write of an extrapolation
+     - started = 1, gap_applied = 1, window_seq = the descriptor's last number.
+       Skipped when the next window's replay has started during the
+       extrapolation, since HOLD_INFO then already describes that window.
+
+A window without samples, a range entry included, has no replay start, so until
+its extrapolation HOLD_INFO still describes the window before it. After
+CTRL.CAPTURE_STOP the periods after the stop are counted nowhere, so firmware
+rewrites the channels before it arms again.
 
 Flush
 ~~~~~
@@ -672,6 +698,18 @@ ring contents, and ends a capture in progress without sealing it. Capture stays
 enabled or disabled as it was, and the next window start under capture gets the
 next number. HOLD_INFO.started returns to 0. The dump ring, WINDOW_STARTS and
 ERRORS are kept.
+
+Sequence number wrap
+~~~~~~~~~~~~~~~~~~~~
+
+When a window starts under capture while the queue is not empty and the number
+it would get equals the first number of the oldest waiting descriptor, the
+numbers have come round, and a record of the new window would be paired with
+the old one. That window is not captured, capture is disabled and TIME_LOST is
+set. This takes 256 outstanding windows, for example a lost record left without
+a flush for about 5 s at one window every 20 ms. Firmware must flush, rewrite
+the channels and arm again, in that order, because channels rewritten before
+the flush would be carried through windows that were never captured.
 
 Epoch and interrupt
 ~~~~~~~~~~~~~~~~~~~
