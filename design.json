@@ -62,7 +62,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=saturation",
-      "+test=irq_epoch"
+      "+test=irq_epoch",
+      "+test=model_rules"
     ]
   },
   "spec": "doc/specification.rst",

@@ -312,6 +312,7 @@ module gbb_tb;
 
   bit reader_on = 0;
   bit reader_irq = 0;
+  bit reader_busy = 0;
   int reader_pause = 0;
   bit [7:0] read_pointer = 0;
   bit [7:0] write_seen = 0;
@@ -1175,6 +1176,7 @@ module gbb_tb;
       bit [31:0] info;
       bit [31:0] data;
       chan_t s;
+      chan_t next_state;
       deadline_us = 3000;
       power_on();
       load_channels(2 * lanes, 2);
@@ -1237,6 +1239,49 @@ module gbb_tb;
       states_check_all(2 * lanes, 2);
       hold_release(info);
       errors_expect(0);
+
+      // hold asked for while the only group is loaded, with a commit refused before the grant
+      hold_take(info);
+      reg_write(CHANNELS, lanes);
+      channels_value = lanes;
+      hold_release(info);
+      w = new_window(4 * SEGMENT_SAMPLES, 1);
+      reg_read(DUMP_WRITE, data);
+      fork
+        send_window(w);
+        begin
+          bit [31:0] pointer;
+          status_wait(ST_REPLAY_BUSY, 1);
+          do
+            reg_read(DUMP_WRITE, pointer);
+          while (pointer == data);
+        end
+      join_any
+      reg_write(CTRL, CTRL_HOLD);
+      reg_write(STATE_CHANNEL, 0);
+      reg_write(STATE_COMMAND, 2);
+      reg_expect(STATUS, 0, 32'h1 << ST_HOLD_GRANT);
+      errors_expect(32'h1 << ERR_ACCESS);
+      status_wait(ST_HOLD_GRANT, 1, 1000);
+      wait fork;
+      reg_read(HOLD_INFO, info);
+      if (info != {14'd0, 2'b10, 8'd1, 8'(w.seq)})
+        fail($sformatf("HOLD_INFO %h after a hold asked for during the only group", info));
+      model_hold_point(info);
+      s = random_state(17);
+      state_write(0, s);
+      state_read(0, next_state);
+      if (next_state !== s)
+        fail($sformatf("channel 0 reads %h after the commit of %h", next_state, s));
+      hold_release(info);
+      queue_gap(w, 2345);
+      wait_idle();
+      hold_take(info);
+      states_check_all(lanes, 2);
+      hold_release(info);
+      errors_expect(0);
+
+      channel_count_in_window();
     endtask
 
     // arming against window starts, and records while capture is off
@@ -1285,13 +1330,13 @@ module gbb_tb;
           errors_expect(32'h1 << ERR_ARM_LATE);
           reg_expect(STATUS, 0, 32'h1 << ST_CAPTURE_EN);
           reg_read(WINDOW_STARTS, data);
-          reg_write(ARM, {16'd0, data[7:0], 8'd50});
+          reg_write(ARM, {16'd0, data[7:0], 8'd51});
           errors_expect(0);
           reg_expect(STATUS, 32'h1 << ST_CAPTURE_EN, (32'h1 << ST_CAPTURE_EN) | (32'h1 << ST_CAPTURING));
         end
       join
       capture_on = 1;
-      seq_next = 50;
+      seq_next = 51;
       reg_expect(WINDOW_STARTS, 2);
 
       w = new_window(1000, 1);
@@ -1666,6 +1711,142 @@ module gbb_tb;
       end
     endtask
 
+    // rules settled in the protocol models, each from a fresh power-on
+    task automatic fresh_start();
+      reader_on = 0;
+      wait (!reader_busy);
+      power_on();
+    endtask
+
+    task automatic channel_count_in_window();
+      window_c first;
+      window_c second;
+      bit [31:0] info;
+      fresh_start();
+      load_channels(lanes, 2 * lanes);
+      arm(1);
+      reader_on = 1;
+      first = new_window(1500, 1);
+      send_window(first);
+      records_wait();
+      hold_take(info);
+      if (info != {14'd0, 2'b10, 8'd1, 8'(first.seq)})
+        fail($sformatf("HOLD_INFO %h after the only group of the window", info));
+      reg_write(CHANNELS, 3 * lanes - 1);
+      channels_value = 3 * lanes - 1;
+      hold_release(info);
+      queue_gap(first, 600);
+      second = new_window(900, 1);
+      send_window(second);
+      queue_gap(second, 700);
+      wait_idle();
+      hold_take(info);
+      states_check_all(3 * lanes - 1, 1);
+      hold_release(info);
+    endtask
+
+    task automatic hold_inside_range();
+      window_c normal [3];
+      window_c range [2];
+      bit [31:0] info;
+      int taken;
+      fresh_start();
+      load_channels(lanes, 1);
+      arm(1);
+      reader_on = 1;
+      for (int k = 0; k < 3; k++) begin
+        normal[k] = new_window(300 + 100 * k, 1);
+        send_window(normal[k]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        range[k] = new_window(200, 1);
+        range[k].kept = 0;
+        send_window(range[k]);
+      end
+      records_wait();
+      for (int k = 0; k < 3; k++)
+        queue_gap(normal[k], 50 + k);
+      gap_drain();
+      taken = gap_transfers;
+      queue_gap(range[0], 60);
+      wait (gap_transfers > taken);
+      @(negedge clk);
+      while (gap_ready !== 1'b1)
+        @(negedge clk);
+      reg_write(CTRL, CTRL_HOLD);
+      status_wait(ST_HOLD_GRANT, 1);
+      reg_read(HOLD_INFO, info);
+      if (info[17:16] != 2'b11 || info[7:0] != 8'(normal[2].seq))
+        fail($sformatf("HOLD_INFO %h inside the range entry, expected window %0d with its gap applied", info, normal[2].seq));
+      model_hold_point(info);
+      states_check_all(lanes, 1);
+      hold_release(info);
+      queue_gap(range[1], 70);
+      wait_idle();
+      hold_take(info);
+      if (info[17:16] != 2'b11 || info[7:0] != 8'(range[1].seq))
+        fail($sformatf("HOLD_INFO %h after the range entry", info));
+      states_check_all(lanes, 1);
+      hold_release(info);
+      errors_expect(32'h1 << ERR_OVERRUN);
+    endtask
+
+    task automatic sequence_wrap();
+      window_c waiting;
+      window_c w;
+      bit [31:0] info;
+      bit [31:0] data;
+      fresh_start();
+      load_channels(lanes, 1);
+      arm(40);
+      reader_on = 1;
+      waiting = new_window(500, 1);
+      send_window(waiting);
+      records_wait();
+
+      // the waiting window's record is lost, and 255 windows later the numbers come round
+      for (int k = 1; k < 256; k++) begin
+        w = new_window(2, 0);
+        send_window(w, 1, 1);
+      end
+      reg_expect(STATUS, 32'h1 << ST_CAPTURE_EN, 32'h1 << ST_CAPTURE_EN);
+      errors_expect(32'h1 << ERR_OVERRUN);
+      w = new_window(2, 0);
+      send_window(w, 1, 1);
+      reg_expect(STATUS, 0, 32'h1 << ST_CAPTURE_EN);
+      errors_expect(32'h1 << ERR_TIME_LOST);
+      reg_expect(WINDOW_STARTS, 1);
+
+      hold_take(info);
+      reg_write(CTRL, CTRL_HOLD | CTRL_FLUSH);
+      reg_read(HOLD_INFO, info);
+      if (info[17] != 0)
+        fail($sformatf("HOLD_INFO %h after the flush", info));
+      model_rebase(0);
+      expected.delete();
+      expected_window = windows.size();
+      expected_group = 0;
+      hold_release(info);
+      load_channels(lanes, 1);
+      arm(7);
+      w = new_window(800, 1);
+      send_window(w);
+      queue_gap(w, 33);
+      wait_idle();
+      hold_take(info);
+      if (info[17:16] != 2'b11 || info[7:0] != 8'd7)
+        fail($sformatf("HOLD_INFO %h after the flush and the new window", info));
+      states_check_all(lanes, 1);
+      hold_release(info);
+      errors_expect(0);
+    endtask
+
+    task automatic test_model_rules();
+      deadline_us = 1000;
+      hold_inside_range();
+      sequence_wrap();
+    endtask
+
     // saturated accumulators and the record format
     task automatic test_saturation();
       window_c w;
@@ -1798,8 +1979,11 @@ module gbb_tb;
       if (tb != null && reader_on && !port_in_reset && !core_in_reset) begin
         while (reader_irq && reader_on && irq !== 1'b1)
           @(negedge reg_clk);
-        if (reader_on)
+        if (reader_on) begin
+          reader_busy = 1;
           tb.read_dumps();
+          reader_busy = 0;
+        end
       end
     end
   end
@@ -1824,6 +2008,7 @@ module gbb_tb;
       "reset_sweep": tb.test_reset_sweep();
       "saturation": tb.test_saturation();
       "irq_epoch": tb.test_irq_epoch();
+      "model_rules": tb.test_model_rules();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
