@@ -99,3 +99,5 @@ model:
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)
+
+include mk/ci.mk

@@ -1,0 +1,22 @@
+# landing checks: the bench and its mutants, the model, the flow through placement,
+# equivalence of the placed netlist, the early sign-off and the floorplan targets
+CI_DIR := build/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-model ci-flow ci-early
+
+ci: ci-function ci-model ci-flow ci-early
+
+ci-function:
+	signoff run signoff/gbb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
+
+ci-model:
+	python3 model/test_model.py
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place check-floorplan LAYOUT_DIR=$(CI_DIR)/layout
+	$(MAKE) equiv-place LAYOUT_DIR=$(CI_DIR)/layout
+
+ci-early: ci-flow
+	signoff run signoff/gbb.toml --early $(CI_DIR)/layout/3_place.def --out $(CI_DIR)/early
