@@ -62,8 +62,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=saturation",
-      "+test=irq_epoch",
-      "+test=model_rules"
+      "+test=irq_epoch"
     ]
   },
   "spec": "doc/specification.rst",

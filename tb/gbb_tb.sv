@@ -1045,6 +1045,8 @@ module gbb_tb;
         fail($sformatf("HOLD_INFO %h after the last gap", info));
       states_check_all(24, 2);
       hold_release(info);
+
+      hold_inside_range();
     endtask
 
     // gap records early, late, duplicated, stale, lost, and across a core reset
@@ -1156,6 +1158,8 @@ module gbb_tb;
       hold_take(info);
       states_check_all(lanes, 2);
       hold_release(info);
+
+      sequence_wrap();
     endtask
 
     // firmware access to channel state, with and without the hold
@@ -1841,12 +1845,6 @@ module gbb_tb;
       errors_expect(0);
     endtask
 
-    task automatic test_model_rules();
-      deadline_us = 1000;
-      hold_inside_range();
-      sequence_wrap();
-    endtask
-
     // saturated accumulators and the record format
     task automatic test_saturation();
       window_c w;
@@ -2008,7 +2006,6 @@ module gbb_tb;
       "reset_sweep": tb.test_reset_sweep();
       "saturation": tb.test_saturation();
       "irq_epoch": tb.test_irq_epoch();
-      "model_rules": tb.test_model_rules();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
