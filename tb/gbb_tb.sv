@@ -1799,7 +1799,7 @@ module gbb_tb;
         queue_gap(normal[k], 50 + k);
       gap_drain();
       taken = gap_transfers;
-      queue_gap(range[0], 60);
+      queue_gap(range[0], (1 << 24) - 1000);
       wait (gap_transfers > taken);
       @(negedge clk);
       while (gap_ready !== 1'b1)
@@ -1812,7 +1812,7 @@ module gbb_tb;
       model_hold_point(info);
       states_check_all(lanes, 1);
       hold_release(info);
-      queue_gap(range[1], 70);
+      queue_gap(range[1], (1 << 24) - 1);
       wait_idle();
       hold_take(info);
       if (info[17:16] != 2'b11 || info[7:0] != 8'(range[1].seq))
