@@ -53,6 +53,7 @@ module chan_seq #(
   output logic                       ex_start,
   output logic [24:0]                ex_len_active,
   output logic [24:0]                ex_len_inactive,
+  output logic                       ex_len_clipped,
   output logic [8:0]                 ex_channels,
   input  logic                       ex_busy,
   input  logic [1:0]                 ex_slot,
@@ -275,11 +276,24 @@ module chan_seq #(
     end
   end
 
+  // channels left out of the replay also take the window's samples, clipped to the length field
+  logic [25:0] inactive_sum;
+
+  assign inactive_sum = {1'b0, gap_length} + {10'd0, window_samples};
+
   always_ff @(posedge clk) begin
     if (extrap_go) begin
       ex_len_active <= gap_length;
-      ex_len_inactive <= gap_length + {9'd0, window_samples};
+      ex_len_inactive <= inactive_sum[25] ? 25'h1ff_ffff : inactive_sum[24:0];
       ex_channels <= replayed_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ex_len_clipped <= 1'b0;
+    end else begin
+      ex_len_clipped <= extrap_go && inactive_sum[25];
     end
   end
 

@@ -364,6 +364,7 @@ module gbb #(
   logic                         ex_start;
   logic [24:0]                  ex_len_active;
   logic [24:0]                  ex_len_inactive;
+  logic                         ex_len_clipped;
   logic [8:0]                   ex_channels;
   logic                         ex_busy;
   logic [1:0]                   ex_slot;
@@ -423,6 +424,7 @@ module gbb #(
     .ex_start        (ex_start),
     .ex_len_active   (ex_len_active),
     .ex_len_inactive (ex_len_inactive),
+    .ex_len_clipped  (ex_len_clipped),
     .ex_channels     (ex_channels),
     .ex_busy         (ex_busy),
     .ex_slot         (ex_slot),
@@ -568,7 +570,7 @@ module gbb #(
     .gap_stale         (gap_stale),
     .gap_order         (gap_order),
     .arm_late          (arm_late),
-    .time_lost         (time_lost || seq_wrap),
+    .time_lost         (time_lost || seq_wrap || ex_len_clipped),
     .dump_access_error (dump_access_error),
     .hold_req          (hold_req),
     .channels          (channels),
