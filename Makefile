@@ -101,3 +101,4 @@ clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)
 
 include mk/ci.mk
+include mk/own_checks.mk

@@ -1,0 +1,23 @@
+# checks of the routed layout that sign-off leaves to the project
+OWN_CHECKS_DIR ?= $(LAYOUT_DIR)/own_checks
+OWN_SIMULATOR ?= tools/simulate.sh
+OWN_THREADS ?= 4
+
+# each check runs even when one before it fails, and the summary lists every result
+own_check = start=$$(date +%s); $(2) > $(OWN_CHECKS_DIR)/$(1).txt 2>&1; code=$$?; \
+  echo "== $(1): exit $$code, $$(( $$(date +%s) - start )) s" >> $(OWN_CHECKS_DIR)/summary.txt; \
+  grep -E '^(pass|FAIL|skip|info|chain|rtl|netlist|scan|[0-9]+ failures|passed|targets met)' \
+    $(OWN_CHECKS_DIR)/$(1).txt >> $(OWN_CHECKS_DIR)/summary.txt; \
+  [ $$code -eq 0 ] || failed="$$failed $(1)"
+
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_CHECKS_DIR) && rm -f $(OWN_CHECKS_DIR)/summary.txt && failed= && \
+	$(call own_check,scan_shift,$(PYTHON_EXE) scripts/scan_shift.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
+	  --chains $(LAYOUT_DIR)/scan_chains.tsv --work $(OWN_CHECKS_DIR)/scan --simulator $(OWN_SIMULATOR)) && \
+	$(call own_check,reset_sim,$(PYTHON_EXE) scripts/reset_sim.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
+	  --work $(OWN_CHECKS_DIR)/reset --simulator $(OWN_SIMULATOR)) && \
+	$(call own_check,targets,$(PYTHON_EXE) scripts/check_targets.py --layout $(LAYOUT_DIR)/gbb_routed.def \
+	  --spef $(LAYOUT_DIR)/6_route.spef --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS)) && \
+	cat $(OWN_CHECKS_DIR)/summary.txt && \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
