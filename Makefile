@@ -102,3 +102,4 @@ clean:
 
 include mk/ci.mk
 include mk/own_checks.mk
+include mk/signoff.mk

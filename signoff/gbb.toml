@@ -1,4 +1,4 @@
-include = "signoff/gbb.limits.toml"
+include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml"]
 design = "design.json"
 
 [vars]

@@ -1,0 +1,12 @@
+# the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks
+.PHONY: signoff power-sources
+
+power-sources: $(LAYOUT_DIR)/gbb.gds
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/gbb_routed.def --output signoff/gbb_power.toml
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds pictures
+	$(MAKE) power-sources
+	signoff run signoff/gbb.toml -j 8 -D layout=$(LAYOUT_DIR)
+	$(MAKE) own-checks
