@@ -31,7 +31,7 @@ PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) con
   $(wildcard flow/scan_*.tcl)
 STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc
 
-.PHONY: floorplan pdn place congestion cts global-route route gds pictures check-floorplan clean FORCE
+.PHONY: floorplan pdn place congestion cts global-route route close gds pictures check-floorplan clean FORCE
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -40,6 +40,7 @@ congestion: $(LAYOUT_DIR)/4_congestion_timing.rpt
 cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_global_route.odb
 route: $(LAYOUT_DIR)/6_route.odb
+close: $(LAYOUT_DIR)/7_close.odb
 gds: $(LAYOUT_DIR)/gbb.gds
 pictures: $(PICTURE) $(ROUTED_PICTURE)
 
@@ -73,7 +74,12 @@ $(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_global_route.odb flow/route.tcl $(STAGE_INPUTS)
 	$(call run_stage,flow/route.tcl,6_route)
 
-$(LAYOUT_DIR)/gbb.gds: $(LAYOUT_DIR)/6_route.odb scripts/merge_gds.py
+# sizing on the routed database against sign-off's own extraction of it
+$(LAYOUT_DIR)/7_close.odb: $(LAYOUT_DIR)/6_route.odb flow/close.tcl $(STAGE_INPUTS)
+	signoff run signoff/gbb.toml -D layout=$(LAYOUT_DIR) --only parasitics --out $(LAYOUT_DIR)/route_parasitics
+	export CLOSE_SPEF_DIR=$(abspath $(LAYOUT_DIR))/route_parasitics/parasitics && $(call run_stage,flow/close.tcl,7_close)
+
+$(LAYOUT_DIR)/gbb.gds: $(LAYOUT_DIR)/7_close.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT_DIR)/gbb_routed.def --output $@ 2>&1 | \
 	  tee $(LAYOUT_DIR)/gds.log
 
@@ -83,7 +89,7 @@ $(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	  tee $(LAYOUT_DIR)/picture.log
 	pngquant --force --quality 40-80 --output $@ $(LAYOUT_DIR)/placed.png
 
-$(ROUTED_PICTURE): $(LAYOUT_DIR)/6_route.odb flow/picture.tcl
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl
 	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/routed.png WIRES=1 IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/routed_picture.log
 	pngquant --force --quality 20-50 --output $@ $(LAYOUT_DIR)/routed.png

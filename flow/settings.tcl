@@ -91,3 +91,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+
+# closing repair on the routed database
+# Sizing only, against sign-off's own parasitics, at the period of the revision being closed.
+set close_period [env_or CLOSE_PERIOD 7.637]
+set close_margin 0.05
