@@ -85,7 +85,7 @@ model check is the reference model's test, ``model/test_model.py``.
        GAP_STALE. Capture is enabled by firmware with the next window's number
        and starts at a window's first sample.
      - Protocol models (lost, repeated, early, late and stale records), bench
-       runs ``gap_records`` and ``resets`` (core reset with ``gap_valid``
+       runs ``gap_link`` and ``resets`` (core reset with ``gap_valid``
        held)
    * - 7
      - The eight-word record cannot hold its header. Channel, sequence,
@@ -105,7 +105,7 @@ model check is the reference model's test, ``model/test_model.py``.
      - high
      - State channel 90 um, snapshot channels 60 um, pin-side halos no wider
        than the channel.
-     - global-route run (overflow per channel), floorplan check in CI
+     - global-route runs of *Routing closure* (overflow per channel), floorplan check in CI, channel use in ``make own-checks``
        (channel widths and halos)
    * - 9
      - In a stacked column only one dump macro can face the result buffer
@@ -115,7 +115,7 @@ model check is the reference model's test, ``model/test_model.py``.
      - ``dump_ram0`` faces up to the register port logic, and the pair sits
        against the column's west side, leaving an 81 um strip on the east edge
        for its B-port nets.
-     - global-route run, floorplan check in CI
+     - global-route runs of *Routing closure*, floorplan check in CI, channel use in ``make own-checks``
    * - 10
      - A hold granted after an extrapolation's last write (cycle 1,027) finds
        channels 0 to 5 loaded for the next window, which could take them once
@@ -139,7 +139,7 @@ model check is the reference model's test, ``model/test_model.py``.
      - With capture disabled and no descriptor queued there is no reference
        number, and every record, including one already held, is discarded
        without an error.
-     - bench runs ``gap_records`` and ``resets``, Protocol models
+     - bench runs ``gap_link`` and ``resets``, Protocol models
    * - 12
      - Firmware writes 9 as the next number in the gap before window 9, but
        its enable comes after window 9 has begun. Capture starts at window 10
@@ -163,7 +163,7 @@ model check is the reference model's test, ``model/test_model.py``.
        count. Each record in the range is applied in order as its own
        extrapolation.
      - bench runs ``overrun`` (behind a full result buffer) and
-       ``full_buffer``, model check
+       ``overrun``, model check
    * - 14
      - Window n is replayed and its record of 50,000 periods has arrived when
        firmware asks for a hold to load a new satellite. A grant at the last
@@ -177,8 +177,34 @@ model check is the reference model's test, ``model/test_model.py``.
        reference.
      - bench run ``state_access``, Protocol models, model check
 
-The bench runs ``full_buffer`` and ``gap_records`` and the Murphi model of the
-state RAM pipeline do not exist yet. Until they do, rows 3, 6, 11 and 13 rest on
-the RTL assertions, the message model, the model check and the runs ``resets``
-and ``overrun``. The global-route run that covers rows 8 and 9 has no run record
-yet.
+   * - 15
+     - Gap records of a range entry applied one extrapolation each leave the
+       channels short of the dropped periods between two records, an instant
+       that HOLD_INFO cannot describe, so a hold granted there gives firmware a
+       wrong time reference (found by the message model).
+     - medium
+     - A record below the range's last number adds its gap to the dropped
+       count and runs no extrapolation. The last record runs the only one,
+       with L = G + D.
+     - Protocol models, bench run ``overrun`` (hold inside a range entry),
+       model check
+   * - 16
+     - With 256 windows waiting in a range entry, a new window gets the number
+       of the oldest waiting descriptor, and its record would be paired with
+       the wrong window (found by the message model).
+     - low
+     - Such a window is not captured. Capture is disabled and TIME_LOST is
+       set, and firmware flushes, rewrites the channels and arms again.
+     - Protocol models, bench run ``gap_link`` (sequence number wrap), model
+       check
+   * - 17
+     - A gap record sent before its window starts was discarded as stale in
+       the cycle in which the window opened, because neither the descriptor
+       queue nor the next sequence number named the opening window in that
+       cycle (found by the bench).
+     - high
+     - The opening window's number is the pairing reference in that cycle.
+     - bench run ``gap_link`` (early record)
+
+Rows 1 to 14 were found in the plan, rows 15 to 17 during verification. Every
+covering run named here exists and passes on the frozen RTL.

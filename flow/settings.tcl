@@ -49,7 +49,9 @@ set state_channel 90.0
 set state_mouth_depth 200.0
 set dump_channel 60.0
 set back_to_back_gap 10.0
-set pin_side_halo 2.0
+# Rows start 4 um from a macro's top and bottom edges. At 2 um a flipped row's n-well came within
+# 1.8 um of a macro's n-well above snap_ram0 (rule NW.b1).
+set pin_side_halo 4.0
 set side_halo 10.0
 set signal_layers Metal1-Metal5
 set pin_layer_horizontal Metal3
