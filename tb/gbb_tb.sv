@@ -64,9 +64,20 @@ module gbb_tb;
   logic [7:0] scan_in = 0;
   logic [7:0] scan_out;
 
+  // reset and test pins
+  // logic fed only by variables that class tasks write is not re-evaluated when they change, which held the
+  // bypassed resets of test mode at their old value, so edge processes copy these three to the pins
+  logic core_reset_pin = 0;
+  logic port_reset_pin = 0;
+  logic test_mode_pin = 0;
+
+  always @(edge rst_n) core_reset_pin = rst_n;
+  always @(edge reg_rst_n) port_reset_pin = reg_rst_n;
+  always @(edge test_mode) test_mode_pin = test_mode;
+
   gbb dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_pin),
     .fe_i(fe_i),
     .fe_q(fe_q),
     .fe_valid(fe_valid),
@@ -75,7 +86,7 @@ module gbb_tb;
     .gap_valid(gap_valid),
     .gap_ready(gap_ready),
     .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
+    .reg_rst_n(port_reset_pin),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
@@ -85,7 +96,7 @@ module gbb_tb;
     .irq(irq),
     .epoch(epoch),
     .scan_en(scan_en),
-    .test_mode(test_mode),
+    .test_mode(test_mode_pin),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
