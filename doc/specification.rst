@@ -958,10 +958,41 @@ feed from the chip and the share of the IR-drop limit are given in
 Sizing
 ------
 
-``N_LANES`` (4 to 8) is the sizing parameter. After the first synthesis it is set
-to the lane count whose logic cell count (the synthesized netlist without
-buffers and ties) comes nearest 32,000. The cell counts for each lane count come
-from that run and are kept in its run record. Replay capacity scales with the
-choice, since a window needs ceil(C / ``N_LANES``) groups, and the dump drain
-with it (22 cycles at eight lanes). Cell area, timing and utilization figures are
-set by the first synthesis and the placed run, not by this document.
+``N_LANES`` (4 to 8) is the sizing parameter. It is set to the lane count whose
+logic cell count (the synthesized netlist without buffers and ties) comes
+nearest 32,000. Replay capacity scales with the choice, since a window needs
+ceil(C / ``N_LANES``) groups, and the dump drain with it. The first synthesis at
+7.41 ns gave these counts (run record *Trial synthesis and the lane count*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_LANES
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - logic cells
+     - 46,282
+     - 53,698
+     - 59,907
+     - 67,765
+     - 75,716
+
+A lane takes about 7,400 logic cells and the rest of the block about 16,700, so
+no allowed count reaches the planned size. ``N_LANES`` is 4, the nearest.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e3f9d43. Its synthesized netlist at 7.41 ns holds
+48,374 cells: 46,459 logic cells, 1,892 buffers, 10 ties, 6,562 registers, 8
+clock gates and the 13 macros. The standard cells take 714,775 um2 and the
+macros 1,220,605 um2. At 56% utilization the core is 3,456,036 um2, which as a
+3:2 rectangle on the row and site grid is 2,276.64 x 1,519.56 um. With the
+core margins of 10.08 um and 11.34 um the die is 2,297.28 x 1,542.24 um, or
+3,542,966 um2. The floorplan derivation above was made for the planned
+2,146 x 1,431 um core. On the frozen core the west stack of 1,220 um leaves
+300 um of free rows, and the centre band is about 690 um wide. A later RTL
+change needs a reason from a report, a review or a failing test.

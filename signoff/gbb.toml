@@ -3,6 +3,8 @@ design = "design.json"
 
 [vars]
 layout = "build/pnr"
+# the base revision's core period; -D core_period=7.41 times the same layout for the faster revision
+core_period = "7.637"
 
 [files]
 synth = "build/synth/gbb_synth.v"
@@ -18,6 +20,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/gbb_func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each layout run that decided something, at the slow corner with
+5% OCV and 3% setup uncertainty. WNS and TNS are in ns at the base period
+(7.637 ns) and, in brackets, at the faster revision's 7.41 ns. Hold is the
+worse of the slow and fast corners. Figures come from the router's reports
+with nominal extraction unless the row names sign-off. The records below give
+the cause and fix of each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 16 6 8 9 8 13
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (util.)
+   * - first placement
+     - 6 lanes
+     - placed, no repair
+     - (+0.149 core_clk)
+     - 0
+     -
+     - 81
+     -
+     - 1.02 mm2 (61%)
+   * - run2b
+     - 6 lanes
+     - global route
+     - -1.357 (-1.584)
+     - -82.4
+     - -1.185
+     - 2,640
+     -
+     - (63%)
+   * - grB
+     - 6 lanes
+     - route
+     - +0.330 (+0.103)
+     - 0
+     - -0.057
+     - 99
+     - 4
+     -
+   * - run10
+     - 6 lanes
+     - route, sign-off
+     - +0.611
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1.30 mm2 (63%)
+   * - pnr-1
+     - 4 lanes, e3f9d43
+     - route, sign-off
+     - -0.165
+     - -0.165
+     - +0.070
+     - 0
+     - 1 (NW.b1)
+     - 0.93 mm2
+   * - pnr-2
+     - 4 lanes, e3f9d43
+     - closed, sign-off
+     - see *Sign-off*
+     -
+     -
+     - 0
+     -
+     -
+
+The records, each in a file of its own in this folder, are *Trial synthesis
+and the lane count*, *First placement on the designed floorplan*, *Routing
+closure*, *First mutant run* and *Sign-off*. The figures of the last recorded
+sign-off run stand in ``signoff.csv``, which the sign-off command writes.
