@@ -65,16 +65,16 @@ the cause and fix of each step.
      - +0.070
      - 0
      - 1 (NW.b1)
-     - 0.93 mm2
+     - 0.93 mm2 (62%)
    * - pnr-2
      - 4 lanes, e3f9d43
      - closed, sign-off
-     - see *Sign-off*
-     -
-     -
+     - +0.692 (+0.465)
      - 0
-     -
-     -
+     - +0.081
+     - 0
+     - 0
+     - 0.93 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
