@@ -147,8 +147,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision to
-``build/handoff/gbb/`` and those of the ECO revision to
-``build/handoff/gbb_eco/``.
+``build/handoff/gbb/``. Each Liberty view is written in a session of its own
+corner, from the routed database with sign-off's extraction at that corner and
+without the input drivers that the constraints otherwise assume. The views of
+the ECO revision will go to ``build/handoff/gbb_eco/`` once that revision is
+built.
 
 .. list-table::
    :header-rows: 1
@@ -176,5 +179,5 @@ Hand-off views
        ``gbb_fast_1p32V_m40C.spef``
      - extracted parasitics at each corner
    * - SDC
-     - ``gbb_func.sdc``, ``gbb_shift.sdc``
-     - constraints of the two modes at the revision's period
+     - ``gbb_func.sdc``, ``gbb_shift.sdc``, ``gbb_common.sdc``
+     - constraints of the two modes, which share the third file

@@ -98,3 +98,9 @@ set route_iterations 64
 # Sizing only, against sign-off's own parasitics, at the period of the revision being closed.
 set close_period [env_or CLOSE_PERIOD 7.637]
 set close_margin 0.05
+
+# hand-off views
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/${snap_macro}_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/${dump_macro}_typ_1p20V_25C.lib]

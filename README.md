@@ -34,7 +34,7 @@ The base revision is signed off by the command: `SIGNOFF PASS gbb` on run pnr-2,
 
 - `channel_use`: the busiest point of three pin channels exceeds the plan's 75% of the horizontal tracks at the channel mouths (snapshot channel 2: 120 of 106 Metal3 tracks; state channel: 162 of 160). Routing itself is clean.
 - `placed_wns_741`: placed timing at 7.41 ns is -0.378 ns against the bar of -0.37 ns. After the clock tree the layout meets 7.41 ns.
-- The ECO revision (its own sign-off configuration with the frozen database, the ECO scripts, their equivalence proofs and WNS and TNS per round) and the hand-off views (LEF, Liberty, SPEF, SDC) are not built yet. `make signoff` builds the base GDS only.
+- The ECO revision (its own sign-off configuration with the frozen database, the ECO scripts, their equivalence proofs and WNS and TNS per round) is not built yet, so its database, GDS and hand-off views do not exist. `make handoff` writes the base revision's views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) to `build/handoff/gbb`.
 - The size exceeds the planned 32,000 cells by 45%, because a lane takes about 7,400 cells (*Trial synthesis and the lane count*).
 - The equivalence check of the placed netlist in CI lets an X of the RTL match any value, and two control mutants survive (*First mutant run*).
 - The TopMetal2 feed pitch of 100 um is an assumption for the chip (*Integration*).
@@ -48,6 +48,7 @@ The RTL is frozen at commit e3f9d43 (*Specification*, RTL freeze).
 | `.ci/run` | the landing check: installs what it uses and runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the reference model's checks; synthesis, floorplan, power grid and placement with the floorplan and scan check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF |
 | `make signoff` | synthesis to GDS from a clean checkout (floorplan, power grid, placement with scan, clock tree, global and detailed routing, closing repair, GDS merge), the pictures, the full sign-off run and the own checks (`make own-checks`) |
+| `make handoff` | the hand-off views of the base revision: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist and SDC |
 | `make model` | the two Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `close`, `gds` | single stages; each saves a database and a DEF in `build/pnr` and reruns only when its inputs' content changes |
 
