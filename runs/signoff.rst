@@ -47,8 +47,9 @@ edges (commit 8d3f8f3), which costs one row on each side of every channel.
 Second run (pnr-2)
 ------------------
 
-The second run, on the layout of commit b16c87c (later commits change only
-documents and the run configuration), passed::
+The second run, on the layout of commit b16c87c, passed. The flow of later
+commits (up to ba0578b, which adds the hand-off stage) rebuilds the same routed
+DEF byte for byte::
 
    PASS  slack        39 of 39 items passed
    PASS  gatesim      20 of 20 items passed

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures come from the sign-off run recorded in `runs/signoff.csv` (run pnr-2 in *Runs*), on the layout built by `make signoff` from commit b16c87c (RTL frozen at e3f9d43). Timing is at the slow corner (1.08 V, 125 C) with extracted parasitics, 5% OCV and 3% setup uncertainty, and hold at the fast corner as well. The block is flat, so its sign-off timing is already flat timing.
+Figures come from the sign-off run recorded in `runs/signoff.csv` (run pnr-2 in *Runs*), on the layout built by `make signoff` from commit b16c87c (RTL frozen at e3f9d43). The flow of later commits, up to ba0578b, rebuilds the same routed DEF byte for byte. Timing is at the slow corner (1.08 V, 125 C) with extracted parasitics, 5% OCV and 3% setup uncertainty, and hold at the fast corner as well. The block is flat, so its sign-off timing is already flat timing.
 
 | target | limit | result |
 |---|---|---|
