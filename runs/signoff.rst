@@ -108,6 +108,14 @@ reset simulation, and failed the channel use at three channel mouths::
 The router finished these channels without a violation, so the miss is of the
 plan's 75% margin, not of routability. It stands in the pending list.
 
+Placed timing at 7.41 ns is -0.378 ns, just past the bar of -0.37 ns, on
+``u_result.slot_write[1]`` to ``u_result.dump_addr[21]``. Timing repair had
+reached +0.833 ns before legalization, which moved repair buffers out of the
+halos and channels by up to 148 um. A second repair after legalization met the
+bar (+0.647 ns), but the routed layout then read +0.192 ns at 7.637 ns and
+-0.035 ns at 7.41 ns in the router's reports, against +0.749 ns and +0.522 ns
+without it, so it was not kept and the miss stands in the pending list.
+
 Unchecked: IR drop with the chip's own grid (the sources are ideal at the
 assumed crossings), and the antenna deck's stricter reading of diodes that the
 sign-off notes describe.
