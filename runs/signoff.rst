@@ -117,5 +117,6 @@ bar (+0.647 ns), but the routed layout then read +0.192 ns at 7.637 ns and
 without it, so it was not kept and the miss stands in the pending list.
 
 Unchecked: IR drop with the chip's own grid (the sources are ideal at the
-assumed crossings), and the antenna deck's stricter reading of diodes that the
-sign-off notes describe.
+assumed crossings), the metal density rules (no fill beyond the filler cells is
+drawn), and the antenna deck's stricter reading of diodes that the sign-off
+notes describe.

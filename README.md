@@ -23,7 +23,7 @@ Figures come from the sign-off run recorded in `runs/signoff.csv` (run pnr-2 in 
 | static IR drop | 3% per rail (1.5% kept for the block) | 0.058% at the assumed TopMetal2 crossings |
 | replay throughput `bench_ms_cycles` | at most 1,054 | 1,033 |
 | size | about 32,000 cells planned | 48,374 cells (46,459 logic) at four lanes, the lane count nearest the plan |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS clean |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules; metal density not checked), LVS clean |
 | bench, coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% and 98.7%; 30 of 30 and 18 of 20 |
 | scan | full scan, eight chains | seven `core_clk` chains of 923 flops and one `port_clk` chain of 101, each shifted end to end on the final netlist |
 | power (estimate, typical corner, workload run) | none | 32.6 mW |
