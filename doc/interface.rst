@@ -301,7 +301,7 @@ ID
      - ID
      - RO
      - 0x6BB0_01NN
-     - NN is ``N_LANES`` (0x6BB0_0106 at six lanes)
+     - NN is ``N_LANES`` (0x6BB0_0104 at four lanes)
 
 CTRL
 ~~~~

@@ -177,7 +177,7 @@ The sequencer owns the state RAM port. Outside an extrapolation it may use it in
 every cycle. A group switch writes back each lane's ``state_out`` (one 128-bit
 write of both macros a lane), reads the next group's states (registered in the
 state read register two cycles after the read) and pulses each lane's ``load``.
-With six lanes this takes about 15 cycles, including the code generator's
+With four lanes this takes about 11 cycles, including the code generator's
 set-up. At a segment end it writes the header word of each record itself and
 takes the tap and code phase words from the lanes through ``dump_sel``. It
 writes three words a cycle, one into each dump macro, in ascending global word
@@ -814,33 +814,33 @@ per replayed millisecond of one group (``bench_ms_cycles``).
    :widths: 52 24 24
 
    * - Item
-     - Six lanes
+     - Four lanes
      - Eight lanes
    * - segment, 4,092 samples at four a cycle
      - 1,023
      - 1,023
-   * - dump drain, 8 × ``N_LANES`` words over three macros
+   * - dump drain, records three at a time, one word of each a cycle
      - 16
-     - 22
-   * - group switch over four milliseconds, about 15 cycles at six lanes and
-       19 at eight (one write-back and one load more per lane)
-     - 3.75
+     - 24
+   * - group switch over four milliseconds, about 11 cycles at four lanes and
+       19 at eight (one write-back and one load a lane)
+     - 2.75
      - 4.75
    * - sum if every drain stalled the lanes
-     - 1,042.75
-     - 1,049.75
+     - 1,041.75
+     - 1,051.75
 
 Since the lanes' dump registers let the drain overlap the next segment, the sum
-is an upper bound, and the goal is met with margin at six and at eight lanes.
-The workload run measures it. The testbench's
+is an upper bound, and the goal is met at every lane count. The testbench's
 workload prints ``FIGURE ms_cycles N``. N is the cycles from a window's replay
 start to its last record write, divided by the window's milliseconds times its
-number of groups, over a window of at least 4 ms and at least four groups.
+number of groups, over a window of at least 4 ms and at least four groups. At
+four lanes the workload measures 1,033 (run record *Sign-off*).
 
 At the base clock a millisecond of real time is 4,092 × 32 = 130,944 cycles.
-Replaying all 256 channels (43 groups at six lanes) takes at most
-43 × 1,054 = 45,322 cycles per millisecond of window, about 35% of real time, plus
-1,028 cycles of extrapolation per window.
+Replaying all 256 channels (64 groups at four lanes) takes at most
+64 × 1,054 = 67,456 cycles per millisecond of window, about 52% of real time,
+plus 1,028 cycles of extrapolation per window.
 
 Floorplan
 ---------
