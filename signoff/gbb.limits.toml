@@ -1,7 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 32,000 logic cells; twice that, since synthesis settings alone move the count by half
+# planned size 32,000 logic cells, twice that as the ceiling; trial synthesis at four lanes,
+# the count nearest the plan, gave about 48,000, which stays under it
 cells = 64000
 
 [limits]
@@ -95,3 +96,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_ms_cycles"
 max = 1054
+
+# outline fixed at RTL freeze: 3:2 die of 2,297.28 x 1,542.24 um, from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3543000
