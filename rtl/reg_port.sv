@@ -38,11 +38,15 @@ module reg_port (
   logic [7:0] dump_row;
   logic [1:0] dump_macro;
   logic [1:0] data_macro;
+  logic [3:0][31:0] data_choice;
 
   assign dump_hit = reg_addr[11:10] == 2'b10 && reg_addr[9:8] != 2'b11;
   assign dump_word = reg_addr[9:0];
   assign dump_row = 8'((20'(dump_word) * 20'd683) >> 11);
   assign dump_macro = 2'(dump_word - 10'(3 * dump_row));
+
+  // a fourth, zero entry keeps the read select within the array for every value of data_macro
+  assign data_choice = {32'd0, dump_rdata};
 
   // crossing into the core clock, restarted from the beginning after a core reset
   logic crossing_rst_n;
@@ -78,7 +82,7 @@ module reg_port (
       if (state == P_IDLE) begin
         reg_rdata <= 32'd0;
       end else if (state == P_DATA) begin
-        reg_rdata <= data_macro == 2'd3 ? 32'd0 : dump_rdata[data_macro];
+        reg_rdata <= data_choice[data_macro];
       end else if (state == P_CORE && xfer_req && ack_seen) begin
         reg_rdata <= xfer_rdata;
       end
