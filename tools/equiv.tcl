@@ -40,12 +40,14 @@ if {$scan eq "scan"} {
 exec gatesyn ref --top $top {*}$lib_words {*}$parameters {*}$remove \
   --findings $work/in/ref.findings -o $work/in/ref.v {*}$rtl_files >@stdout 2>@stderr
 
-# an x that the rtl leaves open (a read past an array's end) may take any value in the netlist
+# strict: the netlist must match the rtl for every value of an x in the reference. The findings x Const
+# (default arms of case and if chains, behind their hold mux) and x Index (variable part-selects) are
+# listed for the record; a reachable one fails this check, and is then removed at its cause in the rtl.
 set golden_x free
 set handle [open $work/in/ref.findings]
 foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
-    set golden_x dont_care
+  if {[lindex $line 0] in {x z undriven full_case parallel_case stop}} {
+    puts "reference finding: $line"
   }
 }
 close $handle
