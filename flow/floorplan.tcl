@@ -12,7 +12,7 @@ foreach lib $slow_libs {
 read_verilog $netlist
 link_design gbb
 
-# core size from the netlist
+# core fixed at the rtl freeze, from 56% starting utilization of the frozen netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -26,10 +26,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_target * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {abs($utilization - $target_utilization) > 0.01} {
+  error "the netlist fills [format %.1f%% [expr {100.0 * $utilization}]] of the frozen core, not $target_utilization"
+}
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
@@ -158,12 +160,17 @@ for {set pair 0} {$pair < 3} {incr pair} {
 set y [expr {$core_y0 + 2 * $dump_height + $dump_channel}]
 create_blockage -region [list [expr {$east_x - $side_halo}] $y $core_x1 [expr {$y + $back_to_back_gap}]]
 
-# state channel mouth
-# Every wire of the state pair leaves its channel by the west mouth, where the placer also crowds the
-# extrapolator. A soft blockage keeps the first stretch of the channel for those wires.
+# pin channels
+# Every wire of a macro pair leaves its channel by the mouth towards the logic. Soft blockages keep the
+# snapshot channels' mouths free of cells, and the whole state channel, whose interior the placer
+# otherwise fills with extrapolator logic whose wires then cross the mouth too.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set y [expr {$stack_y0 + $pair * ($pair_height + $back_to_back_gap) + $snap_height}]
+  create_blockage -region [list [expr {$west_edge - $mouth_depth}] $y [expr {$west_edge + $side_halo}] [expr {$y + $snap_channel}]] -soft
+}
 set channel_y0 [expr {$core_y1 - $snap_height - $state_channel}]
 set channel_y1 [expr {$core_y1 - $snap_height}]
-create_blockage -region [list [expr {$east_x - $side_halo}] $channel_y0 [expr {$east_x + $state_mouth_depth}] $channel_y1] -soft
+create_blockage -region [list [expr {$east_x - $side_halo}] $channel_y0 $core_x1 $channel_y1] -soft
 
 # pins by edge
 set band_x0 [expr {$west_edge + 20.0}]

@@ -41,12 +41,14 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set target_utilization 0.56
-set aspect_ratio [expr {3.0 / 2.0}]
+set core_width 2277.12
+set core_height 1519.56
 set core_margin_x 10.08
 set core_margin_y 11.34
-set snap_channel 60.0
-set state_channel 90.0
-set state_mouth_depth 200.0
+# Pin channels give the macros' wires three quarters of the horizontal tracks at the busiest cut.
+set snap_channel 100.0
+set state_channel 110.0
+set mouth_depth 200.0
 set dump_channel 60.0
 set back_to_back_gap 10.0
 # Rows start 4 um from a macro's top and bottom edges. At 2 um a flipped row's n-well came within
@@ -66,10 +68,11 @@ set topmetal1_width 4.0
 set topmetal1_pitch 90.0
 
 # placement and timing repair
-# The layout is repaired at the faster revision's period and reported at both periods.
+# The base is repaired at its own period and reported at both, so that the faster revision is
+# reached by ECO rounds on the routed base alone.
 set place_density 0.62
 set periods {7.637 7.41}
-set repair_period [env_or REPAIR_PERIOD 7.41]
+set repair_period [env_or REPAIR_PERIOD 7.637]
 # Sign-off extracts the slow corner with 12% more wire capacitance than the estimates assume.
 set slew_margin 15
 set cap_margin 15
