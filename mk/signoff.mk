@@ -1,6 +1,9 @@
 # the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks
 .PHONY: signoff power-sources
 
+# --record renews runs/signoff.csv, --release holds the release bars
+SIGNOFF_FLAGS ?=
+
 power-sources: $(LAYOUT_DIR)/gbb.gds
 	python3 scripts/power_sources.py $(LAYOUT_DIR)/gbb_routed.def --output signoff/gbb_power.toml
 
@@ -8,7 +11,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) gds pictures
 	$(MAKE) power-sources
-	signoff run signoff/gbb.toml -j 8 -D layout=$(LAYOUT_DIR)
+	signoff run signoff/gbb.toml -j 8 -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # views for chip integration: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
