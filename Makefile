@@ -12,6 +12,7 @@ THREADS ?= 8
 PYTHON_EXE ?= python3
 PICTURE := doc/images/gbb_placed.png
 ROUTED_PICTURE := doc/images/gbb_routed.png
+CHANNEL_PICTURE := doc/images/gbb_channels.png
 
 export NETLIST := $(abspath $(NETLIST))
 export SDC_FUNC := $(abspath $(SDC_FUNC))
@@ -42,7 +43,7 @@ global-route: $(LAYOUT_DIR)/5_global_route.odb
 route: $(LAYOUT_DIR)/6_route.odb
 close: $(LAYOUT_DIR)/7_close.odb
 gds: $(LAYOUT_DIR)/gbb.gds
-pictures: $(PICTURE) $(ROUTED_PICTURE)
+pictures: $(PICTURE) $(ROUTED_PICTURE) $(CHANNEL_PICTURE)
 
 $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	@$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -93,6 +94,13 @@ $(ROUTED_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl
 	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/routed.png WIRES=1 IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/routed_picture.log
 	pngquant --force --quality 20-50 --output $@ $(LAYOUT_DIR)/routed.png
+
+# Metal3 and Metal5 between the snapshot column's mouths and the state channel's
+$(CHANNEL_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl
+	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/channels.png \
+	  AREA="450 40 1800 1530" IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/channels_picture.log
+	pngquant --force --quality 20-50 --output $@ $(LAYOUT_DIR)/channels.png
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
