@@ -21,3 +21,11 @@ own-checks:
 	  --spef $(LAYOUT_DIR)/6_route.spef --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS)) && \
 	cat $(OWN_CHECKS_DIR)/summary.txt && \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# the kit's antenna deck in its stricter reading, where a diode counts only once joined at the layer
+# judged; outside CI and the sign-off, since it takes 10 to 30 minutes on one core
+.PHONY: antenna-strict
+antenna-strict: $(LAYOUT_DIR)/gbb.gds
+	mkdir -p $(OWN_CHECKS_DIR)
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(LAYOUT_DIR)/gbb.gds --top gbb \
+	  --work $(OWN_CHECKS_DIR)/antenna_strict 2>&1 | tee $(OWN_CHECKS_DIR)/antenna_strict.txt
