@@ -891,13 +891,13 @@ Columns
        ``dump_ram0`` (MX, pins up to that logic), and ``dump_ram1`` (R0) above
        ``dump_ram2`` (MX) at the south
 
-The west stack is four pairs of 2 × 118.78 + 60 = 297.56 um and three gaps of
-10 um between pairs that stand back to back, 1,220 um against the core height of
-1,431 um, which leaves 211 um of free rows at its ends. The east column holds the
-state pair (327.56 um), ``dump_ram0`` (136.97 um), a 10 um gap and the dump pair
-(333.94 um), 808 um in all, which leaves 623 um for the register port, result
-buffer and extrapolator. Between the two 784.48 um columns and their 10 um
-halos, the centre band is about 557 um wide.
+On the frozen core (1,519.56 um high), the west stack is four pairs of
+2 × 118.78 + 100 = 337.56 um and three gaps of 10 um between pairs that stand
+back to back, 1,380 um, which leaves 139 um of free rows at its ends. The east
+column holds the state pair (347.56 um), ``dump_ram0`` (136.97 um), a 10 um gap
+and the dump pair (333.94 um), 828 um in all, which leaves 691 um for the
+register port, result buffer and extrapolator. Between the two 784.48 um columns
+and their 10 um halos, the centre band is about 688 um wide.
 
 The dump macros sit against the column's west side, which leaves a strip of
 784.48 - 702.83 = 81 um along the east edge. Through it the B-port nets of
@@ -924,26 +924,33 @@ A channel carries its nets on Metal3 and Metal5, the horizontal layers, at about
      - about 145: 64 read data after the select, 64 write data, two
        addresses, selects and write enables
      - 46 um
-     - 60 um
+     - 100 um
    * - state pair
      - about 275: 128 read bits, 128 write bits, address, enables and masks
      - 88 um
-     - 90 um
+     - 110 um
    * - dump pair
      - about 166: A-port data, addresses and enables, B-port read data,
        addresses and selects of both macros
      - 53 um
      - 60 um
 
-The snapshot channels are wider than their nets need because each also holds
-its pair's read register and select (two rows of the 784 um channel after scan
-replacement) and the delay cells that hold time at the macro inputs. The
-horizontal layers' tracks are in fact 0.42 um apart, and the 14% of tracks that
-this derivation leaves unused covers the Metal5 stripes that run along the
-channels. A halo on a pin side is no wider than the channel, since the
-platform's default of 40 um would fill it. The halos are 2 um on a macro's north
-and south edges and 10 um on its east and west edges, and the 10 um gap between
-macros that stand back to back is a placement blockage.
+The widths were first 60 um and 90 um. On the first routed layout the wires at
+the busiest cut of two snapshot channels and of the state channel exceeded 75%
+of the horizontal tracks, because the placer filled the channels with logic
+whose own wires also leave by the mouth. The frozen core left 300 um of free
+rows at the west column's ends, so the snapshot channels are 100 um wide, and
+the state channel is 110 um. Soft placement blockages keep cells out of the
+first 200 um of each snapshot channel from its mouth and out of the whole state
+channel, whose interior otherwise took 1,800 extrapolator cells. Buffers that
+timing repair inserts may still stand there. The run record *Closure of the
+base* gives the profiles. The horizontal layers' tracks are in fact 0.42 um
+apart, and the 14% of tracks that this derivation leaves unused covers the
+Metal5 stripes that run along the channels. A halo on a pin side is no wider
+than the channel, since the platform's default of 40 um would fill it. The
+halos are 4 um on a macro's north and south edges and 10 um on its east and
+west edges, and the 10 um gap between macros that stand back to back is a
+placement blockage.
 
 Power grid
 ~~~~~~~~~~
@@ -993,6 +1000,13 @@ macros 1,220,605 um2. At 56% utilization the core is 3,456,036 um2, which as a
 3:2 rectangle on the row and site grid is 2,276.64 x 1,519.56 um. With the
 core margins of 10.08 um and 11.34 um the die is 2,297.28 x 1,542.24 um, or
 3,542,966 um2. The floorplan derivation above was made for the planned
-2,146 x 1,431 um core. On the frozen core the west stack of 1,220 um leaves
-300 um of free rows, and the centre band is about 690 um wide. A later RTL
-change needs a reason from a report, a review or a failing test.
+2,146 x 1,431 um core. On the frozen core the centre band is about 690 um
+wide. The core size is set in the flow's settings from here on, and the
+floorplan stops if a netlist fills it by more than a point above or below 56%.
+A later RTL change needs a reason from a report, a review or a failing test.
+
+One change was made after the freeze. Synthesis warned (SV-276) that the
+register port's dump read could pass the end of its three-entry array, which
+leaves a value that the netlist may choose. The read now selects from four
+entries, the fourth zero, as the guard before it did (commit c0d7b83, run record
+*Equivalence and undefined values*). The netlist then held 48,077 cells.
