@@ -111,6 +111,10 @@ module gbb_tb;
 
   initial forever #10 reg_clk = ~reg_clk;
 
+  // cycles per sample that firmware writes to SAMPLE_CYCLES, 32 being the reset value
+  int sample_cycles_setting = 32;
+  bit sample_cycles_given = 0;
+
   // failures and watchdog
   int failures = 0;
   string test_name = "";
@@ -227,8 +231,18 @@ module gbb_tb;
   int epochs_seen = 0;
   int epochs_checked = 0;
 
+  // first epoch after a release, in cycles from it, with the synchronizer's delay of up to 6
+  longint first_epoch_low = 0;
+  longint first_epoch_high = 0;
+  bit first_epoch_known = 0;
+  int first_epoch_writes = 0;
+
+  function automatic int effective_cycles(int value);
+    return (value < 2) ? 2 : value;
+  endfunction
+
   function automatic longint epoch_length(int value);
-    return 4092 * ((value < 2) ? 2 : value);
+    return 4092 * effective_cycles(value);
   endfunction
 
   always @(negedge clk) begin
@@ -237,6 +251,10 @@ module gbb_tb;
       sample_cycles = 32;
       sample_cycles_since = -1;
       epoch_before = 0;
+      first_epoch_low = epoch_length(32);
+      first_epoch_high = epoch_length(32) + 6;
+      first_epoch_known = 1;
+      first_epoch_writes = 0;
     end else begin
       if (sample_cycles_since < 0)
         sample_cycles_since = core_release_cycle;
@@ -244,10 +262,11 @@ module gbb_tb;
         if (epoch_before === 1'b1)
           fail("epoch high for two cycles");
         if (last_epoch < 0) begin
-          if (sample_cycles_since == core_release_cycle) begin
+          if (first_epoch_known) begin
             epochs_checked++;
-            if (cycle - core_release_cycle < epoch_length(32) || cycle - core_release_cycle > epoch_length(32) + 6)
-              fail($sformatf("first epoch %0d cycles after reset, expected %0d", cycle - core_release_cycle, epoch_length(32)));
+            if (cycle - core_release_cycle < first_epoch_low || cycle - core_release_cycle > first_epoch_high)
+              fail($sformatf("first epoch %0d cycles after reset, expected %0d to %0d",
+                             cycle - core_release_cycle, first_epoch_low, first_epoch_high));
           end
         end else if (last_epoch >= sample_cycles_since) begin
           epochs_checked++;
@@ -261,6 +280,29 @@ module gbb_tb;
       epoch_before = epoch;
     end
   end
+
+  // The write of a new value lands in the sample period in progress, after k periods of 32 cycles,
+  // and that period ends at the larger of its count and the new value. k is only known to lie
+  // between the cycles of the request and of the acknowledge, so the first epoch gets a range.
+  function automatic void first_epoch_after_write(int value, longint issued, longint acknowledged);
+    longint lowest = issued < 6 ? 0 : (issued - 6) / 32;
+    longint highest = acknowledged / 32;
+    int cycles = effective_cycles(value);
+    int shortest = (cycles < 32) ? cycles : 32;
+    int longest = (cycles < 32) ? 32 : cycles;
+    first_epoch_writes++;
+    first_epoch_known = first_epoch_writes == 1;
+    first_epoch_low = 32 * lowest + shortest + cycles * (4091 - lowest);
+    first_epoch_high = 32 * lowest + longest + cycles * (4091 - lowest) + 6;
+    for (longint k = lowest + 1; k <= highest; k++) begin
+      longint low = 32 * k + shortest + cycles * (4091 - k);
+      longint high = 32 * k + longest + cycles * (4091 - k) + 6;
+      if (low < first_epoch_low)
+        first_epoch_low = low;
+      if (high > first_epoch_high)
+        first_epoch_high = high;
+    end
+  endfunction
 
   // register port master
   bit port_lock = 0;
@@ -840,6 +882,7 @@ module gbb_tb;
         lanes = 6;
       end
       model_core_reset();
+      program_sample_cycles();
     endtask
 
     task automatic reset_values_check();
@@ -869,7 +912,8 @@ module gbb_tb;
       int records;
       bit [31:0] info;
       bit [7:0] final_pointer;
-      deadline_us = 6000;
+      int spacing = effective_cycles(sample_cycles_setting);
+      deadline_us = (spacing > 32) ? 6000.0 * spacing / 32.0 : 6000.0;
       power_on();
       load_channels(4 * lanes, 2);
       groups = 4;
@@ -885,7 +929,7 @@ module gbb_tb;
         if (state_now[ch][111:106] != 0)
           records += 4;
       final_pointer = 8'(records % 192);
-      fe_send(w.samples, w.total, 1, 32);
+      fe_send(w.samples, w.total, 1, spacing);
       @(negedge clk);
       fe_valid = 1;
       fe_window = 0;
@@ -1152,6 +1196,7 @@ module gbb_tb;
       gap_drain();
       core_cycles(50);
       errors_expect(0);
+      program_sample_cycles();
       load_channels(lanes, 2);
       arm(held);
       reader_on = 1;
@@ -1494,6 +1539,7 @@ module gbb_tb;
       reg_expect(WINDOW_STARTS, 1);
       errors_expect(0);
       reset_values_check();
+      program_sample_cycles();
 
       // accesses in the first cycle after the core reset ends
       fork
@@ -1510,6 +1556,7 @@ module gbb_tb;
       reg_expect(WINDOW_STARTS, 1);
       errors_expect(0);
       reset_values_check();
+      program_sample_cycles();
       short_function_check(5);
 
       // port reset alone while the core replays
@@ -1538,6 +1585,8 @@ module gbb_tb;
       reg_expect(ID, id);
       reg_expect(IRQ_ENABLE, 32'h0000_2A00);
       reg_expect(STATE_WORD + 1, 32'h1357_9BDF);
+      if (sample_cycles_given)
+        reg_expect(SAMPLE_CYCLES, sample_cycles_setting);
       reg_write(IRQ_ENABLE, 0);
       reader_on = 1;
       wait_idle();
@@ -1553,6 +1602,8 @@ module gbb_tb;
             port_reset();
             reg_expect(ID, id);
             reg_expect(IRQ_ENABLE, 32'h0000_0100);
+            if (sample_cycles_given)
+              reg_expect(SAMPLE_CYCLES, sample_cycles_setting);
             core_reset();
           end
           default: fork
@@ -1567,6 +1618,7 @@ module gbb_tb;
         core_cycles(20);
         errors_expect(0);
         reset_values_check();
+        program_sample_cycles();
         short_function_check(20 + round);
       end
     endtask
@@ -1645,9 +1697,13 @@ module gbb_tb;
           held_through_core_reset(0, ID, offset, function_mode, data);
           if (data !== id)
             fail($sformatf("ID reads %h after a core reset in function mode", data));
+          program_sample_cycles();
           held_through_core_reset(1, ID, offset, bypassed, data);
           if (data !== id)
             fail($sformatf("ID reads %h after a core reset in test mode", data));
+          // the last reset's values are checked below before the setting is written again
+          if (k < 39)
+            program_sample_cycles();
           if (function_mode > 15 || bypassed > 15)
             fail($sformatf("held request acknowledged %0d (function mode) and %0d (test mode) cycles after the release",
                            function_mode, bypassed));
@@ -1661,6 +1717,7 @@ module gbb_tb;
           fail($sformatf("held requests take %0d cycles in function mode and %0d in test mode over 40 releases",
                          function_total, bypassed_total));
         reset_values_check();
+        program_sample_cycles();
       end
 
       // back-to-back writes with new data in the cycle after each acknowledge
@@ -1703,6 +1760,7 @@ module gbb_tb;
         end
         reg_write(IRQ_ENABLE, 0);
         reg_expect(IRQ_ENABLE, 0);
+        program_sample_cycles();
       end
 
       // a port reset in each port cycle of a core register write; the master drops its request
@@ -1750,6 +1808,7 @@ module gbb_tb;
         join
         reg_expect(ID, id);
         reset_values_check();
+        program_sample_cycles();
       end
     endtask
 
@@ -1927,10 +1986,24 @@ module gbb_tb;
 
     // epoch timer and interrupt
     task automatic set_sample_cycles(int value);
+      longint issued = cycle - core_release_cycle;
+      // the write is on its way, so no interval is exact until it is acknowledged
+      sample_cycles_since = 64'h7FFF_FFFF_FFFF_FFFF;
+      first_epoch_known = 0;
       reg_write(SAMPLE_CYCLES, value);
+      if (last_epoch < 0)
+        first_epoch_after_write(value, issued, cycle - core_release_cycle);
       sample_cycles = value;
       sample_cycles_since = cycle;
       reg_expect(SAMPLE_CYCLES, value);
+    endtask
+
+    // firmware of the faster revision writes its setting after every core reset
+    task automatic program_sample_cycles();
+      if (!sample_cycles_given)
+        return;
+      reg_expect(SAMPLE_CYCLES, 32);
+      set_sample_cycles(sample_cycles_setting);
     endtask
 
     task automatic wait_epochs(int count);
@@ -1950,7 +2023,7 @@ module gbb_tb;
       deadline_us = 8000;
       power_on();
       wait_epochs(2);
-      set_sample_cycles(33);
+      set_sample_cycles((sample_cycles_setting == 33) ? 32 : 33);
       wait_epochs(2);
       set_sample_cycles(2);
       wait_epochs(3);
@@ -1958,7 +2031,7 @@ module gbb_tb;
       wait_epochs(3);
       set_sample_cycles(0);
       wait_epochs(3);
-      set_sample_cycles(32);
+      set_sample_cycles(sample_cycles_setting);
       if (epochs_checked < 8)
         fail($sformatf("only %0d epoch intervals checked", epochs_checked));
 
@@ -2029,6 +2102,11 @@ module gbb_tb;
     tb = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "saturation";
+    if ($value$plusargs("sample_cycles=%d", sample_cycles_setting)) begin
+      sample_cycles_given = 1;
+      if (sample_cycles_setting < 0 || sample_cycles_setting > 63)
+        fail($sformatf("+sample_cycles=%0d does not fit the 6-bit register", sample_cycles_setting));
+    end
     ca_init();
     if (ca_self_check() != 0)
       fail("C/A code generator disagrees with IS-GPS-200, Table 3-Ia");
