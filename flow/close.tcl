@@ -25,25 +25,29 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# sizing only: the tree, the pins and the outline stay as routed
+# slew and load limits first, then hold, which the first can undo by upsizing a delay cell, then
+# sizing for setup: the tree, the pins and the outline stay as routed
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $close_electrical_margin -cap_margin $close_electrical_margin
+repair_hold
 repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $close_margin
 report_worst_slack -max -digits 3
 detailed_placement
 
-# nets of every resized or moved cell lose their wires and are routed again
+# nets of every added, resized or moved cell lose their wires and are routed again
+set added 0
 set changed 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
+    incr added
+  } elseif {$before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
+  } else {
+    incr changed
   }
-  if {$before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -56,7 +60,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "close: $changed cells resized or moved, [dict size $nets] nets routed again"
+puts "close: $added cells added, $changed resized or moved, [dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $results/7_close_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set markers 0

@@ -98,9 +98,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
 # closing repair on the routed database
-# Sizing only, against sign-off's own parasitics, at the period of the revision being closed.
+# Slew, load and hold repair and setup sizing, against sign-off's own parasitics, at the period of
+# the revision being closed.
 set close_period [env_or CLOSE_PERIOD 7.637]
 set close_margin 0.05
+# Routed nets read with sign-off's parasitics need only a small margin on the slew and load limits.
+set close_electrical_margin 5
 
 # hand-off views
 set typ_libs [list \
