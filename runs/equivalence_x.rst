@@ -55,11 +55,8 @@ Proof
 
 With ``golden_x: free``, the placed netlist of the frozen layout (``make
 equiv-place``, netlist ``3_place.v``) was proved equivalent to the RTL after
-the register-port change::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... registers free (not paired one to one),
-   assuming inputs held at constants: scan_en=0 ...
-   real 1m14.062s
+the register-port change, in 1 min 14 s, with registers free and ``scan_en``
+held at 0 (the checker's log is quoted in the tools' log excerpts).
 
 Under this setting every x of the reference must match the netlist for each
 of its values, so none of the 34 constants or of the part-selects reaches a
@@ -68,12 +65,8 @@ register or an output in a way the netlist depends on.
 The strict check was seen to fail once on a bad input: the register-port
 read without its guard (``reg_rdata <= dump_rdata[data_macro]``, where index
 3 now reaches the register) against the same netlist ended without a proof
-after 8 minutes, exit 2, with the 32 bits of ``u_port.reg_rdata`` named as
-the points that differ::
-
-   [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (32)
-   [eqcheck] diagnosis: suspect: u_port.reg_rdata[0]$_DFFE_PP0P_ (sg13g2_sdfrbpq_1) net at its data
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2)
+after 8 minutes, exit 2. The checker named the 32 bits of
+``u_port.reg_rdata`` as the points that differ.
 
 CI's check
 ----------
