@@ -117,3 +117,4 @@ clean:
 include mk/ci.mk
 include mk/own_checks.mk
 include mk/signoff.mk
+include mk/handoff.mk

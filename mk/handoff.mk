@@ -1,0 +1,63 @@
+# views for chip integration, one folder a revision
+HANDOFF_ROOT ?= build/handoff
+BASE_PERIOD := 7.637
+BASE_DATABASE ?= $(LAYOUT_DIR)/7_close.odb
+ECO_PERIOD := 7.41
+ECO_LAYOUT_DIR ?= $(or $(ECO_LAST),build/eco/final)
+ECO_DATABASE ?= $(ECO_LAYOUT_DIR)/gbb_routed.odb
+ECO_SIGNOFF ?= signoff/gbb_eco.toml
+ECO_SIGNOFF_DEFINES ?= -D base=$(LAYOUT_DIR)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# a router session whose log stays beside the revision's work files
+handoff_session = $(LAYOUT) $(1) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+# $(call handoff_views,NAME,LAYOUT,DATABASE,PERIOD,SIGNOFF,DEFINES)
+define handoff_views
+	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/work/$(1)
+	mkdir -p $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/work/$(1)
+	signoff run $(5) --only parasitics -j 4 -D layout=$(2) $(6) --out $(HANDOFF_ROOT)/work/$(1)/parasitics_run
+	export HANDOFF_NAME=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) HANDOFF_DATABASE=$(abspath $(3)) \
+	  HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_ROOT)/work/$(1)/parasitics_run/parasitics) HANDOFF_PERIOD=$(4) && \
+	for corner in slow typ fast; do \
+	  export HANDOFF_CORNER=$$corner && \
+	  $(call handoff_session,flow/handoff.tcl,$(HANDOFF_ROOT)/work/$(1)/liberty_$$corner) || exit 1; \
+	done && \
+	for mode in func shift; do \
+	  export HANDOFF_MODE=$$mode && \
+	  $(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_ROOT)/work/$(1)/sdc_$$mode) || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_ROOT)/work/$(1)/parasitics_run/parasitics/$$corner.spef $(HANDOFF_ROOT)/$(1)/gbb_$$corner.spef || exit 1; \
+	done
+	cp $(2)/gbb.gds $(HANDOFF_ROOT)/$(1)/gbb.gds
+	cp $(2)/gbb_routed.def $(HANDOFF_ROOT)/$(1)/gbb.def
+	cp $(3) $(HANDOFF_ROOT)/$(1)/gbb.odb
+	$(PYTHON_EXE) scripts/check_handoff_sdc.py --netlist $(HANDOFF_ROOT)/$(1)/gbb.v \
+	  --parasitics $(HANDOFF_ROOT)/work/$(1)/parasitics_run/parasitics --written $(HANDOFF_ROOT)/$(1) \
+	  --period $(4) --work $(HANDOFF_ROOT)/work/$(1)/sdc_check --jobs 4 | tee $(HANDOFF_ROOT)/work/$(1)/sdc_check.txt
+endef
+
+.PHONY: handoff handoff-base handoff-eco density
+handoff: handoff-base handoff-eco
+
+handoff-base: $(LAYOUT_DIR)/gbb.gds
+	$(call handoff_views,gbb,$(LAYOUT_DIR),$(BASE_DATABASE),$(BASE_PERIOD),signoff/gbb.toml,)
+
+# The ECO revision comes from its last round's folder. ECO_SIGNOFF=signoff/gbb.toml with
+# ECO_SIGNOFF_DEFINES="-D core_period=7.41" times the base layout as the faster revision instead.
+handoff-eco: $(ECO_LAYOUT_DIR)/gbb.gds
+	$(call handoff_views,gbb_eco,$(ECO_LAYOUT_DIR),$(ECO_DATABASE),$(ECO_PERIOD),$(ECO_SIGNOFF),$(ECO_SIGNOFF_DEFINES))
+
+# metal density of the block by the kit's own deck, outside CI
+# The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill
+# is. The summary fails instead when the deck's table or marker database is incomplete.
+DENSITY_DIR ?= $(LAYOUT_DIR)/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density: $(LAYOUT_DIR)/gbb.gds
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	$(PYTHON_EXE) $(DENSITY_DECK) --path=$(abspath $<) --topcell=gbb --density_only --density_thr=4 \
+	  --run_dir=$(abspath $(DENSITY_DIR)) > $(DENSITY_DIR)/run.log 2>&1 || [ $$? -eq 1 ]
+	$(PYTHON_EXE) scripts/density_summary.py --log $(DENSITY_DIR)/gbb_gbb_density.log \
+	  --report $(DENSITY_DIR)/gbb_gbb_density.lyrdb | tee $(DENSITY_DIR)/summary.txt
