@@ -2,21 +2,60 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views. It needs two clocks, two resets, a supply on TopMetal1 and the
-neighbours described below. Its ports and registers are specified in
-*Interface*.
+netlist views, in two revisions of the same RTL. It needs two clocks, two
+resets, a supply on TopMetal1 and the neighbours described below. Its ports and
+registers are specified in *Interface*.
+
+Revisions
+---------
+
+The base revision runs the core at 32 cycles per sample. The ECO revision runs
+it at 33 cycles per sample and a faster clock, which replays a window sooner.
+Both have the same RTL, ports and registers. The ECO revision is the base
+layout after timing ECO rounds that only resize, buffer and move cells, so its
+outline, pins, macros and clock tree are those of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 22 28
+
+   * - Revision
+     - ``core_clk``
+     - Cycles per sample
+     - SAMPLE_CYCLES
+     - Views
+   * - base
+     - 130.94 MHz (7.637 ns)
+     - 32
+     - 32, the reset value
+     - ``build/handoff/gbb/``
+   * - ECO
+     - 135.04 MHz (7.41 ns)
+     - 33
+     - 33, written by firmware
+     - ``build/handoff/gbb_eco/``
+
+SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
+periods of the revision. Its reset value is 32, so on the ECO revision
+firmware must write 33 after every core reset. The
+views of one revision must never be mixed with those of the other, because the
+netlists differ in their sized and added cells.
 
 Clocks
 ------
 
-``clk`` carries ``core_clk`` at 130.94 MHz in the base revision and 135.04 MHz in
-the ECO revision. ``reg_clk`` carries ``port_clk`` at 50 MHz. The two are
-asynchronous, and the block makes no assumption on their phase or ratio beyond
-these frequencies. The front end and the NTN scheduler must be clocked by the
-same clock as ``clk``, since their ports have no synchronizers, and the
-register master by the clock of ``reg_clk``. In scan shift both pins carry the
-25 MHz shift clock. The port budgets in *Interface* are the share of the period
-left to the chip, measured from the clock at the block's pin.
+``clk`` carries ``core_clk`` at the revision's frequency. ``reg_clk`` carries
+``port_clk`` at 50 MHz. The two are asynchronous, and the block makes no
+assumption on their phase or ratio beyond these frequencies. The front end and
+the NTN scheduler must be clocked by the same clock as ``clk``, since their
+ports have no synchronizers, and the register master by the clock of
+``reg_clk``. In scan shift both pins carry the 25 MHz shift clock.
+
+The port budgets in *Interface* are fractions of the period, so both revisions
+keep them. They are the share of the period left to the chip, counted from the
+mean clock arrival at the block's registers. The hand-off SDC expresses this
+as a port delay with a reference pin, the clock pin of a register whose arrival
+lies near that mean at the slow and the fast corner.
 
 Pins
 ----
@@ -45,8 +84,9 @@ Pins
        ``scan_out``, within the centre band
      - Metal2
 
-The exact pin positions are those of the block's LEF. Signals inside the block
-use Metal1 to Metal5. Over the block the chip may route on TopMetal2 only.
+The exact pin positions are those of the block's LEF, which are the same in
+both revisions. Signals inside the block use Metal1 to Metal5. Over the block
+the chip may route on TopMetal2 only.
 
 Power
 -----
@@ -56,15 +96,103 @@ TopMetal1 stripes, which run the full core height with one stripe of each net
 every 90 um. TopMetal2 belongs to the chip. The chip is assumed to cross the
 block with horizontal TopMetal2 straps, with a strap of each net every 100 um
 and via arrays to every TopMetal1 stripe of the same net that it crosses. The
-block's IR-drop analysis places its sources at those crossings. The layout of
-the chip may refine the pitch, and the analysis is then repeated with it.
+block's IR-drop analysis places its sources at those crossings
+(``signoff/gbb_power.toml``). The layout of the chip may refine the pitch, and
+the analysis is then repeated with it.
 
 The specification's limit of 3% static IR drop per rail covers the path from the
 chip's supply to the block's cells, so it is shared between block and chip,
 whose drops add. The block takes at most 1.5% per rail, from the TopMetal2
 crossings to its cells, and the chip keeps at most 1.5% from its pads to those
 crossings. The split is even because neither figure is known before the chip's
-grid exists.
+grid exists. At the assumed crossings the block's static drop is 0.058% of
+1.2 V (sign-off of run pnr-2, recorded in *Sign-off*), well inside its share.
+
+Antennas
+--------
+
+The router repairs antennas with diodes after global routing, and sign-off's
+antenna check passes on run pnr-2. The abstract gives the antenna gate and
+metal areas of every pin, so that the chip's router can check the nets that it
+joins to them.
+
+**Open:** the result of the stricter antenna reading of the routed GDS, which
+counts a driver that only a higher metal joins, is entered here once its run
+has finished.
+
+Metal fill
+----------
+
+The block's GDS holds no metal fill beyond its filler cells. The chip's fill
+must cover the block's area too, on every layer from Activ to TopMetal2, and
+must keep to the kit's fill rules there. The timing views were extracted
+without fill, so the chip's own extraction with fill decides the block's final
+timing.
+
+The kit's density deck (``make density``, run on the base GDS of run pnr-2 in
+``build/pnr``) measures the block as below. Global minimums apply to the whole
+chip and the 800 x 800 um windows to every part of it, so the chip's fill must
+bring each window over the block to at least the window minimum, and its
+total to at least the global minimum. The fill figure is the area that the
+block lacks to reach the global minimum on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 18 40
+
+   * - Layer
+     - Density
+     - Global rule
+     - Fill to reach the minimum
+     - 800 um windows below 25%
+   * - Activ
+     - 33.85%
+     - 35 to 55%
+     - 0.041 mm2
+     - none
+   * - GatPoly
+     - 22.57%
+     - at least 15%
+     - none
+     - no window rule
+   * - Metal1
+     - 28.19%
+     - 35 to 60%
+     - 0.241 mm2
+     - none
+   * - Metal2
+     - 17.91%
+     - 35 to 60%
+     - 0.605 mm2
+     - 14, the lowest at 9.9%
+   * - Metal3
+     - 21.28%
+     - 35 to 60%
+     - 0.486 mm2
+     - 11, the lowest at 12.5%
+   * - Metal4
+     - 20.87%
+     - 35 to 60%
+     - 0.501 mm2
+     - 12, the lowest at 10.6%
+   * - Metal5
+     - 17.29%
+     - 35 to 60%
+     - 0.627 mm2
+     - 15, the lowest at 14.6%
+   * - TopMetal1
+     - 8.88%
+     - 25 to 70%
+     - 0.571 mm2
+     - no window rule
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     - 0.886 mm2
+     - no window rule
+
+No layer exceeds a maximum, so fill is only added. The block's area is
+3.543 mm2.
 
 Neighbours
 ----------
@@ -113,45 +241,49 @@ Resets
 active low and may be asserted asynchronously, independently and in any order.
 Each must stay low for at least 80 ns with both clocks running, and may be
 released at any time, since the block synchronizes each release.
-After a core reset, firmware writes the channel states and CHANNELS under a hold
-and arms capture. After a port reset alone, the master repeats any transfer that
-was not acknowledged. In scan test both reset pins must be held high during
-shift, because ``test_mode`` connects them straight to the flops.
+After a core reset, firmware writes SAMPLE_CYCLES on the ECO revision, writes
+the channel states and CHANNELS under a hold, and arms capture. After a port
+reset alone, the master repeats any transfer that was not acknowledged. In scan
+test both reset pins must be held high during shift, because ``test_mode``
+connects them straight to the flops.
 
 Scan
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 16 16 16 52
 
    * - Chains
      - Clock
+     - Length
      - Ports
    * - 0 to 6
      - ``clk``
+     - 923 each
      - ``scan_in[6:0]`` to ``scan_out[6:0]``
    * - 7
      - ``reg_clk``
+     - 101
      - ``scan_in[7]`` to ``scan_out[7]``
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins carry the
 25 MHz shift clock. In capture ``scan_en`` is 0 and ``test_mode`` stays 1. In
 function both are tied to 0. The chip's test controller drives ``scan_in`` with
-40% of the 40 ns period and reads ``scan_out`` with 40% of it. The chain lengths
-are those of the stitched netlist and are reported by the scan step of the
-layout flow. ``scan_en`` also enables every clock gate, so it must reach the
-block as a static level in each mode.
+40% of the 40 ns period and reads ``scan_out`` with 40% of it. The lengths are
+those of the stitched netlist of run pnr-2, which the scan step of the layout
+flow reports. The ECO rounds add no flop, so both revisions have the same
+chains. ``scan_en`` also enables every clock gate, so it must reach the block
+as a static level in each mode.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision to
-``build/handoff/gbb/``. Each Liberty view is written in a session of its own
-corner, from the routed database with sign-off's extraction at that corner and
-without the input drivers that the constraints otherwise assume. The views of
-the ECO revision will go to ``build/handoff/gbb_eco/`` once that revision is
-built.
+``make handoff`` writes each revision's views into its own folder, with the
+same file names in both. The base revision comes from the closed layout
+(``LAYOUT_DIR``, by default ``build/pnr``) and the ECO revision from the last
+ECO round (``ECO_LAYOUT_DIR``). The parasitics are sign-off's own extraction of
+the routed DEF at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +302,8 @@ built.
    * - Liberty
      - ``gbb_slow_1p08V_125C.lib``, ``gbb_typ_1p20V_25C.lib``,
        ``gbb_fast_1p32V_m40C.lib``
-     - timing model of the routed block at each corner, functional mode
+     - timing model of the routed block at each corner, functional mode at the
+       revision's period
    * - Netlist
      - ``gbb.v``
      - final Verilog netlist with scan chains and clock tree
@@ -179,5 +312,74 @@ built.
        ``gbb_fast_1p32V_m40C.spef``
      - extracted parasitics at each corner
    * - SDC
-     - ``gbb_func.sdc``, ``gbb_shift.sdc``, ``gbb_common.sdc``
-     - constraints of the two modes, which share the third file
+     - ``gbb_func.sdc``, ``gbb_shift.sdc``
+     - constraints of each mode with every value resolved
+   * - Layout database
+     - ``gbb.odb``, ``gbb.def``
+     - the routed database of the router, and the same layout as DEF
+
+Each Liberty view is written in a session of its own corner, because a view
+written with several corners loaded takes the slow delays. It leaves out the
+input drivers that the constraints otherwise assume, since the chip counts its
+own driver at the block's pins. It also leaves out the exceptions that end at
+ports, so arcs to ``scan_out`` are timed as ordinary paths and the model is
+tighter than the block there.
+
+The SDC files stand alone. They were written by the timer after it read the
+mode's constraints at the revision's period on the routed block, so they hold
+numbers, ports and pins only, with no script or environment behind them. Both
+corners were loaded when they were written, and the driving cells name no
+library, so one file serves the slow and the fast corner. ``make handoff``
+reads each file back in a clean session of another timer, with the netlist,
+the libraries and the SPEF alone, and compares it at the slow and fast corners
+with the project's own constraints. The file must load without a message, and
+both must time the same endpoints and leave the same objects unconstrained.
+Every endpoint's slack must agree within 0.01 ps where its worst path neither
+starts nor ends at a port, and within 5 ps where it does. The difference on those paths comes from the reference
+register, which the written file fixes for both corners while sign-off picks
+the register nearest the mean at each corner. On run pnr-2 it was at most
+4.2 ps, at the fast corner (``build/handoff/work/gbb/sdc_check.txt``).
+
+The Liberty views and the read-back use the kit's standard-cell views, as the
+layout flow does, while sign-off times with the platform's copy of an earlier
+release of them. On run pnr-2 at 7.41 ns the kit's views give 44 ps less setup
+slack at the slow corner and 29 ps less hold slack at the fast corner than
+sign-off does (+0.421 against +0.465 ns, and +0.052 against +0.081 ns), so the
+views are the more pessimistic.
+
+The written SDC keeps the project's exceptions, without their comments. Their
+reasons are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Exception
+     - Reason
+   * - both
+     - ``set_max_delay 7.41 -ignore_clock_latency`` with ``set_false_path
+       -hold`` between ``core_clk`` and ``port_clk``, both ways
+     - the clocks are asynchronous, and every path between them ends at a
+       two-flop synchronizer or carries data that the handshake holds still,
+       so it is bounded to one core period of the ECO revision
+   * - both
+     - the same bound and hold cut from ``rst_n`` and ``reg_rst_n``
+     - both resets are asserted asynchronously and released through reset
+       synchronizers
+   * - ``func``
+     - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - scan is off and the reset synchronizers are in use
+   * - ``func``
+     - ``set_max_delay 7.41`` from ``scan_in``, ``set_false_path`` to
+       ``scan_out``
+     - scan data moves only in shift, which ``shift`` times
+   * - ``shift``
+     - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - every scan mux selects its chain input and the reset synchronizers are
+       bypassed
+   * - ``shift``
+     - ``set_false_path`` from the functional inputs and to the functional
+       outputs
+     - every flop loads its chain neighbour in shift, so nothing that enters
+       or leaves by a functional port is captured
