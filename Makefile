@@ -117,4 +117,6 @@ clean:
 include mk/ci.mk
 include mk/own_checks.mk
 include mk/signoff.mk
+include mk/eco.mk
+include tools/eco.mk
 include mk/handoff.mk

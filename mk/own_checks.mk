@@ -2,6 +2,8 @@
 OWN_CHECKS_DIR ?= $(LAYOUT_DIR)/own_checks
 OWN_SIMULATOR ?= tools/simulate.sh
 OWN_THREADS ?= 4
+OWN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.tsv
+OWN_SPEF ?= $(LAYOUT_DIR)/7_close.spef
 
 # each check runs even when one before it fails, and the summary lists every result
 own_check = start=$$(date +%s); $(2) > $(OWN_CHECKS_DIR)/$(1).txt 2>&1; code=$$?; \
@@ -14,11 +16,11 @@ own_check = start=$$(date +%s); $(2) > $(OWN_CHECKS_DIR)/$(1).txt 2>&1; code=$$?
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR) && rm -f $(OWN_CHECKS_DIR)/summary.txt && failed= && \
 	$(call own_check,scan_shift,$(PYTHON_EXE) scripts/scan_shift.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
-	  --chains $(LAYOUT_DIR)/scan_chains.tsv --work $(OWN_CHECKS_DIR)/scan --simulator $(OWN_SIMULATOR)) && \
+	  --chains $(OWN_CHAINS) --work $(OWN_CHECKS_DIR)/scan --simulator $(OWN_SIMULATOR)) && \
 	$(call own_check,reset_sim,$(PYTHON_EXE) scripts/reset_sim.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --work $(OWN_CHECKS_DIR)/reset --simulator $(OWN_SIMULATOR)) && \
 	$(call own_check,targets,$(PYTHON_EXE) scripts/check_targets.py --layout $(LAYOUT_DIR)/gbb_routed.def \
-	  --spef $(LAYOUT_DIR)/6_route.spef --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS)) && \
+	  --spef $(OWN_SPEF) --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS)) && \
 	cat $(OWN_CHECKS_DIR)/summary.txt && \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
