@@ -105,20 +105,23 @@ chip's supply to the block's cells, so it is shared between block and chip,
 whose drops add. The block takes at most 1.5% per rail, from the TopMetal2
 crossings to its cells, and the chip keeps at most 1.5% from its pads to those
 crossings. The split is even because neither figure is known before the chip's
-grid exists. At the assumed crossings the block's static drop is 0.058% of
-1.2 V (sign-off of run pnr-2, recorded in *Sign-off*), well inside its share.
+grid exists. At the assumed crossings the block's static drop is 0.056% of
+1.2 V (0.67 mV, sign-off of run base-2 at 7.637 ns, recorded in *Closure of
+the base*), well inside its share.
 
 Antennas
 --------
 
 The router repairs antennas with diodes after global routing, and sign-off's
-antenna check passes on run pnr-2. The abstract gives the antenna gate and
+antenna check passes on run base-2. The abstract gives the antenna gate and
 metal areas of every pin, so that the chip's router can check the nets that it
 joins to them.
 
-**Open:** the result of the stricter antenna reading of the routed GDS, which
-counts a driver that only a higher metal joins, is entered here once its run
-has finished.
+Sign-off's check reads the router's wires only. A stricter reading of the
+kit's antenna deck, in which a diode counts for a net only where it is joined
+at the layer being judged (``make antenna-strict``), found no marker in the
+GDS of run base-2, which both revisions share. Nets that the chip's router
+adds to the block's pins are the chip's to check.
 
 Metal fill
 ----------
@@ -129,8 +132,8 @@ must keep to the kit's fill rules there. The timing views were extracted
 without fill, so the chip's own extraction with fill decides the block's final
 timing.
 
-The kit's density deck (``make density``, run on the base GDS of run pnr-2 in
-``build/pnr``) measures the block as below. Global minimums apply to the whole
+The kit's density deck (``make density``, run on the GDS of run base-2, which
+both revisions share) measures the block as below. Global minimums apply to the whole
 chip and the 800 x 800 um windows to every part of it, so the chip's fill must
 bring each window over the block to at least the window minimum, and its
 total to at least the global minimum. The fill figure is the area that the
@@ -146,40 +149,40 @@ block lacks to reach the global minimum on its own.
      - Fill to reach the minimum
      - 800 um windows below 25%
    * - Activ
-     - 33.85%
+     - 33.71%
      - 35 to 55%
-     - 0.041 mm2
+     - 0.046 mm2
      - none
    * - GatPoly
-     - 22.57%
+     - 22.45%
      - at least 15%
      - none
      - no window rule
    * - Metal1
-     - 28.19%
+     - 28.11%
      - 35 to 60%
-     - 0.241 mm2
+     - 0.244 mm2
      - none
    * - Metal2
-     - 17.91%
+     - 18.02%
      - 35 to 60%
-     - 0.605 mm2
-     - 14, the lowest at 9.9%
+     - 0.602 mm2
+     - 14, the lowest at 10.3%
    * - Metal3
-     - 21.28%
+     - 21.22%
      - 35 to 60%
-     - 0.486 mm2
-     - 11, the lowest at 12.5%
+     - 0.488 mm2
+     - 11, the lowest at 12.9%
    * - Metal4
-     - 20.87%
+     - 20.84%
      - 35 to 60%
-     - 0.501 mm2
-     - 12, the lowest at 10.6%
+     - 0.502 mm2
+     - 12, the lowest at 11.5%
    * - Metal5
-     - 17.29%
+     - 17.32%
      - 35 to 60%
-     - 0.627 mm2
-     - 15, the lowest at 14.6%
+     - 0.626 mm2
+     - 15, the lowest at 14.7%
    * - TopMetal1
      - 8.88%
      - 25 to 70%
@@ -271,7 +274,7 @@ In shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins carry the
 25 MHz shift clock. In capture ``scan_en`` is 0 and ``test_mode`` stays 1. In
 function both are tied to 0. The chip's test controller drives ``scan_in`` with
 40% of the 40 ns period and reads ``scan_out`` with 40% of it. The lengths are
-those of the stitched netlist of run pnr-2, which the scan step of the layout
+those of the stitched netlist of run base-2, which the scan step of the layout
 flow reports. The ECO rounds add no flop, so both revisions have the same
 chains. ``scan_en`` also enables every clock gate, so it must reach the block
 as a static level in each mode.

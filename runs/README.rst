@@ -75,8 +75,65 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.93 mm2 (62%)
+   * - pnr637
+     - 4 lanes, c0d7b83
+     - closed, repaired at 7.637 ns
+     - +0.536 (+0.309)
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 0.90 mm2
+   * - pnr_ch3
+     - 4 lanes, a86c2c1
+     - closed, channels 100 and 110 um
+     - +0.583 (+0.356)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0.90 mm2
+   * - base-1
+     - 4 lanes, 9d1b198
+     - closed, sign-off
+     - +0.509
+     - 0
+     - +0.084
+     - 0
+     - 0 (1 load over)
+     - 0.92 mm2 (62%)
+   * - base-2
+     - 4 lanes, 8c90a4d
+     - closed, sign-off
+     - +0.507 (+0.280)
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
+   * - eco rounds 0 to 2
+     - base-2 database
+     - ``gbb_eco``, sign-off slack
+     - (+0.280)
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0 cells changed
+   * - eco-1
+     - base-2 database
+     - ``gbb_eco``, sign-off
+     - (+0.280)
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
-closure*, *First mutant run* and *Sign-off*. The figures of the last recorded
+closure*, *First mutant run*, *Sign-off* (pnr-1, pnr-2), *Equivalence and
+undefined values*, *Closure of the base* (pnr637 to base-2) and *ECO rounds of
+the faster revision* (the rounds and eco-1). Runs base-1, base-2 and eco-1
+were made with ``make signoff`` on clean checkouts of the commits named. The figures of the last recorded
 sign-off run stand in ``signoff.csv``, which the sign-off command writes.

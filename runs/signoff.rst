@@ -120,3 +120,12 @@ Unchecked: IR drop with the chip's own grid (the sources are ideal at the
 assumed crossings), the metal density rules (no fill beyond the filler cells is
 drawn), and the antenna deck's stricter reading of diodes that the sign-off
 notes describe.
+
+Later runs
+----------
+
+The base was closed again at its own period with wider pin channels (runs
+base-1 and base-2, record *Closure of the base*), and the ECO revision was
+signed off on base-2's database (run eco-1, record *ECO rounds of the faster
+revision*). ``signoff.csv`` now holds the figures of base-2 (``gbb``) and
+eco-1 (``gbb_eco``).
