@@ -205,6 +205,29 @@ model check is the reference model's test, ``model/test_model.py``.
      - high
      - The opening window's number is the pairing reference in that cycle.
      - bench run ``gap_link`` (early record)
+   * - 18
+     - On the first routed layout the busiest cut of snapshot channels 1 and 2
+       and of the state channel carried more than 75% of the horizontal
+       tracks (snapshot channel 2: 120 Metal3 wires against 106), leaving no
+       room for ECO buffering beside the bank mux bus. The placer had filled
+       the channels with logic whose wires also leave by the mouth (found by
+       the own target check).
+     - medium
+     - Snapshot channels of 100 um and a state channel of 110 um, inside the
+       frozen outline, with soft blockages over the snapshot mouths and the
+       whole state channel.
+     - own target check of ``make signoff`` (run base-2: 160 of 178 at worst),
+       run record *Closure of the base*
+   * - 19
+     - The reference that synthesis writes for the equivalence check held an
+       x where the register port's dump read could pass the end of its
+       three-entry array, so the check let any value pass there.
+     - low
+     - The read selects from four entries, the fourth zero. The check is now
+       strict on every x of the reference.
+     - ``make ci`` (strict equivalence of the placed netlist), run record
+       *Equivalence and undefined values*
 
-Rows 1 to 14 were found in the plan, rows 15 to 17 during verification. Every
-covering run named here exists and passes on the frozen RTL.
+Rows 1 to 14 were found in the plan, rows 15 to 19 during verification and
+layout. Every covering run named here exists and passes on the RTL of
+release 1.0.
