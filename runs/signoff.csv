@@ -2,16 +2,16 @@ name,figure,value
 gbb,bench_ms_cycles,1033
 gbb,bench_replay_end_ns,4.14612e+06
 gbb,bench_replay_start_ns,4.01985e+06
-gbb,cell_area_um2,928855
+gbb,cell_area_um2,923461
 gbb,core_area_um2,3.46022e+06
 gbb,die_area_um2,3.54296e+06
 gbb,excepted_endpoints,2310
 gbb,exceptions,14
-gbb,hold_slack_ns,0.081179
+gbb,hold_slack_ns,0.028002
 gbb,max_delays_ns,7.41
 gbb,period_ns,7.637
-gbb,power_mw,32.6076
-gbb,setup_slack_ns,0.691635
-gbb,synth_cells,48361
+gbb,power_mw,31.154
+gbb,setup_slack_ns,0.507302
+gbb,synth_cells,48064
 gbb,timed_endpoints,29136
-gbb,wire_length_um,3.44637e+06
+gbb,wire_length_um,3.45415e+06
