@@ -12,8 +12,11 @@ Revisions
 The base revision runs the core at 32 cycles per sample. The ECO revision runs
 it at 33 cycles per sample and a faster clock, which replays a window sooner.
 Both have the same RTL, ports and registers. The ECO revision is the base
-layout after timing ECO rounds that only resize, buffer and move cells, so its
-outline, pins, macros and clock tree are those of the base.
+layout after timing ECO rounds that may only resize, buffer and move cells, so
+its outline, pins, macros and clock tree are those of the base. In release
+1.0 the routed base already met 7.41 ns at sign-off, the rounds changed no
+cell, and both revisions share one database, netlist and GDS (run record *ECO
+rounds of the faster revision*).
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +40,10 @@ outline, pins, macros and clock tree are those of the base.
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision
-firmware must write 33 after every core reset. The
-views of one revision must never be mixed with those of the other, because the
-netlists differ in their sized and added cells.
+firmware must write 33 after every core reset. The timing views of one
+revision must not be mixed with those of the other, because they are written
+at different periods, and in a later release the netlists may differ in sized
+and added cells.
 
 Clocks
 ------
@@ -340,15 +344,16 @@ both must time the same endpoints and leave the same objects unconstrained.
 Every endpoint's slack must agree within 0.01 ps where its worst path neither
 starts nor ends at a port, and within 5 ps where it does. The difference on those paths comes from the reference
 register, which the written file fixes for both corners while sign-off picks
-the register nearest the mean at each corner. On run pnr-2 it was at most
-4.2 ps, at the fast corner (``build/handoff/work/gbb/sdc_check.txt``).
+the register nearest the mean at each corner. On the views of release 1.0
+(``make handoff`` on the layout of run base-2) it was at most 3.2 ps for both
+revisions (``build/handoff/work/gbb*/sdc_check.txt``).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier
-release of them. On run pnr-2 at 7.41 ns the kit's views give 44 ps less setup
-slack at the slow corner and 29 ps less hold slack at the fast corner than
-sign-off does (+0.421 against +0.465 ns, and +0.052 against +0.081 ns), so the
-views are the more pessimistic.
+release of them. On the layout of run base-2 at 7.41 ns the kit's views give
+23 ps less setup slack at the slow corner and 24 ps less hold slack at the fast
+corner than sign-off does (+0.258 against +0.280 ns, and +0.004 against
++0.028 ns), so the views are the more pessimistic.
 
 The written SDC keeps the project's exceptions, without their comments. Their
 reasons are these.
