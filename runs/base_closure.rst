@@ -86,6 +86,9 @@ and kept a routed margin of +0.31 to +0.36 ns at 7.41 ns in the router's view.
    * - power at 7.637 ns (typical corner, workload)
      - 32.6 mW
      - 31.2 mW
+   * - power at 7.41 ns, 33 cycles a sample
+     - not measured
+     - 32.1 mW (``gbb_eco``, run eco-1)
 
 The routed base therefore meets 7.41 ns at sign-off as it stands, with
 +0.280 ns of setup and +0.028 ns of hold at the fast corner (record *ECO rounds
