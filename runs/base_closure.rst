@@ -92,7 +92,10 @@ and kept a routed margin of +0.31 to +0.36 ns at 7.41 ns in the router's view.
 
 The routed base therefore meets 7.41 ns at sign-off as it stands, with
 +0.280 ns of setup and +0.028 ns of hold at the fast corner (record *ECO rounds
-of the faster revision*).
+of the faster revision*). Its routed database is the ECO revision's frozen
+start. The flow of commit 8c90a4d builds it, and the release run on a clean
+checkout of commit 42efbde rebuilt the same routed DEF byte for byte, passing
+``signoff run --release`` on ``signoff/gbb.toml``.
 
 Pin channels
 ------------
