@@ -57,3 +57,10 @@ $(ECO_DIR)/round_$(1)/check.txt: $(ECO_DIR)/round_$(1)/gbb_routed.def $(ECO_DIR)
 endef
 
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(word $(round),0 $(ECO_ROUNDS)))))
+
+# the ECO revision's own checks on its last round, with the base's scan chains and sign-off's slow
+# extraction of that round for the clock tree
+.PHONY: own-checks-eco
+own-checks-eco: eco $(call eco_spef,$(lastword $(ECO_ROUNDS)))
+	$(MAKE) own-checks LAYOUT_DIR=$(ECO_LAST) OWN_CHECKS_DIR=$(ECO_LAST)/own_checks \
+	  OWN_CHAINS=$(ECO_BASE)/scan_chains.tsv OWN_SPEF=$(ECO_LAST)/parasitics_run/parasitics/slow_1p08V_125C.spef

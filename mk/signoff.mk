@@ -1,4 +1,5 @@
-# the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks
+# the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
+# both revisions, each run even when one before it fails
 .PHONY: signoff power-sources
 
 # --record renews runs/signoff.csv, --release holds the release bars
@@ -11,14 +12,9 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) gds pictures
 	$(MAKE) power-sources
-	signoff run signoff/gbb.toml -j 8 -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-	$(MAKE) signoff-eco
-	$(MAKE) own-checks-eco
-
-# the ECO revision's own checks on its last round, with the base's scan chains and sign-off's slow
-# extraction of that round for the clock tree
-.PHONY: own-checks-eco
-own-checks-eco: eco $(call eco_spef,$(lastword $(ECO_ROUNDS)))
-	$(MAKE) own-checks LAYOUT_DIR=$(ECO_LAST) OWN_CHECKS_DIR=$(ECO_LAST)/own_checks \
-	  OWN_CHAINS=$(ECO_BASE)/scan_chains.tsv OWN_SPEF=$(ECO_LAST)/parasitics_run/parasitics/slow_1p08V_125C.spef
+	status=0; \
+	signoff run signoff/gbb.toml -j 8 -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	exit $$status
