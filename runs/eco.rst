@@ -91,7 +91,9 @@ comment line added passed all six frozen items in 83 s. The item stands in
 ``signoff/pending`` as a tool row, and the round check (0 of 59,846 instances
 changed since the start; macros, die, rows and pins as at the start), the
 equivalence proofs and the byte-for-byte equality of DEF and netlist stand in
-for it.
+for it. Run eco-1 therefore ended with 28 checks passed and frozen failed, and
+the release run release-eco (``--release``, under which an open item fails)
+with 29 passed, the record of eco-1 among them, and frozen failed.
 
 Trial on the first re-closed base
 ---------------------------------
