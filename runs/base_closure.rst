@@ -187,9 +187,14 @@ setup alone, now first repairs slew and load against sign-off's own
 parasitics with a 5% margin, then hold with the flow's margins, then setup.
 Repairing the load alone upsized the delay cell, which opened a hold miss of
 -0.165 ns at ``snap_ram6``'s data input, hence the hold repair after it. On
-the same routed database the closing stage added 494 delay cells, resized or
-moved 29 cells and rerouted 985 nets, and sign-off's slack and electrical
-checks then passed (commit 8c90a4d).
+the same routed database the closing stage added 494 cells, resized or moved
+29 and rerouted 985 nets, and sign-off's slack and electrical checks then
+passed (commit 8c90a4d). Of the added cells 493 are hold buffers, for 8
+endpoints that the router's timer read below the margin (0.1 ns at the SRAM
+inputs): hold repair pads every endpoint near its margin on the way. This
+costs 0.8% of the instances and no setup slack that sign-off shows, and it was
+kept, since changing it would have rebuilt the base again. The ECO rounds
+repair only the endpoints that miss (``-hold_missed_only``).
 
 Placed timing at 7.41 ns
 ------------------------
