@@ -32,7 +32,7 @@ This is release 1.0. Its figures come from the sign-off runs base-2 (`signoff/gb
 
 The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (run release-base). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
 
-The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check refuses to compare a layout with an identical start (`frozen.start is the final layout itself`), so `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so the run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (run release-eco). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. A copy of the DEF with one added comment line passed all six frozen items, but such a copy was not made the revision's layout. The record is *ECO rounds of the faster revision*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
+The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check refuses to compare a layout with an identical start (`frozen.start is the final layout itself`), so `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so the run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (run release-eco). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. A copy of the DEF with one added comment line passed all six frozen items, but such a copy was not made the revision's layout. The project's own checks pass on round 2 (release checkout at commit 95844df). The record is *ECO rounds of the faster revision*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
 
 What remains open or assumed:
 
