@@ -84,23 +84,25 @@ $(LAYOUT_DIR)/gbb.gds: $(LAYOUT_DIR)/7_close.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT_DIR)/gbb_routed.def --output $@ 2>&1 | \
 	  tee $(LAYOUT_DIR)/gds.log
 
-# the full-colour render is about 1 MB, so it is reduced to a palette for the repository
-$(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
-	IMAGE=$(abspath $(LAYOUT_DIR))/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | \
-	  tee $(LAYOUT_DIR)/picture.log
-	pngquant --force --quality 40-80 --output $@ $(LAYOUT_DIR)/placed.png
+# each picture is rendered as an uncompressed PPM and reduced to a palette PNG for the repository
+PALETTE := $(PYTHON_EXE) scripts/png_palette.py
 
-$(ROUTED_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl
-	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/routed.png WIRES=1 IMAGE_WIDTH=700 \
+$(PICTURE): $(LAYOUT_DIR)/3_place.odb flow/picture.tcl scripts/png_palette.py
+	IMAGE=$(abspath $(LAYOUT_DIR))/placed.ppm QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | \
+	  tee $(LAYOUT_DIR)/picture.log
+	$(PALETTE) --colours 64 $(LAYOUT_DIR)/placed.ppm $@
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl scripts/png_palette.py
+	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/routed.ppm WIRES=1 IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/routed_picture.log
-	pngquant --force --quality 20-50 --output $@ $(LAYOUT_DIR)/routed.png
+	$(PALETTE) --colours 32 $(LAYOUT_DIR)/routed.ppm $@
 
 # Metal3 and Metal5 between the snapshot column's mouths and the state channel's
-$(CHANNEL_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl
-	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/channels.png \
+$(CHANNEL_PICTURE): $(LAYOUT_DIR)/7_close.odb flow/picture.tcl scripts/png_palette.py
+	LAYOUT=$(abspath $(LAYOUT_DIR))/gbb_routed.def IMAGE=$(abspath $(LAYOUT_DIR))/channels.ppm \
 	  AREA="450 40 1800 1530" IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/channels_picture.log
-	pngquant --force --quality 20-50 --output $@ $(LAYOUT_DIR)/channels.png
+	$(PALETTE) --colours 32 $(LAYOUT_DIR)/channels.ppm $@
 
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
