@@ -108,9 +108,10 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/scan_chains.tsv
 
-# the protocol models, outside CI
+# the protocol models, outside CI; their model checker is installed first where it is missing
 .PHONY: model
 model:
+	$(MAKE) setup
 	model/murphi/run.sh
 
 clean:
@@ -122,3 +123,4 @@ include mk/signoff.mk
 include mk/eco.mk
 include tools/eco.mk
 include mk/handoff.mk
+include mk/needs.mk

@@ -1,0 +1,53 @@
+# what each entry point uses, checked when make starts and before any stage runs, so that a missing
+# command, Python module, folder or variable stops the build at once with its name
+# (scripts/check_needs.sh; the README's table "A new machine" says what provides each)
+
+KIT_NEEDS := env:PDK_ROOT env:FLOW_HOME dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref dir:$(FLOW_HOME)/platforms/ihp-sg13g2
+SYNTH_NEEDS := $(KIT_NEEDS) $(SYNTH_TOOL) python3
+LAYOUT_NEEDS := $(SYNTH_NEEDS) $(LAYOUT_TOOL) signoff sha256sum cmp tee python:$(PYTHON_EXE):klayout.db
+PICTURE_NEEDS := openroad python:$(PYTHON_EXE):numpy
+OWN_NEEDS := $(SIM_TOOL) openroad timeout $(PYTHON_EXE)
+ECO_NEEDS := $(LAYOUT_NEEDS) $(OWN_NEEDS) $(EQUIV_TOOL) tclsh
+HANDOFF_NEEDS := $(ECO_NEEDS) sta
+DECK_NEEDS := $(KIT_NEEDS) klayout python:$(PYTHON_EXE):klayout.db dir:$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+NEEDS_synth := $(SYNTH_NEEDS)
+$(foreach goal,floorplan pdn place congestion cts global-route route close gds check-floorplan power-sources \
+  equiv-place,$(eval NEEDS_$(goal) := $(LAYOUT_NEEDS) $(if $(filter equiv-place,$(goal)),$(EQUIV_TOOL) tclsh)))
+NEEDS_pictures := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
+NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
+$(foreach goal,eco signoff-eco own-checks-eco,$(eval NEEDS_$(goal) := $(ECO_NEEDS)))
+NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS)
+$(foreach goal,handoff handoff-base handoff-eco,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
+NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
+NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
+NEEDS_model := gcc timeout
+# CI builds no GDS, so it needs no KLayout
+$(foreach goal,ci ci-function ci-model ci-flow ci-early,\
+  $(eval NEEDS_$(goal) := $(SYNTH_NEEDS) $(LAYOUT_TOOL) $(EQUIV_TOOL) signoff tclsh sha256sum cmp tee))
+
+# an item that is sure to be missing, to see the check stop a build: make signoff NEEDS_EXTRA=no-such-tool
+NEEDS_EXTRA ?=
+needs_items := $(sort $(foreach goal,$(or $(MAKECMDGOALS),floorplan),$(NEEDS_$(goal))) $(NEEDS_EXTRA))
+
+ifeq ($(MAKELEVEL),0)
+ifneq ($(strip $(needs_items)),)
+ifneq ($(shell bash scripts/check_needs.sh $(needs_items) >&2; echo $$?),0)
+$(error a command, module, folder or variable that this build uses is missing (listed above); the README's table "A new machine" says what provides each)
+endif
+endif
+endif
+
+# Debian packages that the project uses beyond the machine's installed tools, installed when missing
+SETUP_PACKAGES := rumur
+
+.PHONY: setup
+setup:
+	@missing=; for package in $(SETUP_PACKAGES); do command -v $$package > /dev/null || missing="$$missing $$package"; done; \
+	if [ -z "$$missing" ]; then echo "setup: nothing to install ($(SETUP_PACKAGES) present)"; exit 0; fi; \
+	if [ "$$(id -u)" -ne 0 ] || ! command -v apt-get > /dev/null; then \
+	  echo "setup: cannot install$$missing: installing needs root and apt-get" >&2; exit 1; fi; \
+	echo "setup: installing the Debian packages$$missing"; \
+	export DEBIAN_FRONTEND=noninteractive; \
+	apt-get install -y -q --no-install-recommends $$missing || \
+	  { apt-get update -q && apt-get install -y -q --no-install-recommends $$missing; }

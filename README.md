@@ -57,7 +57,23 @@ The RTL was frozen at commit e3f9d43, with one change after the freeze for a syn
 | `make model` | the two Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `close`, `gds` | single stages; each saves a database and a DEF in `build/pnr` and reruns only when its inputs' content changes |
 
-The sign-off command `signoff` is a required tool: it is the project's sign-off, configured in `signoff/gbb.toml` and `signoff/gbb_eco.toml` (both with the locked limits in `signoff/gbb.limits.toml`). Open items would stand in `signoff/pending`. Synthesis, the router, the simulator and the equivalence checker are installed tools whose commands are kept in `tools/` (see `tools/README.rst` for their versions and which tool runs each step). The flow also uses OpenROAD and OpenSTA (pictures, hand-off SDC read-back), KLayout (GDS merge, antenna and density decks), Verilator, Python 3, pngquant and rumur.
+The sign-off command `signoff` is a required tool: it is the project's sign-off, configured in `signoff/gbb.toml` and `signoff/gbb_eco.toml` (both with the locked limits in `signoff/gbb.limits.toml`). Open items stand in `signoff/pending`. Synthesis, the router, the simulator and the equivalence checker are installed tools whose commands are kept in `tools/` (see `tools/README.rst` for their versions and which tool runs each step).
+
+### A new machine
+
+Everything that the builds use is listed here, once. Each entry point (`make signoff`, `make handoff`, `make model`, `make ci`, the single stages, `make eco`, `make own-checks`, `make density`, `make antenna-strict`) checks its share when make starts, before any stage (`mk/needs.mk`, `scripts/check_needs.sh`), and stops with the name of each missing item and what provides it; `make signoff NEEDS_EXTRA=no-such-tool` shows it stop.
+
+| what | used by | provided by |
+|---|---|---|
+| the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) | synthesis, layout, own checks, ECO rounds and their proofs, CI | installed with the machine |
+| `signoff` | the closing stage's extraction, sign-off, ECO rounds, hand-off extraction, CI | installed with the machine |
+| OpenROAD (`openroad`) and OpenSTA (`sta`) | pictures and the own checks' clock targets; the hand-off SDC read-back | installed with the machine |
+| `$PYTHON_EXE` with the `klayout` module and NumPy; `klayout` | GDS merge and picture palettes; the antenna and density decks | installed with the machine |
+| `python3`, `tclsh`, `gcc`, `make`, `bash`, `sha256sum`, `cmp`, `tee`, `timeout` | scripts, stage stamps, the model checker's build | installed with the machine (`.ci/run` installs make, Python, Tcl and coreutils where missing) |
+| `$PDK_ROOT` with `ihp-sg13g2`, `$FLOW_HOME` with the `ihp-sg13g2` platform | every layout step | installed with the machine, set by its environment |
+| `rumur` | `make model` | `make setup` (Debian package rumur), which `make model` runs first |
+
+No other program is used: the layout pictures are rendered by OpenROAD as PPM and reduced to palette PNGs by `scripts/png_palette.py` (NumPy only).
 
 ## Layout of the repository
 
