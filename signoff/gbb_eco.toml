@@ -14,7 +14,8 @@ def = "$layout/gbb_routed.def"
 gds = "$layout/gbb.gds"
 
 [frozen]
-start = "$base/gbb_routed.def"
+# the ECO rounds start from the base's closed database, which round 0 copies
+start = "$base/7_close.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO rounds may only resize, buffer and move cells of the closed base layout; ports are kept as well, because chip integration reuses the base revision's abstract"
 
