@@ -230,4 +230,4 @@ model check is the reference model's test, ``model/test_model.py``.
 
 Rows 1 to 14 were found in the plan, rows 15 to 19 during verification and
 layout. Every covering run named here exists and passes on the RTL of
-release 1.0.
+release 1.0, which release 1.0.1 keeps unchanged.

@@ -13,10 +13,10 @@ The base revision runs the core at 32 cycles per sample. The ECO revision runs
 it at 33 cycles per sample and a faster clock, which replays a window sooner.
 Both have the same RTL, ports and registers. The ECO revision is the base
 layout after timing ECO rounds that may only resize, buffer and move cells, so
-its outline, pins, macros and clock tree are those of the base. In release
-1.0 the routed base already met 7.41 ns at sign-off, the rounds changed no
-cell, and both revisions share one database, netlist and GDS (run record *ECO
-rounds of the faster revision*).
+its outline, pins, macros and clock tree are those of the base. In releases
+1.0 and 1.0.1 the routed base already met 7.41 ns at sign-off, the rounds
+changed no cell, and both revisions share one database, netlist and GDS (run
+records *ECO rounds of the faster revision* and *Release 1.0.1*).
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,8 @@ starts nor ends at a port, and within 5 ps where it does. The difference on thos
 register, which the written file fixes for both corners while sign-off picks
 the register nearest the mean at each corner. On the views of release 1.0
 (``make handoff`` on the layout of run base-2) it was at most 3.2 ps for both
-revisions (``build/handoff/work/gbb*/sdc_check.txt``).
+revisions (``build/handoff/work/gbb*/sdc_check.txt``), and 3.15 ps on those
+of release 1.0.1 (``make handoff`` after run release-1.0.1, the same layout).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier

@@ -789,8 +789,8 @@ resize, buffer and move cells, the RTL is designed for 7.41 ns from the first
 synthesis. The base layout is closed at 7.637 ns and the ECO rounds recover what
 is left at 7.41 ns, each touching at most 3% of the instances, with outline,
 pins, macros and clock tree frozen. Port budgets are given as fractions of the
-period, so both revisions keep them. In release 1.0 the base, repaired at its
-own period, already met 7.41 ns at sign-off, so the rounds changed no cell and
+period, so both revisions keep them. In releases 1.0 and 1.0.1 the base,
+repaired at its own period, already met 7.41 ns at sign-off, so the rounds changed no cell and
 both revisions share one database (run record *ECO rounds of the faster
 revision*).
 

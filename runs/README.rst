@@ -147,14 +147,25 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (62%)
+   * - release-1.0.1
+     - 4 lanes, f63b5fe
+     - both revisions, sign-off ``--release``
+     - +0.507 (+0.280)
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
 closure*, *First mutant run*, *Sign-off* (pnr-1, pnr-2), *Equivalence and
-undefined values*, *Closure of the base* (pnr637 to base-2) and *ECO rounds of
-the faster revision* (the rounds and eco-1). Runs base-1, base-2, eco-1 and
-the release runs were made with ``make signoff`` on clean checkouts of the
+undefined values*, *Closure of the base* (pnr637 to base-2), *ECO rounds of
+the faster revision* (the rounds and eco-1) and *Release 1.0.1*. Runs base-1,
+base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
-checkout after a pull of the commit named. Base-2 and both release runs built
-the same routed DEF byte for byte. The figures of the last recorded
-sign-off run stand in ``signoff.csv``, which the sign-off command writes.
+checkout after a pull of the commit named; release-1.0.1 ran both revisions
+in one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f63b5fe.
+Base-2, release-base and release-1.0.1 built the same routed DEF byte for
+byte. The figures of the last recorded sign-off run stand in ``signoff.csv``,
+which the sign-off command writes.

@@ -25,9 +25,10 @@ each one three ways:
 * The equivalence checker proves the round's netlist equal to the frozen base
   netlist, register by register, with ``scan_en`` held at 0. Only exit code 0
   passes.
-* Sign-off's ``frozen`` check, run by ``make signoff-eco``, compares the
-  final layout with the base's routed DEF for logic, ports, pins, pin order,
-  outline and clock tree.
+* Sign-off's ``frozen`` check, run by ``make signoff-eco``, is to compare the
+  final layout with its start, the base's closed database
+  (``build/pnr/7_close.odb``, which round 0 copies), for logic, ports, pins,
+  pin order, outline and clock tree.
 
 Record on the frozen base
 -------------------------
@@ -84,16 +85,23 @@ corner. Neither needed a fix. Each round was timed again by sign-off's slack and
 electrical checks (``build/eco/round_N/parasitics_run``), and round 2, the
 revision's final layout, by the whole sign-off (run eco-1 in *Runs*).
 
-Sign-off's ``frozen`` check could not judge the revision. It stops with
-``frozen.start is the final layout itself`` when the final DEF equals the
-start byte for byte, as it does here, and a copy of the same DEF with one
-comment line added passed all six frozen items in 83 s. The item stands in
-``signoff/pending`` as a tool row, and the round check (0 of 59,846 instances
-changed since the start; macros, die, rows and pins as at the start), the
-equivalence proofs and the byte-for-byte equality of DEF and netlist stand in
-for it. Run eco-1 therefore ended with 28 checks passed and frozen failed, and
-the release run release-eco (``--release``, under which an open item fails)
-with 29 passed, the record of eco-1 among them, and frozen failed.
+Sign-off's ``frozen`` check could not judge the revision. Its start is the
+base's closed database, ``7_close.odb``, from which the rounds start, and the
+OpenROAD that sign-off runs for the check stops on reading it with ``Error:
+incompatible database schema revision 0.139 > 0.129`` (the router writes a
+newer database schema than that OpenROAD reads), so nothing was compared and
+no figures were given (run release-1.0.1, *Release 1.0.1*). Until release 1.0
+the start was the base's routed DEF, and the check refused it with
+``frozen.start is the final layout itself``, since the final DEF equals it
+byte for byte; a copy of that DEF with one comment line added passed all six
+frozen items in 83 s, but no such copy was made the start or the layout. The
+item stands in ``signoff/pending`` as a tool row, and the round check (0 of
+59,846 instances changed since the start; macros, die, rows and pins as at the
+start), the equivalence proofs and the byte-for-byte equality of DEF and
+netlist stand in for it. Run eco-1 therefore ended with 28 checks passed and
+frozen failed, and the release runs release-eco and release-1.0.1
+(``--release``, under which an open item fails) with 29 passed, the record of
+eco-1 among them, and frozen failed.
 
 Trial on the first re-closed base
 ---------------------------------

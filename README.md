@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-This is release 1.0. Its figures come from the sign-off runs base-2 (`signoff/gbb.toml`, on a clean checkout of commit 8c90a4d) and eco-1 (`signoff/gbb_eco.toml`, on the same build after commit 4fb92a2), recorded in `runs/signoff.csv`, and were repeated by the release runs release-base and release-eco (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 42efbde, and its ECO part at commit 3f8dc59), which rebuilt the same routed DEF byte for byte. The routed database of base-2 is the ECO revision's frozen start: the flow of commit 8c90a4d builds it, and that of commit 42efbde rebuilt the same routed DEF byte for byte. Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction, 5% OCV and 3% setup uncertainty, and hold at the fast corner as well. The block is flat, so its sign-off timing is flat timing.
+This is release 1.0.1. Its figures come from the sign-off runs base-2 (`signoff/gbb.toml`, on a clean checkout of commit 8c90a4d) and eco-1 (`signoff/gbb_eco.toml`, on the same build after commit 4fb92a2), recorded in `runs/signoff.csv`. The release run release-1.0.1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit f63b5fe, both revisions in one run, with an empty HOME and without the two Debian packages that earlier work had added to the machine) repeated every one of them, as release 1.0's runs release-base and release-eco had (commits 42efbde and 3f8dc59); base-2, release-base and release-1.0.1 built the same routed DEF byte for byte. The routed database of base-2 is the ECO revision's frozen start: the flow of commit 8c90a4d builds it, and that of every later commit rebuilt it. Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction, 5% OCV and 3% setup uncertainty, and hold at the fast corner as well. The block is flat, so its sign-off timing is flat timing.
 
 | target | limit | base revision `gbb` | ECO revision `gbb_eco` |
 |---|---|---|---|
@@ -30,9 +30,9 @@ This is release 1.0. Its figures come from the sign-off runs base-2 (`signoff/gb
 
 ## Status
 
-The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (run release-base). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
+The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (runs release-base and release-1.0.1). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
 
-The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check refuses to compare a layout with an identical start (`frozen.start is the final layout itself`), so `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so the run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (run release-eco). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. A copy of the DEF with one added comment line passed all six frozen items, but such a copy was not made the revision's layout. The project's own checks pass on round 2 (release checkout at commit 95844df). The record is *ECO rounds of the faster revision*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
+The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check can't judge it: its start is now the base's closed database (`build/pnr/7_close.odb`, from which the rounds start), and the OpenROAD that sign-off runs for the check stops on it with `Error: incompatible database schema revision 0.139 > 0.129`, because the router writes a newer database schema than that OpenROAD reads. (Named as the base's routed DEF until release 1.0, the start was refused as `frozen.start is the final layout itself`.) So `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so a plain run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (runs release-eco and release-1.0.1). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. No layout file was added, altered or copied to get past the check. The project's own checks pass on round 2 (run release-1.0.1). The records are *ECO rounds of the faster revision* and *Release 1.0.1*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
 
 What remains open or assumed:
 
@@ -54,7 +54,8 @@ The RTL was frozen at commit e3f9d43, with one change after the freeze for a syn
 | `make eco`, `make signoff-eco` | the ECO rounds into `build/eco/round_N`, and the ECO revision's sign-off on the last round |
 | `make handoff` | the hand-off views of both revisions in `build/handoff/gbb` and `build/handoff/gbb_eco`: GDS, DEF, database, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and a stand-alone SDC per mode, read back and compared |
 | `make own-checks`, `make antenna-strict`, `make density` | the own checks of a layout; the stricter antenna reading and the metal density of its GDS, outside the sign-off |
-| `make model` | the two Murphi protocol models, outside CI |
+| `make model` | the two Murphi protocol models, outside CI; runs `make setup` first |
+| `make setup` | installs the Debian packages that the project uses beyond the machine's tools (rumur), where missing |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `close`, `gds` | single stages; each saves a database and a DEF in `build/pnr` and reruns only when its inputs' content changes |
 
 The sign-off command `signoff` is a required tool: it is the project's sign-off, configured in `signoff/gbb.toml` and `signoff/gbb_eco.toml` (both with the locked limits in `signoff/gbb.limits.toml`). Open items stand in `signoff/pending`. Synthesis, the router, the simulator and the equivalence checker are installed tools whose commands are kept in `tools/` (see `tools/README.rst` for their versions and which tool runs each step).
