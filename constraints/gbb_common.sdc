@@ -3,8 +3,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # clock margins
-# setup uncertainty is 3% of the period, rounded up to 10 ps so that it never falls below the specification's figure
-set_clock_uncertainty -setup [expr {ceil($core_period * 3.0 - 1e-6) / 100.0}] [get_clocks core_clk]
+# setup uncertainty is 3% of the period, rounded up to 10 ps, and never below the specification's 0.23 ns for
+# core_clk, which is more than 3% of the fastest revision's period
+set_clock_uncertainty -setup [expr {max(0.23, ceil($core_period * 3.0 - 1e-6) / 100.0)}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {ceil($port_period * 3.0 - 1e-6) / 100.0}] [get_clocks port_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk port_clk}]
 
@@ -52,12 +53,12 @@ set_output_delay {*}$port_reference -max [expr {0.45 * $port_period}] $register_
 set_output_delay {*}$port_reference -min 0.0 $register_outputs
 
 # clock crossings
-# core_clk and port_clk are asynchronous: every path between them ends at a two-flop synchronizer or is data that a synchronized handshake holds still, so it is bounded to one core period at 135.04 MHz
-set_max_delay 7.41 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
+# core_clk and port_clk are asynchronous: every path between them ends at a two-flop synchronizer or is data that a synchronized handshake holds still, so it is bounded to one core period of the fastest revision that the constraints time ($crossing_bound, set in the mode's file)
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 # bounded like the other direction, for the same reason
-set_max_delay 7.41 -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 
@@ -66,6 +67,6 @@ set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 set_input_delay 0.0 -clock core_clk [get_ports rst_n]
 set_input_delay 0.0 -clock port_clk [get_ports reg_rst_n]
 # both resets assert asynchronously and are released through reset synchronizers, so only their delay to every reset pin is bounded
-set_max_delay 7.41 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

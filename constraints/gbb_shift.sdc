@@ -1,6 +1,16 @@
 set core_period 40.0
 set port_period 40.0
 
+# the bound on every clock crossing and asynchronous input: one core period of the fastest revision that
+# these constraints time, 7.41 ns (135.04 MHz) unless CROSSING_BOUND gives another
+set crossing_bound 7.41
+if {[info exists ::env(CROSSING_BOUND)]} {
+  set crossing_bound $::env(CROSSING_BOUND)
+}
+if {[info exists ::CROSSING_BOUND]} {
+  set crossing_bound $::CROSSING_BOUND
+}
+
 # shift clock on both clock ports
 create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name port_clk -period $port_period [get_ports reg_clk]

@@ -88,7 +88,9 @@ BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
 The macros' clock-to-output is 5.15 to 5.30 ns at the slow corner, 5.57 ns with
 the 5% derate. At 7.41 ns that leaves 1.84 ns, or 1.6 ns after the setup
 uncertainty, for the wire and the flop's setup. Every macro output is therefore
-registered beside the macro's pins, behind at most a 2:1 select.
+registered beside the macro's pins, behind at most a 2:1 select. At the speed
+grade's 6.98 ns (*Revisions*) it leaves 1.41 ns, or 1.18 ns after the setup
+uncertainty, which binds the state RAMs' read data into the sequencer.
 
 Capture
 ~~~~~~~
@@ -735,7 +737,7 @@ Clocks and resets
      - Scan shift period
    * - ``core_clk``
      - ``clk``
-     - 7.637 ns base, 7.41 ns ECO revision
+     - 7.637 ns base, 7.41 ns ECO revision, 6.98 ns speed grade
      - 40 ns
    * - ``port_clk``
      - ``reg_clk``
@@ -746,8 +748,33 @@ The two clocks are asynchronous. The only crossings are the register handshake
 and each reset's copy in the other domain. The dump macros are written on
 ``core_clk`` and read on ``port_clk`` with no synchronizer, which is safe because
 firmware reads a record only after DUMP_WRITE, passed through the handshake, has
-shown it complete. Setup uncertainty is 3% of the period and hold uncertainty
-50 ps, with 5% on-chip variation on cells and nets.
+shown it complete. Setup uncertainty is 3% of the period, and never less than
+0.23 ns on ``core_clk``, which is more than 3% of the speed grade's period; hold
+uncertainty is 50 ps, with 5% on-chip variation on cells and nets.
+
+Every path between the two clocks, and from each reset input, is bounded by a
+maximum delay of one core period of the revision (7.41 ns for the base and the
+ECO revision, whose layout is the same; 6.98 ns for the speed grade), with the
+clock latency left out. The bound follows the slower of two needs:
+
+- The handshake's qualified data (address, write data and direction to the
+  core; read data to the port) is launched with or before its request or
+  acknowledge. The receiving side samples it at the earliest one cycle after
+  its two-flop synchronizer shows the request or acknowledge, that is at least
+  two destination cycles after that signal could first be captured: 13.96 ns
+  into ``core_clk`` at 6.98 ns, 40 ns into ``port_clk``. Any bound under two
+  core cycles keeps the data settled before it is sampled.
+- The synchronizers' inputs and each reset's assertion must reach all their
+  flops within one cycle of the faster clock, so that a request, an
+  acknowledge or a reset is seen by a known edge and no two flops of one
+  domain see it more than one cycle apart. That needs one core period.
+
+One core period meets both, so the speed grade is bounded to 6.98 ns, its own
+period: a bound left at 7.41 ns would let a crossing or a reset take longer
+than one cycle of the grade's faster clock. The specification's limit on any
+such bound is 7.41 ns, which 6.98 ns keeps. The bound is ``crossing_bound`` in
+the constraints, 7.41 ns unless the revision's sign-off configuration gives
+``CROSSING_BOUND``.
 
 Each reset is asserted asynchronously and released through a two-flop
 ``reset_sync`` in its own domain, which ``test_mode`` bypasses. Each is also
@@ -789,10 +816,44 @@ resize, buffer and move cells, the RTL is designed for 7.41 ns from the first
 synthesis. The base layout is closed at 7.637 ns and the ECO rounds recover what
 is left at 7.41 ns, each touching at most 3% of the instances, with outline,
 pins, macros and clock tree frozen. Port budgets are given as fractions of the
-period, so both revisions keep them. In releases 1.0 and 1.0.1 the base,
+period, so every revision keeps them. In releases 1.0 and 1.0.1 the base,
 repaired at its own period, already met 7.41 ns at sign-off, so the rounds changed no cell and
 both revisions share one database (run record *ECO rounds of the faster
 revision*).
+
+A speed grade at 143.22 MHz (35 cycles per sample) is reached the same way,
+by ECO rounds of its own on the same closed base, timed at 6.98 ns (143.27 MHz,
+the nearest 10 ps step not slower than that rate). Its outcome is in the run
+record *ECO rounds of the speed grade*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 14 38
+
+   * - Revision
+     - ``core_clk``
+     - SAMPLE_CYCLES
+     - Crossing bound
+     - Sign-off configuration
+   * - ``gbb`` (base)
+     - 130.94 MHz, 7.637 ns
+     - 32
+     - 7.41 ns
+     - ``signoff/gbb.toml``
+   * - ``gbb_eco``
+     - 135.04 MHz, 7.41 ns
+     - 33
+     - 7.41 ns
+     - ``signoff/gbb_eco.toml`` (bench and gate-level runs at 33)
+   * - ``gbb_fast`` (speed grade)
+     - 143.27 MHz, 6.98 ns
+     - 35
+     - 6.98 ns
+     - ``signoff/gbb_fast.toml`` (bench and gate-level runs at 35)
+
+Firmware writes the revision's SAMPLE_CYCLES after every core reset. The port
+budgets at 6.98 ns are 2.83 ns for the samples and 3.39 ns for the gap link,
+the interrupt and the epoch; the register port keeps its 9 ns of 20 ns.
 
 Test
 ----
