@@ -122,5 +122,6 @@ include mk/own_checks.mk
 include mk/signoff.mk
 include mk/eco.mk
 include tools/eco.mk
+include mk/eco_fast.mk
 include mk/handoff.mk
 include mk/needs.mk

@@ -38,8 +38,8 @@ define handoff_views
 	  --period $(4) --work $(HANDOFF_ROOT)/work/$(1)/sdc_check --jobs 4 | tee $(HANDOFF_ROOT)/work/$(1)/sdc_check.txt
 endef
 
-.PHONY: handoff handoff-base handoff-eco density
-handoff: handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-fast density
+handoff: handoff-base handoff-eco handoff-fast
 
 handoff-base: $(LAYOUT_DIR)/gbb.gds
 	$(call handoff_views,gbb,$(LAYOUT_DIR),$(BASE_DATABASE),$(BASE_PERIOD),signoff/gbb.toml,)
@@ -48,6 +48,12 @@ handoff-base: $(LAYOUT_DIR)/gbb.gds
 # ECO_SIGNOFF_DEFINES="-D core_period=7.41" times the base layout as the faster revision instead.
 handoff-eco: $(ECO_LAYOUT_DIR)/gbb.gds
 	$(call handoff_views,gbb_eco,$(ECO_LAYOUT_DIR),$(ECO_DATABASE),$(ECO_PERIOD),$(ECO_SIGNOFF),$(ECO_SIGNOFF_DEFINES))
+
+# the 143.27 MHz speed grade from its last round, with its own crossing bound
+FAST_PERIOD := 6.98
+handoff-fast: export CROSSING_BOUND := $(FAST_PERIOD)
+handoff-fast: $(FAST_LAST)/gbb.gds
+	$(call handoff_views,gbb_fast,$(FAST_LAST),$(FAST_LAST)/gbb_routed.odb,$(FAST_PERIOD),signoff/gbb_fast.toml,-D base=$(LAYOUT_DIR))
 
 # metal density of the block by the kit's own deck, outside CI
 # The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill

@@ -16,9 +16,10 @@ $(foreach goal,floorplan pdn place congestion cts global-route route close gds c
   equiv-place,$(eval NEEDS_$(goal) := $(LAYOUT_NEEDS) $(if $(filter equiv-place,$(goal)),$(EQUIV_TOOL) tclsh)))
 NEEDS_pictures := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
-$(foreach goal,eco signoff-eco own-checks-eco,$(eval NEEDS_$(goal) := $(ECO_NEEDS)))
+$(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-fast,\
+  $(eval NEEDS_$(goal) := $(ECO_NEEDS)))
 NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS)
-$(foreach goal,handoff handoff-base handoff-eco,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
+$(foreach goal,handoff handoff-base handoff-eco handoff-fast,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout

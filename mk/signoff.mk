@@ -1,5 +1,5 @@
 # the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
-# both revisions, each run even when one before it fails
+# the base, the 135.04 MHz revision and the 143.27 MHz speed grade, each run even when one before it fails
 .PHONY: signoff power-sources
 
 # --record renews runs/signoff.csv, --release holds the release bars
@@ -17,4 +17,6 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) own-checks-fast || status=1; \
 	exit $$status

@@ -1,0 +1,81 @@
+name = "gbb_fast"
+include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml"]
+design = "design_fast.json"
+
+[vars]
+layout = "build/eco_fast/round_2"
+base = "build/pnr"
+# the speed grade's core period, 143.27 MHz for 35 cycles a sample, and its bound on crossings
+core_period = "6.98"
+crossing_bound = "6.98"
+# the frozen start, the base's closed database; -D frozen_start=... names another start for a trial run
+frozen_start = "build/pnr/7_close.odb"
+
+[files]
+synth = "build/synth/gbb_synth.v"
+def = "$layout/gbb_routed.def"
+gds = "$layout/gbb.gds"
+
+[frozen]
+# the ECO rounds start from the base's closed database, which round 0 copies
+start = "$frozen_start"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the speed grade's ECO rounds may only resize, buffer and move cells of the closed base layout; ports are kept as well, because chip integration reuses the base revision's abstract"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbb_func.sdc"]
+vars = { CORE_PERIOD = "$core_period", CROSSING_BOUND = "$crossing_bound" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbb_shift.sdc"]
+vars = { CROSSING_BOUND = "$crossing_bound" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# crossings between core_clk and port_clk, and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+modes = ["func"]
+reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.xfer_addr", "u_port.xfer_wdata", "u_port.xfer_we"]
+reason = "held stable by the port side from the request until the acknowledge returns; the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_port.reg_rdata"]
+reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
+
+# the speed grade's clock, 143.27 MHz
+[[goal]]
+figure = "period_ns"
+max = 6.98
