@@ -31,3 +31,19 @@ gbb_eco,setup_slack_ns,0.280302
 gbb_eco,synth_cells,48064
 gbb_eco,timed_endpoints,29136
 gbb_eco,wire_length_um,3.45415e+06
+gbb_fast,bench_ms_cycles,1032
+gbb_fast,bench_replay_end_ns,4.13256e+06
+gbb_fast,bench_replay_start_ns,4.01724e+06
+gbb_fast,cell_area_um2,923675
+gbb_fast,core_area_um2,3.46022e+06
+gbb_fast,die_area_um2,3.54296e+06
+gbb_fast,excepted_endpoints,2310
+gbb_fast,exceptions,14
+gbb_fast,hold_slack_ns,0.0585
+gbb_fast,max_delays_ns,6.98
+gbb_fast,period_ns,6.98
+gbb_fast,power_mw,33.912
+gbb_fast,setup_slack_ns,0.064036
+gbb_fast,synth_cells,48064
+gbb_fast,timed_endpoints,29136
+gbb_fast,wire_length_um,3.44453e+06
