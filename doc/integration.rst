@@ -16,7 +16,12 @@ layout after timing ECO rounds that may only resize, buffer and move cells, so
 its outline, pins, macros and clock tree are those of the base. In releases
 1.0 and 1.0.1 the routed base already met 7.41 ns at sign-off, the rounds
 changed no cell, and both revisions share one database, netlist and GDS (run
-records *ECO rounds of the faster revision* and *Release 1.0.1*).
+records *ECO rounds of the faster revision* and *Release 1.0.1*). The speed
+grade is the same base after ECO rounds of its own at 6.98 ns, which resized 34
+cells, so its netlist, database and GDS differ from the others' in those cells
+alone (run record *ECO rounds of the speed grade*). It is not signed off in
+release 1.1: the locked testbench fails one reset test at its period on a race
+of the bench, so the README lists it as open.
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +42,17 @@ records *ECO rounds of the faster revision* and *Release 1.0.1*).
      - 33
      - 33, written by firmware
      - ``build/handoff/gbb_eco/``
+   * - speed grade
+     - 143.27 MHz (6.98 ns)
+     - 35
+     - 35, written by firmware
+     - ``build/handoff/gbb_fast/``
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision
-firmware must write 33 after every core reset. The timing views of one
+firmware must write 33, and on the speed grade 35, after every core reset. The
+speed grade bounds every crossing to 6.98 ns in place of 7.41 ns
+(*Specification*, Clocks and resets); its hand-off SDC carries that bound. The timing views of one
 revision must not be mixed with those of the other, because they are written
 at different periods, and in a later release the netlists may differ in sized
 and added cells.
@@ -55,8 +67,8 @@ the NTN scheduler must be clocked by the same clock as ``clk``, since their
 ports have no synchronizers, and the register master by the clock of
 ``reg_clk``. In scan shift both pins carry the 25 MHz shift clock.
 
-The port budgets in *Interface* are fractions of the period, so both revisions
-keep them. They are the share of the period left to the chip, counted from the
+The port budgets in *Interface* are fractions of the period, so every revision
+keeps them. They are the share of the period left to the chip, counted from the
 mean clock arrival at the block's registers. The hand-off SDC expresses this
 as a port delay with a reference pin, the clock pin of a register whose arrival
 lies near that mean at the slow and the fast corner.

@@ -156,12 +156,31 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (62%)
+   * - fast rounds 0 to 2
+     - base-2 database
+     - ``gbb_fast``, sign-off slack at 6.98 ns
+     - -0.150, then +0.064 (6.98 ns)
+     - -0.619, then 0
+     - +0.028, then +0.059
+     - 0
+     - 0
+     - 34 cells resized in round 1
+   * - fast-2
+     - base-2 database, 3563eae
+     - ``gbb_fast``, sign-off ``--record``
+     - +0.064 (6.98 ns)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
 closure*, *First mutant run*, *Sign-off* (pnr-1, pnr-2), *Equivalence and
 undefined values*, *Closure of the base* (pnr637 to base-2), *ECO rounds of
-the faster revision* (the rounds and eco-1) and *Release 1.0.1*. Runs base-1,
+the faster revision* (the rounds and eco-1), *Release 1.0.1* and *ECO rounds
+of the speed grade* (its rounds, fast-1 and fast-2). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
