@@ -174,6 +174,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (62%)
+   * - release-1.1
+     - 4 lanes, 3563eae
+     - three revisions, sign-off ``--release``
+     - +0.507 (+0.280); +0.064 at 6.98 ns
+     - 0
+     - +0.028; +0.059
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -184,7 +193,8 @@ of the speed grade* (its rounds, fast-1 and fast-2). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
-in one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f63b5fe.
-Base-2, release-base and release-1.0.1 built the same routed DEF byte for
-byte. The figures of the last recorded sign-off run stand in ``signoff.csv``,
+in one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f63b5fe,
+and release-1.1 all three on a clean clone of 3563eae (47 min). Base-2,
+release-base, release-1.0.1 and release-1.1 built the same routed DEF byte for
+byte, and release-1.1 the speed grade's round 2 DEF equal to fast-2's. The figures of the last recorded sign-off run stand in ``signoff.csv``,
 which the sign-off command writes.

@@ -218,6 +218,25 @@ listed in ``signoff/pending``:
   0 cells added or removed, 34 resized, 21 moved, 370 nets rerouted, and no
   change of logic, ports, pins, pin order, outline or clock tree.
 
+The release run release-1.1 (``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 3563eae) rebuilt the rounds and the same round 2 DEF
+byte for byte, and ended::
+
+   SIGNOFF PASS gbb: 29 passed
+   SIGNOFF FAIL gbb_eco (not signed off): 29 passed; failed: frozen
+   SIGNOFF FAIL gbb_fast (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, frozen
+
+with the record check 18 of 18 on each (under ``--release`` an open item
+fails) and the same figures as fast-2.
+
+``make handoff`` on the same clone then wrote the views of all three
+revisions in 10 min (exit 0). The grade's are in ``build/handoff/gbb_fast``,
+with every crossing bounded to 6.98 ns in its SDC. They are written though the
+grade is not signed off, so that integration can try the faster clock; they
+carry the same status as the grade. The read-back of each written SDC
+matched every endpoint within 3.08 ps on port paths and 0.00 ps elsewhere for
+the grade, and 3.15 ps for the other two.
+
 The own checks pass on round 2 (scan shift through all eight chains on the
 grade's netlist, the four-state reset simulation, the floorplan, channel and
 clock targets).

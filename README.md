@@ -1,41 +1,44 @@
 # gbb: GNSS L1 C/A snapshot correlator
 
-`gbb` is the GNSS L1 C/A tracking and snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. The front end serves GNSS only in windows between NTN slots, so the block captures each window of 4.092 MS/s samples into an 8 ms snapshot ring and replays it through four correlator lanes at four samples a cycle. Each lane carries a channel's carrier and code NCOs, its C/A code generator, carrier wipe-off and six code-phase taps, and writes a dump record for every millisecond into a result buffer that firmware reads over an asynchronous register port. When the NTN scheduler reports a gap, the gap extrapolator advances the phases of all 256 channels by rate times length, bit for bit as if the NCOs had been stepped through the gap. The block is flat: about 48,000 cells and 13 SRAM macros (8 snapshot, 2 channel state, 3 dual-port dump). It is delivered in two revisions with the same RTL: the base revision `gbb` at 130.94 MHz (7.637 ns, 32 core cycles a sample) and the ECO revision `gbb_eco` at 135.04 MHz (7.41 ns, 33 cycles a sample), reached by ECO rounds on the frozen routed base.
+`gbb` is the GNSS L1 C/A tracking and snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. The front end serves GNSS only in windows between NTN slots, so the block captures each window of 4.092 MS/s samples into an 8 ms snapshot ring and replays it through four correlator lanes at four samples a cycle. Each lane carries a channel's carrier and code NCOs, its C/A code generator, carrier wipe-off and six code-phase taps, and writes a dump record for every millisecond into a result buffer that firmware reads over an asynchronous register port. When the NTN scheduler reports a gap, the gap extrapolator advances the phases of all 256 channels by rate times length, bit for bit as if the NCOs had been stepped through the gap. The block is flat: about 48,000 cells and 13 SRAM macros (8 snapshot, 2 channel state, 3 dual-port dump). It is delivered in revisions with the same RTL: the base revision `gbb` at 130.94 MHz (7.637 ns, 32 core cycles a sample) and the ECO revision `gbb_eco` at 135.04 MHz (7.41 ns, 33 cycles a sample), reached by ECO rounds on the frozen routed base, and a speed grade `gbb_fast` at 143.27 MHz (6.98 ns, 35 cycles a sample), reached by ECO rounds of its own on the same base.
 
 ![routed layout](doc/images/gbb_routed.png)
 
 ## Targets and results
 
-This is release 1.0.1. Its figures come from the sign-off runs base-2 (`signoff/gbb.toml`, on a clean checkout of commit 8c90a4d) and eco-1 (`signoff/gbb_eco.toml`, on the same build after commit 4fb92a2), recorded in `runs/signoff.csv`. The release run release-1.0.1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit f63b5fe, both revisions in one run, with an empty HOME and without the two Debian packages that earlier work had added to the machine) repeated every one of them, as release 1.0's runs release-base and release-eco had (commits 42efbde and 3f8dc59); base-2, release-base and release-1.0.1 built the same routed DEF byte for byte. The routed database of base-2 is the ECO revision's frozen start: the flow of commit 8c90a4d builds it, and that of every later commit rebuilt it. Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction, 5% OCV and 3% setup uncertainty, and hold at the fast corner as well. The block is flat, so its sign-off timing is flat timing.
+This is release 1.1. Its figures come from the sign-off runs base-2 (`signoff/gbb.toml`, on a clean checkout of commit 8c90a4d), eco-1 (`signoff/gbb_eco.toml`, on the same build after commit 4fb92a2) and fast-2 (`signoff/gbb_fast.toml`, on the speed grade's round 2 with the flow of commit 3563eae), recorded in `runs/signoff.csv`. The release run release-1.1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 3563eae, all three revisions in one run, with an empty HOME) repeated them, as release 1.0.1's run release-1.0.1 had for the first two; base-2, release-base, release-1.0.1 and release-1.1 built the same routed DEF byte for byte. The routed database of base-2 is the frozen start of both ECO revisions. Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction, 5% OCV and 3% setup uncertainty (0.23 ns at least), and hold at the fast corner as well. The block is flat, so its sign-off timing is flat timing.
 
-| target | limit | base revision `gbb` | ECO revision `gbb_eco` |
-|---|---|---|---|
-| core clock | 7.637 ns (130.94 MHz) base, 7.41 ns (135.04 MHz) ECO | setup +0.507 ns, TNS 0 (+0.280 ns at 7.41 ns) | setup +0.280 ns, TNS 0, after 2 ECO rounds that changed no cell |
-| register port clock | 20 ns (50 MHz), asynchronous | met; crossings by synchronizers, handshake and bounded paths | met |
-| scan shift | 40 ns (25 MHz) | setup +0.995 ns in mode `shift` | +0.995 ns |
-| hold, every mode and corner | 0 ns with 50 ps uncertainty | +0.028 ns (fast corner) | +0.028 ns |
-| port budgets | samples 40.49%, gap link 48.59%, events 48.59%, register port 45% of the period | met; port registers within 53 ps of the mean clock arrival | met |
-| outline | 3:2 at 56% starting utilization, at most 3,543,000 um2 | die 2,297.28 x 1,542.24 um = 3,542,957 um2; 62.0% after routing | same database |
-| pin edges | samples west, gap link north, register port and events east | all 143 signal pins on their edges | frozen |
-| pin channels | at most 75% of the horizontal tracks at any cut | worst snapshot channel 2 at 160 of 178, state channel 121 of 196 | same |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | met |
-| static IR drop | 3% per rail (1.5% kept for the block) | 0.056% at the assumed TopMetal2 crossings | 0.058% at the same crossings, at 7.41 ns |
-| ECO | outline, pins, macros and tree frozen, no logic change, at most 3% of instances a round | - | 0 instances changed in rounds 1 and 2; each round proved equivalent to the base netlist |
-| replay throughput `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 at 33 cycles a sample |
-| size | about 32,000 cells planned | 48,064 cells (46,180 logic) at four lanes, the count nearest the plan | same |
-| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS clean; stricter antenna reading clean | same GDS |
-| bench, coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% and 98.9%; 30 of 30 and 18 of 20 | the same, with every run at 33 cycles a sample |
-| scan | full scan, eight chains | seven `core_clk` chains of 923 flops and one `port_clk` chain of 101, each shifted end to end on the final netlist | same |
-| power (estimate, typical corner, workload run) | none | 31.2 mW | 32.1 mW at 7.41 ns |
+| target | limit | base revision `gbb` | ECO revision `gbb_eco` | speed grade `gbb_fast` |
+|---|---|---|---|---|
+| core clock | 7.637 ns (130.94 MHz) base, 7.41 ns (135.04 MHz) ECO, 6.98 ns (143.27 MHz) speed grade | setup +0.507 ns, TNS 0 (+0.280 ns at 7.41 ns) | setup +0.280 ns, TNS 0, after 2 ECO rounds that changed no cell | setup +0.064 ns at 6.98 ns, TNS 0, after ECO round 1 (34 cells resized; round 2 changed none) |
+| register port clock | 20 ns (50 MHz), asynchronous | met; crossings by synchronizers, handshake and bounded paths | met | met; crossings bounded to 6.98 ns |
+| scan shift | 40 ns (25 MHz) | setup +0.995 ns in mode `shift` | +0.995 ns | +0.562 ns |
+| hold, every mode and corner | 0 ns with 50 ps uncertainty | +0.028 ns (fast corner) | +0.028 ns | +0.059 ns (fast corner) |
+| port budgets | samples 40.49%, gap link 48.59%, events 48.59%, register port 45% of the period | met; port registers within 53 ps of the mean clock arrival | met | met (samples 2.83 ns, gap link and events 3.39 ns) |
+| outline | 3:2 at 56% starting utilization, at most 3,543,000 um2 | die 2,297.28 x 1,542.24 um = 3,542,957 um2; 62.0% after routing | same database | same outline; 62.0% |
+| pin edges | samples west, gap link north, register port and events east | all 143 signal pins on their edges | frozen | frozen |
+| pin channels | at most 75% of the horizontal tracks at any cut | worst snapshot channel 2 at 160 of 178, state channel 121 of 196 | same | snapshot channel 2 at 159 of 178, state channel 115 of 196 |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met | met | met |
+| static IR drop | 3% per rail (1.5% kept for the block) | 0.056% at the assumed TopMetal2 crossings | 0.058% at the same crossings, at 7.41 ns | 0.061% at the same crossings, at 6.98 ns |
+| ECO | outline, pins, macros and tree frozen, no logic change, at most 3% of instances a round | - | 0 instances changed in rounds 1 and 2; each round proved equivalent to the base netlist | 34 of 59,846 instances (0.06%) in round 1, 0 in round 2; each round proved equivalent to the base netlist |
+| replay throughput `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 at 33 cycles a sample | 1,032 at 35 cycles a sample |
+| size | about 32,000 cells planned | 48,064 cells (46,180 logic) at four lanes, the count nearest the plan | same | same, +214 um2 of cell area |
+| DRC, LVS | no marker, no waiver | 0 markers (main and extra rules), LVS clean; stricter antenna reading clean | same GDS | 0 markers (main and extra rules), LVS clean |
+| bench, coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.6% and 98.9%; 30 of 30 and 18 of 20 | the same, with every run at 33 cycles a sample | open: `reset_sweep` fails at 6.98 ns on a race in the locked bench (9 other runs pass); coverage and mutants can't run for it |
+| scan | full scan, eight chains | seven `core_clk` chains of 923 flops and one `port_clk` chain of 101, each shifted end to end on the final netlist | same | same chains, shifted end to end on the grade's final netlist |
+| power (estimate, typical corner, workload run) | none | 31.2 mW | 32.1 mW at 7.41 ns | 33.9 mW at 6.98 ns |
 
 ## Status
 
-The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (runs release-base and release-1.0.1). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
+The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (runs release-base, release-1.0.1 and release-1.1). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
 
-The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check can't judge it: its start is now the base's closed database (`build/pnr/7_close.odb`, from which the rounds start), and the OpenROAD that sign-off runs for the check stops on it with `Error: incompatible database schema revision 0.139 > 0.129`, because the router writes a newer database schema than that OpenROAD reads. (Named as the base's routed DEF until release 1.0, the start was refused as `frozen.start is the final layout itself`.) So `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so a plain run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (runs release-eco and release-1.0.1). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. No layout file was added, altered or copied to get past the check. The project's own checks pass on round 2 (run release-1.0.1). The records are *ECO rounds of the faster revision* and *Release 1.0.1*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
+The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check can't judge it: its start is now the base's closed database (`build/pnr/7_close.odb`, from which the rounds start), and the OpenROAD that sign-off runs for the check stops on it with `Error: incompatible database schema revision 0.139 > 0.129`, because the router writes a newer database schema than that OpenROAD reads. (Named as the base's routed DEF until release 1.0, the start was refused as `frozen.start is the final layout itself`.) So `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so a plain run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (runs release-eco, release-1.0.1 and release-1.1). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. No layout file was added, altered or copied to get past the check. The project's own checks pass on round 2 (runs release-1.0.1 and release-1.1). The records are *ECO rounds of the faster revision* and *Release 1.0.1*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
+
+The speed grade is not signed off. Its ECO round 1 resized 34 cells (0.06% of the instances) and took setup at 6.98 ns from -0.150 ns to +0.064 ns at sign-off, with hold at +0.059 ns; round 2 found nothing to fix. Timing, electrical checks, equivalence, routing, IR drop, DRC and LVS pass, but `gbb_fast` is OPEN (run fast-2; `--release` gives FAIL on the same items, run release-1.1) on two causes, both in `signoff/pending`: the locked testbench's `reset_sweep` fails at 6.98 ns because four of its core resets fall in the same time step as a falling clock edge, where its `gap_ready` check reads the reset before the block's asynchronous reset has cleared `gap_ready` in that same step (the block is right; the fix belongs to the locked bench, so bench, coverage, mutants and gate simulation stay open); and `frozen` cannot read the base's closed database, as for `gbb_eco` (a trial with the base's routed DEF as start passed all six items). The record is *ECO rounds of the speed grade*; `doc/images/gbb_fast_eco.png` shows where the round changed cells.
 
 What remains open or assumed:
 
+- `gbb_fast` is open on the locked testbench's reset race at 6.98 ns and on the frozen check's unreadable start (*ECO rounds of the speed grade*); `gbb_eco` on the latter alone.
 - The logic cell count (46,180) exceeds the planned 32,000 by 44%, because a lane takes about 7,400 cells (*Trial synthesis and the lane count*).
 - Two control mutants survive, argued equivalent under the protocol (*First mutant run*).
 - The TopMetal2 feed pitch of 100 um is an assumption for the chip (*Integration*).
@@ -50,15 +53,16 @@ The RTL was frozen at commit e3f9d43, with one change after the freeze for a syn
 |---|---|
 | `.ci/run` | the landing check: installs what it uses and runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the reference model's checks; synthesis, floorplan, power grid and placement with the floorplan and scan check; strict equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF |
-| `make signoff` | from a clean checkout: synthesis to GDS of the base, its pictures, its sign-off and own checks; then the ECO rounds, their checks and equivalence proofs, the ECO revision's sign-off and own checks. `SIGNOFF_FLAGS=--release` or `--record` go to both sign-off runs |
+| `make signoff` | from a clean checkout: synthesis to GDS of the base, its pictures, its sign-off and own checks; then, for the ECO revision and the speed grade in turn, the ECO rounds, their checks and equivalence proofs, the sign-off and own checks. `SIGNOFF_FLAGS=--release` or `--record` go to all three sign-off runs |
 | `make eco`, `make signoff-eco` | the ECO rounds into `build/eco/round_N`, and the ECO revision's sign-off on the last round |
-| `make handoff` | the hand-off views of both revisions in `build/handoff/gbb` and `build/handoff/gbb_eco`: GDS, DEF, database, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and a stand-alone SDC per mode, read back and compared |
+| `make eco-fast`, `make signoff-fast`, `make eco-fast-report` | the speed grade's ECO rounds into `build/eco_fast/round_N`, its sign-off on the last round, and the cells, area and density that its rounds added, with the picture `doc/images/gbb_fast_eco.png` |
+| `make handoff` | the hand-off views of each revision in `build/handoff/gbb`, `build/handoff/gbb_eco` and `build/handoff/gbb_fast`: GDS, DEF, database, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and a stand-alone SDC per mode, read back and compared |
 | `make own-checks`, `make antenna-strict`, `make density` | the own checks of a layout; the stricter antenna reading and the metal density of its GDS, outside the sign-off |
 | `make model` | the two Murphi protocol models, outside CI; runs `make setup` first |
 | `make setup` | installs the Debian packages that the project uses beyond the machine's tools (rumur), where missing |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `close`, `gds` | single stages; each saves a database and a DEF in `build/pnr` and reruns only when its inputs' content changes |
 
-The sign-off command `signoff` is a required tool: it is the project's sign-off, configured in `signoff/gbb.toml` and `signoff/gbb_eco.toml` (both with the locked limits in `signoff/gbb.limits.toml`). Open items stand in `signoff/pending`. Synthesis, the router, the simulator and the equivalence checker are installed tools whose commands are kept in `tools/` (see `tools/README.rst` for their versions and which tool runs each step).
+The sign-off command `signoff` is a required tool: it is the project's sign-off, configured in `signoff/gbb.toml`, `signoff/gbb_eco.toml` and `signoff/gbb_fast.toml` (each with the locked limits in `signoff/gbb.limits.toml`). Open items stand in `signoff/pending`. Synthesis, the router, the simulator and the equivalence checker are installed tools whose commands are kept in `tools/` (see `tools/README.rst` for their versions and which tool runs each step).
 
 ### A new machine
 
@@ -85,9 +89,9 @@ No other program is used: the layout pictures are rendered by OpenROAD as PPM an
 | `model/` | the bit-exact reference model in Python and its checks, and the Murphi protocol models |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, closing and hand-off stages |
-| `eco/` | the ECO round scripts of the faster revision |
+| `eco/` | the ECO round scripts of the faster revision (`round_N.tcl`) and of the speed grade (`fast_round_N.tcl`) |
 | `scripts/` | floorplan, target, ECO round and hand-off SDC checks, scan shift and reset simulations, GDS merge, power sources, antenna and density readings |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits and the open items |
 | `doc/` | *Specification*, *Interface*, *Integration*, *Design review* and *Protocol models* |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
