@@ -15,6 +15,10 @@ ROUTED_PICTURE := doc/images/gbb_routed.png
 CHANNEL_PICTURE := doc/images/gbb_channels.png
 
 export NETLIST := $(abspath $(NETLIST))
+# the stages name the netlist by its absolute path; the synthesis rule makes it under its relative one
+ifeq ($(NETLIST),$(abspath $(SYNTH_NETLIST)))
+$(NETLIST): $(SYNTH_NETLIST) ;
+endif
 export SDC_FUNC := $(abspath $(SDC_FUNC))
 export RESULTS := $(abspath $(LAYOUT_DIR))
 export THREADS
