@@ -93,7 +93,11 @@ def main():
         if layout.get_info(index).layer == TOPMETAL2 and not top.begin_shapes_rec(index).at_end():
             faults.append(f"shapes on TopMetal2 ({layout.get_info(index)})")
 
-    layout.write(args.output)
+    # no time stamps in the library and structure headers, so that a rebuild gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"wrote {args.output}: {layout.cells()} cells, signal layers {sorted(layers['NETS'])}, "
           f"supply layers {sorted(layers['SPECIALNETS'])}")
     for fault in faults:
