@@ -36,9 +36,13 @@ define handoff_views
 	$(PYTHON_EXE) scripts/check_handoff_sdc.py --netlist $(HANDOFF_ROOT)/$(1)/gbb.v \
 	  --parasitics $(HANDOFF_ROOT)/work/$(1)/parasitics_run/parasitics --written $(HANDOFF_ROOT)/$(1) \
 	  --period $(4) --work $(HANDOFF_ROOT)/work/$(1)/sdc_check --jobs 4 | tee $(HANDOFF_ROOT)/work/$(1)/sdc_check.txt
+	$(PYTHON_EXE) scripts/check_liberty_corners.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/gbb_$(corner).lib) \
+	  | tee $(HANDOFF_ROOT)/work/$(1)/liberty_check.txt
+	cd $(HANDOFF_ROOT)/$(1) && find . -maxdepth 1 -type f ! -name SHA256SUMS -printf '%f\n' | LC_ALL=C sort \
+	  | xargs sha256sum > SHA256SUMS && sha256sum --check --strict --quiet SHA256SUMS
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast density
+.PHONY: handoff handoff-base handoff-eco handoff-fast density checksums check-checksums
 handoff: handoff-base handoff-eco handoff-fast
 
 handoff-base: $(LAYOUT_DIR)/gbb.gds
@@ -67,3 +71,16 @@ density: $(LAYOUT_DIR)/gbb.gds
 	  --run_dir=$(abspath $(DENSITY_DIR)) > $(DENSITY_DIR)/run.log 2>&1 || [ $$? -eq 1 ]
 	$(PYTHON_EXE) scripts/density_summary.py --log $(DENSITY_DIR)/gbb_gbb_density.log \
 	  --report $(DENSITY_DIR)/gbb_gbb_density.lyrdb | tee $(DENSITY_DIR)/summary.txt
+
+# SHA-256 of each revision's routed DEF, netlist and GDS, as recorded from a release run, so that a rebuild
+# can be checked against them: make checksums writes the record, make check-checksums compares a build with it
+VIEW_SUMS ?= runs/views.sha256
+VIEW_FILES = $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST),$(dir)/gbb_routed.def $(dir)/gbb_routed.v $(dir)/gbb.gds)
+
+checksums:
+	{ echo "# SHA-256 of the routed DEF, netlist and GDS of gbb, gbb_eco and gbb_fast, written by make checksums"; \
+	  echo "# from a release build; make check-checksums compares a build with these lines"; \
+	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
+
+check-checksums:
+	grep -v '^#' $(VIEW_SUMS) | sha256sum --check --strict -

@@ -8,7 +8,7 @@ LAYOUT_NEEDS := $(SYNTH_NEEDS) $(LAYOUT_TOOL) signoff sha256sum cmp tee python:$
 PICTURE_NEEDS := openroad python:$(PYTHON_EXE):numpy
 OWN_NEEDS := $(SIM_TOOL) openroad timeout $(PYTHON_EXE)
 ECO_NEEDS := $(LAYOUT_NEEDS) $(OWN_NEEDS) $(EQUIV_TOOL) tclsh
-HANDOFF_NEEDS := $(ECO_NEEDS) sta
+HANDOFF_NEEDS := $(ECO_NEEDS) sta find xargs sort
 DECK_NEEDS := $(KIT_NEEDS) klayout python:$(PYTHON_EXE):klayout.db dir:$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
 NEEDS_synth := $(SYNTH_NEEDS)
@@ -23,6 +23,8 @@ $(foreach goal,handoff handoff-base handoff-eco handoff-fast,$(eval NEEDS_$(goal
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout
+NEEDS_checksums := sha256sum
+NEEDS_check-checksums := sha256sum grep
 # CI builds no GDS, so it needs no KLayout
 $(foreach goal,ci ci-function ci-model ci-flow ci-early,\
   $(eval NEEDS_$(goal) := $(SYNTH_NEEDS) $(LAYOUT_TOOL) $(EQUIV_TOOL) signoff tclsh sha256sum cmp tee))
