@@ -33,6 +33,15 @@ and pins as at the start), the equivalence proof of each round's netlist
 against the base netlist (exit 0), and the final DEF and netlist equal to the
 base's byte for byte.
 
+Checksums of the frozen views
+-----------------------------
+
+The SHA-256 of each revision's routed DEF, netlist and GDS were not recorded
+in this release. They were added in release 1.1.1, with ``make checksums``,
+``make check-checksums`` and ``SHA256SUMS`` in each hand-off folder; the
+record *Release 1.1.1* gives them and their comparison with a rebuild of
+release 1.0.
+
 What a release build needs
 --------------------------
 
