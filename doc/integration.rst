@@ -20,7 +20,7 @@ records *ECO rounds of the faster revision* and *Release 1.0.1*). The speed
 grade is the same base after ECO rounds of its own at 6.98 ns, which resized 34
 cells, so its netlist, database and GDS differ from the others' in those cells
 alone (run record *ECO rounds of the speed grade*). It is not signed off in
-release 1.1: the locked testbench fails one reset test at its period on a race
+release 1.1.1: the locked testbench fails one reset test at its period on a race
 of the bench, so the README lists it as open.
 
 .. list-table::
@@ -336,13 +336,32 @@ the routed DEF at each corner.
    * - Layout database
      - ``gbb.odb``, ``gbb.def``
      - the routed database of the router, and the same layout as DEF
+   * - Checksums
+     - ``SHA256SUMS``
+     - SHA-256 of every other file in the folder, written last and checked
+       once written
 
 Each Liberty view is written in a session of its own corner, because a view
 written with several corners loaded takes the slow delays. It leaves out the
 input drivers that the constraints otherwise assume, since the chip counts its
 own driver at the block's pins. It also leaves out the exceptions that end at
 ports, so arcs to ``scan_out`` are timed as ordinary paths and the model is
-tighter than the block there.
+tighter than the block there. ``make handoff`` checks that the three views
+are ordered by corner (``scripts/check_liberty_corners.py``): every delay arc
+must appear in all three, with its largest delay fast < slow and fast <=
+typical <= slow. A fast view written with the slow corner loaded fails it, as
+does a view that can't be read. On the views of release 1.1.1 each revision's
+184 delay tables passed, the fast delays at 0.387 to 0.469 of the slow ones.
+
+``SHA256SUMS`` lets the chip check a delivery with ``sha256sum --check
+SHA256SUMS`` in the folder. The routed DEF, netlist and GDS of each revision,
+as built by the release run, are also recorded in ``runs/views.sha256``, and
+``make check-checksums`` compares a rebuild with that record. The GDS carries
+no time stamps, so a rebuild of the same layout gives the same bytes. Two
+builds of release 1.1.1 (run release-1.1.1 and the build of the same commit
+before it) gave the same bytes in every hand-off file but the SPEF files,
+whose ``*DATE`` line holds the time the extraction wrote them; with that line
+left out, they too were equal.
 
 The SDC files stand alone. They were written by the timer after it read the
 mode's constraints at the revision's period on the routed block, so they hold
@@ -360,6 +379,9 @@ the register nearest the mean at each corner. On the views of release 1.0
 (``make handoff`` on the layout of run base-2) it was at most 3.2 ps for both
 revisions (``build/handoff/work/gbb*/sdc_check.txt``), and 3.15 ps on those
 of release 1.0.1 (``make handoff`` after run release-1.0.1, the same layout).
+On those of release 1.1.1 (``make handoff`` after run release-1.1.1) it was at
+most 3.15 ps for the base and the ECO revision and 3.08 ps for the speed
+grade.
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-This is release 1.1. Its figures come from the sign-off runs base-2 (`signoff/gbb.toml`, on a clean checkout of commit 8c90a4d), eco-1 (`signoff/gbb_eco.toml`, on the same build after commit 4fb92a2) and fast-2 (`signoff/gbb_fast.toml`, on the speed grade's round 2 with the flow of commit 3563eae), recorded in `runs/signoff.csv`. The release run release-1.1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 3563eae, all three revisions in one run, with an empty HOME) repeated them, as release 1.0.1's run release-1.0.1 had for the first two; base-2, release-base, release-1.0.1 and release-1.1 built the same routed DEF byte for byte. The routed database of base-2 is the frozen start of both ECO revisions. Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction, 5% OCV and 3% setup uncertainty (0.23 ns at least), and hold at the fast corner as well. The block is flat, so its sign-off timing is flat timing.
+This is release 1.1.1. Its figures come from the sign-off runs base-2 (`signoff/gbb.toml`, on a clean checkout of commit 8c90a4d), eco-1 (`signoff/gbb_eco.toml`, on the same build after commit 4fb92a2) and fast-2 (`signoff/gbb_fast.toml`, on the speed grade's round 2 with the flow of commit 3563eae), recorded in `runs/signoff.csv`. The release run release-1.1.1 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit c9f6c59, all three revisions in one run, with an empty HOME, on a replaced machine) repeated every figure, as release-1.1 (commit 3563eae) and release 1.0.1's run release-1.0.1 had; base-2, release-base, release-1.0.1, release-1.1 and release-1.1.1 built the same routed DEF byte for byte. The SHA-256 of each revision's routed DEF, netlist and GDS from release-1.1.1 stand in `runs/views.sha256`; `make check-checksums` compares a build with them. The routed database of base-2 is the frozen start of both ECO revisions. Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction, 5% OCV and 3% setup uncertainty (0.23 ns at least), and hold at the fast corner as well. The block is flat, so its sign-off timing is flat timing.
 
 | target | limit | base revision `gbb` | ECO revision `gbb_eco` | speed grade `gbb_fast` |
 |---|---|---|---|---|
@@ -30,11 +30,11 @@ This is release 1.1. Its figures come from the sign-off runs base-2 (`signoff/gb
 
 ## Status
 
-The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (runs release-base, release-1.0.1 and release-1.1). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
+The base revision is signed off: `SIGNOFF PASS gbb` on run base-2, and `signoff run --release` passes on `signoff/gbb.toml` (runs release-base, release-1.0.1, release-1.1 and release-1.1.1). Its own checks (scan shift through all eight chains, the four-state reset simulation, and the floorplan, channel and clock targets) pass. The record is *Closure of the base* in `runs/`.
 
-The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check can't judge it: its start is now the base's closed database (`build/pnr/7_close.odb`, from which the rounds start), and the OpenROAD that sign-off runs for the check stops on it with `Error: incompatible database schema revision 0.139 > 0.129`, because the router writes a newer database schema than that OpenROAD reads. (Named as the base's routed DEF until release 1.0, the start was refused as `frozen.start is the final layout itself`.) So `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so a plain run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (runs release-eco, release-1.0.1 and release-1.1). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. No layout file was added, altered or copied to get past the check. The project's own checks pass on round 2 (runs release-1.0.1 and release-1.1). The records are *ECO rounds of the faster revision* and *Release 1.0.1*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
+The ECO revision is not signed off by the command. The routed base met 7.41 ns at sign-off as it stood, so the ECO rounds found nothing that sign-off reported and changed no cell, and the revision's DEF and netlist equal the base's byte for byte. Sign-off's `frozen` check can't judge it: its start is now the base's closed database (`build/pnr/7_close.odb`, from which the rounds start), and the OpenROAD that sign-off runs for the check stops on it with `Error: incompatible database schema revision 0.139 > 0.129`, because the router writes a newer database schema than that OpenROAD reads; sign-off 1.6d, run again in release 1.1.1, printed the same, and the router cannot write an older schema. (Named as the base's routed DEF until release 1.0, the start was refused as `frozen.start is the final layout itself`.) So `gbb_eco` fails that one check and passes the other 28; the item stands in `signoff/pending` as a `tool:` row, so a plain run is OPEN, and `signoff run --release`, under which an open item fails, gives FAIL on that item alone with the other 29 checks passed, record included (runs release-eco, release-1.0.1, release-1.1 and release-1.1.1). Standing in for it: the round check (0 of 59,846 instances changed; macros, die, rows and pins as at the start), the equivalence proof of each round's netlist against the base netlist, and the byte-for-byte equality of DEF and netlist. No layout file was added, altered or copied to get past the check. The project's own checks pass on round 2 (runs release-1.0.1, release-1.1 and release-1.1.1). The records are *ECO rounds of the faster revision*, *Release 1.0.1* and *Release 1.1.1*; the round scripts were exercised on an earlier base that missed 7.41 ns by one load.
 
-The speed grade is not signed off. Its ECO round 1 resized 34 cells (0.06% of the instances) and took setup at 6.98 ns from -0.150 ns to +0.064 ns at sign-off, with hold at +0.059 ns; round 2 found nothing to fix. Timing, electrical checks, equivalence, routing, IR drop, DRC and LVS pass, but `gbb_fast` is OPEN (run fast-2; `--release` gives FAIL on the same items, run release-1.1) on two causes, both in `signoff/pending`: the locked testbench's `reset_sweep` fails at 6.98 ns because four of its core resets fall in the same time step as a falling clock edge, where its `gap_ready` check reads the reset before the block's asynchronous reset has cleared `gap_ready` in that same step (the block is right; the fix belongs to the locked bench, so bench, coverage, mutants and gate simulation stay open); and `frozen` cannot read the base's closed database, as for `gbb_eco` (a trial with the base's routed DEF as start passed all six items). The record is *ECO rounds of the speed grade*; `doc/images/gbb_fast_eco.png` shows where the round changed cells.
+The speed grade is not signed off. Its ECO round 1 resized 34 cells (0.06% of the instances) and took setup at 6.98 ns from -0.150 ns to +0.064 ns at sign-off, with hold at +0.059 ns; round 2 found nothing to fix. Timing, electrical checks, equivalence, routing, IR drop, DRC and LVS pass, but `gbb_fast` is OPEN (run fast-2; `--release` gives FAIL on the same items, runs release-1.1 and release-1.1.1) on two causes, both in `signoff/pending`: the locked testbench's `reset_sweep` fails at 6.98 ns because four of its core resets fall in the same time step as a falling clock edge, where its `gap_ready` check reads the reset before the block's asynchronous reset has cleared `gap_ready` in that same step (the block is right; the fix belongs to the locked bench, so bench, coverage, mutants and gate simulation stay open); and `frozen` cannot read the base's closed database, as for `gbb_eco` (a trial with the base's routed DEF as start passed all six items). The record is *ECO rounds of the speed grade*; `doc/images/gbb_fast_eco.png` shows where the round changed cells.
 
 What remains open or assumed:
 
@@ -56,7 +56,8 @@ The RTL was frozen at commit e3f9d43, with one change after the freeze for a syn
 | `make signoff` | from a clean checkout: synthesis to GDS of the base, its pictures, its sign-off and own checks; then, for the ECO revision and the speed grade in turn, the ECO rounds, their checks and equivalence proofs, the sign-off and own checks. `SIGNOFF_FLAGS=--release` or `--record` go to all three sign-off runs |
 | `make eco`, `make signoff-eco` | the ECO rounds into `build/eco/round_N`, and the ECO revision's sign-off on the last round |
 | `make eco-fast`, `make signoff-fast`, `make eco-fast-report` | the speed grade's ECO rounds into `build/eco_fast/round_N`, its sign-off on the last round, and the cells, area and density that its rounds added, with the picture `doc/images/gbb_fast_eco.png` |
-| `make handoff` | the hand-off views of each revision in `build/handoff/gbb`, `build/handoff/gbb_eco` and `build/handoff/gbb_fast`: GDS, DEF, database, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and a stand-alone SDC per mode, read back and compared |
+| `make handoff` | the hand-off views of each revision in `build/handoff/gbb`, `build/handoff/gbb_eco` and `build/handoff/gbb_fast`: GDS, DEF, database, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and a stand-alone SDC per mode, read back and compared; the Liberty views checked for their order by corner; `SHA256SUMS` over the folder |
+| `make checksums`, `make check-checksums` | write the SHA-256 of each revision's routed DEF, netlist and GDS into `runs/views.sha256` (done from the release run), and compare a build with that record |
 | `make own-checks`, `make antenna-strict`, `make density` | the own checks of a layout; the stricter antenna reading and the metal density of its GDS, outside the sign-off |
 | `make model` | the two Murphi protocol models, outside CI; runs `make setup` first |
 | `make setup` | installs the Debian packages that the project uses beyond the machine's tools (rumur), where missing |
@@ -66,7 +67,7 @@ The sign-off command `signoff` is a required tool: it is the project's sign-off,
 
 ### A new machine
 
-Everything that the builds use is listed here, once. Each entry point (`make signoff`, `make handoff`, `make model`, `make ci`, the single stages, `make eco`, `make own-checks`, `make density`, `make antenna-strict`) checks its share when make starts, before any stage (`mk/needs.mk`, `scripts/check_needs.sh`), and stops with the name of each missing item and what provides it; `make signoff NEEDS_EXTRA=no-such-tool` shows it stop.
+Everything that the builds use is listed here, once. Each entry point (`make signoff`, `make handoff`, `make model`, `make ci`, the single stages, `make eco`, `make own-checks`, `make density`, `make antenna-strict`, `make checksums`, `make check-checksums`) checks its share when make starts, before any stage (`mk/needs.mk`, `scripts/check_needs.sh`), and stops with the name of each missing item and what provides it; `make signoff NEEDS_EXTRA=no-such-tool` shows it stop.
 
 | what | used by | provided by |
 |---|---|---|
@@ -74,7 +75,7 @@ Everything that the builds use is listed here, once. Each entry point (`make sig
 | `signoff` | the closing stage's extraction, sign-off, ECO rounds, hand-off extraction, CI | installed with the machine |
 | OpenROAD (`openroad`) and OpenSTA (`sta`) | pictures and the own checks' clock targets; the hand-off SDC read-back | installed with the machine |
 | `$PYTHON_EXE` with the `klayout` module and NumPy; `klayout` | GDS merge and picture palettes; the antenna and density decks | installed with the machine |
-| `python3`, `tclsh`, `gcc`, `make`, `bash`, `sha256sum`, `cmp`, `tee`, `timeout` | scripts, stage stamps, the model checker's build | installed with the machine (`.ci/run` installs make, Python, Tcl and coreutils where missing) |
+| `python3`, `tclsh`, `gcc`, `make`, `bash`, `sha256sum`, `cmp`, `tee`, `timeout`, `find`, `xargs`, `sort`, `grep` | scripts, stage stamps, checksums, the model checker's build | installed with the machine (`.ci/run` installs make, Python, Tcl and coreutils where missing; findutils and grep come with Debian) |
 | `$PDK_ROOT` with `ihp-sg13g2`, `$FLOW_HOME` with the `ihp-sg13g2` platform | every layout step | installed with the machine, set by its environment |
 | `rumur` | `make model` | `make setup` (Debian package rumur), which `make model` runs first |
 
