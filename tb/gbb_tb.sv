@@ -111,6 +111,14 @@ module gbb_tb;
 
   initial forever #10 reg_clk = ~reg_clk;
 
+  // monitors run on copies of the clocks 1 ps late, because a reset that the bench drives in the
+  // time step of an edge reaches the outputs only later in that step
+  logic monitor_clk = 0;
+  logic monitor_reg_clk = 0;
+
+  always @(clk) monitor_clk <= #1ps clk;
+  always @(reg_clk) monitor_reg_clk <= #1ps reg_clk;
+
   // cycles per sample that firmware writes to SAMPLE_CYCLES, 32 being the reset value
   int sample_cycles_setting = 32;
   bit sample_cycles_given = 0;
@@ -153,7 +161,7 @@ module gbb_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  always @(negedge clk) begin
+  always @(negedge monitor_clk) begin
     if (rst_n !== 1'b1) begin
       core_in_reset = 1;
     end else if (core_in_reset) begin
@@ -162,7 +170,7 @@ module gbb_tb;
     end
   end
 
-  always @(negedge reg_clk)
+  always @(negedge monitor_reg_clk)
     port_in_reset = (reg_rst_n !== 1'b1);
 
   // gap link transfers
@@ -172,7 +180,7 @@ module gbb_tb;
     if (gap_valid === 1'b1 && gap_ready === 1'b1)
       gap_transfers <= gap_transfers + 1;
 
-  always @(negedge clk)
+  always @(negedge monitor_clk)
     if (rst_n === 1'b0 && gap_ready !== 1'b0)
       fail("gap_ready is high while the core is in reset");
 
@@ -189,7 +197,7 @@ module gbb_tb;
     addr_at_edge <= reg_addr;
   end
 
-  always @(negedge reg_clk) begin
+  always @(negedge monitor_reg_clk) begin
     if (reg_rst_n === 1'b0 && reg_ack !== 1'b0)
       fail("reg_ack is high while the port is in reset");
     if (reg_ack === 1'b1 && ack_before === 1'b1)
@@ -209,13 +217,13 @@ module gbb_tb;
   int core_quiet = 0;
   int port_quiet = 0;
 
-  always @(negedge clk) begin
+  always @(negedge monitor_clk) begin
     core_quiet = (rst_n === 1'b1 && reg_rst_n === 1'b1) ? core_quiet + 1 : 0;
     if (core_quiet > 8 && $isunknown({gap_ready, irq, epoch}))
       fail($sformatf("control output unknown after reset: gap_ready %b irq %b epoch %b", gap_ready, irq, epoch));
   end
 
-  always @(negedge reg_clk) begin
+  always @(negedge monitor_reg_clk) begin
     port_quiet = (rst_n === 1'b1 && reg_rst_n === 1'b1) ? port_quiet + 1 : 0;
     if (port_quiet > 8 && $isunknown(reg_ack))
       fail("reg_ack unknown after reset");
@@ -245,7 +253,7 @@ module gbb_tb;
     return 4092 * effective_cycles(value);
   endfunction
 
-  always @(negedge clk) begin
+  always @(negedge monitor_clk) begin
     if (core_in_reset) begin
       last_epoch = -1;
       sample_cycles = 32;
