@@ -1,8 +1,4 @@
-# Round 1 of the 143.27 MHz speed grade on the closed base. Round 0, the base timed at 6.98 ns, misses
-# setup on the state RAMs' read data into the sequencer's read register (long wires behind small
-# repeaters), on a few lane accumulator and extrapolator paths, and nowhere else (runs/eco_fast.rst):
-# every one of them lies in logic that sizing and buffering can speed up, so this round sizes and
-# buffers against sign-off's parasitics of round 0, with the clock tree held, then repairs hold.
+# Round 1 of the 143.27 MHz speed grade: sizing and buffering, then hold repair
 source [file join [file dirname [info script]] fast_steps.tcl]
 
 read_db $eco_database

@@ -97,7 +97,8 @@ parasitics with a 5% margin on slew and load, ``repair_timing`` for setup with
 sizing then buffering and a 0.05 ns margin (the router's timer reads 27 ps
 less than sign-off on the worst path), then hold repair of missing endpoints
 with a 0.03 ns margin, with the clock tree held and unchanged cells locked
-during legalization.
+during legalization. That is round 1 (``eco/fast_round_1.tcl``), whose
+script carries only a one-line label; the causes and the method stand here.
 
 Rounds
 ------
