@@ -11,6 +11,8 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # a router session whose log stays beside the revision's work files
 handoff_session = $(LAYOUT) $(1) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+# a static timer session that writes one stand-alone SDC (one mode, one corner)
+sdc_session = sta -no_splash -exit scripts/handoff_sdc.tcl > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
 
 # $(call handoff_views,NAME,LAYOUT,DATABASE,PERIOD,SIGNOFF,DEFINES)
 # The views and their checksums are written even when a check of them fails, and the target fails after.
@@ -28,9 +30,12 @@ define handoff_views
 	  export HANDOFF_CORNER=$$corner && \
 	  $(call handoff_session,flow/handoff.tcl,$(HANDOFF_ROOT)/work/$(1)/liberty_$$corner) || exit 1; \
 	done && \
+	export HANDOFF_NETLIST=$(abspath $(HANDOFF_ROOT)/$(1)/gbb.v) && \
 	for mode in func shift; do \
-	  export HANDOFF_MODE=$$mode && \
-	  $(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_ROOT)/work/$(1)/sdc_$$mode) || exit 1; \
+	  for corner in slow typ fast; do \
+	    export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner && \
+	    $(call sdc_session,$(HANDOFF_ROOT)/work/$(1)/sdc_$${mode}_$$corner) || exit 1; \
+	  done; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_ROOT)/work/$(1)/fill_load/parasitics/$$corner.spef $(HANDOFF_ROOT)/$(1)/gbb_$$corner.spef || exit 1; \

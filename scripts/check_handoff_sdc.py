@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Time the routed block with the hand-off SDC and with the project's own constraints, and compare."""
+"""Time the routed block with the hand-off SDC of each mode and corner and with the project's own constraints
+at that corner, and compare."""
 
 import argparse
 import concurrent.futures
@@ -10,7 +11,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MODES = ("func", "shift")
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 CHECKS = ("setup", "hold")
 
 # Paths that neither start nor end at a port must come out the same, to the printed digit.
@@ -28,7 +29,10 @@ def run_session(args, mode, corner, source):
         environment["SDC"] = os.path.join(ROOT, "constraints", f"gbb_{mode}.sdc")
         environment["CORE_PERIOD"] = args.period
     else:
-        environment["SDC"] = os.path.join(os.path.abspath(args.written), f"gbb_{mode}.sdc")
+        # each corner's own file, written with that corner's reference register
+        environment["SDC"] = os.path.join(os.path.abspath(args.written), f"gbb_{mode}_{CORNERS[corner]}.sdc")
+        if not os.path.isfile(environment["SDC"]):
+            return label, None, [f"no file {environment['SDC']}"]
     log = os.path.join(work, label + ".log")
     with open(log, "w") as handle:
         try:
@@ -78,7 +82,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--parasitics", required=True, help="folder of sign-off's SPEF files")
-    parser.add_argument("--written", required=True, help="folder that holds gbb_func.sdc and gbb_shift.sdc")
+    parser.add_argument("--written", required=True, help="folder that holds gbb_<mode>_<corner>.sdc for each mode and corner")
     parser.add_argument("--period", required=True, help="core period of the revision, in ns")
     parser.add_argument("--work", required=True)
     parser.add_argument("--port-tolerance-ps", type=float, default=5.0)
