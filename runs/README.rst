@@ -228,6 +228,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (62%)
+   * - renew-base, renew-eco, renew-fast
+     - 4 lanes, 535b21e
+     - filled, sign-off with the renewed bench
+     - +0.507 (+0.280); +0.064 at 6.98 ns
+     - 0
+     - +0.028; +0.059
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -235,7 +244,8 @@ closure*, *First mutant run*, *Sign-off* (pnr-1, pnr-2), *Equivalence and
 undefined values*, *Closure of the base* (pnr637 to base-2), *ECO rounds of
 the faster revision* (the rounds and eco-1), *Release 1.0.1*, *ECO rounds
 of the speed grade* (its rounds, fast-1, fast-2 and fast-3), *Release 1.1.1*,
-*Reset race of the testbench*, *Metal fill* (the trials, base-fill, eco-fill,
+*Reset race of the testbench* (the patched copies and renew-base, renew-eco,
+renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks) and *Release 1.2*. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same

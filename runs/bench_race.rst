@@ -248,3 +248,59 @@ Not run or failed
   mutants were run, with coverage, mutants and gatesim at 6.98 ns alone.
 * The planted fault was run on the RTL only, not on the gate netlists.
 * The gate netlists were not run in the four-state simulator.
+
+The renewed bench
+-----------------
+
+The locked testbench was renewed from the patch, and the project's
+``tb/gbb_tb.sv`` is now the patched file (commit a00e362), so ``signoff lock``
+passes again and the patch is gone. The four rows of the race were removed from
+``signoff/pending``, which is now empty (commit 4e1379e). The whole sign-off of
+the three revisions was then run on their filled layouts, built by the flow of
+commit 535b21e (the same filled DEF, netlist and GDS files as
+``runs/views.sha256``), at 4 threads each, side by side:
+
+.. list-table:: Sign-off with the committed bench
+   :header-rows: 1
+   :widths: 14 12 10 8 10 10 16 20
+
+   * - Run
+     - Revision
+     - Period
+     - Cycles a sample
+     - Bench
+     - Gate level
+     - Coverage, lines / branches
+     - Mutants / control
+   * - renew-base
+     - ``gbb``
+     - 7.637 ns
+     - 32
+     - 14 of 14
+     - 20 of 20
+     - 99.586% / 98.884%
+     - 30 of 30 / 18 of 20
+   * - renew-eco
+     - ``gbb_eco``
+     - 7.41 ns
+     - 33
+     - 14 of 14
+     - 20 of 20
+     - 99.586% / 98.884%
+     - 30 of 30 / 18 of 20
+   * - renew-fast
+     - ``gbb_fast``
+     - 6.98 ns
+     - 35
+     - 14 of 14
+     - 20 of 20
+     - 99.586% / 98.884%
+     - 30 of 30 / 18 of 20
+
+The verdicts were ``SIGNOFF PASS gbb`` (30 passed), ``SIGNOFF PASS gbb_eco``
+(31 passed) and ``SIGNOFF PASS gbb_fast`` (31 passed). ``bench_ms_cycles``
+stayed 1,033, 1,033 and 1,032, and the record check passed 18 of 18 on each, so
+``runs/signoff.csv`` was not renewed. The control mutants that survive are 93
+(``rtl/reg_port.sv`` line 126) and 103 (``rtl/gap_extrap.sv`` line 66), as
+before. No row of the race came back. The release run of the same bench is in
+*Release 1.2.1*.
