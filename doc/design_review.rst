@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan of ``gbb`` was reviewed before design work by engineers who had no part
-in it and worked concrete cases through it. The first reading found the nine
+The plan of ``gbb`` was reviewed before design work, apart from its writing, by
+working concrete cases through it. The first reading found the nine
 faults in rows 1 to 9, and a second reading found the five in rows 10 to 14.
 Each was fixed in the plan, and the fixes stand in *Specification* and
 *Interface*. Bench runs are named as they are started (``+test=NAME``), and the
@@ -227,7 +227,105 @@ model check is the reference model's test, ``model/test_model.py``.
        strict on every x of the reference.
      - ``make ci`` (strict equivalence of the placed netlist), run record
        *Equivalence and undefined values*
+   * - 20
+     - New clock pins on existing leaf nets break the library's limit of 8
+       loads a net. Of the 56 leaf nets that clock a ``core_regs`` flop in
+       the base, 54 drive 8 flops and two drive 7, so at least 17 of the 19
+       new flops placed beside their logic would make a leaf of 9.
+     - high
+     - Where no leaf near a new flop has room, a leaf buffer of the tree's
+       own type is added on a parent net with room (5 or 6 loads today),
+       named with its sinks as an exception of the frozen clock tree.
+     - sign-off's electrical and clock checks of ``gbb_fix``; an own count of
+       the loads on every clock net
+   * - 21
+     - Adding each new flop to its nearest chain unbalances the seven
+       ``core_clk`` chains of 923 flops. Chain 0 lies at least 284 um from
+       every ``core_regs`` flop and gains none, while chain 5 would reach
+       about 942, against the rule that the chains are balanced.
+     - high
+     - The revision states its chain lengths and the up to 19 extra shift
+       cycles. The chains keep their order and only the new flops are
+       inserted.
+     - own scan shift check of ``gbb_fix`` with the new lengths;
+       *Integration*, Scan
+   * - 22
+     - The ECO revision's rule that each round is proved equal to the frozen
+       netlist must fail here. A read of 0x00E after a write of 5 returns 0
+       in the base and 5 in ``gbb_fix``.
+     - medium
+     - Three proofs: the patched netlist against the synthesized patched RTL,
+       each timing round against the step before, and the patched netlist
+       against the base with the new flops held at 0.
+     - the three equivalence runs of ``make eco-fix``
+   * - 23
+     - Freezing placement fails on any cell that a timing round resizes,
+       because legalization moves it.
+     - medium
+     - Cells moved by a timing round are named as exceptions of the frozen
+       placement, with the round as the reason.
+     - sign-off's frozen check on the last round
+   * - 24
+     - The first setting was stated as LIMIT epochs after the wait starts,
+       and an epoch pulse in the cycle in which GAP_WAIT rises was left open.
+       With LIMIT = 1 and the rise on a pulse, one reading sets GAP_LATE 2
+       cycles after the rise and the other one epoch later.
+     - medium
+     - A pulse in the rise cycle counts. GAP_LATE reads 1 from (LIMIT - 1)·P
+       + 2 to LIMIT·P + 1 cycles after the rise, ``irq`` a cycle later, and
+       in cycle w + 2 after a LIMIT write in cycle w.
+     - bench run ``gap_timeout`` (rise at pulse offsets 0, 1 and P - 1 with
+       LIMIT 1 and 2, exact cycle of the bit and of ``irq``), model check
+   * - 25
+     - No LIMIT is safe when nothing bounds a normal wait. An 8 ms window of
+       one group replays in about 62 us, and a record sent at the next
+       window's first sample after a 300 ms gap keeps GAP_WAIT high for about
+       299 epochs, above the largest LIMIT.
+     - medium
+     - *Interface* gives the shortest wait that fires and LIMIT = D + 2 for
+       records sent within D ms of the window's end. *Integration* asks the
+       scheduler for that deadline.
+     - bench run ``gap_timeout`` (late record at the deadline with LIMIT = D
+       + 2 and D + 1)
+   * - 26
+     - The reason for the change said that a lost record shows only in
+       GAP_WAIT. When a later record arrives it is newer than the waiting
+       window and sets GAP_ORDER, which can already raise ``irq``.
+     - low
+     - The reason names the cases that the timeout adds: no later record, or
+       a loss noticed sooner.
+     - bench run ``gap_timeout`` (lost record followed by the next one, both
+       bits and their order)
+   * - 27
+     - A port reset in the middle of a GAP_TIMEOUT write was said to lose the
+       write, while *Interface* says that a write that reached the core has
+       taken effect once.
+     - low
+     - The outcome follows the rule for every register: taken effect once or
+       not at all, and the master repeats it.
+     - bench run ``gap_timeout`` (port reset in each cycle of a GAP_TIMEOUT
+       write)
+   * - 28
+     - Same-cycle cases were missing: a LIMIT write on an epoch pulse, a
+       clearing write as the wait becomes late, a LIMIT write as GAP_WAIT
+       falls.
+     - low
+     - Each has a row in *Interface*, Gap wait timeout.
+     - bench run ``gap_timeout`` (one case a row)
+   * - 29
+     - The start-up sequence after a core reset left GAP_TIMEOUT and
+       IRQ_ENABLE bit 14 at 0, so the next lost record stalls replay again
+       with no timeout.
+     - low
+     - Firmware writes both after every core reset, as it writes
+       SAMPLE_CYCLES.
+     - bench run ``gap_timeout`` (core reset, the sequence, then a lost
+       record)
 
 Rows 1 to 14 were found in the plan, rows 15 to 19 during verification and
-layout. Every covering run named here exists and passes on the RTL of
-release 1.0, which release 1.0.1 keeps unchanged.
+layout. Every covering run named in rows 1 to 19 exists and passes on the RTL
+of release 1.0, which later releases keep unchanged. Rows 20 to 29 were found in
+the change for ``gbb_fix`` (*Specification*, Functional ECO revision
+``gbb_fix``) before its patch was written, by a reading that worked concrete
+cases through the change and its plan. Their covering runs belong to the
+patched testbench of that revision.

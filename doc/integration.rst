@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views, in two revisions of the same RTL. It needs two clocks, two
+netlist views, in three revisions of the same RTL. It needs two clocks, two
 resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
@@ -22,10 +22,9 @@ grade is the same base after ECO rounds of its own at 6.98 ns, which resized 34
 cells, so its netlist, database and GDS differ from the others' in those cells
 alone (run record *ECO rounds of the speed grade*). Since release 1.2 every
 revision is filled, the speed grade's fill kept clear of its nets near setup,
-so its fill differs from the others' too. It is not signed off in release
-1.2: the locked testbench fails one reset test at its period on a race of the
-bench, which ``tb/reset_race.patch`` mends once the locked bench is renewed,
-so the README lists it as open.
+so its fill differs from the others' too. Since release 1.2.1, whose
+testbench reads its checks 1 ps after each falling clock edge (*Reset race of
+the testbench*), all three are signed off.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +299,7 @@ In shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins carry the
 function both are tied to 0. The chip's test controller drives ``scan_in`` with
 40% of the 40 ns period and reads ``scan_out`` with 40% of it. The lengths are
 those of the stitched netlist of run base-2, which the scan step of the layout
-flow reports. The ECO rounds add no flop, so both revisions have the same
+flow reports. The ECO rounds add no flop, so all three revisions have the same
 chains. ``scan_en`` also enables every clock gate, so it must reach the block
 as a static level in each mode.
 
@@ -342,8 +341,9 @@ it (*Metal fill*); the Liberty views are written from them.
        ``gbb_fast_1p32V_m40C.spef``
      - extracted parasitics at each corner
    * - SDC
-     - ``gbb_func.sdc``, ``gbb_shift.sdc``
-     - constraints of each mode with every value resolved
+     - ``gbb_func_slow_1p08V_125C.sdc``, ``gbb_func_typ_1p20V_25C.sdc``,
+       ``gbb_func_fast_1p32V_m40C.sdc`` and the same three of ``gbb_shift``
+     - constraints of each mode at each corner with every value resolved
    * - Layout database
      - ``gbb.odb``, ``gbb.def``
      - the filled, routed database of the router, and the same layout as DEF
@@ -375,30 +375,44 @@ before it) gave the same bytes in every hand-off file but the SPEF files,
 whose ``*DATE`` line holds the time the extraction wrote them; with that line
 left out, they too were equal.
 
-The SDC files stand alone. They were written by the timer after it read the
-mode's constraints at the revision's period on the routed block, so they hold
-numbers, ports and pins only, with no script or environment behind them. Both
-corners were loaded when they were written, and the driving cells name no
-library, so one file serves the slow and the fast corner. ``make handoff``
-reads each file back in a clean session of another timer, with the netlist,
-the libraries and the SPEF alone, and compares it at the slow and fast corners
-with the project's own constraints. The file must load without a message, and
-both must time the same endpoints and leave the same objects unconstrained.
-Every endpoint's slack must agree within 0.01 ps where its worst path neither
-starts nor ends at a port, and within 5 ps where it does. The difference on those paths comes from the reference
-register, which the written file fixes for both corners while sign-off picks
-the register nearest the mean at each corner. On the views of release 1.0
-(``make handoff`` on the layout of run base-2) it was at most 3.2 ps for both
-revisions (``build/handoff/work/gbb*/sdc_check.txt``), and 3.15 ps on those
-of release 1.0.1 (``make handoff`` after run release-1.0.1, the same layout).
-On those of release 1.1.1 (``make handoff`` after run release-1.1.1) it was at
-most 3.15 ps for the base and the ECO revision and 3.08 ps for the speed
-grade. On those of release 1.2, written from the filled layouts with
-the fill's load in the SPEF, it was at most 3.20 and 4.28 ps at the fast
-corner but 7.77 ps (base and ECO revision) and 7.02 ps (speed grade) at the
-slow corner, so the check fails there (*Release 1.2*). A chip that times the
-block's ports to better than 8 ps at the slow corner should use the block's
-own constraints from the project.
+The SDC files stand alone. They were written by a static timer after it read
+the mode's constraints at the revision's period on the routed netlist with one
+corner's libraries and SPEF, so they hold numbers, ports and pins only, with no
+script or environment behind them, and their driving cells name no library.
+Each corner has its own file because the port delays refer to the register
+nearest the mean clock arrival at that corner, and that register differs
+between corners. A chip's multi-corner setup pairs them by the corner in the
+name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Corner
+     - SDC (mode ``func``, mode ``shift``)
+     - Liberty and SPEF
+   * - slow, 1.08 V, 125 C
+     - ``gbb_func_slow_1p08V_125C.sdc``, ``gbb_shift_slow_1p08V_125C.sdc``
+     - ``gbb_slow_1p08V_125C.lib``, ``gbb_slow_1p08V_125C.spef``
+   * - typical, 1.20 V, 25 C
+     - ``gbb_func_typ_1p20V_25C.sdc``, ``gbb_shift_typ_1p20V_25C.sdc``
+     - ``gbb_typ_1p20V_25C.lib``, ``gbb_typ_1p20V_25C.spef``
+   * - fast, 1.32 V, -40 C
+     - ``gbb_func_fast_1p32V_m40C.sdc``, ``gbb_shift_fast_1p32V_m40C.sdc``
+     - ``gbb_fast_1p32V_m40C.lib``, ``gbb_fast_1p32V_m40C.spef``
+
+``make handoff`` reads each file back at its own corner in a clean timer
+session, with the netlist, the libraries and the SPEF alone, and compares it
+with the project's own constraints at that corner. The file must load without
+a message, and both must time the same endpoints and leave the same objects
+unconstrained. Every endpoint's slack must agree within 0.01 ps where its worst
+path neither starts nor ends at a port, and within 5 ps where it does. Release
+1.2 wrote one file a mode with both corners loaded, which fixed one reference
+register for both and missed the 5 ps bar at the slow corner by up to 2.8 ps;
+files written by the router's timer one corner at a time still took another
+register at the fast corner (5.17 ps). The files of release 1.2.1 are written
+by the same timer as sign-off's, one corner a session, and agreed within
+READBACK (*Release 1.2.1*).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier
@@ -443,3 +457,47 @@ reasons are these.
        outputs
      - every flop loads its chain neighbour in shift, so nothing that enters
        or leaves by a functional port is captured
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file
+   * - ``tb/``
+     - the self-checking top-level testbench and its reference model
+   * - ``model/``
+     - the bit-exact reference model in Python and its checks, and the Murphi
+       protocol models
+   * - ``constraints/``
+     - SDC for the modes ``func`` and ``shift``
+   * - ``flow/``
+     - floorplan, power grid, placement, scan, clock tree, routing, closing,
+       fill (with its rules, ``fill_rules.json``) and hand-off stages
+   * - ``eco/``
+     - the ECO round scripts of the ECO revision (``round_N.tcl``) and of the
+       speed grade (``fast_round_N.tcl``)
+   * - ``scripts/``
+     - floorplan, target, ECO round and hand-off checks, the hand-off SDC
+       writer, scan shift and reset simulations, GDS merge and Activ fill,
+       timing with fill, power sources, antenna and density readings
+   * - ``signoff/``
+     - sign-off configurations of the three revisions, the locked limits and
+       the open items
+   * - ``doc/``
+     - *Specification*, *Interface*, *Integration*, *Design review* and
+       *Protocol models*
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
+   * - ``tools/``
+     - everything that names the synthesis, layout, simulation and equivalence
+       tools, with their versions, the steps each runs and the build notes for a
+       new machine
+   * - ``mk/``
+     - the make includes of CI, sign-off, the ECO rounds, hand-off, own checks
+       and the needs check

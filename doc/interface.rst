@@ -846,3 +846,115 @@ section Clocks and resets.
      - ``gap_ready`` is low, and a record taken just before the reset is lost
    * - ``fe_valid`` during a core reset
      - ignored
+
+Gap wait timeout (``gbb_fix``)
+------------------------------
+
+The revision ``gbb_fix`` adds a timeout on the wait for a gap record. It is
+otherwise the 135.04 MHz revision, with the same ports, timing and
+SAMPLE_CYCLES of 33. In the other revisions 0x00E is an unused address,
+IRQ_ENABLE bit 14 and ERRORS bit 6 are unused bits, and all three read 0.
+Firmware finds the revision by writing 1 to IRQ_ENABLE bit 14, or a non-zero
+value to GAP_TIMEOUT, and reading it back: ``gbb_fix`` returns the value
+written and the others return 0. ID is the same in every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 10 48
+
+   * - Address
+     - Register, bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00E
+     - GAP_TIMEOUT, 7:0 (LIMIT)
+     - RW
+     - 0
+     - timeout of a gap wait in epochs (1 ms each at 33 cycles a sample). 0
+       disables the timeout.
+   * - 0x003
+     - ERRORS, 6 (GAP_LATE)
+     - W1C
+     - 0
+     - a gap wait has lasted LIMIT epochs
+   * - 0x004
+     - IRQ_ENABLE, 14
+     - RW
+     - 0
+     - enables ERRORS bit 6 onto ``irq``
+
+A wait count of 8 bits, which firmware cannot read, measures the wait. In a core
+cycle with STATUS.GAP_WAIT low it returns to 0. In a cycle with GAP_WAIT high and
+``epoch`` high it goes up by one, and it stays at 255 once there. A pulse in the
+cycle in which GAP_WAIT rises counts. The wait is late while GAP_WAIT is high,
+LIMIT is not 0 and the count is at least LIMIT. GAP_LATE is set when the wait
+becomes late, that is once each time the late condition rises, and like the
+other ERRORS bits it stays set when the cause meets a clearing write.
+
+With P = 4,092 × SAMPLE_CYCLES core cycles between ``epoch`` pulses, GAP_LATE
+reads 1 from (LIMIT - 1)·P + 2 to LIMIT·P + 1 cycles after GAP_WAIT rises, and
+``irq`` follows one cycle later. A wait shorter than (LIMIT - 1)·P + 2 cycles
+never sets it, so LIMIT must be at least one more than the longest normal wait
+in epochs. A normal wait lasts from the end of a window's replay to the arrival
+of its record. With the record sent within D ms of the window's last sample,
+LIMIT = D + 2 cannot fire in normal operation. LIMIT = 1 sets GAP_LATE on most
+waits that meet a pulse, as soon as two cycles after GAP_WAIT rises.
+
+A lost record is also reported by GAP_ORDER when the record of a later window
+arrives, since that record is newer than the waiting window. The timeout
+reports the loss when no later record comes, such as after the last window
+before capture stops, or sooner than the next record would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event during a wait
+     - Outcome
+   * - GAP_WAIT falls and rises again within one epoch
+     - the count starts again from 0, and the new wait can set GAP_LATE again
+   * - LIMIT written in cycle w to a value at or below the count (not 0)
+     - GAP_LATE reads 1 from cycle w + 2, unless the wait was already late
+   * - LIMIT written above the count
+     - GAP_LATE is set when the count reaches the new LIMIT
+   * - LIMIT written to 0
+     - the wait is no longer late and the count goes on. A later non-zero
+       LIMIT at or below the count sets GAP_LATE at once.
+   * - LIMIT written while the wait is already late, to a non-zero value at
+       or below the count
+     - nothing is set again
+   * - LIMIT written in the cycle of an ``epoch`` pulse
+     - the new LIMIT is compared with the incremented count. From LIMIT 5 and
+       count 4, a write of 6 sets nothing and a write of 5 sets GAP_LATE in
+       cycle w + 2.
+   * - LIMIT written in the cycle in which GAP_WAIT falls
+     - nothing is set. The value counts for the next wait.
+   * - GAP_LATE cleared while the same wait goes on
+     - not set again by this wait, and the count goes on. It is set again only
+       after the wait ends and a new one lasts LIMIT epochs, or after LIMIT is
+       written to 0 or above the count and then back to a value at or below
+       it.
+   * - GAP_LATE cleared in the cycle in which the wait becomes late
+     - GAP_LATE stays set
+   * - the hold
+     - the count goes on, since the hold changes neither GAP_WAIT nor
+       ``epoch``, so GAP_LATE can be set under the hold
+   * - CHANNELS written
+     - no effect on the count
+   * - CTRL.FLUSH under the hold
+     - the descriptors are discarded, GAP_WAIT falls two cycles after the
+       write and the count returns to 0. GAP_LATE is kept, as every ERRORS
+       bit is.
+   * - core reset alone
+     - LIMIT, the count, GAP_LATE and IRQ_ENABLE bit 14 return to 0, and the
+       epoch timer starts again. Firmware writes GAP_TIMEOUT and IRQ_ENABLE
+       again after every core reset.
+   * - port reset alone
+     - no effect on LIMIT, the count, GAP_LATE or IRQ_ENABLE. A GAP_TIMEOUT
+       write in progress has taken effect once or not at all, as for every
+       register, and the master repeats it.
+   * - GAP_TIMEOUT written as the first transfer after the core reset or the
+       port reset ends
+     - takes effect and reads back, since both sides leave reset before the
+       request is seen in the core

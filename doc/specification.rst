@@ -855,6 +855,56 @@ Firmware writes the revision's SAMPLE_CYCLES after every core reset. The port
 budgets at 6.98 ns are 2.83 ns for the samples and 3.39 ns for the gap link,
 the interrupt and the epoch; the register port keeps its 9 ns of 20 ns.
 
+Functional ECO revision ``gbb_fix``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gbb_fix`` is the 135.04 MHz revision with a timeout on the wait for a gap
+record in ``core_regs`` (*Interface*, Gap wait timeout). A lost record otherwise
+leaves replay stalled until firmware polls STATUS.GAP_WAIT, or until a later
+record arrives and sets GAP_ORDER, and GAP_WAIT alone cannot raise an
+interrupt because it is high between every replay's end and its record. It
+runs at 7.41 ns with 33 cycles a sample.
+
+The frozen RTL, scripts and testbench stay as they are, so the three released
+revisions rebuild byte for byte. The change is kept as patches of the RTL of
+``core_regs``, of the reference model and of the testbench, which the build
+applies to copies. The layout starts from the base's unfilled, closed and
+routed database:
+
+* The patched RTL is synthesized with the base's settings. The fan-in cones of
+  the registers that are new or whose logic changed are copied into the
+  database, with registers matched by name, and the cells that then drive
+  nothing are removed. The new registers are the 19 flops of GAP_TIMEOUT (8),
+  the wait count (8), the late condition of the previous cycle (1), ERRORS bit 6
+  and IRQ_ENABLE bit 14. The changed registers are ``irq`` and the read data
+  bits 7:0 and 14.
+* New cells are placed in free sites beside the ``core_regs`` cells that they
+  connect to. Each new flop is a scan flop with an asynchronous reset
+  (sg13g2_sdfrbpq_1), inserted into the ``core_clk`` chain nearest it in that
+  chain's order, with ``scan_en`` as its enable. The chains then differ in
+  length by up to the 19 flops added, so shift takes up to 19 more cycles than
+  in the base. *Integration* lists the lengths.
+* Each new clock pin joins a leaf net of the ``core_clk`` tree. The enables go
+  through feedback multiplexers, so no clock gate is added. The cell library
+  allows 8 loads a net and almost every leaf near ``core_regs`` already drives 8
+  flops, so where no leaf has room a leaf buffer of the tree's own type is added
+  on a parent net that has room. Sign-off's frozen clock tree names each such
+  buffer and its sinks as exceptions.
+* Incremental routing, timing ECO rounds under the ECO revision's rules (at most
+  3% of instances a round) and metal fill follow, each a stage with its own
+  database.
+* Three proofs hold the change to its cone: the patched layout's netlist
+  against the synthesized patched RTL, each timing round against the step
+  before, and the patched netlist against the frozen base netlist with the 19
+  new flops held at 0, which must leave every old register and output as in
+  the base.
+
+The sign-off configuration keeps the locked limits, ``period_ns`` at most
+7.41 and 33 cycles a sample, and freezes ports, pins, pin order, outline, clock
+tree and placement against the base's unfilled routed DEF, with the added
+flops, the removed cells and any cell that a timing round moves named as
+exceptions.
+
 Test
 ----
 
