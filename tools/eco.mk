@@ -3,3 +3,13 @@ ECO_EQUIV := EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh t
 
 $(ECO_DIR)/%/equiv.txt: $(ECO_DIR)/%/gbb_routed.def $(ECO_BASE)/gbb_routed.v tools/equiv_netlists.tcl
 	$(ECO_EQUIV) $(ECO_BASE)/gbb_routed.v $(@D)/gbb_routed.v $(@D)/equiv 2>&1 | tee $@
+
+# the functional ECO revision: synthesis of the patched RTL copies with the base's settings, and the
+# final netlist proved against that RTL
+$(FIX_SYNTH_NETLIST): $(FIX_SRC)/rtl.inputs design_fix.json constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
+	mkdir -p $(FIX_SYNTH_DIR)
+	DESIGN_JSON=design_fix.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_OUT=$(FIX_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(FIX_SYNTH_DIR)/synth.log 2>&1
+
+$(FIX_DIR)/equiv_rtl.txt: $(FIX_LAST)/gbb_routed.def $(FIX_SYNTH_NETLIST)
+	DESIGN_JSON=design_fix.json $(EQUIV) $(FIX_LAST)/gbb_routed.v $(FIX_SYNTH_DIR)/stages $(FIX_DIR)/equiv_rtl scan 2>&1 | tee $@
