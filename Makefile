@@ -138,6 +138,7 @@ include mk/ci.mk
 include mk/own_checks.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/eco_fix.mk
 include tools/eco.mk
 include mk/eco_fast.mk
 include mk/handoff.mk

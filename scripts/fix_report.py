@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Every cell that the functional ECO added, removed or changed, and the cone of the change that holds it."""
+
+import argparse
+import re
+import sys
+
+from fix_cones import FLOP, Netlist, collect_cone, parse_liberty_directions, stem
+
+SKIPPED_PINS = ("CLK",)
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+
+def records(path):
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "kind"]:
+            sys.exit(f"FAIL {path}: no instance and kind columns")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3:
+                sys.exit(f"FAIL {path} line {number}: {line.strip()}")
+            yield fields[0].replace("\\", ""), fields[1], fields[2:]
+
+
+def cone(netlist, registers):
+    """cells in the fan-in of the registers' pins, clock pins left out, the register that reaches each, and the
+    nets of the cone with the register that reads each"""
+    owner = {}
+    nets_of = {}
+    for register in sorted(registers):
+        name = netlist.registers.get(register)
+        if name is None:
+            sys.exit(f"FAIL register {register} is not in the netlist")
+        cells = set()
+        leaves = {}
+        for pin, nets in netlist.inputs(name):
+            if pin in SKIPPED_PINS:
+                continue
+            for net in nets:
+                nets_of.setdefault(netlist.resolve(net), register)
+                collect_cone(netlist, net, cells, leaves)
+        for cell in cells:
+            owner.setdefault(cell, register)
+            for nets in netlist.instances[cell][1].values():
+                for net in nets:
+                    nets_of.setdefault(netlist.resolve(net), register)
+        for net in leaves:
+            nets_of.setdefault(net, register)
+    return owner, nets_of
+
+
+def chain_nets(netlist, name):
+    """the nets of a cell and, where it is a buffer, inverter or delay cell, of the whole chain of them"""
+    nets = set()
+    pending = [name]
+    seen = set()
+    while pending:
+        inst = pending.pop()
+        if inst in seen:
+            continue
+        seen.add(inst)
+        cell, pins = netlist.instances[inst]
+        for pin_nets in pins.values():
+            for net in pin_nets:
+                net = netlist.resolve(net)
+                nets.add(net)
+                if not BUFFER.match(cell):
+                    continue
+                driver = netlist.driver.get(net)
+                if driver and BUFFER.match(netlist.instances[driver[0]][0]):
+                    pending.append(driver[0])
+                for reader in netlist.readers.get(net, []):
+                    if BUFFER.match(netlist.instances[reader][0]):
+                        pending.append(reader)
+    return nets
+
+
+def net_loads(path, wanted):
+    """total capacitance in fF of the wanted nets, from a SPEF"""
+    names = {}
+    loads = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                _, key, total = line.split()[:3]
+                name = names.get(key, key).replace("\\", "")
+                if name in wanted:
+                    loads[name] = float(total) * 1000.0
+            elif line.startswith("*") and not loads and line[1:2].isdigit():
+                key, _, name = line.rstrip("\n").partition(" ")
+                names[key] = name
+    if not names:
+        sys.exit(f"FAIL {path}: no name map")
+    return loads
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="routed netlist of the base")
+    parser.add_argument("--final", required=True, help="routed netlist of the revision's last round")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--patch", required=True, help="patch.tsv of the patch stage")
+    parser.add_argument("--rounds", nargs="*", default=[], help="changes.tsv of each timing round")
+    parser.add_argument("--changed", nargs="+", required=True, help="regular expressions of the changed registers")
+    parser.add_argument("--base-spef", required=True, help="sign-off's parasitics of the base")
+    parser.add_argument("--patch-spef", required=True, help="sign-off's parasitics of the patch stage")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    directions = parse_liberty_directions(args.liberty)
+    base = Netlist(args.base, directions)
+    final = Netlist(args.final, directions)
+
+    added_flops = set()
+    entries = []
+    for name, kind, rest in records(args.patch):
+        entries.append(("patch", name, kind, rest[0]))
+        if kind == "added" and FLOP.match(rest[0]):
+            added_flops.add(stem(name))
+    for number, path in enumerate(args.rounds, 1):
+        for name, kind, rest in records(path):
+            entries.append((f"round {number}", name, kind, " ".join(rest)))
+
+    changed = {register for register in base.registers
+               if any(re.fullmatch(pattern, register) for pattern in args.changed)}
+    if not changed or not added_flops:
+        sys.exit("FAIL no changed or no new register")
+    for netlist in (base, final):
+        netlist.readers = {}
+        for name, (cell, pins) in netlist.instances.items():
+            for pin, nets in pins.items():
+                if directions.get(cell, {}).get(pin) == "input":
+                    for net in nets:
+                        netlist.readers.setdefault(netlist.resolve(net), []).append(name)
+    final_cone, final_nets = cone(final, changed | added_flops)
+    base_cone, _ = cone(base, changed)
+
+    # the new flops' outputs reach their readers, the chain successors among them
+    for register in added_flops:
+        _, pins = final.instances[final.registers[register]]
+        for net in pins.get("Q", []):
+            final_nets.setdefault(final.resolve(net), register)
+
+    lines = ["stage\tinstance\tkind\tmaster\tcone"]
+    outside = []
+    coupled = []
+    for stage, name, kind, master in entries:
+        flop = stem(name)
+        if kind == "added" and flop in added_flops:
+            where = f"new register {flop}"
+        elif kind == "removed":
+            where = f"base fan-in of {base_cone[name]}" if name in base_cone else None
+        elif name in final_cone:
+            where = f"fan-in of {final_cone[name]}"
+        elif stem(name) in changed or stem(name) in added_flops:
+            where = f"register {stem(name)}"
+        elif name in final.instances:
+            touched = sorted(net for net in chain_nets(final, name) if net in final_nets)
+            where = f"on net {touched[0]} of the cone of {final_nets[touched[0]]}" if touched else None
+        else:
+            where = None
+        if where is None and name in final.instances:
+            coupled.append((stage, name, kind, master, chain_nets(final, name)))
+            continue
+        if where is None:
+            outside.append(f"{stage} {name} {kind}")
+            where = "OUTSIDE"
+        lines.append(f"{stage}\t{name}\t{kind}\t{master}\t{where}")
+
+    # a round's change beside the cone: a net of its chain carries another load since the patch's wires run by it
+    if coupled:
+        wanted = set().union(*(nets for *_, nets in coupled))
+        before = net_loads(args.base_spef, wanted)
+        after = net_loads(args.patch_spef, wanted)
+        for stage, name, kind, master, nets in coupled:
+            moved = sorted((abs(after[net] - before[net]), net) for net in nets
+                           if net in before and net in after and abs(after[net] - before[net]) > 0.01 * before[net])
+            if moved:
+                net = moved[-1][1]
+                where = f"beside the patch's wires: {net} {before[net]:.1f} fF in the base, {after[net]:.1f} fF after the patch"
+            else:
+                outside.append(f"{stage} {name} {kind}")
+                where = "OUTSIDE"
+            lines.append(f"{stage}\t{name}\t{kind}\t{master}\t{where}")
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    counts = {}
+    for stage, _, kind, _ in entries:
+        counts[(stage, kind)] = counts.get((stage, kind), 0) + 1
+    print("cells: " + ", ".join(f"{stage} {kind} {count}" for (stage, kind), count in sorted(counts.items())))
+    print(f"cone: {len(changed)} changed and {len(added_flops)} new registers, {len(final_cone)} cells in the final "
+          f"cone, {len(base_cone)} in the base cone")
+    if outside:
+        print(f"FAIL {len(outside)} cells outside the change's cone: " + ", ".join(outside[:10]))
+        return 1
+    print("pass: every cell added, removed or changed lies in the change's cone")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
