@@ -55,8 +55,8 @@ define handoff_views
 	if [ $$status -ne 0 ]; then echo "handoff $(1): a check of the views failed (see above)"; fi; exit $$status
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast density checksums check-checksums
-handoff: handoff-base handoff-eco handoff-fast
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix density checksums check-checksums
+handoff: handoff-base handoff-eco handoff-fast handoff-fix
 
 handoff-base: $(LAYOUT_DIR)/gbb.gds
 	$(call handoff_views,gbb,$(LAYOUT_DIR),$(BASE_DATABASE),$(BASE_PERIOD),signoff/gbb.toml,)
@@ -71,6 +71,10 @@ FAST_PERIOD := 6.98
 handoff-fast: export CROSSING_BOUND := $(FAST_PERIOD)
 handoff-fast: $(FAST_LAST)/gbb.gds
 	$(call handoff_views,gbb_fast,$(FAST_LAST),$(FAST_LAST)/8_fill.odb,$(FAST_PERIOD),signoff/gbb_fast.toml,-D base=$(LAYOUT_DIR))
+
+# the gap timeout revision from its last round, at the ECO revision's period
+handoff-fix: $(FIX_LAST)/gbb.gds
+	$(call handoff_views,gbb_fix,$(FIX_LAST),$(FIX_LAST)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_fix.toml,-D base=$(LAYOUT_DIR))
 
 # metal density of the block by the kit's own deck, outside CI
 # The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill
@@ -89,11 +93,11 @@ density: $(LAYOUT_DIR)/gbb.gds
 # can be checked against them: make checksums writes the record, make check-checksums compares a build with it
 VIEW_SUMS ?= runs/views.sha256
 VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
-  $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds)
+  $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST) $(FIX_LAST),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds)
 
 checksums:
-	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco and"; \
-	  echo "# gbb_fast, written by make checksums"; \
+	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco,"; \
+	  echo "# gbb_fast and gbb_fix, written by make checksums"; \
 	  echo "# from a release build; make check-checksums compares a build with these lines"; \
 	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
 

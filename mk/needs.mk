@@ -1,6 +1,6 @@
 # what each entry point uses, checked when make starts and before any stage runs, so that a missing
 # command, Python module, folder or variable stops the build at once with its name
-# (scripts/check_needs.sh; the README's table "A new machine" says what provides each)
+# (scripts/check_needs.sh; "Building on a new machine" in tools/README.rst says what provides each)
 
 KIT_NEEDS := env:PDK_ROOT env:FLOW_HOME dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref dir:$(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_NEEDS := $(KIT_NEEDS) $(SYNTH_TOOL) python3
@@ -19,8 +19,9 @@ NEEDS_fill-picture := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
 $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-fast,\
   $(eval NEEDS_$(goal) := $(ECO_NEEDS)))
-NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS)
-$(foreach goal,handoff handoff-base handoff-eco handoff-fast,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
+$(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
+NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS) patch
+$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout
@@ -37,7 +38,7 @@ needs_items := $(sort $(foreach goal,$(or $(MAKECMDGOALS),floorplan),$(NEEDS_$(g
 ifeq ($(MAKELEVEL),0)
 ifneq ($(strip $(needs_items)),)
 ifneq ($(shell bash scripts/check_needs.sh $(needs_items) >&2; echo $$?),0)
-$(error a command, module, folder or variable that this build uses is missing (listed above); the README's table "A new machine" says what provides each)
+$(error a command, module, folder or variable that this build uses is missing (listed above); "Building on a new machine" in tools/README.rst says what provides each)
 endif
 endif
 endif

@@ -1,5 +1,6 @@
 # the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
-# the base, the 135.04 MHz revision and the 143.27 MHz speed grade, each run even when one before it fails
+# the base, the 135.04 MHz revision, the 143.27 MHz speed grade and the gap timeout revision, each run even
+# when one before it fails
 .PHONY: signoff power-sources
 
 # --record renews runs/signoff.csv, --release holds the release bars
@@ -19,4 +20,6 @@ signoff:
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) own-checks-fast || status=1; \
+	$(MAKE) signoff-fix || status=1; \
+	$(MAKE) own-checks-fix || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@
 #   dir:PATH               a folder that must exist
 #   env:VARIABLE           an environment variable that must be set
 #
-# The table "A new machine" in the README lists the same items and what provides each.
+# The table in "Building on a new machine" of tools/README.rst lists the same items and what provides each.
 set -u
 
 # Debian packages that the project installs itself with 'make setup'
