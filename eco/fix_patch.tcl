@@ -12,6 +12,7 @@ source $::env(FIX_EDITS)
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set clock_fanout 8
+set clock_reach 300.0
 
 record_cells
 remove_fillers
@@ -341,32 +342,75 @@ foreach net [$block getNets] {
   }
   lappend leaves $net
 }
-# each new clock pin joins a leaf with room below the fanout limit, nearest pairs first; the tree keeps
-# its cells, so a far leaf is taken rather than a new buffer
-set pairs {}
+# each new clock pin joins the nearest leaf with room below the fanout limit. Leaves farther than the reach
+# gave clock slews of 166 to 220 ps at the typical corner (limit 150 ps), so where none is near, a new leaf
+# buffer of the nearest leaf's type is put beside the flop on that leaf's parent net
+set added_buffers {}
 foreach flop $added_flops {
+  set best NULL
+  set best_distance 1e18
   foreach net $leaves {
     set buffer [driver $net]
-    if {$buffer eq "NULL"} {
+    if {$buffer eq "NULL" || [sinks $net] >= $clock_fanout} {
       continue
     }
-    lappend pairs [list [distance $flop $buffer] $flop $net]
+    set gap [distance $flop $buffer]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
   }
-}
-set clocked {}
-foreach pair [lsort -real -index 0 $pairs] {
-  lassign $pair gap flop net
-  if {[dict exists $clocked $flop] || [sinks $net] >= $clock_fanout} {
-    continue
+  if {$best eq "NULL" || $best_distance > $clock_reach * 1000} {
+    set nearest NULL
+    set nearest_distance 1e18
+    foreach net $leaves {
+      set buffer [driver $net]
+      if {$buffer eq "NULL" || [string match fix_* [$buffer getName]]} {
+        continue
+      }
+      if {[sinks [[$buffer findITerm A] getNet]] >= $clock_fanout} {
+        continue
+      }
+      set gap [distance $flop $buffer]
+      if {$gap < $nearest_distance} {
+        set nearest $buffer
+        set nearest_distance $gap
+      }
+    }
+    if {$nearest eq "NULL"} {
+      error "fix: no clock leaf or parent with room near [$flop getName]"
+    }
+    set index [llength $added_buffers]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "fix_clkbuf_$index"]
+    set best [odb::dbNet_create $block "clknet_leaf_fix_$index"]
+    $best setSigType CLOCK
+    set parent [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $best
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    touch $parent
+    lappend added_buffers $buffer
+    lappend leaves $best
+    set best_distance 0
+    puts "fix: leaf buffer [$buffer getName] on [$parent getName] beside [$flop getName]"
   }
-  [$flop findITerm CLK] connect $net
-  touch $net
-  dict set clocked $flop $net
-  puts "fix: [$flop getName] clocked by [$net getName] ([format %.1f [expr {$gap / 1000.0}]] um)"
+  [$flop findITerm CLK] connect $best
+  touch $best
+  puts "fix: [$flop getName] clocked by [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um)"
 }
-foreach flop $added_flops {
-  if {![dict exists $clocked $flop]} {
-    error "fix: no clock leaf with room for [$flop getName]"
+if {[llength $added_buffers] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $added_buffers || [$inst getPlacementStatus] in {FIXED LOCKED FIRM}} {
+      continue
+    }
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
   }
 }
 global_connect
@@ -374,7 +418,7 @@ global_connect
 # the patch's own record
 set handle [open $results/patch.tsv w]
 puts $handle "instance\tkind\tmaster"
-foreach inst [concat $added_flops $added_cells] {
+foreach inst [concat $added_flops $added_cells $added_buffers] {
   puts $handle "[$inst getName]\tadded\t[[$inst getMaster] getName]"
 }
 foreach entry $removed_cells {

@@ -15,7 +15,7 @@ FIX_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-fix fix-sources fix-model signoff-fix own-checks-fix
+.PHONY: eco-fix fix-sources fix-model fix-except signoff-fix own-checks-fix
 
 eco-fix: $(FIX_LAST)/gbb.gds \
   $(foreach round,$(filter-out 0,$(FIX_ROUNDS)),$(FIX_DIR)/round_$(round)/check.txt $(FIX_DIR)/round_$(round)/equiv.txt) \
@@ -83,17 +83,26 @@ $(FIX_DIR)/%/gbb_filled.def: $(FIX_DIR)/%/gbb_routed.def $(FIX_DIR)/%/parasitics
 $(FIX_DIR)/%/gbb.gds: $(FIX_DIR)/%/gbb_filled.def scripts/merge_gds.py scripts/activ_fill.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --activ-fill --output $@ 2>&1 | tee $(@D)/gds.log
 
-# timing round N repairs step N - 1, under the ECO revision's rules
+# the cells that a timing round may change: the change's cone, the cells on its nets, and the patch stage's
+# electrical misses at sign-off, each with the buffer chains through it
+$(FIX_DIR)/round_0/scope.txt: $(FIX_DIR)/round_0/gbb_routed.def $(call fix_spef,0) scripts/fix_report.py \
+  scripts/fix_cones.py
+	python3 scripts/fix_report.py --scope --base $(ECO_BASE)/gbb_routed.v --final $(FIX_DIR)/round_0/gbb_routed.v \
+	  --liberty $(FIX_LIBERTY) --patch $(FIX_DIR)/round_0/patch.tsv --changed $(FIX_CHANGED) \
+	  --electrical $(FIX_DIR)/round_0/parasitics_run/timing --output $@.new && mv $@.new $@
+
+# timing round N repairs step N - 1, under the ECO revision's rules, within the scope of the change
 define fix_round
 $(FIX_DIR)/round_$(1)/round.inputs: $(FIX_DIR)/round_$(2)/gbb_routed.def $(call fix_spef,$(2)) \
-  eco/fix_round_$(1).tcl $(FIX_INPUTS) FORCE
-	@$$(call content_stamp,$(FIX_DIR)/round_$(2)/gbb_routed.def eco/fix_round_$(1).tcl $(FIX_INPUTS))
+  $(FIX_DIR)/round_0/scope.txt eco/fix_round_$(1).tcl $(FIX_INPUTS) FORCE
+	@$$(call content_stamp,$(FIX_DIR)/round_$(2)/gbb_routed.def $(FIX_DIR)/round_0/scope.txt eco/fix_round_$(1).tcl \
+	  $(FIX_INPUTS))
 
 $(FIX_DIR)/round_$(1)/gbb_routed.def: $(FIX_DIR)/round_$(1)/round.inputs
 	start=$$$$(date +%s) && \
 	export ECO_DATABASE=$(abspath $(FIX_DIR)/round_$(2))/gbb_routed.odb \
 	  ECO_SPEF_DIR=$(abspath $(FIX_DIR)/round_$(2))/parasitics_run/parasitics \
-	  ECO_MISSES=$(abspath $(FIX_DIR)/round_$(2))/misses.txt \
+	  ECO_MISSES=$(abspath $(FIX_DIR)/round_$(2))/misses.txt FIX_SCOPE=$(abspath $(FIX_DIR))/round_0/scope.txt \
 	  RESULTS=$(abspath $(FIX_DIR)/round_$(1)) && \
 	$(LAYOUT) eco/fix_round_$(1).tcl > $(FIX_DIR)/round_$(1)/fix_round_$(1).log 2>&1 && \
 	echo "round_$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(FIX_DIR)/runtime.txt
@@ -125,9 +134,14 @@ own-checks-fix: eco-fix
 	  OWN_PARASITICS=$(FIX_LAST)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41
 
 # every cell added, removed or changed, each with the cone of the change that holds it
-$(FIX_DIR)/change_report.txt: $(FIX_LAST)/gbb_routed.def $(call fix_spef,0) \
-  $(ECO_BASE)/close_parasitics/parasitics/slow_1p08V_125C.spef scripts/fix_report.py scripts/fix_cones.py
+$(FIX_DIR)/change_report.txt: $(FIX_LAST)/gbb_routed.def $(call fix_spef,0) scripts/fix_report.py scripts/fix_cones.py
 	python3 scripts/fix_report.py --base $(ECO_BASE)/gbb_routed.v --final $(FIX_LAST)/gbb_routed.v --liberty $(FIX_LIBERTY) \
 	  --patch $(FIX_DIR)/round_0/patch.tsv --rounds $(foreach round,$(filter-out 0,$(FIX_ROUNDS)),$(FIX_DIR)/round_$(round)/changes.tsv) \
-	  --changed $(FIX_CHANGED) --base-spef $(ECO_BASE)/close_parasitics/parasitics/slow_1p08V_125C.spef \
-	  --patch-spef $(call fix_spef,0) --output $(FIX_DIR)/change_report.tsv 2>&1 | tee $@
+	  --changed $(FIX_CHANGED) --electrical $(FIX_DIR)/round_0/parasitics_run/timing \
+	  --output $(FIX_DIR)/change_report.tsv 2>&1 | tee $@
+
+# the [frozen] part of the revision's sign-off configuration, renewed by hand after the patch or a round changes
+fix-except: $(FIX_LAST)/gbb_routed.def
+	python3 scripts/fix_except.py --patch $(FIX_DIR)/round_0/patch.tsv \
+	  --rounds $(foreach round,$(filter-out 0,$(FIX_ROUNDS)),$(FIX_DIR)/round_$(round)/changes.tsv) \
+	  --output signoff/gbb_fix_frozen.toml

@@ -1,12 +1,26 @@
 #!/usr/bin/env python3
-"""Write the [frozen] except list of gbb_fix from the patch's and the timing rounds' records."""
+"""Write the [frozen] section of gbb_fix, with its except list from the patch's and the timing rounds' records."""
 
 import argparse
 import re
 import sys
 
-BEGIN = "  # written by scripts/fix_except.py from the patch's and the rounds' records\n"
-END = "  # end of the written list\n"
+HEAD = """# written by scripts/fix_except.py from the patch's and the rounds' records; make fix-except renews it
+
+[frozen]
+# the patch starts from the base's closed database; the start is its unfilled routed DEF, which the closing
+# stage writes from that database and sign-off's OpenROAD reads
+start = "$base/gbb_routed.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+"""
+TAIL = """]
+reason = "the patch adds the gap wait timeout to the register block of the closed base, so the logic changes; \
+ports, pins, outline, clock tree and placement stay, except the new registers, which are new sinks of core_clk, \
+the new leaf buffers where every leaf near the register block is full and a far leaf breaks the clock slew limit, \
+the cells of the old read and interrupt cones that the patch leaves dead, and the base cells that a timing round \
+moved"
+"""
 
 
 def records(path):
@@ -25,10 +39,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="patch.tsv of the patch stage")
     parser.add_argument("--rounds", nargs="*", default=[], help="changes.tsv of each timing round, in order")
-    parser.add_argument("--config", required=True, help="the sign-off configuration to rewrite")
+    parser.add_argument("--output", required=True, help="the sign-off configuration's [frozen] part")
     args = parser.parse_args()
 
     flops = []
+    buffers = []
     removed = []
     new_cells = set()
     for name, kind, master in records(args.patch):
@@ -36,6 +51,8 @@ def main():
             new_cells.add(name)
             if re.match(r"sg13g2_s?dfrbp", master):
                 flops.append(name)
+            elif name.startswith("fix_clkbuf_"):
+                buffers.append(name)
         elif kind == "removed":
             removed.append(name)
         else:
@@ -51,23 +68,19 @@ def main():
             elif kind in ("moved", "removed") and name not in new_cells:
                 moved.setdefault(name, (number, kind))
 
-    lines = [BEGIN, "  # new registers, each a new sink on an existing leaf of core_clk\n"]
+    lines = [HEAD, "  # new registers, each a new sink on an existing leaf of core_clk\n"]
     lines += [f'  "{name}",\n' for name in sorted(flops)]
+    if buffers:
+        lines.append("  # new leaf buffers of core_clk, where no leaf within 300 um had room under the fanout limit of 8\n")
+        lines += [f'  "{name}",\n' for name in sorted(buffers)]
     lines.append("  # cells of the old read and interrupt cones, dead once the patch has rewired them\n")
     lines += [f'  "{name}",\n' for name in sorted(removed)]
     if moved:
         lines.append("  # base cells that a timing round moved or removed to fit its resized and added cells\n")
         lines += [f'  "{name}",  # round {number}, {kind}\n' for name, (number, kind) in sorted(moved.items())]
-    lines.append(END)
-
-    with open(args.config) as handle:
-        text = handle.read()
-    match = re.search(r"(?ms)^except = \[\n(.*?)^\]\n", text)
-    if match is None:
-        sys.exit(f"FAIL {args.config}: no except list")
-    text = text[: match.start(1)] + "".join(lines) + text[match.end(1):]
-    with open(args.config, "w") as handle:
-        handle.write(text)
+    lines.append(TAIL)
+    with open(args.output, "w") as handle:
+        handle.write("".join(lines))
     print(f"except: {len(flops)} new registers, {len(removed)} removed cells, {len(moved)} moved base cells")
     return 0
 

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Every cell that the functional ECO added, removed or changed, and the cone of the change that holds it."""
+"""Every cell that the functional ECO added, removed or changed, and the cone of the change that holds it; or,
+with --scope, the cells that a timing round of the ECO may change."""
 
 import argparse
+import glob
+import os
 import re
 import sys
 
@@ -76,23 +79,48 @@ def chain_nets(netlist, name):
     return nets
 
 
-def net_loads(path, wanted):
-    """total capacitance in fF of the wanted nets, from a SPEF"""
-    names = {}
-    loads = {}
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("*D_NET"):
-                _, key, total = line.split()[:3]
-                name = names.get(key, key).replace("\\", "")
-                if name in wanted:
-                    loads[name] = float(total) * 1000.0
-            elif line.startswith("*") and not loads and line[1:2].isdigit():
-                key, _, name = line.rstrip("\n").partition(" ")
-                names[key] = name
-    if not names:
-        sys.exit(f"FAIL {path}: no name map")
-    return loads
+def chain_cells(netlist, name):
+    """the buffers, inverters and delay cells that drive a cell's inputs or take its outputs, chain by chain"""
+    cells = set()
+    pending = [name]
+    while pending:
+        inst = pending.pop()
+        if inst in cells:
+            continue
+        cells.add(inst)
+        _, pins = netlist.instances[inst]
+        for pin_nets in pins.values():
+            for net in pin_nets:
+                net = netlist.resolve(net)
+                driver = netlist.driver.get(net)
+                if driver and BUFFER.match(netlist.instances[driver[0]][0]):
+                    pending.append(driver[0])
+                for reader in netlist.readers.get(net, []):
+                    if BUFFER.match(netlist.instances[reader][0]):
+                        pending.append(reader)
+    return cells
+
+
+def clocks_new(netlist, name, added_flops):
+    """a buffer whose output reaches clock pins of new registers alone"""
+    _, pins = netlist.instances[name]
+    readers = [reader for net in pins.get("X", []) for reader in netlist.readers.get(netlist.resolve(net), [])]
+    return bool(readers) and all(stem(reader) in added_flops for reader in readers)
+
+
+def electrical_misses(folder):
+    """instances with a pin over a slew, load or fanout limit in sign-off's timing reports of the patch stage"""
+    reports = sorted(glob.glob(os.path.join(folder, "*", "*", "max_*.rpt")))
+    if not reports:
+        sys.exit(f"FAIL {folder}: no electrical reports")
+    misses = {}
+    for path in reports:
+        with open(path) as handle:
+            for line in handle:
+                if "VIOLATED" in line:
+                    pin = line.split()[0]
+                    misses.setdefault(pin.rsplit("/", 1)[0].replace("\\", ""), pin)
+    return misses
 
 
 def main():
@@ -103,9 +131,11 @@ def main():
     parser.add_argument("--patch", required=True, help="patch.tsv of the patch stage")
     parser.add_argument("--rounds", nargs="*", default=[], help="changes.tsv of each timing round")
     parser.add_argument("--changed", nargs="+", required=True, help="regular expressions of the changed registers")
-    parser.add_argument("--base-spef", required=True, help="sign-off's parasitics of the base")
-    parser.add_argument("--patch-spef", required=True, help="sign-off's parasitics of the patch stage")
+    parser.add_argument("--electrical", required=True, help="sign-off's timing reports of the patch stage")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--scope", action="store_true",
+                        help="write the cells that a round may change: the cone, the cells on its nets, sign-off's "
+                             "electrical misses of the patch stage, and the buffer chains through them")
     args = parser.parse_args()
 
     directions = parse_liberty_directions(args.liberty)
@@ -142,13 +172,41 @@ def main():
         for net in pins.get("Q", []):
             final_nets.setdefault(final.resolve(net), register)
 
+    misses = electrical_misses(args.electrical)
+    if args.scope:
+        seeds = set(final_cone) | set(misses)
+        for name, (cell, pins) in final.instances.items():
+            if cell.startswith("sg13g2_fill") or cell.startswith("sg13g2_decap"):
+                continue
+            nets = {final.resolve(net) for pin_nets in pins.values() for net in pin_nets}
+            if nets & set(final_nets) or stem(name) in added_flops or stem(name) in changed:
+                seeds.add(name)
+        # whole buffer chains, so that a resized buffer's path can take a hold delay further along it
+        scope = set()
+        for name in seeds:
+            if name in final.instances and name not in scope:
+                scope |= chain_cells(final, name) if BUFFER.match(final.instances[name][0]) else {name}
+        with open(args.output, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(scope)))
+        print(f"scope: {len(scope)} of {len(final.instances)} cells, {len(final_nets)} nets of the cone, "
+              f"{len(misses)} cells with an electrical miss")
+        return 0
+
+    # buffer chains through the patch stage's electrical misses, in the final netlist
+    miss_chains = {}
+    for name, pin in misses.items():
+        if name in final.instances:
+            for cell in chain_cells(final, name):
+                miss_chains.setdefault(cell, pin)
+
     lines = ["stage\tinstance\tkind\tmaster\tcone"]
     outside = []
-    coupled = []
     for stage, name, kind, master in entries:
         flop = stem(name)
         if kind == "added" and flop in added_flops:
             where = f"new register {flop}"
+        elif kind == "added" and stage == "patch" and name in final.instances and clocks_new(final, name, added_flops):
+            where = "clock leaf of new registers"
         elif kind == "removed":
             where = f"base fan-in of {base_cone[name]}" if name in base_cone else None
         elif name in final_cone:
@@ -156,33 +214,23 @@ def main():
         elif stem(name) in changed or stem(name) in added_flops:
             where = f"register {stem(name)}"
         elif name in final.instances:
-            touched = sorted(net for net in chain_nets(final, name) if net in final_nets)
-            where = f"on net {touched[0]} of the cone of {final_nets[touched[0]]}" if touched else None
+            cell, pins = final.instances[name]
+            own = {final.resolve(net) for pin, nets in pins.items() if directions.get(cell, {}).get(pin) == "output"
+                   for net in nets}
+            touched = sorted((net not in own, net) for net in chain_nets(final, name) if net in final_nets)
+            touched = [net for _, net in touched]
+            if touched:
+                where = f"on net {touched[0]} of the cone of {final_nets[touched[0]]}"
+            elif name in miss_chains:
+                where = f"on the chain of the patch stage's electrical miss at {miss_chains[name]}"
+            else:
+                where = None
         else:
             where = None
-        if where is None and name in final.instances:
-            coupled.append((stage, name, kind, master, chain_nets(final, name)))
-            continue
         if where is None:
             outside.append(f"{stage} {name} {kind}")
             where = "OUTSIDE"
         lines.append(f"{stage}\t{name}\t{kind}\t{master}\t{where}")
-
-    # a round's change beside the cone: a net of its chain carries another load since the patch's wires run by it
-    if coupled:
-        wanted = set().union(*(nets for *_, nets in coupled))
-        before = net_loads(args.base_spef, wanted)
-        after = net_loads(args.patch_spef, wanted)
-        for stage, name, kind, master, nets in coupled:
-            moved = sorted((abs(after[net] - before[net]), net) for net in nets
-                           if net in before and net in after and abs(after[net] - before[net]) > 0.01 * before[net])
-            if moved:
-                net = moved[-1][1]
-                where = f"beside the patch's wires: {net} {before[net]:.1f} fF in the base, {after[net]:.1f} fF after the patch"
-            else:
-                outside.append(f"{stage} {name} {kind}")
-                where = "OUTSIDE"
-            lines.append(f"{stage}\t{name}\t{kind}\t{master}\t{where}")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
