@@ -411,8 +411,9 @@ path neither starts nor ends at a port, and within 5 ps where it does. Release
 register for both and missed the 5 ps bar at the slow corner by up to 2.8 ps;
 files written by the router's timer one corner at a time still took another
 register at the fast corner (5.17 ps). The files of release 1.2.1 are written
-by the same timer as sign-off's, one corner a session, and agreed within
-READBACK (*Release 1.2.1*).
+by the same timer as sign-off's, one corner a session, and agreed to 0.00 ps
+on every endpoint, at each corner and for all three revisions (*Release
+1.2.1*).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier

@@ -237,6 +237,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (62%)
+   * - release-1.2.1
+     - 4 lanes, 2b2d375
+     - three revisions filled, sign-off ``--release`` and own checks
+     - +0.507 (+0.280); +0.064 at 6.98 ns
+     - 0
+     - +0.028; +0.059
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -246,16 +255,17 @@ the faster revision* (the rounds and eco-1), *Release 1.0.1*, *ECO rounds
 of the speed grade* (its rounds, fast-1, fast-2 and fast-3), *Release 1.1.1*,
 *Reset race of the testbench* (the patched copies and renew-base, renew-eco,
 renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
-fast-fill and the own checks) and *Release 1.2*. Runs base-1,
+fast-fill and the own checks), *Release 1.2* and *Release 1.2.1*. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
 in one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of f63b5fe,
 release-1.1 all three on a clean clone of 3563eae (47 min), and
 release-1.1.1 all three on a clean clone of c9f6c59 on a replaced machine (51
-min), and release-1.2 all three, filled, on a clean clone of aa70d86 (87
-min). Base-2,
-release-base, release-1.0.1, release-1.1, release-1.1.1 and release-1.2 built the same
+min), release-1.2 all three, filled, on a clean clone of aa70d86 (87
+min), and release-1.2.1 all three on a clean clone of 2b2d375 on a replaced
+machine (86 min). Base-2,
+release-base, release-1.0.1, release-1.1, release-1.1.1, release-1.2 and release-1.2.1 built the same
 routed DEF byte for byte, and release-1.1 the speed grade's round 2 DEF equal
 to fast-2's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
 base's unfilled routed DEF, from release-1.2 stand in ``views.sha256``, which ``make checksums`` writes and
