@@ -236,8 +236,8 @@ model check is the reference model's test, ``model/test_model.py``.
      - Where no leaf near a new flop has room, a leaf buffer of the tree's
        own type is added on a parent net with room (5 or 6 loads today),
        named with its sinks as an exception of the frozen clock tree.
-     - sign-off's electrical and clock checks of ``gbb_fix``; an own count of
-       the loads on every clock net
+     - sign-off's electrical checks (fanout of every net, clock nets
+       included) and clock checks (slew at every sink) of ``gbb_fix``
    * - 21
      - Adding each new flop to its nearest chain unbalances the seven
        ``core_clk`` chains of 923 flops. Chain 0 lies at least 284 um from
@@ -328,4 +328,7 @@ of release 1.0, which later releases keep unchanged. Rows 20 to 29 were found in
 the change for ``gbb_fix`` (*Specification*, Functional ECO revision
 ``gbb_fix``) before its patch was written, by a reading that worked concrete
 cases through the change and its plan. Their covering runs belong to the
-patched testbench of that revision.
+patched testbench of that revision, and all of them pass in run fix-1
+(*Functional ECO of the register block*). Row 20 met a second limit in
+layout: the far leaves that had room broke the clock slew limit, so the
+leaf buffers were added.

@@ -2,7 +2,8 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views, in three revisions of the same RTL. It needs two clocks, two
+netlist views, in four revisions: three of the same RTL, and ``gbb_fix``, which
+adds a timeout on the wait for a gap record. It needs two clocks, two
 resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
@@ -25,6 +26,19 @@ revision is filled, the speed grade's fill kept clear of its nets near setup,
 so its fill differs from the others' too. Since release 1.2.1, whose
 testbench reads its checks 1 ps after each falling clock edge (*Reset race of
 the testbench*), all three are signed off.
+
+``gbb_fix`` is the ECO revision with the gap wait timeout of *Interface* added
+to the register block by a functional ECO on the same closed base (run record
+*Functional ECO of the register block*). Its ports, pins, outline and macros
+are the base's, and so is its clock tree but for three leaf buffers added
+beside the register block. It differs in 19 new registers, which are scan
+flops on chains 5 and 6, in 447 cells of the register block's read and
+interrupt logic that replace 147 of the base, and in 60 cells that its timing
+round sized or added, so its netlist, database, GDS, parasitics and timing
+views are its own and must not be mixed with the ECO revision's. Its registers read as in the ECO revision except
+GAP_TIMEOUT, ERRORS bit 6 and IRQ_ENABLE bit 14, which read 0 in the other
+revisions. After every core reset firmware writes SAMPLE_CYCLES (33), and
+GAP_TIMEOUT and IRQ_ENABLE bit 14 where it uses the timeout.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +64,11 @@ the testbench*), all three are signed off.
      - 35
      - 35, written by firmware
      - ``build/handoff/gbb_fast/``
+   * - gap timeout
+     - 135.04 MHz (7.41 ns)
+     - 33
+     - 33, written by firmware
+     - ``build/handoff/gbb_fix/``
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision
@@ -104,7 +123,7 @@ Pins
      - Metal2
 
 The exact pin positions are those of the block's LEF, which are the same in
-both revisions. Signals inside the block use Metal1 to Metal5. Over the block
+every revision. Signals inside the block use Metal1 to Metal5. Over the block
 the chip may route on TopMetal2 only.
 
 Power
@@ -287,7 +306,7 @@ Scan
      - Ports
    * - 0 to 6
      - ``clk``
-     - 923 each
+     - 923 each; in ``gbb_fix`` chain 5 has 935 and chain 6 930
      - ``scan_in[6:0]`` to ``scan_out[6:0]``
    * - 7
      - ``reg_clk``
@@ -299,15 +318,18 @@ In shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins carry the
 function both are tied to 0. The chip's test controller drives ``scan_in`` with
 40% of the 40 ns period and reads ``scan_out`` with 40% of it. The lengths are
 those of the stitched netlist of run base-2, which the scan step of the layout
-flow reports. The ECO rounds add no flop, so all three revisions have the same
-chains. ``scan_en`` also enables every clock gate, so it must reach the block
+flow reports. The timing ECO rounds add no flop, so the base, the ECO revision and
+the speed grade have the same chains. ``gbb_fix`` inserts each of its 19 new
+registers behind the nearest flop of a ``core_clk`` chain, which lengthens
+chains 5 and 6 (its ``scan_chains.tsv`` in ``build/fix/round_0`` gives the
+order), and the test program must shift the longest chain, 935 flops. ``scan_en`` also enables every clock gate, so it must reach the block
 as a static level in each mode.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes each revision's views into its own folder, with the
-same file names in both. The base revision comes from the closed layout
+same file names in each. The base revision comes from the closed layout
 (``LAYOUT_DIR``, by default ``build/pnr``) and the ECO revisions from their
 last ECO round, each from its filled layout. The parasitics are sign-off's own
 extraction of the filled DEF at each corner, which does not count fill, with
@@ -482,13 +504,15 @@ Repository
        fill (with its rules, ``fill_rules.json``) and hand-off stages
    * - ``eco/``
      - the ECO round scripts of the ECO revision (``round_N.tcl``) and of the
-       speed grade (``fast_round_N.tcl``)
+       speed grade (``fast_round_N.tcl``); for ``gbb_fix`` the patches of RTL,
+       model and testbench (``fix/``), the patch stage and its round
    * - ``scripts/``
      - floorplan, target, ECO round and hand-off checks, the hand-off SDC
        writer, scan shift and reset simulations, GDS merge and Activ fill,
-       timing with fill, power sources, antenna and density readings
+       timing with fill, power sources, antenna and density readings, and the
+       cones, except list and change report of ``gbb_fix``
    * - ``signoff/``
-     - sign-off configurations of the three revisions, the locked limits and
+     - sign-off configurations of the four revisions, the locked limits and
        the open items
    * - ``doc/``
      - *Specification*, *Interface*, *Integration*, *Design review* and

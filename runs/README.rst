@@ -246,6 +246,24 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (62%)
+   * - gbb_fix round 0
+     - patched, 6b7c344
+     - patch on the closed base, routed, sign-off's timing
+     - (-2.900)
+     - -31.97
+     - +0.039
+     - 0
+     - 0
+     -
+   * - fix-1
+     - patched, 6b7c344
+     - round 1 filled, sign-off ``--record`` and own checks
+     - (+0.263)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 0.93 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -255,7 +273,9 @@ the faster revision* (the rounds and eco-1), *Release 1.0.1*, *ECO rounds
 of the speed grade* (its rounds, fast-1, fast-2 and fast-3), *Release 1.1.1*,
 *Reset race of the testbench* (the patched copies and renew-base, renew-eco,
 renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
-fast-fill and the own checks), *Release 1.2* and *Release 1.2.1*. Runs base-1,
+fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
+*Functional ECO of the register block* (the patch, round 1 and fix-1 of
+``gbb_fix``). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions

@@ -1,35 +1,36 @@
 # gbb: GNSS L1 C/A snapshot correlator
 
-`gbb` is the GNSS L1 C/A snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. It captures each GNSS window between NTN slots (4.092 MS/s) into an 8 ms snapshot ring, replays it through four correlator lanes, writes a dump record per channel and millisecond for firmware to read over an asynchronous register port, and advances all 256 channels across each NTN gap. The block is flat: 48,064 cells and 13 SRAM macros. One RTL is delivered in three revisions: the base `gbb` at 130.94 MHz (7.637 ns, 32 cycles a sample), the ECO revision `gbb_eco` at 135.04 MHz (7.41 ns, 33) and the speed grade `gbb_fast` at 143.27 MHz (6.98 ns, 35), both reached by timing ECO rounds on the frozen routed base. *Specification*, *Interface* and *Integration* are in `doc/`, the run records in `runs/`.
+`gbb` is the GNSS L1 C/A snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. It captures each GNSS window between NTN slots (4.092 MS/s) into an 8 ms snapshot ring, replays it through four correlator lanes, writes a dump record per channel and millisecond for firmware to read over an asynchronous register port, and advances all 256 channels across each NTN gap. The block is flat: 48,064 cells and 13 SRAM macros. The block is delivered in four revisions: the base `gbb` at 130.94 MHz (7.637 ns, 32 cycles a sample), the ECO revision `gbb_eco` at 135.04 MHz (7.41 ns, 33) and the speed grade `gbb_fast` at 143.27 MHz (6.98 ns, 35), both reached by timing ECO rounds on the frozen routed base, and `gbb_fix`, the ECO revision with a timeout on the wait for a gap record, added to the register block by a functional ECO on the same base. *Specification*, *Interface* and *Integration* are in `doc/`, the run records in `runs/`.
 
 ![routed layout](doc/images/gbb_routed.png)
 
 ## Targets and results
 
-Release 1.2.1. Sign-off figures are from runs base-2, eco-1 and fast-2 (`runs/signoff.csv`, unchanged by fill and by the renewed bench in runs renew-base, renew-eco and renew-fast); "with fill" and density from the own checks of run release-1.2.1; slow corner unless named.
+Release 1.2.1, and `gbb_fix` after it. Sign-off figures are from runs base-2, eco-1, fast-2 and fix-1 (`runs/signoff.csv`, unchanged by fill and by the renewed bench in runs renew-base, renew-eco and renew-fast); "with fill" and density from the own checks of run release-1.2.1, and of `gbb_fix` from its own checks on 6b7c344; slow corner unless named.
 
-| target | limit | `gbb` | `gbb_eco` | `gbb_fast` |
-|---|---|---|---|---|
-| core clock setup | 7.637 / 7.41 / 6.98 ns | +0.507 ns | +0.280 ns | +0.064 ns |
-| with fill (own check) | no miss | +0.406 ns | +0.179 ns | +0.035 ns |
-| hold, all modes and corners | 0 ns, 50 ps uncertainty | +0.028 ns | +0.028 ns | +0.059 ns |
-| scan shift at 40 ns | no miss | +0.995 ns | +0.995 ns | +0.562 ns |
-| port budgets, crossings | *Specification*, Clocks and resets | met | met | met, bound 6.98 ns |
-| outline | at most 3,543,000 um2 | 3,542,957 um2, 62.0% used | same | same |
-| pins, channels, layers | edges; 75% of tracks; no TopMetal2 | met (worst channel 160 of 178) | same | met (159 of 178) |
-| IR drop | 1.5% per rail | 0.056% | 0.058% | 0.061% |
-| ECO rounds | at most 3% of instances a round | - | 0 changed | 34 resized (0.06%) |
-| `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 |
-| bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same |
-| DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% |
-| power (typical, workload) | none | 31.2 mW | 32.1 mW | 33.9 mW |
-| size | about 32,000 cells planned | 48,064 cells | same | same |
+| target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` |
+|---|---|---|---|---|---|
+| core clock setup | 7.637 / 7.41 / 6.98 / 7.41 ns | +0.507 ns | +0.280 ns | +0.064 ns | +0.263 ns |
+| with fill (own check) | no miss | +0.406 ns | +0.179 ns | +0.035 ns | +0.113 ns |
+| hold, all modes and corners | 0 ns, 50 ps uncertainty | +0.028 ns | +0.028 ns | +0.059 ns | +0.037 ns |
+| scan shift at 40 ns | no miss | +0.995 ns | +0.995 ns | +0.562 ns | +0.349 ns |
+| port budgets, crossings | *Specification*, Clocks and resets | met | met | met, bound 6.98 ns | met |
+| outline | at most 3,543,000 um2 | 3,542,957 um2, 62.0% used | same | same | same |
+| pins, channels, layers | edges; 75% of tracks; no TopMetal2 | met (worst channel 160 of 178) | same | met (159 of 178) | met |
+| IR drop | 1.5% per rail | 0.056% | 0.058% | 0.061% | 0.058% |
+| ECO rounds | at most 3% of instances a round | - | 0 changed | 34 resized (0.06%) | 60 changed (0.10%) |
+| `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 | 1,033 |
+| bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same | same, with `gap_timeout` |
+| DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% | clean; Metal2 38.60% |
+| power (typical, workload) | none | 31.2 mW | 32.1 mW | 33.9 mW | 32.3 mW |
+| size | about 32,000 cells planned | 48,064 cells | same | same | 48,193 cells |
 
 ## Status
 
 - `gbb`: SIGNOFF PASS (29 passed) in run release-1.2.1, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 2b2d375; own checks pass. Its routed DEF has been rebuilt byte for byte since release 1.0.
 - `gbb_eco`: SIGNOFF PASS (30 passed) in the same run. Its two ECO rounds changed no cell, so its layout is the base's.
 - `gbb_fast`: SIGNOFF PASS (30 passed) in the same run, on the renewed testbench. Round 1 resized 34 cells; its fill keeps clear of the nets within 0.15 ns of setup.
+- `gbb_fix`: SIGNOFF PASS (30 passed) in run fix-1, `signoff run --record` on the project's build of 6b7c344, whose figures the table gives; own checks pass. Its patch added 19 registers, 447 logic cells and 3 clock leaf buffers and removed 147 cells; one timing round changed 60 (*Functional ECO of the register block*). Release 1.3, the release run of all four revisions, is open.
 - Hand-off (`make handoff` on the same clone): views of all three with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint (*Release 1.2.1*).
 
 Open:
@@ -44,8 +45,8 @@ Open:
 |---|---|
 | `.ci/run` | the landing check: installs what it uses and runs `make ci` |
 | `make ci` | lock, bench, coverage and mutants; model checks; synthesis to placement with the floorplan and scan checks; equivalence; early sign-off |
-| `make signoff` | from a clean checkout: all three revisions to filled GDS, with sign-off and own checks (`SIGNOFF_FLAGS=--release` or `--record`) |
-| `make eco`, `make eco-fast` | the ECO rounds of `gbb_eco` and `gbb_fast`; `signoff-eco`, `signoff-fast` sign them off |
+| `make signoff` | from a clean checkout: all four revisions to filled GDS, with sign-off and own checks (`SIGNOFF_FLAGS=--release` or `--record`) |
+| `make eco`, `make eco-fast`, `make eco-fix` | the ECO rounds of `gbb_eco` and `gbb_fast`, and the patch, round, proofs and change report of `gbb_fix`; `signoff-eco`, `signoff-fast`, `signoff-fix` sign them off |
 | `make handoff` | views of each revision in `build/handoff/`, read back and checksummed |
 | `make checksums`, `make check-checksums` | record and compare the SHA-256 of each revision's DEF, netlist and GDS (`runs/views.sha256`) |
 | `make own-checks`, `make density`, `make antenna-strict` | own checks of a layout, outside sign-off |
