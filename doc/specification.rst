@@ -887,12 +887,15 @@ routed database:
 * Each new clock pin joins a leaf net of the ``core_clk`` tree. The enables go
   through feedback multiplexers, so no clock gate is added. The cell library
   allows 8 loads a net and almost every leaf near ``core_regs`` already drives 8
-  flops, so where no leaf has room a leaf buffer of the tree's own type is added
-  on a parent net that has room. Sign-off's frozen clock tree names each such
+  flops. A leaf more than 300 um away breaks the clock slew limit of 150 ps at
+  the typical corner, so where no leaf within 300 um has room a leaf buffer of
+  the tree's own type is added beside the flop, on a parent net that has room. Sign-off's frozen clock tree names each such
   buffer and its sinks as exceptions.
 * Incremental routing, timing ECO rounds under the ECO revision's rules (at most
   3% of instances a round) and metal fill follow, each a stage with its own
-  database.
+  database. A round may change only the change's scope: the cone, the cells on
+  its nets, and the patch's electrical misses at sign-off, each with the buffer
+  chains through it.
 * Three proofs hold the change to its cone: the patched layout's netlist
   against the synthesized patched RTL, each timing round against the step
   before, and the patched netlist against the frozen base netlist with the 19
