@@ -171,63 +171,73 @@ Metal5 and TopMetal1, inside the block's outline, by the rules of
 no fill and belongs to the chip.
 
 The kit's density deck, run on each revision's filled GDS, gives the figures
-below (run record *Metal fill*; the ECO revision's GDS is the base's, byte for
-byte). Every filled layer meets its global range over the block and the
+below (run record *Metal fill*, and run release-1.3 for ``gbb_fix``; the ECO
+revision's GDS is the base's, byte for byte). Every filled layer meets its global range over the block and the
 window rules in every 800 x 800 um window over it, so the chip adds no fill
 over the block, except on TopMetal2, and its fill must keep out of the
 block's outline on every other layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 16 16 32
+   :widths: 12 18 14 14 14 28
 
    * - Layer
      - Global rule
      - ``gbb``, ``gbb_eco``
      - ``gbb_fast``
+     - ``gbb_fix``
      - Lowest 800 um window (``gbb``)
    * - Activ
      - 35 to 55%
      - 35.77%
      - 35.77%
+     - 35.79%
      - 34.9%
    * - GatPoly
      - at least 15%
      - 22.45% (no fill)
      - 22.44%
+     - 22.42%
      - no window rule
    * - Metal1
      - 35 to 60%
      - 36.63%
      - 36.55%
+     - 36.65%
      - 34.4%
    * - Metal2
      - 35 to 60%
      - 38.60%
      - 38.08%
+     - 38.60%
      - 25.8%
    * - Metal3
      - 35 to 60%
      - 39.24%
      - 38.81%
+     - 39.26%
      - 26.4%
    * - Metal4
      - 35 to 60%
      - 47.12%
      - 45.28%
+     - 46.97%
      - 30.5%
    * - Metal5
      - 35 to 60%
      - 46.03%
      - 45.62%
+     - 45.97%
      - 34.6%
    * - TopMetal1
      - 25 to 70%
      - 47.46%
      - 44.10%
+     - 47.46%
      - no window rule
    * - TopMetal2
      - 25 to 70%
+     - 0%
      - 0%
      - 0%
      - no window rule
@@ -435,7 +445,7 @@ files written by the router's timer one corner at a time still took another
 register at the fast corner (5.17 ps). The files of release 1.2.1 are written
 by the same timer as sign-off's, one corner a session, and agreed to 0.00 ps
 on every endpoint, at each corner and for all three revisions (*Release
-1.2.1*).
+1.2.1*), and for all four in release 1.3 (*Release 1.3*).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Release 1.2.1, and `gbb_fix` after it. Sign-off figures are from runs base-2, eco-1, fast-2 and fix-1 (`runs/signoff.csv`, unchanged by fill and by the renewed bench in runs renew-base, renew-eco and renew-fast); "with fill" and density from the own checks of run release-1.2.1, and of `gbb_fix` from its own checks on 6b7c344; slow corner unless named.
+Release 1.3. Sign-off figures are from runs base-2, eco-1, fast-2 and fix-1 (`runs/signoff.csv`, unchanged by fill, by the renewed bench in runs renew-base, renew-eco and renew-fast, and by runs release-1.2.1 and release-1.3); "with fill" and density from the own checks of run release-1.3; slow corner unless named.
 
 | target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` |
 |---|---|---|---|---|---|
@@ -27,17 +27,18 @@ Release 1.2.1, and `gbb_fix` after it. Sign-off figures are from runs base-2, ec
 
 ## Status
 
-- `gbb`: SIGNOFF PASS (29 passed) in run release-1.2.1, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 2b2d375; own checks pass. Its routed DEF has been rebuilt byte for byte since release 1.0.
+- `gbb`: SIGNOFF PASS (29 passed) in run release-1.3, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 71b7f44; own checks pass. Its routed DEF has been rebuilt byte for byte since release 1.0.
 - `gbb_eco`: SIGNOFF PASS (30 passed) in the same run. Its two ECO rounds changed no cell, so its layout is the base's.
 - `gbb_fast`: SIGNOFF PASS (30 passed) in the same run, on the renewed testbench. Round 1 resized 34 cells; its fill keeps clear of the nets within 0.15 ns of setup.
-- `gbb_fix`: SIGNOFF PASS (30 passed) in run fix-1, `signoff run --record` on the project's build of 6b7c344, whose figures the table gives; own checks pass. Its patch added 19 registers, 447 logic cells and 3 clock leaf buffers and removed 147 cells; one timing round changed 60 (*Functional ECO of the register block*). Release 1.3, the release run of all four revisions, is open.
-- Hand-off (`make handoff` on the same clone): views of all three with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint (*Release 1.2.1*).
+- `gbb_fix`: SIGNOFF PASS (30 passed) in the same run, and in run fix-1, which wrote its figures; own checks pass. Its patch added 19 registers, 447 logic cells and 3 clock leaf buffers and removed 147 cells; one timing round changed 60 (*Functional ECO of the register block*).
+- Hand-off (`make handoff` on the same clone): views of all four with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint (*Release 1.3*).
 
 Open:
 
 - Sign-off's extraction ignores fill, so timing with fill is an own check, which models floating fill as ground capacitance.
 - Sign-off's `[decks] density` is not set (its TopMetal2 rule would fail a block that leaves TopMetal2 to the chip); the kit's deck runs as an own check.
 - 48,064 cells against the planned 32,000 (*Trial synthesis and the lane count*); two control mutants survive (*First mutant run*); the TopMetal2 feed pitch of 100 um is assumed (*Integration*); the flow's cell views read up to 32 ps more pessimistic than sign-off's.
+- `gbb_fix`: three clock leaf buffers were added, where the change asked for no new tree cell, because every leaf near the register block is full and far leaves broke the clock slew limit (named under its `[frozen]` exceptions); the bench does not test both resets together during a wait, nor a core reset in the middle of a GAP_TIMEOUT write; sign-off's mutant draw put no mutant in the new logic, so nine planted faults stand in.
 
 ## Building and checking
 
