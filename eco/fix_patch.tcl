@@ -413,6 +413,7 @@ if {[llength $added_buffers] > 0} {
     $inst setPlacementStatus $status
   }
 }
+source [file join [file dirname [info script]] fix_spares.tcl]
 global_connect
 
 # the patch's own record
@@ -423,6 +424,9 @@ foreach inst [concat $added_flops $added_cells $added_buffers] {
 }
 foreach entry $removed_cells {
   puts $handle "[lindex $entry 0]\tremoved\t[lindex $entry 1]"
+}
+foreach inst $spare_cells {
+  puts $handle "[$inst getName]\tspare\t[[$inst getMaster] getName]"
 }
 close $handle
 

@@ -51,9 +51,10 @@ $(FIX_DIR)/round_0/edits.tcl: $(FIX_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/fix_
 	python3 scripts/fix_cones.py --base $(SYNTH_NETLIST) --patched $(FIX_SYNTH_NETLIST) --liberty $(FIX_LIBERTY) \
 	  --changed $(FIX_CHANGED) --output $@.new --report $(@D)/cones.txt && mv $@.new $@
 
-$(FIX_DIR)/round_0/patch.inputs: $(FIX_DIR)/round_0/edits.tcl $(ECO_BASE)/7_close.odb eco/fix_patch.tcl FORCE
+$(FIX_DIR)/round_0/patch.inputs: $(FIX_DIR)/round_0/edits.tcl $(ECO_BASE)/7_close.odb eco/fix_patch.tcl \
+  eco/fix_spares.tcl FORCE
 	@$(call content_stamp,$(FIX_DIR)/round_0/edits.tcl $(ECO_BASE)/gbb_routed.def $(ECO_BASE)/scan_chains.tsv \
-	  eco/fix_patch.tcl $(FIX_INPUTS))
+	  eco/fix_patch.tcl eco/fix_spares.tcl $(FIX_INPUTS))
 
 # the patch stage times nothing, so it is given no parasitics
 $(FIX_DIR)/round_0/gbb_routed.def: $(FIX_DIR)/round_0/patch.inputs

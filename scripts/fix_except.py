@@ -55,6 +55,8 @@ def main():
                 buffers.append(name)
         elif kind == "removed":
             removed.append(name)
+        elif kind == "spare":
+            continue
         else:
             sys.exit(f"FAIL {args.patch}: unknown kind {kind} of {name}")
     if not flops or not removed:

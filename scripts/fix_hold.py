@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a patched netlist with the patch's new flops removed and their outputs held at 0."""
+"""Copy of a patched netlist with the patch's new flops removed and their outputs held at 0, and without the
+spare cells, whose outputs float."""
 
 import argparse
 import re
@@ -14,14 +15,31 @@ def main():
     args = parser.parse_args()
 
     flops = set()
+    spares = set()
     with open(args.patch) as handle:
         next(handle)
         for line in handle:
             name, kind, master = line.rstrip("\n").split("\t")
             if kind == "added" and re.match(r"sg13g2_s?dfrbp", master):
                 flops.add(name.replace("\\", ""))
+            elif kind == "spare":
+                spares.add(name)
     with open(args.netlist) as handle:
         text = handle.read()
+
+    # spare cells and their tie nets
+    removed = []
+
+    def drop(match):
+        if match.group(2) not in spares:
+            return match.group(0)
+        removed.append(match.group(2))
+        return ""
+
+    text = re.sub(r"(?m)^\s*(sg13g2_\w+)\s+(spare_\w+)\s*\((.*?)\);\n", drop, text, flags=re.S)
+    if set(removed) != spares:
+        sys.exit(f"FAIL spare cells not found in the netlist: {sorted(spares - set(removed))[:5]}")
+    text = re.sub(r"(?m)^\s*wire\s+spare_\w+;\n", "", text)
 
     held = []
 
@@ -46,6 +64,7 @@ def main():
     with open(args.output, "w") as handle:
         handle.write(text)
     print(f"held {len(held)} flops at 0: " + ", ".join(name for name, _ in held))
+    print(f"removed {len(removed)} spare cells")
     return 0
 
 

@@ -199,11 +199,27 @@ def main():
             for cell in chain_cells(final, name):
                 miss_chains.setdefault(cell, pin)
 
+    # spare cells connect to spare cells alone
+    members = {}
+    for name, (cell, pins) in final.instances.items():
+        for nets in pins.values():
+            for net in nets:
+                members.setdefault(final.resolve(net), set()).add(name)
+
+    def isolated(name):
+        if name not in final.instances:
+            return False
+        _, pins = final.instances[name]
+        return all(other.startswith("spare_") for nets in pins.values() for net in nets
+                   for other in members.get(final.resolve(net), ()))
+
     lines = ["stage\tinstance\tkind\tmaster\tcone"]
     outside = []
     for stage, name, kind, master in entries:
         flop = stem(name)
-        if kind == "added" and flop in added_flops:
+        if kind == "spare":
+            where = "spare set" if name.startswith("spare_") and isolated(name) else None
+        elif kind == "added" and flop in added_flops:
             where = f"new register {flop}"
         elif kind == "added" and stage == "patch" and name in final.instances and clocks_new(final, name, added_flops):
             where = "clock leaf of new registers"
@@ -241,9 +257,9 @@ def main():
     print(f"cone: {len(changed)} changed and {len(added_flops)} new registers, {len(final_cone)} cells in the final "
           f"cone, {len(base_cone)} in the base cone")
     if outside:
-        print(f"FAIL {len(outside)} cells outside the change's cone: " + ", ".join(outside[:10]))
+        print(f"FAIL {len(outside)} cells outside the change's cone or the spare set: " + ", ".join(outside[:10]))
         return 1
-    print("pass: every cell added, removed or changed lies in the change's cone")
+    print("pass: every cell added, removed or changed lies in the change's cone, and every spare is isolated")
     return 0
 
 
