@@ -297,11 +297,24 @@ ID
      - Access
      - Reset
      - Description
-   * - 31:0
-     - ID
+   * - 31:16
+     - BLOCK
      - RO
-     - 0x6BB0_01NN
-     - NN is ``N_LANES`` (0x6BB0_0104 at four lanes)
+     - 0x6BB0
+     - identity of the block
+   * - 15:8
+     - STEPPING
+     - RO
+     - 0x01 or 0x02
+     - 0x01 in ``gbb``, ``gbb_eco``, ``gbb_fast`` and ``gbb_fix``, 0x02 in
+       ``gbb_metal``
+   * - 7:0
+     - LANES
+     - RO
+     - ``N_LANES``
+     - number of correlator lanes
+
+At four lanes ID reads 0x6BB0_0104, and 0x6BB0_0204 in ``gbb_metal``.
 
 CTRL
 ~~~~
@@ -665,7 +678,9 @@ Interrupt
    \bigvee_k \left(\mathrm{ERRORS}[k] \wedge \mathrm{IRQ\_ENABLE}[8+k]\right)
 
 It is a level, high from the cycle after its cause until firmware frees the
-records or clears the error.
+records or clears the error. A core reset clears it at its assertion, so it is
+low while ``rst_n`` is asserted and stays low after the release until a cause is
+enabled again.
 
 Colliding requests
 ------------------
@@ -852,11 +867,13 @@ Gap wait timeout (``gbb_fix``)
 
 The revision ``gbb_fix`` adds a timeout on the wait for a gap record. It is
 otherwise the 135.04 MHz revision, with the same ports, timing and
-SAMPLE_CYCLES of 33. In the other revisions 0x00E is an unused address,
-IRQ_ENABLE bit 14 and ERRORS bit 6 are unused bits, and all three read 0.
-Firmware finds the revision by writing 1 to IRQ_ENABLE bit 14, or a non-zero
-value to GAP_TIMEOUT, and reading it back: ``gbb_fix`` returns the value
-written and the others return 0. ID is the same in every revision.
+SAMPLE_CYCLES of 33. ``gbb_metal`` has the timeout too and differs from
+``gbb_fix`` only in the stepping field of ID. In the other revisions 0x00E is
+an unused address, IRQ_ENABLE bit 14 and ERRORS bit 6 are unused bits, and all
+three read 0. Firmware finds the timeout by writing 1 to IRQ_ENABLE bit 14, or a
+non-zero value to GAP_TIMEOUT, and reading it back: ``gbb_fix`` and
+``gbb_metal`` return the value written and the others return 0. ID of
+``gbb_fix`` is that of the base.
 
 .. list-table::
    :header-rows: 1
@@ -950,10 +967,21 @@ before capture stops, or sooner than the next record would.
      - LIMIT, the count, GAP_LATE and IRQ_ENABLE bit 14 return to 0, and the
        epoch timer starts again. Firmware writes GAP_TIMEOUT and IRQ_ENABLE
        again after every core reset.
+   * - core reset during a GAP_TIMEOUT write
+     - the master gets one ``reg_ack``. If it comes after the release, the
+       write has taken effect on the reset state and LIMIT holds the value
+       written. If it comes earlier, the write took effect before the reset,
+       which cleared LIMIT to 0.
    * - port reset alone
      - no effect on LIMIT, the count, GAP_LATE or IRQ_ENABLE. A GAP_TIMEOUT
        write in progress has taken effect once or not at all, as for every
        register, and the master repeats it.
+   * - both resets together, in any cycle of a wait (an ``epoch`` pulse or
+       the cycle in which the wait becomes late included)
+     - as a core reset alone. ``irq`` is low from the assertion, GAP_WAIT is
+       low once the core is out of reset, and the next wait counts from 0.
+       A GAP_TIMEOUT write in progress is dropped with the port reset and is
+       not repeated by the block, so LIMIT reads 0 until firmware writes it.
    * - GAP_TIMEOUT written as the first transfer after the core reset or the
        port reset ends
      - takes effect and reads back, since both sides leave reset before the
