@@ -18,8 +18,8 @@ TAIL = """]
 reason = "the patch adds the gap wait timeout to the register block of the closed base, so the logic changes; \
 ports, pins, outline, clock tree and placement stay, except the new registers, which are new sinks of core_clk, \
 the new leaf buffers where every leaf near the register block is full and a far leaf breaks the clock slew limit, \
-the cells of the old read and interrupt cones that the patch leaves dead, and the base cells that a timing round \
-moved"
+the spare flops, which join no clock net but count as added flops, the cells of the old read and interrupt cones \
+that the patch leaves dead, and the base cells that a timing round moved"
 """
 
 
@@ -43,6 +43,7 @@ def main():
     args = parser.parse_args()
 
     flops = []
+    spare_flops = []
     buffers = []
     removed = []
     new_cells = set()
@@ -56,7 +57,8 @@ def main():
         elif kind == "removed":
             removed.append(name)
         elif kind == "spare":
-            continue
+            if re.match(r"sg13g2_s?dfrbp", master):
+                spare_flops.append(name)
         else:
             sys.exit(f"FAIL {args.patch}: unknown kind {kind} of {name}")
     if not flops or not removed:
@@ -75,6 +77,9 @@ def main():
     if buffers:
         lines.append("  # new leaf buffers of core_clk, where no leaf within 300 um had room under the fanout limit of 8\n")
         lines += [f'  "{name}",\n' for name in sorted(buffers)]
+    if spare_flops:
+        lines.append("  # spare flops: the clock tree item counts every added flop, though their clock pins are tied low\n")
+        lines += [f'  "{name}",\n' for name in sorted(spare_flops)]
     lines.append("  # cells of the old read and interrupt cones, dead once the patch has rewired them\n")
     lines += [f'  "{name}",\n' for name in sorted(removed)]
     if moved:
@@ -83,7 +88,8 @@ def main():
     lines.append(TAIL)
     with open(args.output, "w") as handle:
         handle.write("".join(lines))
-    print(f"except: {len(flops)} new registers, {len(removed)} removed cells, {len(moved)} moved base cells")
+    print(f"except: {len(flops)} new registers, {len(spare_flops)} spare flops, {len(removed)} removed cells, "
+          f"{len(moved)} moved base cells")
     return 0
 
 

@@ -30,6 +30,67 @@ except = [
   "fix_clkbuf_0",
   "fix_clkbuf_1",
   "fix_clkbuf_2",
+  # spare flops: the clock tree item counts every added flop, though their clock pins are tied low
+  "spare_00_sdfrbpq_1_0",
+  "spare_01_sdfrbpq_1_0",
+  "spare_02_sdfrbpq_1_0",
+  "spare_03_sdfrbpq_1_0",
+  "spare_04_sdfrbpq_1_0",
+  "spare_05_sdfrbpq_1_0",
+  "spare_06_sdfrbpq_1_0",
+  "spare_07_sdfrbpq_1_0",
+  "spare_08_sdfrbpq_1_0",
+  "spare_09_sdfrbpq_1_0",
+  "spare_10_sdfrbpq_1_0",
+  "spare_11_sdfrbpq_1_0",
+  "spare_12_sdfrbpq_1_0",
+  "spare_13_sdfrbpq_1_0",
+  "spare_14_sdfrbpq_1_0",
+  "spare_15_sdfrbpq_1_0",
+  "spare_16_sdfrbpq_1_0",
+  "spare_17_sdfrbpq_1_0",
+  "spare_18_sdfrbpq_1_0",
+  "spare_19_sdfrbpq_1_0",
+  "spare_20_sdfrbpq_1_0",
+  "spare_21_sdfrbpq_1_0",
+  "spare_22_sdfrbpq_1_0",
+  "spare_23_sdfrbpq_1_0",
+  "spare_24_sdfrbpq_1_0",
+  "spare_25_sdfrbpq_1_0",
+  "spare_26_sdfrbpq_1_0",
+  "spare_27_sdfrbpq_1_0",
+  "spare_28_sdfrbpq_1_0",
+  "spare_30_sdfrbpq_1_0",
+  "spare_31_sdfrbpq_1_0",
+  "spare_32_sdfrbpq_1_0",
+  "spare_33_sdfrbpq_1_0",
+  "spare_34_sdfrbpq_1_0",
+  "spare_35_sdfrbpq_1_0",
+  "spare_36_sdfrbpq_1_0",
+  "spare_37_sdfrbpq_1_0",
+  "spare_38_sdfrbpq_1_0",
+  "spare_39_sdfrbpq_1_0",
+  "spare_40_sdfrbpq_1_0",
+  "spare_41_sdfrbpq_1_0",
+  "spare_42_sdfrbpq_1_0",
+  "spare_43_sdfrbpq_1_0",
+  "spare_44_sdfrbpq_1_0",
+  "spare_45_sdfrbpq_1_0",
+  "spare_46_sdfrbpq_1_0",
+  "spare_47_sdfrbpq_1_0",
+  "spare_48_sdfrbpq_1_0",
+  "spare_49_sdfrbpq_1_0",
+  "spare_50_sdfrbpq_1_0",
+  "spare_51_sdfrbpq_1_0",
+  "spare_56_sdfrbpq_1_0",
+  "spare_57_sdfrbpq_1_0",
+  "spare_58_sdfrbpq_1_0",
+  "spare_59_sdfrbpq_1_0",
+  "spare_60_sdfrbpq_1_0",
+  "spare_61_sdfrbpq_1_0",
+  "spare_62_sdfrbpq_1_0",
+  "spare_63_sdfrbpq_1_0",
+  "spare_64_sdfrbpq_1_0",
   # cells of the old read and interrupt cones, dead once the patch has rewired them
   "_043701_",
   "_043707_",
@@ -180,7 +241,8 @@ except = [
   "rebuffer8993",
   # base cells that a timing round moved or removed to fit its resized and added cells
   "rebuffer7320",  # round 1, moved
+  "u_port.xfer_addr[0]$_DFFE_PP_",  # round 1, moved
   "u_port.xfer_addr[10]$_DFFE_PP_",  # round 1, moved
   "u_port.xfer_addr[5]$_DFFE_PP_",  # round 1, moved
 ]
-reason = "the patch adds the gap wait timeout to the register block of the closed base, so the logic changes; ports, pins, outline, clock tree and placement stay, except the new registers, which are new sinks of core_clk, the new leaf buffers where every leaf near the register block is full and a far leaf breaks the clock slew limit, the cells of the old read and interrupt cones that the patch leaves dead, and the base cells that a timing round moved"
+reason = "the patch adds the gap wait timeout to the register block of the closed base, so the logic changes; ports, pins, outline, clock tree and placement stay, except the new registers, which are new sinks of core_clk, the new leaf buffers where every leaf near the register block is full and a far leaf breaks the clock slew limit, the spare flops, which join no clock net but count as added flops, the cells of the old read and interrupt cones that the patch leaves dead, and the base cells that a timing round moved"
