@@ -13,3 +13,13 @@ $(FIX_SYNTH_NETLIST): $(FIX_SRC)/rtl.inputs design_fix.json constraints/gbb_func
 
 $(FIX_DIR)/equiv_rtl.txt: $(FIX_LAST)/gbb_routed.def $(FIX_SYNTH_NETLIST)
 	DESIGN_JSON=design_fix.json $(EQUIV) $(FIX_LAST)/gbb_routed.v $(FIX_SYNTH_DIR)/stages $(FIX_DIR)/equiv_rtl scan 2>&1 | tee $@
+
+# the metal-only revision: synthesis of its patched copies with the base's settings, and the final netlist
+# proved against that RTL
+$(METAL_SYNTH_NETLIST): $(METAL_SRC)/rtl.inputs design_metal.json constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
+	mkdir -p $(METAL_SYNTH_DIR)
+	DESIGN_JSON=design_metal.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_OUT=$(METAL_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(METAL_SYNTH_DIR)/synth.log 2>&1
+
+$(METAL_DIR)/equiv_rtl.txt: $(METAL_LAYOUT)/gbb_routed.def $(METAL_SYNTH_NETLIST)
+	DESIGN_JSON=design_metal.json $(EQUIV) $(METAL_LAYOUT)/gbb_routed.v $(METAL_SYNTH_DIR)/stages $(METAL_DIR)/equiv_rtl scan 2>&1 | tee $@
