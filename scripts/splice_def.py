@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+WIRING = re.compile(r'\+ (ROUTED|FIXED|COVER|NOSHIELD) ')
+CONNECTION = re.compile(r'\( (\S+) (\S+) \)')
+
+
+class SpliceError(Exception):
+    pass
+
+
+def section(lines, name):
+    begin = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if begin is None and len(words) == 3 and words[0] == name and words[2] == ';':
+            begin = index
+        elif begin is not None and words == ['END', name]:
+            return begin, index
+    raise SpliceError('no %s section' % name)
+
+
+def net_entries(lines):
+    begin, end = section(lines, 'NETS')
+    entries = {}
+    order = []
+    index = begin + 1
+    while index < end:
+        if not lines[index].lstrip().startswith('- '):
+            raise SpliceError('line %d: net entry expected' % (index + 1))
+        first = index
+        while not lines[index].rstrip().endswith(';'):
+            index += 1
+        name = lines[first].split()[1]
+        entries[name] = lines[first:index + 1]
+        order.append(name)
+        index += 1
+    return begin, end, order, entries
+
+
+def header(entry, name):
+    # the first line holds the name, the connections and the options, the wiring follows it
+    first = entry[0].rstrip()
+    if WIRING.search(first):
+        raise SpliceError('net %s: wiring on the line of its connections' % name)
+    if len(entry) == 1:
+        return first[:-1].rstrip()
+    return first
+
+
+def via_names(wiring):
+    # a via name follows the closing parenthesis of its point
+    names = set()
+    for line in wiring:
+        words = line.replace(';', ' ').split()
+        for previous, word in zip(words, words[1:]):
+            if previous == ')' and word not in ('(', 'RECT', 'MASK', 'NEW', '+'):
+                names.add(word)
+    return names
+
+
+def via_entries(lines):
+    begin, end = section(lines, 'VIAS')
+    entries = {}
+    index = begin + 1
+    while index < end:
+        first = index
+        while not lines[index].rstrip().endswith(';'):
+            index += 1
+        entries[lines[first].split()[1]] = lines[first:index + 1]
+        index += 1
+    return begin, end, entries
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Writes the patched DEF with the listed nets wired as in '
+                                     'the routed scratch DEF.')
+    parser.add_argument('patched_def')
+    parser.add_argument('routed_def')
+    parser.add_argument('net_list')
+    parser.add_argument('def_out')
+    args = parser.parse_args()
+
+    patched = open(args.patched_def).read().split('\n')
+    routed = open(args.routed_def).read().split('\n')
+    listed = [line.strip() for line in open(args.net_list) if line.strip()]
+
+    nets_begin, nets_end, order, entries = net_entries(patched)
+    _, _, _, routed_entries = net_entries(routed)
+
+    # listed nets from the scratch route
+    spliced = {}
+    for name in listed:
+        if name not in entries:
+            raise SpliceError('net %s is not in %s' % (name, args.patched_def))
+        if name not in routed_entries:
+            raise SpliceError('net %s is not in %s' % (name, args.routed_def))
+        kept = header(entries[name], name)
+        scratch = routed_entries[name]
+        if sorted(CONNECTION.findall(kept)) != sorted(CONNECTION.findall(header(scratch, name))):
+            raise SpliceError('net %s connects other pins in %s' % (name, args.routed_def))
+        wiring = scratch[1:]
+        if not wiring or not WIRING.search(wiring[0]):
+            raise SpliceError('net %s is not routed in %s' % (name, args.routed_def))
+        spliced[name] = [kept] + wiring
+
+    # vias that the router defined for them
+    vias_begin, vias_end, vias = via_entries(patched)
+    _, _, routed_vias = via_entries(routed)
+    added = []
+    for name in sorted(set().union(*(via_names(entry[1:]) for entry in spliced.values()))):
+        if name in vias:
+            continue
+        if name in routed_vias:
+            added += routed_vias[name]
+    out = list(patched[:vias_begin])
+    if added:
+        out.append('VIAS %d ;' % (len(vias) + len(added)))
+        out += patched[vias_begin + 1:vias_end] + added
+        print('%d via definitions added from %s' % (len(added), args.routed_def))
+    else:
+        out += patched[vias_begin:vias_end]
+    out += patched[vias_end:nets_begin + 1]
+    for name in order:
+        out += spliced.get(name, entries[name])
+    out += patched[nets_end:]
+    with open(args.def_out, 'w') as handle:
+        handle.write('\n'.join(out))
+
+    # checks on the written file
+    written = open(args.def_out).read().split('\n')
+    if written[slice(*section(written, 'COMPONENTS'))] != patched[slice(*section(patched, 'COMPONENTS'))]:
+        raise SpliceError('COMPONENTS section changed')
+    written_vias = section(written, 'VIAS')
+    if written[written_vias[0] + 1:written_vias[0] + vias_end - vias_begin] != patched[vias_begin + 1:vias_end]:
+        raise SpliceError('VIAS section changed')
+    begin, end, written_order, written_entries = net_entries(written)
+    if written_order != order:
+        raise SpliceError('net order or count changed')
+    changed = [name for name in order if name not in spliced and written_entries[name] != entries[name]]
+    if changed:
+        raise SpliceError('%d held nets changed, first %s' % (len(changed), changed[0]))
+    unrouted = [name for name in listed if not any(WIRING.search(line) for line in written_entries[name][1:])]
+    if unrouted:
+        raise SpliceError('listed nets not routed: %s' % ' '.join(unrouted))
+    outside = written[:written_vias[0]] + written[written_vias[1]:begin] + written[end:]
+    reference = patched[:vias_begin] + patched[vias_end:nets_begin] + patched[nets_end:]
+    if outside != reference:
+        raise SpliceError('lines outside NETS and VIAS changed')
+    print('%d listed nets spliced and routed, %d held nets byte-identical, COMPONENTS unchanged'
+          % (len(listed), len(order) - len(listed)))
+
+
+if __name__ == '__main__':
+    try:
+        main()
+    except (SpliceError, OSError) as error:
+        print('error: %s' % error, file=sys.stderr)
+        sys.exit(1)
