@@ -139,6 +139,7 @@ include mk/own_checks.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/eco_fix.mk
+include mk/eco_metal.mk
 include tools/eco.mk
 include mk/eco_fast.mk
 include mk/handoff.mk

@@ -55,8 +55,8 @@ define handoff_views
 	if [ $$status -ne 0 ]; then echo "handoff $(1): a check of the views failed (see above)"; fi; exit $$status
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix density checksums check-checksums
-handoff: handoff-base handoff-eco handoff-fast handoff-fix
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal density checksums check-checksums
+handoff: handoff-base handoff-eco handoff-fast handoff-fix handoff-metal
 
 handoff-base: $(LAYOUT_DIR)/gbb.gds
 	$(call handoff_views,gbb,$(LAYOUT_DIR),$(BASE_DATABASE),$(BASE_PERIOD),signoff/gbb.toml,)
@@ -76,6 +76,10 @@ handoff-fast: $(FAST_LAST)/gbb.gds
 handoff-fix: $(FIX_LAST)/gbb.gds
 	$(call handoff_views,gbb_fix,$(FIX_LAST),$(FIX_LAST)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_fix.toml,-D base=$(LAYOUT_DIR))
 
+# the metal-only revision, at gbb_fix's period
+handoff-metal: $(METAL_LAYOUT)/gbb.gds
+	$(call handoff_views,gbb_metal,$(METAL_LAYOUT),$(METAL_LAYOUT)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_metal.toml,-D start=$(FIX_LAST))
+
 # metal density of the block by the kit's own deck, outside CI
 # The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill
 # is. The summary fails instead when the deck's table or marker database is incomplete.
@@ -93,11 +97,11 @@ density: $(LAYOUT_DIR)/gbb.gds
 # can be checked against them: make checksums writes the record, make check-checksums compares a build with it
 VIEW_SUMS ?= runs/views.sha256
 VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
-  $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST) $(FIX_LAST),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds)
+  $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST) $(FIX_LAST) $(METAL_LAYOUT),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds)
 
 checksums:
 	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco,"; \
-	  echo "# gbb_fast and gbb_fix, written by make checksums"; \
+	  echo "# gbb_fast, gbb_fix and gbb_metal, written by make checksums"; \
 	  echo "# from a release build; make check-checksums compares a build with these lines"; \
 	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
 

@@ -19,9 +19,10 @@ NEEDS_fill-picture := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
 $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-fast,\
   $(eval NEEDS_$(goal) := $(ECO_NEEDS)))
-$(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
+$(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model eco-metal signoff-metal own-checks-metal \
+  metal-sources metal-model,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
 NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS) patch
-$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
+$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout

@@ -1,6 +1,6 @@
 # the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
-# the base, the 135.04 MHz revision, the 143.27 MHz speed grade and the gap timeout revision, each run even
-# when one before it fails
+# the base, the 135.04 MHz revision, the 143.27 MHz speed grade, the gap timeout revision and its metal-only
+# stepping, each run even when one before it fails
 .PHONY: signoff power-sources
 
 # --record renews runs/signoff.csv, --release holds the release bars
@@ -22,4 +22,6 @@ signoff:
 	$(MAKE) own-checks-fast || status=1; \
 	$(MAKE) signoff-fix || status=1; \
 	$(MAKE) own-checks-fix || status=1; \
+	$(MAKE) signoff-metal || status=1; \
+	$(MAKE) own-checks-metal || status=1; \
 	exit $$status

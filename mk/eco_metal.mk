@@ -1,0 +1,109 @@
+# metal-only revision gbb_metal: the ID stepping change mapped by hand onto gbb_fix's spare cells, routed
+# with every other wire held, and fill redrawn where wires changed, each stage in a folder of its own
+METAL_DIR ?= build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/gbb_synth.v
+METAL_PATCHES := eco/metal/core_regs.patch eco/metal/tb.patch eco/metal/model.patch
+METAL_LAYOUT := $(METAL_DIR)/route
+# Metal1 carries no signal wire in this layout, so the changed nets are routed from Metal2 up
+METAL_ROUTE_LAYERS ?= Metal2-Metal3
+METAL_SPEF := $(METAL_LAYOUT)/parasitics_run/parasitics/slow_1p08V_125C.spef
+
+.PHONY: eco-metal metal-sources metal-model signoff-metal own-checks-metal
+
+eco-metal: $(METAL_LAYOUT)/gbb.gds $(METAL_DIR)/equiv_rtl.txt $(METAL_DIR)/gds_xor.txt $(METAL_SPEF)
+
+signoff-metal: eco-metal
+	signoff run signoff/gbb_metal.toml -j 8 -D layout=$(METAL_LAYOUT) -D start=$(FIX_LAST) $(SIGNOFF_FLAGS)
+
+# gbb_fix's patched copies with the metal change on top
+metal-sources: $(METAL_SRC)/applied
+
+$(METAL_SRC)/sources.inputs: FORCE
+	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) $(FIX_PATCHES) $(METAL_PATCHES))
+
+$(METAL_SRC)/rtl.inputs: $(METAL_SRC)/applied FORCE
+	@$(call content_stamp,$(METAL_SRC)/rtl/*.sv)
+
+metal-model: $(METAL_SRC)/applied
+	cd $(METAL_SRC) && python3 model/test_model.py
+
+$(METAL_SRC)/applied: $(METAL_SRC)/sources.inputs
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests
+	cp -r rtl tb model tests $(METAL_SRC)/
+	for patch in $(FIX_PATCHES) $(METAL_PATCHES); do \
+	  patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# the change as spare gates, found by simulating both netlists
+# The difference is chosen by hand: not _002217_ (address bits 11:2 all 0) and not _002925_ (an access that
+# reads, of bits 1:0 at 0) was proven against the patched RTL. The search's cheapest candidate by layers,
+# address bits 7:4 and 3:2 with _002925_, held on 81,920 random vectors but left the proof undecided with two
+# differing points, so it is not taken. _002217_ runs on Metal4 and Metal5, which the change then alters too.
+METAL_DIFFERENCE := _002217_:0 _002925_:0
+$(METAL_DIR)/map/edits.tcl: $(METAL_SYNTH_NETLIST) $(FIX_LAST)/gbb_routed.def scripts/metal_map.py scripts/fix_cones.py \
+  mk/eco_metal.mk
+	mkdir -p $(@D)
+	python3 scripts/metal_map.py --layout $(FIX_LAST)/gbb_routed.v --patched $(METAL_SYNTH_NETLIST) \
+	  --liberty $(FIX_LIBERTY) --spares $(FIX_DIR)/round_0/spares.tsv --difference $(METAL_DIFFERENCE) --output $@.new --report $(@D)/map.txt && \
+	  mv $@.new $@
+
+# rewiring on gbb_fix's unfilled routed database
+$(METAL_DIR)/patch/patch.inputs: $(METAL_DIR)/map/edits.tcl $(FIX_LAST)/gbb_routed.def eco/metal_patch.tcl FORCE
+	@$(call content_stamp,$(METAL_DIR)/map/edits.tcl $(FIX_LAST)/gbb_routed.def eco/metal_patch.tcl flow/settings.tcl)
+
+$(METAL_DIR)/patch/gbb_patched.def: $(METAL_DIR)/patch/patch.inputs
+	export METAL_DATABASE=$(abspath $(FIX_LAST))/gbb_routed.odb METAL_EDITS=$(abspath $(METAL_DIR))/map/edits.tcl \
+	  RESULTS=$(abspath $(@D)) THREADS=$(THREADS) && \
+	{ $(LAYOUT) eco/metal_patch.tcl > $(@D)/metal_patch.log 2>&1 || { tail -n 20 $(@D)/metal_patch.log; exit 1; }; }
+
+# the changed nets alone, routed in a scratch layout where every other net is a special net, then spliced
+$(METAL_LAYOUT)/route.inputs: $(METAL_DIR)/patch/gbb_patched.def scripts/held_def.py scripts/splice_def.py \
+  flow/held_route.tcl eco/metal_load.tcl FORCE
+	@$(call content_stamp,$(METAL_DIR)/patch/gbb_patched.def $(METAL_DIR)/patch/changed_nets.txt scripts/held_def.py \
+	  scripts/splice_def.py flow/held_route.tcl eco/metal_load.tcl flow/settings.tcl)
+
+$(METAL_LAYOUT)/gbb_routed.def: $(METAL_LAYOUT)/route.inputs
+	python3 scripts/held_def.py $(METAL_DIR)/patch/gbb_patched.def $(METAL_DIR)/patch/changed_nets.txt $(@D)/scratch.def
+	export HELD_DEF=$(abspath $(@D))/scratch.def HELD_ROUTED=$(abspath $(@D))/scratch_routed.def \
+	  HELD_LAYERS=$(METAL_ROUTE_LAYERS) RESULTS=$(abspath $(@D)) THREADS=$(THREADS) && \
+	{ $(LAYOUT) flow/held_route.tcl > $(@D)/held_route.log 2>&1 || { tail -n 20 $(@D)/held_route.log; exit 1; }; }
+	python3 scripts/splice_def.py $(METAL_DIR)/patch/gbb_patched.def $(@D)/scratch_routed.def \
+	  $(METAL_DIR)/patch/changed_nets.txt $@.new
+	export METAL_DEF=$(abspath $@).new RESULTS=$(abspath $(@D)) THREADS=$(THREADS) && \
+	{ $(LAYOUT) eco/metal_load.tcl > $(@D)/metal_load.log 2>&1 || { tail -n 20 $(@D)/metal_load.log; exit 1; }; }
+	mv $@.new $@
+
+# sign-off's own parasitics and the misses that it counts
+$(METAL_SPEF): $(METAL_LAYOUT)/gbb_routed.def scripts/eco_misses.py signoff/gbb_metal.toml | $(METAL_SRC)/applied \
+  $(METAL_SYNTH_NETLIST)
+	signoff run signoff/gbb_metal.toml --only parasitics,slack,electrical -j $(THREADS) -D layout=$(METAL_LAYOUT) \
+	  -D final_def=gbb_routed.def -D start=$(FIX_LAST) --out $(METAL_LAYOUT)/parasitics_run > $(METAL_LAYOUT)/parasitics_run.log 2>&1 || \
+	  [ $$? -eq 1 ]
+	$(PYTHON_EXE) scripts/eco_misses.py $(METAL_LAYOUT)/parasitics_run/report.json > $(METAL_LAYOUT)/misses.txt
+
+# gbb_fix's fill, redrawn in the windows where wires changed
+$(METAL_LAYOUT)/gbb_filled.def: $(METAL_LAYOUT)/gbb_routed.def $(FIX_LAST)/gbb_filled.def flow/metal_fill.tcl \
+  flow/fill_rules.json scripts/split_fill_rules.py $(STAGE_INPUTS)
+	python3 scripts/split_fill_rules.py --rules flow/fill_rules.json --output-dir $(@D)
+	export RESULTS=$(abspath $(@D)) FILL_DATABASE=$(abspath $(@D))/gbb_routed.odb \
+	  FILL_START=$(abspath $(FIX_LAST))/gbb_filled.def FILL_OLD_WIRES=$(abspath $(METAL_DIR))/patch/old_wires.tsv \
+	  FILL_NETS=$(abspath $(METAL_DIR))/patch/changed_nets.txt && \
+	  $(LAYOUT) flow/metal_fill.tcl > $(@D)/8_fill.log 2>&1 || { tail -n 20 $(@D)/8_fill.log; exit 1; }
+
+$(METAL_LAYOUT)/gbb.gds: $(METAL_LAYOUT)/gbb_filled.def scripts/merge_gds.py scripts/activ_fill.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --activ-fill --output $@ 2>&1 | tee $(@D)/gds.log
+
+# only metal and via layers may differ from gbb_fix
+$(METAL_DIR)/gds_xor.txt: $(METAL_LAYOUT)/gbb.gds $(FIX_LAST)/gbb.gds scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py --reference $(FIX_LAST)/gbb.gds --revised $(METAL_LAYOUT)/gbb.gds \
+	  --threads $(THREADS) --report $(METAL_DIR)/gds_xor.rpt > $@.new 2>&1; status=$$?; cat $@.new; \
+	  [ $$status -eq 0 ] && mv $@.new $@
+
+# the revision's own checks, with gbb_fix's scan chains, and the layer comparison
+own-checks-metal: eco-metal
+	$(MAKE) own-checks LAYOUT_DIR=$(METAL_LAYOUT) OWN_CHECKS_DIR=$(METAL_LAYOUT)/own_checks \
+	  OWN_CHAINS=$(FIX_DIR)/round_0/scan_chains.tsv OWN_SPEF=$(METAL_SPEF) \
+	  OWN_PARASITICS=$(METAL_LAYOUT)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41
+	cat $(METAL_DIR)/gds_xor.txt
