@@ -132,7 +132,8 @@ $(FIX_DIR)/equiv_base.txt: $(FIX_DIR)/round_0/held.v $(ECO_BASE)/gbb_routed.v
 own-checks-fix: eco-fix
 	$(MAKE) own-checks LAYOUT_DIR=$(FIX_LAST) OWN_CHECKS_DIR=$(FIX_LAST)/own_checks \
 	  OWN_CHAINS=$(FIX_DIR)/round_0/scan_chains.tsv OWN_SPEF=$(call fix_spef,$(lastword $(FIX_ROUNDS))) \
-	  OWN_PARASITICS=$(FIX_LAST)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41
+	  OWN_PARASITICS=$(FIX_LAST)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41 \
+	  OWN_DESIGN=design_fix.json
 
 # every cell added, removed or changed, each with the cone of the change that holds it
 $(FIX_DIR)/change_report.txt: $(FIX_LAST)/gbb_routed.def $(call fix_spef,0) scripts/fix_report.py scripts/fix_cones.py
@@ -146,3 +147,11 @@ fix-except: $(FIX_LAST)/gbb_routed.def
 	python3 scripts/fix_except.py --patch $(FIX_DIR)/round_0/patch.tsv \
 	  --rounds $(foreach round,$(filter-out 0,$(FIX_ROUNDS)),$(FIX_DIR)/round_$(round)/changes.tsv) \
 	  --output signoff/gbb_fix_frozen.toml
+
+# where the spare cells lie, for the record
+SPARE_PICTURE := doc/images/gbb_fix_spares.png
+.PHONY: spare-picture
+spare-picture: $(FIX_LAST)/gbb_routed.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(FIX_LAST)/gbb_routed.def --spares $(FIX_DIR)/round_0/spares.tsv \
+	  --macro-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --output $(SPARE_PICTURE)

@@ -105,5 +105,6 @@ $(METAL_DIR)/gds_xor.txt: $(METAL_LAYOUT)/gbb.gds $(FIX_LAST)/gbb.gds scripts/gd
 own-checks-metal: eco-metal
 	$(MAKE) own-checks LAYOUT_DIR=$(METAL_LAYOUT) OWN_CHECKS_DIR=$(METAL_LAYOUT)/own_checks \
 	  OWN_CHAINS=$(FIX_DIR)/round_0/scan_chains.tsv OWN_SPEF=$(METAL_SPEF) \
-	  OWN_PARASITICS=$(METAL_LAYOUT)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41
+	  OWN_PARASITICS=$(METAL_LAYOUT)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41 \
+	  OWN_DESIGN=design_metal.json
 	cat $(METAL_DIR)/gds_xor.txt

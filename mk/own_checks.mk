@@ -7,6 +7,8 @@ OWN_SPEF ?= $(LAYOUT_DIR)/7_close.spef
 OWN_PARASITICS ?= $(LAYOUT_DIR)/close_parasitics/parasitics
 OWN_PERIOD ?= 7.637
 OWN_BOUND ?= 7.41
+# the revision's sources and bench, for the reset simulation's RTL run and its testbench
+OWN_DESIGN ?= design.json
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
@@ -22,7 +24,7 @@ own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR) && rm -f $(OWN_CHECKS_DIR)/summary.txt && failed= && \
 	$(call own_check,scan_shift,$(PYTHON_EXE) scripts/scan_shift.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --chains $(OWN_CHAINS) --work $(OWN_CHECKS_DIR)/scan --simulator $(OWN_SIMULATOR)) && \
-	$(call own_check,reset_sim,$(PYTHON_EXE) scripts/reset_sim.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
+	$(call own_check,reset_sim,$(PYTHON_EXE) scripts/reset_sim.py --design $(OWN_DESIGN) --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --work $(OWN_CHECKS_DIR)/reset --simulator $(OWN_SIMULATOR)) && \
 	$(call own_check,targets,$(PYTHON_EXE) scripts/check_targets.py --layout $(LAYOUT_DIR)/gbb_routed.def \
 	  --spef $(OWN_SPEF) --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS)) && \
