@@ -908,6 +908,98 @@ tree and placement against the base's unfilled routed DEF, with the added
 flops, the removed cells and any cell that a timing round moves named as
 exceptions.
 
+Spare cells
+~~~~~~~~~~~
+
+``gbb_fix`` is the stepping whose base layers come next, so its patch stage
+also places spare cells, which let a later change be made in metal and via
+layers alone. Each spare cluster holds the gates that a late change in this
+block is most likely to need:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Typical use
+   * - sg13g2_inv_2
+     - 2
+     - polarity, a select or enable inverted
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+     - an added qualifier of an enable or a decode
+   * - sg13g2_a21oi_2, sg13g2_o21ai_1
+     - 1 each
+     - an AND-OR or OR-AND term of a read or next-state function
+   * - sg13g2_mux2_2
+     - 1
+     - a field selected from another source
+   * - sg13g2_xor2_1
+     - 1
+     - a constant bit or a register bit changed in place
+   * - sg13g2_buf_4
+     - 1
+     - a long new wire
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - a new register bit, with the scan and reset pins of the design's flops
+   * - sg13g2_tielo
+     - 4
+     - the 27 inputs of the cluster, at most 8 a tie cell
+
+A cluster is 16 cells, 58.08 um of row and 219.5 um2. Every input is tied low
+through the cluster's tie cells, the flop's clock and reset pins too, and every
+output floats. The flops join no scan chain and no clock net. The cells are
+named ``spare_NN_CELL_K`` (cluster NN), so scripts find them by name.
+
+Clusters are placed on a grid of 180 um over the standard cell area and on a
+grid of 90 um over the middle half of the ``core_regs`` registers and of the
+sequencer's control registers (all but its state-word and write-back data
+registers, and the window-start registers beside the capture unit), where a
+late change is most likely. A point within 20 um of a macro stack gets no
+cluster. A stack is a column of macros less than 150 um apart, with the pin
+channels between them, and reaches the core edge where it stands within 100 um
+of it, so no spare lies in a pin channel and the channels keep three quarters of
+their tracks free. The spares are placed in free sites with every other cell
+locked, so no existing cell moves, and a cluster that finds no room within 80
+um of its point is left out. The spares must come to 1 to 2% of the instances.
+On the layout of run fix-2 this gives 60 clusters (14 on the dense grid), 960
+cells and 13,390 um2, 1.57% of the instances. Five crowded points of the dense
+grid found no room.
+
+Metal-only revision ``gbb_metal``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gbb_metal`` is ``gbb_fix`` with the stepping field of ID (bits 15:8) reading
+0x02 (*Interface*, ID), so that firmware can tell the stepping apart by reading
+ID. It is made in metal and via layers alone, starting from ``gbb_fix``'s
+unfilled routed database, and runs at 7.41 ns with 33 cycles a sample.
+
+* The change is a patch of ``core_regs`` on top of ``gbb_fix``'s patches. The
+  patched RTL is synthesized with the base's settings. Both netlists are
+  simulated from the same random register, port and macro values, a third of
+  them sparse and a third dense so that wide decodes are hit, and the registers
+  whose next state differs are the changed ones (read data bits 8 and 9).
+* Each changed register's new input is its old input XOR the difference. Where
+  a net of the layout gives the difference on every vector, a spare XOR2 takes
+  the old input and that net and drives the register, and the spare nearest the
+  register and both drivers is chosen. No cell is added, removed, moved or
+  resized.
+* Only the changed nets are routed, on Metal1 to Metal3, in a scratch layout in
+  which every other net is a special net with its wires as they are. Their
+  wires are then spliced into the patched DEF, so every other net keeps its
+  wiring exactly. Fill is removed and redrawn only in windows 2 um around the
+  old and new wires of the changed nets, with the fill outside cleared 3 um
+  further, which is the widest fill spacing.
+* A timing miss that the change leaves is fixed by another choice of spares,
+  by a spare buffer or by routing, never by a base layer change.
+
+The sign-off configuration keeps the locked limits, ``period_ns`` at most
+7.41 and 33 cycles a sample, and freezes ports, pins, pin order, outline, clock
+tree and base layers against ``gbb_fix``'s unfilled routed DEF, with no
+exception.
+
 Test
 ----
 

@@ -8,7 +8,9 @@ stay as they are. ``eco/fix/`` holds three patches (RTL, reference model,
 testbench), which ``make fix-sources`` applies to copies in ``build/fix/src``,
 and ``make eco-fix`` runs each step below as a stage with its own database in
 ``build/fix/round_N``. The figures are from the build of commit 6b7c344 in the
-project's build folder, whose sign-off is run fix-1.
+project's build folder, whose sign-off is run fix-1, except those of the
+section Spare cells, which come from the build of commit 88ecce5 (runs fix-2
+and fix-3) and hold for release 1.4.
 
 The patched sources
 -------------------
@@ -26,8 +28,23 @@ total. Nine faults planted in a copy of the patched ``core_regs`` (count not
 cleared, GAP_LATE on the level, bit 14 ignored for ``irq`` or not read back,
 ``>`` for ``>=``, a count that wraps past 255, a late condition without
 GAP_WAIT, LIMIT 0 not disabling, a clear that wins over a set) each make
-``gap_timeout`` fail. Not covered: both resets together during a wait, and a
-core reset in the middle of a GAP_TIMEOUT write.
+``gap_timeout`` fail.
+
+The run ``gap_timeout`` also asserts both resets together for 80 ns at four
+points of a counting wait (a random cycle of a late wait, an ``epoch`` pulse,
+the cycle in which the wait turns late, and a wait with LIMIT 1 or 2), two of
+them with a GAP_TIMEOUT write in flight, and a core reset alone in each core
+cycle of a GAP_TIMEOUT write. *Interface* (Gap wait timeout, Interrupt) gives
+both outcomes. A fault planted for them alone (``eco/fix/reset_fault.patch``,
+``irq`` kept through a core reset) passes all 11 runs of the earlier bench and
+fails ``gap_timeout`` with 43 failed checks at seed 1, for example::
+
+   BENCH FAIL gap_timeout: irq is 1 in cycle 4165625 while the core is in reset
+   BENCH FAIL gap_timeout: irq is 1 during a core reset 0 cycles into a GAP_TIMEOUT write
+
+No fault of the count or GAP_LATE can be told apart by these cases, because
+GAP_WAIT is low in reset and clears both. The both-resets case tries four
+points a seed, and the core-reset case one clock phase an offset.
 
 Synthesis of the patched copies with the base's settings gives the base's
 netlist plus 19 registers, with no clock gate for them, and the proof of it
@@ -264,3 +281,86 @@ targets, timing with fill (setup +0.113 ns in ``func`` at the slow corner, 127
 ps less than without fill against 78 ps in ``gbb_eco``, hold +0.020 ns at the
 fast corner), and the kit's density deck on the filled GDS (Metal2 38.60%,
 every layer within its rules).
+
+Spare cells
+-----------
+
+``gbb_fix`` is the stepping whose base layers come next, so its patch stage
+also places spare cells (``eco/fix_spares.tcl``, *Specification*, Spare
+cells), after the patch's own cells and leaf buffers and before the round. A
+cluster is 16 cells: two inverters, two NAND2, two NOR2, an AND-OR-invert, an
+OR-AND-invert, a MUX2, an XOR2, a buffer, a scan flop with reset and four tie
+cells for its 27 inputs. Clusters go on a 180 um grid over the standard cell
+area and a 90 um grid over the middle half of the ``core_regs`` registers and
+of the sequencer's control registers, outside the macro stacks and their pin
+channels. Each is placed into free sites with every other cell locked, so no
+existing cell moves. ``spares.tsv`` in ``round_0`` lists every spare with its
+grid point and place.
+
+A first trial with a 200 um grid, the dense grid over the middle 80% of the
+registers and a 50 um limit on a cell's distance from its point left 6 of 43
+clusters without room, and came to 0.97% of the instances, under the 1% that
+the stepping asks for. The grid was set to 180 and 90 um, the dense window to
+the middle half, and the limit to 80 um (the scan flop is 16.8 um wide and
+finds a gap that long only some rows away in the busiest areas):
+
+.. list-table:: Spare cells of run fix-3
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - clusters placed
+     - 60 (46 on the 180 um grid, 14 on the 90 um grid), 5 points without room
+   * - cells
+     - 960, 1.57% of the 61,115 instances (spares included)
+   * - area
+     - 13,390 um2
+   * - standard cell area (sign-off)
+     - 927,688 um2 before, 941,062 um2 with the spares
+   * - core utilization (legalizer, macros included)
+     - 63.44% before, 63.83% with the spares
+   * - farthest cell from its grid point
+     - 78.1 um
+   * - pin channels
+     - no spare inside a macro stack or its channels (checked in the stage)
+
+.. image:: ../doc/images/gbb_fix_spares.png
+   :alt: spare clusters over the cell density, 180 um grid in red, 90 um grid in yellow
+
+The round then ran on a layout with the spares. It changed 82 instances (48
+resized, 12 buffers added, 22 moved with their new size) and rerouted 140
+nets, and sign-off's timing of round 1 reads setup +0.220 ns and hold
++0.033 ns, against +0.263 and +0.037 ns without spares (run fix-1). The
+proofs pass as before: round 1 against round 0, round 0 with the new
+registers held at 0 against the base (``scripts/fix_hold.py`` also removes the
+spares, whose outputs float), and the final netlist against the patched RTL,
+which leaves the spare flops without a partner and passes. The change report
+places every spare in the spare set and fails if one connects to a cell that
+is not a spare.
+
+With the ``[frozen]`` keep list unchanged, run fix-2 failed ``frozen`` on two
+items. ``clock_tree`` counted the 60 spare flops as added flops, though their
+clock pins are tied low and they join no clock net, and ``placement`` named
+``u_port.xfer_addr[0]``, which round 1 had moved with its new size. The
+except list was written by ``make fix-except`` for the earlier round, so it
+was renewed: it now names the spare flops, with that reason, and the four
+base cells that this round moved. Frozen then passed 7 of 7.
+
+Run fix-3 is ``signoff run signoff/gbb_fix.toml --record`` on the layout with
+spares and the extended bench, which wrote the revision's rows of
+``runs/signoff.csv`` (37 min at ``-j 8``)::
+
+   SIGNOFF PASS gbb_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Bench 15 of 15 and gate level 22 of 22 with the extended ``gap_timeout``,
+coverage 99.592% of lines and 98.904% of branches, mutants 30 of 30 and 18 of
+20 (the same two survivors), frozen 7 of 7, equiv and rtl, DRC and LVS clean,
+setup +0.220 ns, hold +0.033 ns, 32.25 mW, 941,062 um2 of cells. Sign-off's
+mutant draw again put none in the new logic.
+
+The own checks on round 1 pass: scan shift of all eight chains with no
+mismatch (the spare flops join none), the reset simulation with the
+revision's own sources and bench, the targets, timing with fill (setup
++0.122 ns in ``func`` at the slow corner, hold +0.016 ns at the fast corner)
+and the kit's density deck.

@@ -50,16 +50,16 @@ gbb_fast,wire_length_um,3.44453e+06
 gbb_fix,bench_ms_cycles,1033
 gbb_fix,bench_replay_end_ns,4.14292e+06
 gbb_fix,bench_replay_start_ns,4.02042e+06
-gbb_fix,cell_area_um2,927688
+gbb_fix,cell_area_um2,941062
 gbb_fix,core_area_um2,3.46022e+06
 gbb_fix,die_area_um2,3.54296e+06
 gbb_fix,excepted_endpoints,2388
 gbb_fix,exceptions,14
-gbb_fix,hold_slack_ns,0.036856
+gbb_fix,hold_slack_ns,0.033443
 gbb_fix,max_delays_ns,7.41
 gbb_fix,period_ns,7.41
-gbb_fix,power_mw,32.2501
-gbb_fix,setup_slack_ns,0.262872
+gbb_fix,power_mw,32.2525
+gbb_fix,setup_slack_ns,0.220074
 gbb_fix,synth_cells,48193
 gbb_fix,timed_endpoints,29250
-gbb_fix,wire_length_um,3.51015e+06
+gbb_fix,wire_length_um,3.51968e+06
