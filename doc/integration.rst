@@ -2,8 +2,9 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views, in four revisions: three of the same RTL, and ``gbb_fix``, which
-adds a timeout on the wait for a gap record. It needs two clocks, two
+netlist views, in five revisions: three of the same RTL, ``gbb_fix``, which
+adds a timeout on the wait for a gap record, and ``gbb_metal``, its metal-only
+stepping. It needs two clocks, two
 resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
@@ -40,6 +41,33 @@ GAP_TIMEOUT, ERRORS bit 6 and IRQ_ENABLE bit 14, which read 0 in the other
 revisions. After every core reset firmware writes SAMPLE_CYCLES (33), and
 GAP_TIMEOUT and IRQ_ENABLE bit 14 where it uses the timeout.
 
+Since release 1.4 ``gbb_fix`` also holds 960 spare cells in 60 clusters
+(*Specification*, Spare cells), which changes its database, netlist, GDS and
+parasitics against release 1.3 but not its function or ports. The spares'
+inputs are tied low, their outputs float, and the spare flops are on no clock
+net and no scan chain.
+
+``gbb_metal`` is ``gbb_fix`` with ID's stepping field reading 0x02 (ID
+0x6BB0_0204 at four lanes), so firmware tells the two apart by reading ID.
+It was made on ``gbb_fix``'s database in metal and via layers alone: its cells,
+their places, the fill cells and every front-end layer equal ``gbb_fix``'s, and
+it differs in Metal1 fill, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+Metal5 (run record *Metal-only revision*). Its netlist rewires three spare
+gates into the read data of bits 8 and 9, so its netlist, database, GDS,
+parasitics and timing views are its own. Everything else, the clock, the
+chains and the firmware sequence, is ``gbb_fix``'s.
+
+A later metal-only change of ``gbb_fix`` or ``gbb_metal`` follows the same
+path (``make eco-metal``): a patch in ``eco/metal/``, synthesis of the patched
+copies, ``scripts/metal_map.py`` to find the changed registers and a
+difference of existing nets, spare gates chosen near the changed registers
+(``spares.tsv`` in the patch stage's folder lists all of them with their
+places), routing of the changed nets alone with every other wire held, fill
+redrawn around the changed wires, the proof against the patched RTL and the
+layer comparison. A new register bit uses a spare flop, whose clock pin moves
+from its tie net to the nearest leaf of ``core_clk`` with room, and whose scan
+pins join a chain.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 18 16 22 28
@@ -69,6 +97,11 @@ GAP_TIMEOUT and IRQ_ENABLE bit 14 where it uses the timeout.
      - 33
      - 33, written by firmware
      - ``build/handoff/gbb_fix/``
+   * - metal stepping
+     - 135.04 MHz (7.41 ns)
+     - 33
+     - 33, written by firmware
+     - ``build/handoff/gbb_metal/``
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision
@@ -171,7 +204,8 @@ Metal5 and TopMetal1, inside the block's outline, by the rules of
 no fill and belongs to the chip.
 
 The kit's density deck, run on each revision's filled GDS, gives the figures
-below (run record *Metal fill*, and run release-1.3 for ``gbb_fix``; the ECO
+below (run record *Metal fill*, and run release-1.4 for ``gbb_fix`` and
+``gbb_metal``; the ECO
 revision's GDS is the base's, byte for byte). Every filled layer meets its global range over the block and the
 window rules in every 800 x 800 um window over it, so the chip adds no fill
 over the block, except on TopMetal2, and its fill must keep out of the
@@ -179,54 +213,62 @@ block's outline on every other layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 14 14 14 28
+   :widths: 12 16 13 13 13 13 20
 
    * - Layer
      - Global rule
      - ``gbb``, ``gbb_eco``
      - ``gbb_fast``
      - ``gbb_fix``
+     - ``gbb_metal``
      - Lowest 800 um window (``gbb``)
    * - Activ
      - 35 to 55%
      - 35.77%
      - 35.77%
-     - 35.79%
+     - 35.85%
+     - 35.85%
      - 34.9%
    * - GatPoly
      - at least 15%
      - 22.45% (no fill)
      - 22.44%
-     - 22.42%
+     - 22.35%
+     - 22.35%
      - no window rule
    * - Metal1
      - 35 to 60%
      - 36.63%
      - 36.55%
-     - 36.65%
+     - 36.70%
+     - 36.70%
      - 34.4%
    * - Metal2
      - 35 to 60%
      - 38.60%
      - 38.08%
-     - 38.60%
+     - 38.52%
+     - 38.50%
      - 25.8%
    * - Metal3
      - 35 to 60%
      - 39.24%
      - 38.81%
-     - 39.26%
+     - 39.20%
+     - 39.19%
      - 26.4%
    * - Metal4
      - 35 to 60%
      - 47.12%
      - 45.28%
-     - 46.97%
+     - 46.95%
+     - 46.95%
      - 30.5%
    * - Metal5
      - 35 to 60%
      - 46.03%
      - 45.62%
+     - 45.97%
      - 45.97%
      - 34.6%
    * - TopMetal1
@@ -234,9 +276,11 @@ block's outline on every other layer.
      - 47.46%
      - 44.10%
      - 47.46%
+     - 47.46%
      - no window rule
    * - TopMetal2
      - 25 to 70%
+     - 0%
      - 0%
      - 0%
      - 0%
@@ -515,14 +559,18 @@ Repository
    * - ``eco/``
      - the ECO round scripts of the ECO revision (``round_N.tcl``) and of the
        speed grade (``fast_round_N.tcl``); for ``gbb_fix`` the patches of RTL,
-       model and testbench (``fix/``), the patch stage and its round
+       model and testbench (``fix/``), the patch stage with its spare cells
+       and its round; for ``gbb_metal`` its patches (``metal/``), the
+       rewiring and the loading of the spliced layout
    * - ``scripts/``
      - floorplan, target, ECO round and hand-off checks, the hand-off SDC
        writer, scan shift and reset simulations, GDS merge and Activ fill,
        timing with fill, power sources, antenna and density readings, and the
-       cones, except list and change report of ``gbb_fix``
+       cones, except list and change report of ``gbb_fix``, and the spare
+       mapping, held-wire DEF and splice, and GDS layer comparison of
+       ``gbb_metal``
    * - ``signoff/``
-     - sign-off configurations of the four revisions, the locked limits and
+     - sign-off configurations of the five revisions, the locked limits and
        the open items
    * - ``doc/``
      - *Specification*, *Interface*, *Integration*, *Design review* and
