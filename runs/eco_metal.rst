@@ -293,7 +293,8 @@ layout (about 36 min at ``-j 8``), which wrote the revision's rows of
      - ``gbb_metal``, run metal-1
    * - frozen
      - 6 of 6, base layers with 0 changes, no ``except``; 0 cells added,
-       removed, resized or moved, 10 nets rerouted
+       removed, resized or moved; sign-off counts 11 nets rerouted, where
+       the routed DEFs differ in the 10 changed nets alone
    * - bench, gate-level simulation
      - 15 of 15 and 22 of 22 runs, ``bench_ms_cycles`` 1033
    * - coverage, mutants
