@@ -273,6 +273,24 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 and 0.93 mm2 (62%)
+   * - fix-3
+     - patched, 88ecce5
+     - ``gbb_fix`` with spares, sign-off ``--record``
+     - (+0.220)
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 0.94 mm2 (62%)
+   * - metal-1
+     - patched twice, 88ecce5
+     - ``gbb_metal``, metal only, sign-off ``--record``
+     - (+0.220)
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 0.94 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -283,8 +301,9 @@ of the speed grade* (its rounds, fast-1, fast-2 and fast-3), *Release 1.1.1*,
 *Reset race of the testbench* (the patched copies and renew-base, renew-eco,
 renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
-*Functional ECO of the register block* (the patch, round 1 and fix-1 of
-``gbb_fix``) and *Release 1.3*. Runs base-1,
+*Functional ECO of the register block* (the patch, round 1, fix-1 of
+``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
+*Metal-only revision* (metal-1). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
