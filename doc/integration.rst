@@ -489,7 +489,8 @@ files written by the router's timer one corner at a time still took another
 register at the fast corner (5.17 ps). The files of release 1.2.1 are written
 by the same timer as sign-off's, one corner a session, and agreed to 0.00 ps
 on every endpoint, at each corner and for all three revisions (*Release
-1.2.1*), and for all four in release 1.3 (*Release 1.3*).
+1.2.1*), for all four in release 1.3 (*Release 1.3*), and for all five in
+release 1.4 (*Release 1.4*).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier
