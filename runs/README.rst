@@ -291,6 +291,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.94 mm2 (62%)
+   * - release-1.4
+     - 4 lanes, patched and patched twice, 88ecce5 and cdacc37
+     - five revisions filled, sign-off ``--release`` and own checks
+     - +0.507 (+0.280); +0.064 at 6.98 ns; ``gbb_fix`` and ``gbb_metal`` (+0.220)
+     - 0
+     - +0.028; +0.059; +0.033
+     - 0
+     - 0
+     - 0.92 to 0.94 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -303,7 +312,7 @@ renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
 *Functional ECO of the register block* (the patch, round 1, fix-1 of
 ``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
-*Metal-only revision* (metal-1). Runs base-1,
+*Metal-only revision* (metal-1) and *Release 1.4*. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
@@ -312,12 +321,15 @@ release-1.1 all three on a clean clone of 3563eae (47 min), and
 release-1.1.1 all three on a clean clone of c9f6c59 on a replaced machine (51
 min), release-1.2 all three, filled, on a clean clone of aa70d86 (87
 min), release-1.2.1 all three on a clean clone of 2b2d375 on a replaced
-machine (86 min), and release-1.3 all four on a clean clone of 71b7f44 (117
-min). Base-2,
-release-base, release-1.0.1, release-1.1, release-1.1.1, release-1.2, release-1.2.1 and release-1.3 built the same
+machine (86 min), release-1.3 all four on a clean clone of 71b7f44 (117
+min), and release-1.4 all five on a clean clone of 88ecce5 (144 min), with
+``gbb_fix`` and ``gbb_metal`` signed off again after a pull of cdacc37, which
+adds their recorded rows. Base-2,
+release-base, release-1.0.1, release-1.1, release-1.1.1, release-1.2, release-1.2.1, release-1.3 and release-1.4 built the same
 routed DEF byte for byte, and release-1.1 the speed grade's round 2 DEF equal
 to fast-2's, and release-1.3 ``gbb_fix``'s round 1 DEF, netlist and GDS equal to
-those of fix-1. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
-base's unfilled routed DEF, from release-1.3 stand in ``views.sha256``, which ``make checksums`` writes and
+those of fix-1, and release-1.4 those of ``gbb_fix`` and ``gbb_metal`` equal to
+fix-3's and metal-1's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
+base's unfilled routed DEF, from release-1.4 stand in ``views.sha256``, which ``make checksums`` writes and
 ``make check-checksums`` compares a build with. The figures of the last recorded sign-off run stand in ``signoff.csv``,
 which the sign-off command writes.

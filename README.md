@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Sign-off figures are from runs base-2, eco-1, fast-2, fix-3 and metal-1 (`runs/signoff.csv`, unchanged by fill, by the renewed bench and by runs release-1.2.1 and release-1.3); "with fill" and density from the own checks of run release-1.3 for the first three and of the project's build of 88ecce5 for `gbb_fix` and `gbb_metal`; slow corner unless named.
+Release 1.4. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3 and metal-1 (`runs/signoff.csv`, unchanged by fill, by the renewed bench and by runs release-1.2.1 to release-1.4); "with fill" and density from the own checks of run release-1.4; slow corner unless named.
 
 | target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` | `gbb_metal` |
 |---|---|---|---|---|---|---|
@@ -27,10 +27,10 @@ Sign-off figures are from runs base-2, eco-1, fast-2, fix-3 and metal-1 (`runs/s
 
 ## Status
 
-- `gbb`, `gbb_eco`, `gbb_fast`: SIGNOFF PASS (29, 30 and 30 passed) in run release-1.3 on a clean clone of commit 71b7f44; own checks pass.
-- `gbb_fix`: SIGNOFF PASS (30 passed) in run fix-3 on the project's build of commit 88ecce5, which wrote its figures. Since commit 15993c3 its patch stage also places 960 spare cells in 60 clusters (13,390 um2, 1.57% of the instances), so its views change (*Functional ECO of the register block*, Spare cells). The bench now tests both resets together during a wait and a core reset in each cycle of a GAP_TIMEOUT write.
-- `gbb_metal`: SIGNOFF PASS (30 passed) in run metal-1 on the same build; own checks pass, with the GDS comparison: every layer below Metal1 equals `gbb_fix`'s, and Metal1 fill, Via1 to Metal5 differ (*Metal-only revision*).
-- Release 1.4 (all five revisions from a clean clone, hand-off and checksums) has not yet been run to its end.
+- `gbb`, `gbb_eco`, `gbb_fast`: SIGNOFF PASS (29, 30 and 30 passed) in run release-1.4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 88ecce5; own checks pass; layouts as in release 1.2.1, byte for byte.
+- `gbb_fix`: SIGNOFF PASS (30 passed) in run release-1.4, again after a pull of the release commit cdacc37, which adds the rows of run fix-3, and in run fix-3, which wrote its figures. Since release 1.4 its patch stage also places 960 spare cells in 60 clusters (13,390 um2, 1.57% of the instances), so its views changed (*Functional ECO of the register block*, Spare cells). The bench now tests both resets together during a wait and a core reset in each cycle of a GAP_TIMEOUT write.
+- `gbb_metal`: SIGNOFF PASS (30 passed) after the pull of cdacc37 in the release clone, and in run metal-1, which wrote its figures; at 88ecce5 it failed only the record check, for want of its rows (*Release 1.4*). Own checks pass, with the GDS comparison: every layer below Metal1 equals `gbb_fix`'s, and Metal1 fill, Via1 to Metal5 differ (*Metal-only revision*).
+- Hand-off (`make handoff` on a second clean clone of 88ecce5): views of all five with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint; `make check-checksums` 16 OK on `runs/views.sha256` (*Release 1.4*).
 
 Open:
 
