@@ -1306,3 +1306,184 @@ register port's dump read could pass the end of its three-entry array, which
 leaves a value that the netlist may choose. The read now selects from four
 entries, the fourth zero, as the guard before it did (commit c0d7b83, run record
 *Equivalence and undefined values*). The netlist then held 48,077 cells.
+
+Derivative ``gbb_compact``
+--------------------------
+
+``gbb_compact`` is the cost-down derivative of the 135.04 MHz revision
+``gbb_eco``: the same function, ports, pin edges, register map and ID
+(0x6BB0_0104 at four lanes, 33 cycles a sample), the same state and dump
+macros, and a snapshot ring held in two 1P 1024x64 macros instead of eight
+1P 256x64. It is a new layout with its own outline, closed at 7.41 ns
+directly, not an ECO. Its sign-off configuration is ``signoff/gbb_compact.toml``
+(level ``gbb_compact``, locked limits in ``signoff/gbb_compact.limits.toml``),
+its file list ``design_compact.json`` and its build folder ``build/compact``.
+The frozen RTL files stay as they are: the derivative's top, capture unit and
+macro wrapper are in ``rtl/compact/`` and take the place of ``rtl/gbb.sv`` and
+``rtl/capture.sv`` in its file list. ``N_LANES`` stays 4.
+
+Derivative memories
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Instances
+     - Macro
+     - Contents
+     - Size
+   * - ``snap_ram0``, ``snap_ram1`` (wrapper ``sram_sp_1024x64``)
+     - 1P 1024x64 (RM_IHPSG13_1P_1024x64_c2_bm_bist)
+     - ring of 2,048 words of 16 samples, 8.008 ms
+     - 784.48 × 336.46 um, 263,946 um² each
+   * - ``state_ram0``, ``state_ram1``
+     - 1P 256x64
+     - as in ``gbb``
+     - 784.48 × 118.78 um
+   * - ``dump_ram0`` to ``dump_ram2``
+     - 2P 256x32
+     - as in ``gbb``
+     - 702.83 × 136.97 um
+
+The macros take 2 × 263,946 + 2 × 93,181 + 3 × 96,267 = 1,003,055 um², against
+1,220,611 um² in ``gbb``.
+
+Ring word w (0 to 2,047) is row w >> 1 (bits 10:1 of w) of ``snap_ram``\ (w mod
+2). Samples and quarters sit in a word as in ``gbb`` (*Ring addressing*), and the
+ring's allocation, release, overrun and flush rules are unchanged. Consecutive
+words alternate between the two macros.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The 1024x64 macro's clock-to-output at the slow corner is 7.27 to 7.41 ns, 7.64
+to 7.78 ns with the 5% derate, longer than the period, and the macro's datasheet
+promises an access in one cycle only. So a snapshot read takes two cycles, and
+no macro is accessed, read or write, in the cycle after any of its accesses.
+
+.. list-table:: Snapshot read of the derivative
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - c
+     - the replay counter's register gives the word; its address (bits 10:1),
+       chip select and write enable low reach macro m = bit 0 of the word, which
+       takes them at the edge that ends c. The read request is registered in
+       ``read_1[m]``.
+   * - c + 1
+     - macro m is not accessed; its output settles. ``read_2[m]`` takes
+       ``read_1[m]``.
+   * - c + 2
+     - macro m's output is registered in its 64-bit read register
+       ``read_reg[m]`` at the edge that ends c + 2, enabled by ``read_2[m]``,
+       the read request delayed by two flops. The register sits in the pair's
+       pin channel under the ``A_DOUT`` pins.
+   * - c + 3
+     - the 2:1 bank select (``read_reg[0]`` or ``read_reg[1]``, by bit 2 of the
+       quarter) and the quarter mux (bits 1:0) drive the sample bus register at
+       the edge that ends c + 3
+   * - c + 4
+     - a repeater register beside each pair of lanes drives the lanes' ``smp_*``
+       inputs, as in ``gbb``
+
+The quarter's controls (valid, first, last, count, select) follow the address
+through three registers, so that the quarter in the address stage in cycle t
+is selected in t + 3 and reaches the lanes at the end of t + 4. Replay reads one
+word every four cycles, alternating between the macros, so in steady state each
+macro is read once in eight cycles. A read register holds its word through the
+four cycles of its quarters: the next read of the same macro comes in a later
+address cycle than any quarter of the word, and loads two cycles after it, when
+the word's last quarter has passed the select. Against ``gbb_eco`` replay gains
+one cycle of latency, from the address to the lanes, and no cycles a millisecond.
+
+Segment and group starts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a segment, consecutive reads go to different macros. Only the first
+quarter of a segment, which is read whatever its position in the word, can meet
+a read of the same macro in the cycle before. The sequencer starts a segment
+(``seg_go``) in the cycle in which the previous one passes its last quarter, and
+the capture unit compares the new segment's first word with the word read in
+that cycle:
+
+- the same word: the segment takes it from the read register and does not read
+  it again. A segment of 1,023 quarters ends inside a word unless its end is a
+  multiple of four: segments 3 and 7 of a window, counted from 0, start in the
+  quarter after one that began a word (quarters 3,069 and 7,161 from the window
+  start), so they start in the word read in the cycle before.
+- another word of the same macro: the segment starts one cycle later, with its
+  read, and ``seg_ready`` stays low in the cycle between. This happens only at
+  a group switch or at the start of another window whose first word has the
+  same macro as the word read last; it costs one cycle.
+- otherwise the segment reads its first word in its first cycle.
+
+Only a word read in the cycle before is taken from the register. A word read
+earlier is read again, which the access rule allows (two cycles apart); a
+register whose macro was not read for longer may hold a word that capture has
+since written again after the ring wrapped.
+
+Write buffer
+~~~~~~~~~~~~
+
+A full word, or the last word of a window padded with zero nibbles, enters a
+write buffer two words deep. With ``fe_valid`` in consecutive cycles a window of
+16n + 1 samples completes a word at t and the padded word at t + 2, so two
+words can wait together. The oldest word writes macro m in cycle t only if
+
+- replay does not read macro m in t,
+- macro m was not accessed, read or written, in t − 1, and
+- replay will not read macro m in t + 1, which the replay counter knows a cycle
+  ahead: the next quarter of a running segment that begins a word, a segment
+  that the sequencer starts in t (its first word's macro, whether or not it
+  will be read), or a segment that waits a cycle to start.
+
+Each macro is then free for a write in five cycles of every eight of steady
+replay (the read, the cycle before and the cycle after are not), one write
+blocks the same macro in the next cycle, and consecutive words alternate
+macros. A word arrives at most once in sixteen cycles apart from the padded
+word, so the buffer drains well before a third word could arrive. An assertion
+checks in every simulation that a word is never pushed into a full buffer, and
+that replay never reads a word that still waits in it.
+
+Access rule and its checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Assertions in the capture unit, from the macro pins alone, check in every
+simulation that
+
+- no macro is accessed (chip select high, read or write) in the cycle after any
+  of its accesses, and
+- each read register's load enable is high exactly at the edge that ends the
+  second cycle after a read of its macro (chip select high, write enable low).
+
+A simulator's model of the macro that gives the read word at the edge that
+takes the address would let a register that loads a cycle early pass. The
+derivative's simulation view of the macro
+(``rtl/compact/sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.v``, named as the macro's
+model in the sign-off configuration) gives an unknown word from the edge that
+takes a read until the edge that ends the next cycle. The bench's simulator
+has two states, so the unknown word is the read word inverted, which differs from
+it in every bit. The planted faults in ``tests/faults/compact/`` (an early load,
+with and without its assertion; a write in the cycle after an access; a write in
+the cycle before a read; a re-read of the word at a segment start) each must
+fail the bench.
+
+Timing exception
+~~~~~~~~~~~~~~~~
+
+In ``func``, ``constraints/gbb_compact_func.sdc`` adds to the base's functional
+constraints at 7.41 ns a multicycle path of 2 for setup and 1 for hold (hold at
+the launching edge) from exactly the two snapshot macros to exactly the 128
+read-register bits that their outputs reach. Its reason is the read pipeline
+above, which the load assertion checks in every simulation: a read register
+loads only at the end of the second cycle after its macro's read, and the macro
+is not accessed in between, so its output is stable for two periods before the
+load. The paths are found by query (the macros by their master, the register
+inputs as the end points of the macros' outputs), and the constraints stop if
+the query finds other macros, another register or a number of bits other than
+128. ``shift`` has no exception. In scan capture the read registers load from
+the macros' outputs in one cycle if a pattern sets their enables: test patterns
+treat the macros' outputs as unknown, so that no pattern judges such a load.
