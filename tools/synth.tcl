@@ -29,13 +29,16 @@ set rtl_files [regexp -all -inline {[^",\s]+} $file_list]
 
 # libraries
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros [setting SYNTH_MACROS "RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
 
 # cells left to layout
 # scan flops come in by the swap after the floorplan, delay cells by hold repair
@@ -60,7 +63,7 @@ set_keep_registers
 set_design_rules -same_polarity -keep_cells -keep_macros
 
 # constraints at the faster revision's period
-read_sdc -read_dir /opt/signoff constraints/gbb_func.sdc
+read_sdc -read_dir /opt/signoff [setting SYNTH_SDC constraints/gbb_func.sdc]
 
 synthesize -stages $out/stages
 report_results

@@ -16,11 +16,16 @@ SYNTH_THREADS ?= 4
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/gbb_synth.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# a derivative names its own file list, functional constraints and macros
+DESIGN_JSON ?= design.json
+SYNTH_SDC ?= constraints/gbb_func.sdc
+SYNTH_MACROS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(SYNTH_DIR) \
+	  DESIGN_JSON=$(DESIGN_JSON) SYNTH_SDC=$(SYNTH_SDC) SYNTH_MACROS="$(SYNTH_MACROS)" \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
 # equivalence against the rtl
