@@ -1,0 +1,530 @@
+module capture #(
+  parameter int N_LANES = 4,
+  localparam int N_REPEATERS = (N_LANES + 1) / 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [1:0]                   fe_i,
+  input  logic [1:0]                   fe_q,
+  input  logic                         fe_valid,
+  input  logic                         fe_window,
+
+  input  logic                         arm_write,
+  input  logic [7:0]                   arm_expected,
+  input  logic [7:0]                   arm_seq,
+  input  logic                         capture_stop,
+  input  logic                         flush,
+  output logic                         arm_late,
+  output logic                         overrun,
+  output logic [7:0]                   window_starts,
+  output logic [7:0]                   next_seq,
+  output logic                         capture_enabled,
+  output logic                         capturing,
+
+  input  logic                         range_next,
+  input  logic                         head_waiting,
+  input  logic [7:0]                   head_seq,
+  output logic                         seq_wrap,
+  output logic                         win_open,
+  output logic [7:0]                   win_seq,
+  output logic [10:0]                  win_start_word,
+  output logic                         win_keep,
+  output logic                         win_drop,
+  output logic                         win_seal,
+  input  logic                         release_valid,
+  input  logic [11:0]                  release_words,
+
+  input  logic                         seg_go,
+  input  logic [12:0]                  seg_quarter,
+  input  logic [9:0]                   seg_quarters,
+  input  logic [2:0]                   seg_last_count,
+  output logic                         seg_ready,
+
+  output logic [1:0]                   snap_cs,
+  output logic [1:0]                   snap_we,
+  output logic [1:0][9:0]              snap_addr,
+  output logic [63:0]                  snap_wdata,
+  input  logic [1:0][63:0]             snap_rdata,
+
+  output logic [N_REPEATERS-1:0]       smp_valid,
+  output logic [N_REPEATERS-1:0][15:0] smp_data,
+  output logic [N_REPEATERS-1:0][2:0]  smp_count,
+  output logic [N_REPEATERS-1:0]       smp_first,
+  output logic [N_REPEATERS-1:0]       smp_last
+);
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_KEEP,
+    MODE_DROP
+  } mode_t;
+
+  // front-end input registers
+  logic       in_valid;
+  logic       in_window;
+  logic [3:0] in_nibble;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_window <= 1'b0;
+    end else begin
+      in_valid <= fe_valid;
+      in_window <= fe_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_nibble <= {fe_i, fe_q};
+  end
+
+  // window edges
+  logic prev_window;
+  logic window_rise;
+  logic window_fall;
+
+  assign window_rise = in_valid && in_window && !prev_window;
+  assign window_fall = in_valid && !in_window && prev_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_window <= 1'b0;
+      window_starts <= 8'd0;
+    end else if (in_valid) begin
+      prev_window <= in_window;
+      if (window_rise) begin
+        window_starts <= window_starts + 8'd1;
+      end
+    end
+  end
+
+  // arming
+  logic       arm_accept;
+  logic       enabled_now;
+  logic       wrap_now;
+  logic       open_now;
+  logic [7:0] open_seq;
+
+  assign arm_accept = arm_write && arm_expected == window_starts;
+  assign enabled_now = (capture_enabled || arm_accept) && !capture_stop;
+  assign open_seq = arm_accept ? arm_seq : next_seq;
+
+  // a window numbered like the oldest waiting descriptor would take its gap record, so capture stops instead
+  assign wrap_now = window_rise && enabled_now && !flush && head_waiting && open_seq == head_seq;
+  assign open_now = window_rise && enabled_now && !flush && !wrap_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_enabled <= 1'b0;
+      next_seq <= 8'd0;
+      arm_late <= 1'b0;
+      seq_wrap <= 1'b0;
+    end else begin
+      arm_late <= arm_write && !arm_accept;
+      seq_wrap <= wrap_now;
+      if (capture_stop || wrap_now) begin
+        capture_enabled <= 1'b0;
+      end else if (arm_accept) begin
+        capture_enabled <= 1'b1;
+      end
+      if (open_now) begin
+        next_seq <= open_seq + 8'd1;
+      end else if (arm_accept) begin
+        next_seq <= arm_seq;
+      end
+    end
+  end
+
+
+  // capture mode and ring accounting
+  mode_t       mode;
+  logic [3:0]  nibble_index;
+  logic [10:0] head_word;
+  logic [11:0] used_words;
+  logic        in_window_sample;
+  logic        take_sample;
+  logic        need_word;
+  logic        ring_full;
+  logic        keep_sample;
+  logic        drop_sample;
+  logic        seal_now;
+  logic        word_done;
+  logic        pad_done;
+
+  assign in_window_sample = in_valid && in_window && (mode != MODE_IDLE || open_now) && !flush;
+  assign take_sample = open_now ? !range_next : (mode == MODE_KEEP);
+  assign need_word = open_now || nibble_index == 4'd0;
+  assign ring_full = used_words[11];
+  assign keep_sample = in_window_sample && take_sample && !(need_word && ring_full);
+  assign drop_sample = in_window_sample && !keep_sample;
+  assign seal_now = mode != MODE_IDLE && !flush && (window_fall || capture_stop);
+  assign word_done = keep_sample && (open_now ? 1'b0 : nibble_index == 4'd15);
+  assign pad_done = seal_now && mode == MODE_KEEP && nibble_index != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_IDLE;
+      nibble_index <= 4'd0;
+      head_word <= 11'd0;
+      used_words <= 12'd0;
+      overrun <= 1'b0;
+    end else begin
+      overrun <= in_window_sample && (open_now ? range_next : mode == MODE_KEEP) && !keep_sample;
+      if (flush || seal_now) begin
+        mode <= MODE_IDLE;
+      end else if (keep_sample) begin
+        mode <= MODE_KEEP;
+      end else if (drop_sample) begin
+        mode <= MODE_DROP;
+      end
+      if (flush || seal_now || open_now) begin
+        nibble_index <= keep_sample ? 4'd1 : 4'd0;
+      end else if (keep_sample) begin
+        nibble_index <= nibble_index + 4'd1;
+      end
+      if (keep_sample && need_word) begin
+        head_word <= head_word + 11'd1;
+      end
+      if (flush) begin
+        used_words <= 12'd0;
+      end else begin
+        used_words <= used_words + {11'd0, keep_sample && need_word} - (release_valid ? release_words : 12'd0);
+      end
+    end
+  end
+
+  assign capturing = mode != MODE_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (open_now) begin
+      win_seq <= open_seq;
+      win_start_word <= head_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_open <= 1'b0;
+      win_keep <= 1'b0;
+      win_drop <= 1'b0;
+      win_seal <= 1'b0;
+    end else begin
+      win_open <= open_now;
+      win_keep <= keep_sample;
+      win_drop <= drop_sample;
+      win_seal <= seal_now;
+    end
+  end
+
+  // word packing
+  logic [63:0] pack;
+  logic [10:0] pack_word;
+
+  always_ff @(posedge clk) begin
+    if (keep_sample) begin
+      if (need_word) begin
+        pack <= {60'd0, in_nibble};
+        pack_word <= head_word;
+      end else begin
+        // constant slices, because the netlist form of a variable-offset write loses every nibble above the first
+        for (int n = 0; n < 16; n++) begin
+          if (nibble_index == 4'(n)) begin
+            pack[4 * n +: 4] <= in_nibble;
+          end
+        end
+      end
+    end
+  end
+
+  // Ring word w is row w >> 1 of snapshot macro w[0]. A read takes two cycles: the macro takes the
+  // address at the edge that ends cycle c, is not accessed in c + 1 while its output settles, and its
+  // read register loads at the edge that ends c + 2. No macro is accessed in the cycle after any of
+  // its accesses, read or write.
+
+  // replay address stage
+  logic [12:0] quarter;
+  logic [9:0]  quarters_left;
+  logic        running;
+  logic        first_quarter;
+  logic        start_wait;
+  logic        reuse;
+  logic [2:0]  last_count;
+  logic        read_issue;
+  logic [10:0] read_word;
+  logic [10:0] seg_word;
+  logic        start_reuse;
+  logic        start_clash;
+
+  // a segment that starts inside the word read in this cycle takes it from the read register; one that
+  // starts in another word of the macro read in this cycle starts a cycle later
+  assign seg_word = seg_quarter[12:2];
+  assign start_reuse = read_issue && read_word == seg_word;
+  assign start_clash = read_issue && read_word[0] == seg_word[0] && !start_reuse;
+
+  assign seg_ready = !start_wait && (!running || quarters_left == 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      first_quarter <= 1'b0;
+      start_wait <= 1'b0;
+      reuse <= 1'b0;
+    end else if (seg_go) begin
+      running <= !start_clash;
+      first_quarter <= !start_clash;
+      start_wait <= start_clash;
+      reuse <= start_reuse;
+    end else if (start_wait) begin
+      running <= 1'b1;
+      first_quarter <= 1'b1;
+      start_wait <= 1'b0;
+      reuse <= 1'b0;
+    end else if (running) begin
+      first_quarter <= 1'b0;
+      reuse <= 1'b0;
+      if (quarters_left == 10'd0) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_go) begin
+      quarter <= seg_quarter;
+      quarters_left <= seg_quarters - 10'd1;
+      last_count <= seg_last_count;
+    end else if (running) begin
+      quarter <= quarter + 13'd1;
+      quarters_left <= quarters_left - 10'd1;
+    end
+  end
+
+  assign read_issue = running && !reuse && (first_quarter || quarter[1:0] == 2'd0);
+  assign read_word = quarter[12:2];
+
+  // the macro that replay reads in the next cycle, known one cycle ahead from the counter's register
+  logic [12:0] quarter_next;
+  logic [1:0]  read_next;
+
+  assign quarter_next = quarter + 13'd1;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      read_next[m] = (running && quarters_left != 10'd0 && quarter_next[1:0] == 2'd0 && quarter_next[2] == m[0]) ||
+                     (seg_go && seg_quarter[2] == m[0]) ||
+                     (start_wait && quarter[2] == m[0]);
+    end
+  end
+
+  // two-word write buffer; the head writes in a cycle in which its macro is not read, was not accessed
+  // in the cycle before and will not be read in the next
+  logic [1:0]        wbuf_valid;
+  logic [1:0][10:0]  wbuf_word;
+  logic [1:0][63:0]  wbuf_data;
+  logic              wbuf_push;
+  logic              wbuf_write;
+  logic [10:0]       push_word;
+  logic [63:0]       push_data;
+  logic [1:0]        accessed;
+  logic [1:0]        access_now;
+
+  assign wbuf_push = word_done || pad_done;
+  assign push_word = pack_word;
+  assign push_data = word_done ? {in_nibble, pack[59:0]} : pack;
+  assign wbuf_write = wbuf_valid[0] && !(read_issue && read_word[0] == wbuf_word[0][0]) &&
+                      !accessed[wbuf_word[0][0]] && !read_next[wbuf_word[0][0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wbuf_valid <= 2'b00;
+    end else if (flush) begin
+      wbuf_valid <= 2'b00;
+    end else begin
+      case ({wbuf_push, wbuf_write})
+        2'b10: wbuf_valid <= wbuf_valid[0] ? 2'b11 : 2'b01;
+        2'b01: wbuf_valid <= {1'b0, wbuf_valid[1]};
+        default: wbuf_valid <= wbuf_valid;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wbuf_push && (wbuf_write ? !wbuf_valid[1] : !wbuf_valid[0])) begin
+      wbuf_word[0] <= push_word;
+      wbuf_data[0] <= push_data;
+    end else if (wbuf_write) begin
+      wbuf_word[0] <= wbuf_word[1];
+      wbuf_data[0] <= wbuf_data[1];
+    end
+    if (wbuf_push && (wbuf_write ? wbuf_valid[1] : wbuf_valid[0])) begin
+      wbuf_word[1] <= push_word;
+      wbuf_data[1] <= push_data;
+    end
+  end
+
+  // a padded last word can follow a full word by two cycles; the buffer never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) wbuf_push |-> !wbuf_valid[1] || wbuf_write);
+
+  // replay never reads a word that still waits in the buffer
+  assert property (@(posedge clk) disable iff (!rst_n) read_issue && wbuf_valid[0] |-> read_word != wbuf_word[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) read_issue && wbuf_valid[1] |-> read_word != wbuf_word[1]);
+
+  // macro pins
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      access_now[m] = (read_issue && read_word[0] == m[0]) || (wbuf_write && wbuf_word[0][0] == m[0]);
+      snap_cs[m] = access_now[m];
+      snap_we[m] = !(read_issue && read_word[0] == m[0]);
+      snap_addr[m] = (read_issue && read_word[0] == m[0]) ? read_word[10:1] : wbuf_word[0][10:1];
+    end
+  end
+
+  assign snap_wdata = wbuf_data[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accessed <= 2'b00;
+    end else begin
+      accessed <= access_now;
+    end
+  end
+
+  // read stage: the read request delayed by two flops loads the macro's read register at the edge that
+  // ends the second cycle after the read
+  logic [1:0]       read_1;
+  logic [1:0]       read_2;
+  logic [1:0]       read_load;
+  logic [1:0][63:0] read_reg;
+
+  assign read_load = read_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_1 <= 2'b00;
+      read_2 <= 2'b00;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        read_1[m] <= read_issue && read_word[0] == m[0];
+      end
+      read_2 <= read_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (read_load[m]) begin
+        read_reg[m] <= snap_rdata[m];
+      end
+    end
+  end
+
+  // checks of the access rule and of the load cycle, from the macro pins alone
+  logic [1:0] pin_read_1;
+  logic [1:0] pin_read_2;
+  logic [1:0] pin_access_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_read_1 <= 2'b00;
+      pin_read_2 <= 2'b00;
+      pin_access_1 <= 2'b00;
+    end else begin
+      pin_read_1 <= snap_cs & ~snap_we;
+      pin_read_2 <= pin_read_1;
+      pin_access_1 <= snap_cs;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(snap_cs[0] && pin_access_1[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(snap_cs[1] && pin_access_1[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) read_load == pin_read_2);
+
+  // per-quarter controls, three stages behind the address
+  logic        b_valid;
+  logic        b_first;
+  logic        b_last;
+  logic [2:0]  b_count;
+  logic [2:0]  b_select;
+  logic        c_valid;
+  logic        c_first;
+  logic        c_last;
+  logic [2:0]  c_count;
+  logic [2:0]  c_select;
+  logic        d_valid;
+  logic        d_first;
+  logic        d_last;
+  logic [2:0]  d_count;
+  logic [2:0]  d_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      b_valid <= running;
+      c_valid <= b_valid;
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_first <= first_quarter;
+    b_last <= quarters_left == 10'd0;
+    b_count <= quarters_left == 10'd0 ? last_count : 3'd4;
+    b_select <= quarter[2:0];
+    c_first <= b_first;
+    c_last <= b_last;
+    c_count <= b_count;
+    c_select <= b_select;
+    d_first <= c_first;
+    d_last <= c_last;
+    d_count <= c_count;
+    d_select <= c_select;
+  end
+
+  // bank select and quarter mux onto the sample bus
+  logic        bus_valid;
+  logic        bus_first;
+  logic        bus_last;
+  logic [2:0]  bus_count;
+  logic [15:0] bus_data;
+  logic [63:0] bank_word;
+
+  assign bank_word = read_reg[d_select[2]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_first <= d_first;
+    bus_last <= d_last;
+    bus_count <= d_count;
+    bus_data <= bank_word[16 * d_select[1:0] +: 16];
+  end
+
+  // repeaters, one for each pair of lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid <= '0;
+    end else begin
+      smp_valid <= {N_REPEATERS{bus_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < N_REPEATERS; r++) begin
+      smp_data[r] <= bus_data;
+      smp_count[r] <= bus_count;
+      smp_first[r] <= bus_first;
+      smp_last[r] <= bus_last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+name = "gbb_compact"
+include = ["signoff/gbb_compact.limits.toml"]
+design = "design_compact.json"
+
+[vars]
+layout = "build/compact"
+# the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
+final_def = "gbb_filled.def"
+
+[files]
+synth = "build/compact/synth/gbb_synth.v"
+def = "$layout/$final_def"
+gds = "$layout/gbb.gds"
+
+# the snapshot pair; its simulation view gives an unknown (inverted) word through the cycle after a read,
+# so that a read register loading one cycle early fails the bench
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "rtl/compact/sim/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbb_compact_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# planted faults of the two-cycle snapshot read; each must fail the bench (Design review, derivative rows)
+[[fault]]
+patch = "tests/faults/compact/early_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compact/early_load_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compact/write_after_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compact/write_before_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compact/reread_segment_start.patch"
+fails = "bench"
