@@ -247,39 +247,28 @@ module capture #(
   logic [9:0]  quarters_left;
   logic        running;
   logic        first_quarter;
-  logic        start_wait;
   logic        reuse;
   logic [2:0]  last_count;
   logic        read_issue;
   logic [10:0] read_word;
-  logic [10:0] seg_word;
   logic        start_reuse;
-  logic        start_clash;
 
-  // a segment that starts inside the word read in this cycle takes it from the read register; one that
-  // starts in another word of the macro read in this cycle starts a cycle later
-  assign seg_word = seg_quarter[12:2];
-  assign start_reuse = read_issue && read_word == seg_word;
-  assign start_clash = read_issue && read_word[0] == seg_word[0] && !start_reuse;
+  // a segment that continues the previous one inside the same word takes that word from its read
+  // register, because reading it again would access the macro in the cycle after its read or block
+  // the write buffer for six cycles
+  assign start_reuse = running && seg_quarter[12:2] == quarter[12:2];
 
-  assign seg_ready = !start_wait && (!running || quarters_left == 10'd0);
+  assign seg_ready = !running || quarters_left == 10'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       first_quarter <= 1'b0;
-      start_wait <= 1'b0;
       reuse <= 1'b0;
     end else if (seg_go) begin
-      running <= !start_clash;
-      first_quarter <= !start_clash;
-      start_wait <= start_clash;
-      reuse <= start_reuse;
-    end else if (start_wait) begin
       running <= 1'b1;
       first_quarter <= 1'b1;
-      start_wait <= 1'b0;
-      reuse <= 1'b0;
+      reuse <= start_reuse;
     end else if (running) begin
       first_quarter <= 1'b0;
       reuse <= 1'b0;
@@ -303,7 +292,7 @@ module capture #(
   assign read_issue = running && !reuse && (first_quarter || quarter[1:0] == 2'd0);
   assign read_word = quarter[12:2];
 
-  // the macro that replay reads in the next cycle, known one cycle ahead from the counter's register
+  // the macro that replay reads in the next cycle, known one cycle ahead
   logic [12:0] quarter_next;
   logic [1:0]  read_next;
 
@@ -312,68 +301,66 @@ module capture #(
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       read_next[m] = (running && quarters_left != 10'd0 && quarter_next[1:0] == 2'd0 && quarter_next[2] == m[0]) ||
-                     (seg_go && seg_quarter[2] == m[0]) ||
-                     (start_wait && quarter[2] == m[0]);
+                     (seg_go && seg_quarter[2] == m[0]);
     end
   end
 
-  // two-word write buffer; the head writes in a cycle in which its macro is not read, was not accessed
-  // in the cycle before and will not be read in the next
-  logic [1:0]        wbuf_valid;
-  logic [1:0][10:0]  wbuf_word;
-  logic [1:0][63:0]  wbuf_data;
-  logic              wbuf_push;
-  logic              wbuf_write;
-  logic [10:0]       push_word;
-  logic [63:0]       push_data;
-  logic [1:0]        accessed;
-  logic [1:0]        access_now;
+  // four-word write buffer; the oldest word writes in a cycle in which its macro is not read, was not
+  // accessed in the cycle before and will not be read in the next
+  localparam int WBUF_DEPTH = 4;
+
+  logic [2:0]                   wbuf_count;
+  logic [WBUF_DEPTH-1:0][10:0]  wbuf_word;
+  logic [WBUF_DEPTH-1:0][63:0]  wbuf_data;
+  logic                         wbuf_push;
+  logic                         wbuf_write;
+  logic [2:0]                   wbuf_slot;
+  logic [63:0]                  push_data;
+  logic [1:0]                   accessed;
+  logic [1:0]                   access_now;
+  logic                         head_macro;
 
   assign wbuf_push = word_done || pad_done;
-  assign push_word = pack_word;
   assign push_data = word_done ? {in_nibble, pack[59:0]} : pack;
-  assign wbuf_write = wbuf_valid[0] && !(read_issue && read_word[0] == wbuf_word[0][0]) &&
-                      !accessed[wbuf_word[0][0]] && !read_next[wbuf_word[0][0]];
+  assign head_macro = wbuf_word[0][0];
+  assign wbuf_write = wbuf_count != 3'd0 && !(read_issue && read_word[0] == head_macro) &&
+                      !accessed[head_macro] && !read_next[head_macro];
+  assign wbuf_slot = wbuf_count - {2'd0, wbuf_write};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wbuf_valid <= 2'b00;
+      wbuf_count <= 3'd0;
     end else if (flush) begin
-      wbuf_valid <= 2'b00;
+      wbuf_count <= 3'd0;
     end else begin
-      case ({wbuf_push, wbuf_write})
-        2'b10: wbuf_valid <= wbuf_valid[0] ? 2'b11 : 2'b01;
-        2'b01: wbuf_valid <= {1'b0, wbuf_valid[1]};
-        default: wbuf_valid <= wbuf_valid;
-      endcase
+      wbuf_count <= wbuf_count + {2'd0, wbuf_push} - {2'd0, wbuf_write};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wbuf_push && (wbuf_write ? !wbuf_valid[1] : !wbuf_valid[0])) begin
-      wbuf_word[0] <= push_word;
-      wbuf_data[0] <= push_data;
-    end else if (wbuf_write) begin
-      wbuf_word[0] <= wbuf_word[1];
-      wbuf_data[0] <= wbuf_data[1];
-    end
-    if (wbuf_push && (wbuf_write ? wbuf_valid[1] : wbuf_valid[0])) begin
-      wbuf_word[1] <= push_word;
-      wbuf_data[1] <= push_data;
+    for (int e = 0; e < WBUF_DEPTH; e++) begin
+      if (wbuf_push && wbuf_slot == 3'(e)) begin
+        wbuf_word[e] <= pack_word;
+        wbuf_data[e] <= push_data;
+      end else if (wbuf_write && e < WBUF_DEPTH - 1) begin
+        wbuf_word[e] <= wbuf_word[e + 1];
+        wbuf_data[e] <= wbuf_data[e + 1];
+      end
     end
   end
 
-  // a padded last word can follow a full word by two cycles; the buffer never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) wbuf_push |-> !wbuf_valid[1] || wbuf_write);
+  // the buffer never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) wbuf_push |-> wbuf_count < 3'(WBUF_DEPTH) || wbuf_write);
 
   // replay never reads a word that still waits in the buffer
-  assert property (@(posedge clk) disable iff (!rst_n) read_issue && wbuf_valid[0] |-> read_word != wbuf_word[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) read_issue && wbuf_valid[1] |-> read_word != wbuf_word[1]);
+  for (genvar e = 0; e < WBUF_DEPTH; e++) begin : g_pending
+    assert property (@(posedge clk) disable iff (!rst_n) read_issue && wbuf_count > 3'(e) |-> read_word != wbuf_word[e]);
+  end
 
   // macro pins
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      access_now[m] = (read_issue && read_word[0] == m[0]) || (wbuf_write && wbuf_word[0][0] == m[0]);
+      access_now[m] = (read_issue && read_word[0] == m[0]) || (wbuf_write && head_macro == m[0]);
       snap_cs[m] = access_now[m];
       snap_we[m] = !(read_issue && read_word[0] == m[0]);
       snap_addr[m] = (read_issue && read_word[0] == m[0]) ? read_word[10:1] : wbuf_word[0][10:1];

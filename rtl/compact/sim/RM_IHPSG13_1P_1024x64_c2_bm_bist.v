@@ -22,14 +22,21 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   reg [63:0] memory [0:1023];
   reg [63:0] word;
   reg        settling;
+  reg        accessed;
+  wire       spoiled;
+
+  // an access in the cycle after another stores or reads the word inverted, so that a netlist
+  // simulation without the capture unit's assertions still fails on it
+  assign spoiled = accessed === 1'b1;
 
   always @(posedge A_CLK) begin
     settling <= A_MEN && A_REN;
+    accessed <= A_MEN;
     if (A_MEN && A_WEN) begin
-      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
+      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | ((spoiled ? ~A_DIN : A_DIN) & A_BM);
     end
     if (A_MEN && A_REN) begin
-      word <= memory[A_ADDR];
+      word <= spoiled ? ~memory[A_ADDR] : memory[A_ADDR];
     end
   end
 
