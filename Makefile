@@ -8,6 +8,13 @@ include tools/pnr.mk
 LAYOUT_DIR ?= build/pnr
 NETLIST ?= $(SYNTH_NETLIST)
 SDC_FUNC ?= constraints/gbb_func.sdc
+# a derivative gives its own floorplan, settings sourced after the base's, the files that its
+# constraints source, its sign-off configuration and the period that fill and closing use
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+DERIVATIVE_SETTINGS ?=
+SDC_SOURCES ?=
+SIGNOFF_CONFIG ?= signoff/gbb.toml
+FILL_PERIOD ?= 7.637
 THREADS ?= 8
 PYTHON_EXE ?= python3
 PICTURE := doc/images/gbb_placed.png
@@ -22,6 +29,7 @@ endif
 export SDC_FUNC := $(abspath $(SDC_FUNC))
 export RESULTS := $(abspath $(LAYOUT_DIR))
 export THREADS
+export DERIVATIVE_SETTINGS := $(if $(DERIVATIVE_SETTINGS),$(abspath $(DERIVATIVE_SETTINGS)))
 
 # a stage reruns when the content of its inputs changes, not their dates
 content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
@@ -30,11 +38,11 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ 
 run_stage = start=$$(date +%s) && $(LAYOUT) $(1) 2>&1 | tee $(LAYOUT_DIR)/$(2).log && \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtime.txt
 
-FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl flow/floorplan.tcl
-PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl $(FLOORPLAN_SCRIPT) $(DERIVATIVE_SETTINGS)
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(DERIVATIVE_SETTINGS)
 PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc \
-  $(wildcard flow/scan_*.tcl)
-STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc
+  $(wildcard flow/scan_*.tcl) $(DERIVATIVE_SETTINGS) $(SDC_SOURCES)
+STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc $(DERIVATIVE_SETTINGS) $(SDC_SOURCES)
 
 .PHONY: floorplan pdn place congestion cts global-route route close fill gds pictures check-floorplan clean FORCE
 
@@ -60,7 +68,7 @@ $(LAYOUT_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
 	@$(call content_stamp,$(PLACE_INPUTS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
-	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+	$(call run_stage,$(FLOORPLAN_SCRIPT),1_floorplan)
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/pdn.inputs
 	$(call run_stage,flow/pdn.tcl,2_pdn)
@@ -82,19 +90,19 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_global_route.odb flow/route.tcl $(STA
 
 # sizing on the routed database against sign-off's own extraction of it
 $(LAYOUT_DIR)/7_close.odb: $(LAYOUT_DIR)/6_route.odb flow/close.tcl $(STAGE_INPUTS)
-	signoff run signoff/gbb.toml -D layout=$(LAYOUT_DIR) -D final_def=gbb_routed.def --only parasitics \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -D final_def=gbb_routed.def --only parasitics \
 	  --out $(LAYOUT_DIR)/route_parasitics
 	export CLOSE_SPEF_DIR=$(abspath $(LAYOUT_DIR))/route_parasitics/parasitics && $(call run_stage,flow/close.tcl,7_close)
 
 # metal fill as the last stage, kept clear of the nets near setup as sign-off's extraction of the
 # closed layout times them
 $(LAYOUT_DIR)/close_parasitics/parasitics/slow_1p08V_125C.spef: $(LAYOUT_DIR)/7_close.odb
-	signoff run signoff/gbb.toml -D layout=$(LAYOUT_DIR) -D final_def=gbb_routed.def --only parasitics \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -D final_def=gbb_routed.def --only parasitics \
 	  -j $(THREADS) --out $(LAYOUT_DIR)/close_parasitics
 
 $(LAYOUT_DIR)/8_fill.odb: $(LAYOUT_DIR)/7_close.odb $(LAYOUT_DIR)/close_parasitics/parasitics/slow_1p08V_125C.spef \
   flow/fill.tcl flow/fill_rules.json $(STAGE_INPUTS)
-	export FILL_PERIOD=7.637 FILL_SPEF=$(abspath $(LAYOUT_DIR))/close_parasitics/parasitics/slow_1p08V_125C.spef && \
+	export FILL_PERIOD=$(FILL_PERIOD) FILL_SPEF=$(abspath $(LAYOUT_DIR))/close_parasitics/parasitics/slow_1p08V_125C.spef && \
 	  $(call run_stage,flow/fill.tcl,8_fill)
 
 $(LAYOUT_DIR)/gbb.gds: $(LAYOUT_DIR)/8_fill.odb scripts/merge_gds.py scripts/activ_fill.py
@@ -144,3 +152,4 @@ include tools/eco.mk
 include mk/eco_fast.mk
 include mk/handoff.mk
 include mk/needs.mk
+include mk/compact.mk

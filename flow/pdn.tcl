@@ -28,7 +28,7 @@ add_pdn_stripe -grid metal5 -layer Metal5 -width $metal5_width -pitch $metal5_pi
 add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}
 
 # the macros' Metal4 supply pins join the Metal5 stripes that cross them
-define_pdn_grid -name macros -macro -cells [list $snap_macro $dump_macro] -halo 0
+define_pdn_grid -name macros -macro -cells $grid_macros -halo 0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 
 pdngen

@@ -12,6 +12,10 @@ set scan_swap $flow_dir/scan_swap.tcl
 if {[file exists $scan_swap]} {
   source $scan_swap
   global_connect
+  # a derivative's own steps on the scan flops
+  if {[info exists after_scan_swap]} {
+    source $after_scan_swap
+  }
 }
 
 # Timing-driven placement may buffer the net between the two stages of a synchronizer, which hides the

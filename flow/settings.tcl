@@ -24,6 +24,7 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set snap_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set dump_macro RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_lefs [list $platform_dir/lef/$snap_macro.lef $kit/sg13g2_sram/lef/$dump_macro.lef]
+set grid_macros [list $snap_macro $dump_macro]
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${snap_macro}_slow_1p08V_125C.lib \
@@ -116,3 +117,8 @@ set typ_libs [list \
 set fill_critical_slack 0.15
 set fill_keepout_same 1.5
 set fill_keepout_adjacent 1.0
+
+# a derivative's own settings
+if {[info exists ::env(DERIVATIVE_SETTINGS)] && $::env(DERIVATIVE_SETTINGS) ne ""} {
+  source $::env(DERIVATIVE_SETTINGS)
+}

@@ -1,11 +1,12 @@
 # landing checks: the bench and its mutants, the model, the flow through placement,
-# equivalence of the placed netlist, the early sign-off and the floorplan targets
+# equivalence of the placed netlist, the early sign-off and the floorplan targets, and the
+# derivative's placement, floorplan targets and early sign-off
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-model ci-flow ci-early
+.PHONY: ci ci-function ci-model ci-flow ci-early ci-compact
 
-ci: ci-function ci-model ci-flow ci-early
+ci: ci-function ci-model ci-flow ci-early ci-compact
 
 ci-function:
 	signoff run signoff/gbb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
@@ -20,3 +21,8 @@ ci-flow:
 
 ci-early: ci-flow
 	signoff run signoff/gbb.toml --early $(CI_DIR)/layout/3_place.def --out $(CI_DIR)/early
+
+ci-compact:
+	$(MAKE) compact-check-floorplan COMPACT_DIR=$(CI_DIR)/compact
+	signoff run signoff/gbb_compact.toml --early $(CI_DIR)/compact/3_place.def --out $(CI_DIR)/compact_early
+

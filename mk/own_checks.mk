@@ -9,6 +9,9 @@ OWN_PERIOD ?= 7.637
 OWN_BOUND ?= 7.41
 # the revision's sources and bench, for the reset simulation's RTL run and its testbench
 OWN_DESIGN ?= design.json
+# a derivative's own settings and functional constraints for the targets and the timing with fill
+OWN_TARGET_ARGS ?=
+OWN_FILL_ARGS ?=
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
@@ -27,11 +30,11 @@ own-checks:
 	$(call own_check,reset_sim,$(PYTHON_EXE) scripts/reset_sim.py --design $(OWN_DESIGN) --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --work $(OWN_CHECKS_DIR)/reset --simulator $(OWN_SIMULATOR)) && \
 	$(call own_check,targets,$(PYTHON_EXE) scripts/check_targets.py --layout $(LAYOUT_DIR)/gbb_routed.def \
-	  --spef $(OWN_SPEF) --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS)) && \
+	  --spef $(OWN_SPEF) --work $(OWN_CHECKS_DIR)/targets --threads $(OWN_THREADS) $(OWN_TARGET_ARGS)) && \
 	$(call own_check,fill_timing,$(PYTHON_EXE) scripts/fill_timing.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --parasitics $(OWN_PARASITICS) --router-unfilled $(LAYOUT_DIR)/8_unfilled.spef \
 	  --router-filled $(LAYOUT_DIR)/8_fill.spef --period $(OWN_PERIOD) --crossing-bound $(OWN_BOUND) --sta sta \
-	  --work $(OWN_CHECKS_DIR)/fill_timing --threads $(OWN_THREADS)) && \
+	  --work $(OWN_CHECKS_DIR)/fill_timing --threads $(OWN_THREADS) $(OWN_FILL_ARGS)) && \
 	$(call own_check,density,{ rm -rf $(OWN_CHECKS_DIR)/density && mkdir -p $(OWN_CHECKS_DIR)/density && \
 	  $(PYTHON_EXE) $(DENSITY_DECK) --path=$(abspath $(LAYOUT_DIR))/gbb.gds --topcell=gbb --density_only \
 	  --density_thr=$(OWN_THREADS) --run_dir=$(abspath $(OWN_CHECKS_DIR))/density > $(OWN_CHECKS_DIR)/density/run.log 2>&1; \

@@ -134,8 +134,9 @@ def check_floorplan(check, layout, settings, core_box):
     check.expect(abs(width / height - 1.5) < 0.01, f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
 
 
-def check_macros(check, layout, settings, core_box):
-    names = [f"snap_ram{i}" for i in range(8)] + ["state_ram0", "state_ram1"] + [f"dump_ram{i}" for i in range(3)]
+def check_macros(check, layout, settings, core_box, variant):
+    pairs = 4 if variant == "base" else 1
+    names = [f"snap_ram{i}" for i in range(2 * pairs)] + ["state_ram0", "state_ram1"] + [f"dump_ram{i}" for i in range(3)]
     for name in names:
         check.expect(layout.macros.get(name) is not None, f"{name} is placed")
     if any(layout.macros.get(name) is None for name in names):
@@ -162,14 +163,19 @@ def check_macros(check, layout, settings, core_box):
         return (low["box"][0], low["box"][3], low["box"][2], high["box"][1])
 
     channels = []
-    for pair in range(4):
+    for pair in range(pairs):
         channels.append(facing(f"snap_ram{2 * pair}", f"snap_ram{2 * pair + 1}", float(settings["snap_channel"])))
     channels.append(facing("state_ram1", "state_ram0", float(settings["state_channel"])))
     channels.append(facing("dump_ram2", "dump_ram1", float(settings["dump_channel"])))
 
-    west = [layout.macros[f"snap_ram{i}"]["box"] for i in range(8)]
+    west = [layout.macros[f"snap_ram{i}"]["box"] for i in range(2 * pairs)]
     check.expect(all(abs(box[0] - core_box[0]) <= TOLERANCE_UM for box in west),
                  "snapshot column against the west edge of the core")
+    if variant == "compact":
+        middle = (west[0][1] + west[1][3]) / 2.0
+        centre = (core_box[1] + core_box[3]) / 2.0
+        check.expect(abs(middle - centre) <= float(settings["row_height"]),
+                     f"snapshot pair centred at y {middle:.2f} um, core centre {centre:.2f} um")
     state = layout.macros["state_ram0"]["box"]
     check.expect(abs(state[3] - core_box[3]) <= TOLERANCE_UM, "state pair at the north edge of the core")
     dump0 = layout.macros["dump_ram0"]
@@ -252,12 +258,29 @@ def check_chains(check, path):
     check.expect(len(flops) == len(set(flops)), f"{len(flops)} flops, each in one chain")
 
 
+def check_read_registers(check, path, channel, pair):
+    with open(path) as handle:
+        text = handle.read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(
+        r"^\s*- u_capture\.read_reg\S* \S+ .*?PLACED \( (-?\d+) (-?\d+) \)", text, re.M | re.S)]
+    check.expect(len(places) == 128, f"{len(places)} read register bits placed, 128 planned")
+    x0, y0, x1, y1 = channel
+    low, high = pair
+    inside = sum(1 for x, y in places if x0 <= x <= x1 and y0 <= y <= y1)
+    mouth = sum(1 for x, y in places if x1 < x <= x1 + 200.0 and low <= y <= high)
+    check.expect(inside + mouth == len(places),
+                 f"read registers in the snapshot channel ({inside}) or within 200 um of its mouth beside the "
+                 f"pair ({mouth}) of {len(places)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
     parser.add_argument("--chains", required=True, help="scan chain report of the stitch step")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="flow settings, later files overriding earlier ones")
+    parser.add_argument("--variant", choices=["base", "compact"], default="base")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     args = parser.parse_args()
 
@@ -265,9 +288,12 @@ def main():
     sizes = read_lef_sizes([
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
     ])
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     check = Check()
 
     floorplan = Layout(args.floorplan, sizes)
@@ -277,7 +303,10 @@ def main():
                 floorplan.die[2] - margin_x, floorplan.die[3] - margin_y)
     check.expect(placed.die == floorplan.die, "placed die equals the floorplan's")
     check_floorplan(check, floorplan, settings, core_box)
-    check_macros(check, placed, settings, core_box)
+    check_macros(check, placed, settings, core_box, args.variant)
+    if args.variant == "compact" and placed.macros.get("snap_ram0") and placed.macros.get("snap_ram1"):
+        low, high = placed.macros["snap_ram0"]["box"], placed.macros["snap_ram1"]["box"]
+        check_read_registers(check, args.placed, (low[0], low[3], low[2], high[1]), (low[1], high[3]))
     check_pins(check, placed)
     check_layers(check, placed, settings, args.pdn)
     check_chains(check, args.chains)

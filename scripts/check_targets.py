@@ -203,7 +203,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "gbb_func.sdc"))
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--settings", action="append", help="flow settings, later files overriding earlier ones")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1200)
@@ -213,15 +213,19 @@ def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+            os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")]
-    absent = [path for path in [args.layout, args.spef, args.sdc, args.settings] + lefs if not os.path.isfile(path)]
+    args.settings = args.settings or [os.path.join(ROOT, "flow", "settings.tcl")]
+    absent = [path for path in [args.layout, args.spef, args.sdc] + args.settings + lefs if not os.path.isfile(path)]
     if absent:
         for path in absent:
             check.expect(False, f"input {path} exists")
         print(f"{len(check)} failures")
         return 1
     os.makedirs(args.work, exist_ok=True)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes = read_lef_sizes(lefs)
 
     start = time.monotonic()
@@ -278,7 +282,8 @@ def main():
 
     # routing use of the pin channels
     macros = layout["macros"]
-    pairs = [(f"snapshot channel {p}", f"snap_ram{2 * p}", f"snap_ram{2 * p + 1}") for p in range(4)]
+    snapshot_pairs = len([name for name in macros if name.startswith("snap_ram")]) // 2
+    pairs = [(f"snapshot channel {p}", f"snap_ram{2 * p}", f"snap_ram{2 * p + 1}") for p in range(snapshot_pairs)]
     pairs += [("state channel", "state_ram1", "state_ram0"), ("dump channel", "dump_ram2", "dump_ram1")]
     regions = []
     for label, lower, upper in pairs:

@@ -86,7 +86,8 @@ def run_session(args, mode, corner, label, spef):
     work = os.path.abspath(args.work)
     environment = dict(os.environ, CORNER=corner, RESULTS=work, TIMING_NETLIST=os.path.abspath(args.netlist),
                        SPEF=spef, ENDPOINTS=os.path.join(work, f"{mode}_{corner}_{label}.endpoints"),
-                       SDC=os.path.join(ROOT, "constraints", f"gbb_{mode}.sdc"), CORE_PERIOD=args.period,
+                       SDC=os.path.join(ROOT, args.func_sdc if mode == "func" else f"constraints/gbb_{mode}.sdc"),
+                       CORE_PERIOD=args.period,
                        CROSSING_BOUND=args.crossing_bound)
     log = os.path.join(work, f"{mode}_{corner}_{label}.log")
     with open(log, "w") as handle:
@@ -114,6 +115,7 @@ def main():
     parser.add_argument("--router-unfilled", required=True, help="the router's SPEF of the layout before fill")
     parser.add_argument("--router-filled", required=True, help="the router's SPEF of the same layout with fill")
     parser.add_argument("--period", required=True)
+    parser.add_argument("--func-sdc", default="constraints/gbb_func.sdc", help="the revision's functional constraints")
     parser.add_argument("--crossing-bound", required=True)
     parser.add_argument("--sta", required=True)
     parser.add_argument("--work", required=True)

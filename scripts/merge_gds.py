@@ -45,6 +45,14 @@ def main():
     macros = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
     lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
             os.path.join(platform, "lef", macros[0] + ".lef"), os.path.join(kit, "sg13g2_sram", "lef", macros[1] + ".lef")]
+    # a derivative's other macros, as its DEF names them
+    with open(args.def_file) as handle:
+        used = sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+)", handle.read(), re.M)))
+    for name in used:
+        if name not in macros:
+            macros.append(name)
+            lef = os.path.join(platform, "lef", name + ".lef")
+            lefs.append(lef if os.path.exists(lef) else os.path.join(kit, "sg13g2_sram", "lef", name + ".lef"))
     gds_files = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
     gds_files += [os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in macros]
 
@@ -98,6 +106,7 @@ def main():
 
     empty = [layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()
              and not layout.cell(index).name.startswith("RM_IHPSG13_")]
+    empty += [name for name in used if layout.cell(name) is None or layout.cell(name).is_empty()]
     if empty:
         faults.append(f"cells without a layout: {sorted(set(empty))[:10]}")
 

@@ -16,6 +16,7 @@ def kit_models():
         os.path.join(cells, "sg13g2_stdcell.v"),
         os.path.join(memories, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
         os.path.join(memories, "RM_IHPSG13_1P_256x64_c2_bm_bist.v"),
+        os.path.join(memories, "RM_IHPSG13_1P_1024x64_c2_bm_bist.v"),
         os.path.join(memories, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
         os.path.join(memories, "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
     ]
