@@ -306,8 +306,8 @@ ID
      - STEPPING
      - RO
      - 0x01 or 0x02
-     - 0x01 in ``gbb``, ``gbb_eco``, ``gbb_fast`` and ``gbb_fix``, 0x02 in
-       ``gbb_metal``
+     - 0x01 in ``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix`` and
+       ``gbb_compact``, 0x02 in ``gbb_metal``
    * - 7:0
      - LANES
      - RO
@@ -986,3 +986,18 @@ before capture stops, or sooner than the next record would.
        port reset ends
      - takes effect and reads back, since both sides leave reset before the
        request is seen in the core
+
+Derivative ``gbb_compact``
+--------------------------
+
+``gbb_compact`` has the ports, port budgets, register map, reset values and ID
+(0x6BB0_0104) of ``gbb_eco`` and runs at 135.04 MHz with SAMPLE_CYCLES at 33.
+Firmware cannot tell the two apart by a register, and needs no change. Inside,
+a snapshot read takes two cycles, so replayed samples reach the lanes one core
+cycle later than in ``gbb_eco``, and each segment's dump records are written
+one cycle later. No port sees another cycle count: the register port's
+handshake, the gap link, ``irq``, ``epoch`` and the replay throughput
+(``bench_ms_cycles``) are unchanged, and the locked testbench passes on the
+derivative as it stands. The pins stay on their edges, at positions that follow
+the derivative's own outline.
+

@@ -1346,8 +1346,8 @@ Derivative memories
      - as in ``gbb``
      - 702.83 × 136.97 um
 
-The macros take 2 × 263,946 + 2 × 93,181 + 3 × 96,267 = 1,003,055 um², against
-1,220,611 um² in ``gbb``.
+The macros take 1,003,053 um² (from their LEF sizes), against 1,220,611 um² in
+``gbb``.
 
 Ring word w (0 to 2,047) is row w >> 1 (bits 10:1 of w) of ``snap_ram``\ (w mod
 2). Samples and quarters sit in a word as in ``gbb`` (*Ring addressing*), and the
@@ -1403,50 +1403,47 @@ Segment and group starts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside a segment, consecutive reads go to different macros. Only the first
-quarter of a segment, which is read whatever its position in the word, can meet
-a read of the same macro in the cycle before. The sequencer starts a segment
-(``seg_go``) in the cycle in which the previous one passes its last quarter, and
-the capture unit compares the new segment's first word with the word read in
-that cycle:
-
-- the same word: the segment takes it from the read register and does not read
-  it again. A segment of 1,023 quarters ends inside a word unless its end is a
-  multiple of four: segments 3 and 7 of a window, counted from 0, start in the
-  quarter after one that began a word (quarters 3,069 and 7,161 from the window
-  start), so they start in the word read in the cycle before.
-- another word of the same macro: the segment starts one cycle later, with its
-  read, and ``seg_ready`` stays low in the cycle between. This happens only at
-  a group switch or at the start of another window whose first word has the
-  same macro as the word read last; it costs one cycle.
-- otherwise the segment reads its first word in its first cycle.
-
-Only a word read in the cycle before is taken from the register. A word read
-earlier is read again, which the access rule allows (two cycles apart); a
-register whose macro was not read for longer may hold a word that capture has
-since written again after the ring wrapped.
+quarter of a segment, which is read whatever its position in the word, can
+access a macro out of that rhythm. The sequencer starts the next segment of a
+window (``seg_go``) at the earliest in the cycle in which the running one passes
+its last quarter, and then the new segment starts inside the word of that last
+quarter unless its start is a multiple of four. Such a segment takes the word
+from its read register and does not read it again. Segments 1, 2, 3, 5, 6 and 7
+of a window, counted from 0, start so when the sequencer does not pause between
+them. Reading the word again would access its macro in the cycle after its read
+(segments 3 and 7, whose previous segment's last quarter begins the word) or
+block the macro's writes for six cycles (segments 1, 2, 5 and 6). The word is
+part of a window that is still being replayed, so capture cannot have written it
+again. A segment that starts after a pause, or the first segment of a group or
+window, reads its first word in its first cycle. The sequencer starts a group or
+a window only from its idle state, more than fifteen cycles after the last read,
+so that read never follows an access of its macro.
 
 Write buffer
 ~~~~~~~~~~~~
 
 A full word, or the last word of a window padded with zero nibbles, enters a
-write buffer two words deep. With ``fe_valid`` in consecutive cycles a window of
-16n + 1 samples completes a word at t and the padded word at t + 2, so two
-words can wait together. The oldest word writes macro m in cycle t only if
+write buffer four words deep. The oldest word writes macro m in cycle t only if
 
 - replay does not read macro m in t,
 - macro m was not accessed, read or written, in t − 1, and
 - replay will not read macro m in t + 1, which the replay counter knows a cycle
-  ahead: the next quarter of a running segment that begins a word, a segment
-  that the sequencer starts in t (its first word's macro, whether or not it
-  will be read), or a segment that waits a cycle to start.
+  ahead: the next quarter of a running segment that begins a word, or the first
+  word of a segment that the sequencer starts in t.
 
-Each macro is then free for a write in five cycles of every eight of steady
-replay (the read, the cycle before and the cycle after are not), one write
-blocks the same macro in the next cycle, and consecutive words alternate
-macros. A word arrives at most once in sixteen cycles apart from the padded
-word, so the buffer drains well before a third word could arrive. An assertion
-checks in every simulation that a word is never pushed into a full buffer, and
-that replay never reads a word that still waits in it.
+So each read blocks its macro's writes for three cycles (the one before, its own
+and the one after), and in steady replay each macro is read once in eight
+cycles. Consecutive words alternate macros, and one write blocks its macro in
+the next cycle only. Words arrive faster than one in sixteen cycles only at
+window ends: with ``fe_valid`` in consecutive cycles, a window of 16n + 1
+samples completes a word at t and the padded word at t + 2, and a window of one
+sample after one sample outside a window pushes its padded word two cycles
+later again. The descriptor queue holds at most two windows besides the one
+being replayed, so such a burst holds at most three words, while the oldest word
+waits at most three cycles and the next at most four. Four words cover the
+burst with one to spare. An assertion checks in every simulation that a word is
+never pushed into a full buffer, and that replay never reads a word that still
+waits in it.
 
 Access rule and its checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1466,10 +1463,16 @@ derivative's simulation view of the macro
 model in the sign-off configuration) gives an unknown word from the edge that
 takes a read until the edge that ends the next cycle. The bench's simulator
 has two states, so the unknown word is the read word inverted, which differs from
-it in every bit. The planted faults in ``tests/faults/compact/`` (an early load,
-with and without its assertion; a write in the cycle after an access; a write in
-the cycle before a read; a re-read of the word at a segment start) each must
-fail the bench.
+it in every bit. The view also stores or reads a word inverted when the macro is
+accessed in the cycle after another access, so that a netlist simulation, which
+has no assertions, fails on a broken access rule as well. The planted faults in
+``tests/faults/compact/`` (an early load, with and without its assertion; a
+write in the cycle after an access; a write in the cycle before a read; a
+re-read of the word at a segment start) each must fail the locked testbench, and
+a one-word write buffer must fail the directed testbench
+``tests/compact/gbb_compact_tb.sv``, which captures windows of 16n + 1 samples
+at every cycle offset against a running replay, and group switches and segment
+restarts with capture writes pending.
 
 Timing exception
 ~~~~~~~~~~~~~~~~
@@ -1487,3 +1490,56 @@ the query finds other macros, another register or a number of bits other than
 128. ``shift`` has no exception. In scan capture the read registers load from
 the macros' outputs in one cycle if a pattern sets their enables: test patterns
 treat the macros' outputs as unknown, so that no pattern judges such a load.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule: cells and macros of the synthesized
+netlist at 56% of the core, a 3:2 core rounded up to the row (3.78 um) and
+site (0.48 um) grid, and the base's core margins of 10.08 um and 11.34 um. The
+trial synthesis of the first RTL gave 47,668 cells and 708,166 um² of
+standard cells, for a core of 2,141.28 × 1,428.84 um. The review's changes
+(*Design review*, derivative rows) added two write-buffer words and took
+the start delay out, and the frozen netlist holds 48,340 cells and
+720,818 um² of standard cells. With the macros' 1,003,053 um² that is
+1,723,872 um², so the core is 3,078,342 um², 2,148.84 × 1,432.56 um as a 3:2
+rectangle and 2,148.96 × 1,432.62 um on the grid. The die is 2,169.12 ×
+1,455.30 um, 3,156,720 um², which is 10.9% less than the base's 3,542,966 um².
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Contents, north to south
+   * - West
+     - standard cells, then ``snap_ram1`` (R0) above ``snap_ram0`` (MX) with
+       their 100 um pin channel opening east, centred in height, then standard
+       cells. The read registers sit in the channel or at its mouth, and the
+       bank and quarter mux and the capture logic at the mouth. The sample pins
+       enter the west edge in the 55 um below the pair.
+   * - Centre
+     - the lanes and the sequencer, around the channel mouth
+   * - East
+     - as in ``gbb``: ``state_ram0`` (R0) above ``state_ram1`` (MX) at the
+       north edge, the register port and result buffer logic beside the east
+       pins, ``dump_ram0`` (MX), and ``dump_ram1`` (R0) above ``dump_ram2``
+       (MX) at the south
+
+The pair is 2 × 336.46 + 100 = 772.92 um high, which leaves about 330 um of
+rows above and below it. The east column holds 828.47 um of macros and leaves
+604 um for the register port, result buffer and extrapolator, and the centre
+band between the two 784.48 um columns and their 10 um halos is about 560 um
+wide. The channel's mouth is kept free of cells for 200 um, as in the base,
+and the router sees every track (*Pin channels*). The placer puts the read
+registers itself: a fence that held them in the channel west of the mouth made
+the mouth overflow at global routing (run record *Derivative with two snapshot
+macros*). The bank select and the quarter mux form one stage of logic after
+the read registers, which the placer puts at the mouth, so the channel can
+carry up to 128 read-register or macro outputs out, against the plan's 64,
+besides the 64 write bits, two addresses and the selects. It routes with no
+overflow. Pin edges, layers, the power grid, the
+halos, the eight scan chains and clock gating are the base's.

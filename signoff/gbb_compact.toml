@@ -1,5 +1,5 @@
 name = "gbb_compact"
-include = ["signoff/gbb_compact.limits.toml"]
+include = ["signoff/gbb_compact.limits.toml", "signoff/gbb_compact_power.toml"]
 design = "design_compact.json"
 
 [vars]
@@ -38,6 +38,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# directed tests of the derivative's capture writes against replay (write buffer, segment and group starts);
+# sign-off runs them under coverage and mutants
+[[extra_bench]]
+top = "gbb_compact_tb"
+files = ["tb/gbb_model_pkg.sv", "tests/compact/gbb_compact_tb.sv"]
+plusargs = ["+test=end_short +sample_cycles=33", "+test=end_long +sample_cycles=33", "+test=switch_even +sample_cycles=33", "+test=switch_odd +sample_cycles=33", "+test=segment7 +sample_cycles=33", "+test=restart +sample_cycles=33"]
+
 # planted faults of the two-cycle snapshot read; each must fail the bench (Design review, derivative rows)
 [[fault]]
 patch = "tests/faults/compact/early_load.patch"
@@ -58,3 +65,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/compact/reread_segment_start.patch"
 fails = "bench"
+
+# the directed testbench runs under coverage and mutants alone
+[[fault]]
+patch = "tests/faults/compact/one_word_buffer.patch"
+fails = "coverage"
