@@ -7,7 +7,7 @@ COMPACT_MAKE = $(MAKE) DESIGN_JSON=design_compact.json SYNTH_DIR=$(COMPACT_DIR)/
   SIGNOFF_CONFIG=signoff/gbb_compact.toml FILL_PERIOD=7.41
 
 .PHONY: compact-synth compact-place compact-global-route compact compact-check-floorplan compact-signoff \
-  compact-power-sources own-checks-compact
+  compact-power-sources own-checks-compact compact-directed
 
 compact-synth:
 	$(COMPACT_MAKE) synth
@@ -57,3 +57,7 @@ $(COMPACT_ROUTED_PICTURE): $(COMPACT_DIR)/7_close.odb flow/picture.tcl scripts/p
 	  LAYOUT=$(abspath $(COMPACT_DIR))/gbb_routed.def IMAGE=$(abspath $(COMPACT_DIR))/routed.ppm WIRES=1 IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(COMPACT_DIR)/routed_picture.log
 	$(PALETTE) --colours 32 $(COMPACT_DIR)/routed.ppm $@
+
+# the directed testbench of the derivative in the project's simulator
+compact-directed:
+	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_compact.toml --work $(COMPACT_DIR)/directed

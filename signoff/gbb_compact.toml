@@ -38,6 +38,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# crossings between core_clk and port_clk, and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+modes = ["func"]
+reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.xfer_addr", "u_port.xfer_wdata", "u_port.xfer_we"]
+reason = "held stable by the port side from the request until the acknowledge returns; the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_port.reg_rdata"]
+reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
+
 # directed tests of the derivative's capture writes against replay (write buffer, segment and group starts);
 # sign-off runs them under coverage and mutants
 [[extra_bench]]
@@ -66,7 +97,9 @@ fails = "bench"
 patch = "tests/faults/compact/reread_segment_start.patch"
 fails = "bench"
 
-# the directed testbench runs under coverage and mutants alone
+# sign-off runs the directed testbench only under coverage and mutants, where a failing run is an error
+# rather than a failed item, so this fault is judged by the project's own run of it
 [[fault]]
 patch = "tests/faults/compact/one_word_buffer.patch"
-fails = "coverage"
+command = "make compact-directed"
+says = "directed run"
