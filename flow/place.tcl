@@ -24,6 +24,9 @@ set synchronizer_nets [get_nets *.meta]
 set_dont_touch $synchronizer_nets
 global_placement -timing_driven -density $place_density
 unset_dont_touch $synchronizer_nets
+if {[info exists after_global_place]} {
+  source $after_global_place
+}
 
 set scan_stitch $flow_dir/scan_stitch.tcl
 if {[file exists $scan_stitch]} {

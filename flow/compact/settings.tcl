@@ -27,6 +27,7 @@ set repair_period [env_or REPAIR_PERIOD 7.41]
 set close_period [env_or CLOSE_PERIOD 7.41]
 
 # placement
-# The constraints are read again after the scan swap. A fence that held the read registers in the
-# snapshot channel overflowed its mouth at global route (run record), so the placer puts them.
+# The constraints are read again after the scan swap, and read registers that the placer leaves away
+# from the snapshot channel are moved to its mouth after global placement.
 set after_scan_swap $flow_dir/compact/after_swap.tcl
+set after_global_place $flow_dir/compact/read_registers.tcl
