@@ -332,3 +332,150 @@ patched testbench of that revision, and all of them pass in run fix-1
 (*Functional ECO of the register block*). Row 20 met a second limit in
 layout: the far leaves that had room broke the clock slew limit, so the
 leaf buffers were added.
+
+Derivative ``gbb_compact``
+--------------------------
+
+The plan of the derivative (*Specification*, Derivative ``gbb_compact``) was
+reviewed twice. The first reading, before design work, found the five faults
+in rows D1 to D5, which the plan fixed. A second reading, apart from the
+derivative's design, worked the replay sequence across a window end, segment
+restarts and group switches with capture writes pending, scan capture and the
+exception, the reload rule, the outline and channel geometry, and the macros'
+input timing through the requirements, the plan, the new sections and the
+RTL, partly in simulations of the capture unit alone. It found rows 30 to 37.
+Row 38 was found while the directed testbench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A segment of 1,023 quarters can end on the first quarter of a word and
+       the next start in the same word in the next cycle, so the macro would be
+       read in consecutive cycles (segments 3 and 7 of every window over 3 ms).
+     - high
+     - The segment takes the word from its read register. After row 31 this
+       holds for every segment that continues the previous one in the same
+       word.
+     - access assertion in every run; planted re-read
+       (``reread_segment_start``) fails the bench
+   * - D2
+     - A read register loaded one period after the address takes data that
+       arrives 7.64 to 7.78 ns (derated) after that edge, and a zero-delay model
+       and a multicycle exception would both hide it.
+     - high
+     - Cycle table with the load at the end of c + 2, enabled by the read
+       request delayed by two flops; the macro's simulation view gives an
+       unknown word through c + 1; the exception matches exactly the two macros
+       and their 128 register bits.
+     - planted early load, with and without its assertion
+       (``early_load``, ``early_load_data``), fails the bench; the query stops
+       the constraints on anything else
+   * - D3
+     - A one-word write buffer overflows with ``fe_valid`` in consecutive
+       cycles, where a window of 16n + 1 samples pushes two words two cycles
+       apart while replay reads their macro.
+     - medium
+     - A deeper buffer (four words after row 31), its bound restated.
+     - directed runs ``end_short`` and ``end_long`` (windows of 16n + 1 samples
+       at 16 offsets); buffer assertion; planted one-word buffer fails the
+       directed testbench
+   * - D4
+     - One 60 um channel cannot carry the pair's nets.
+     - medium
+     - The base's 100 um channel.
+     - global routing of run compact-1 (no overflowing edge); floorplan check
+       holds the channel at 100.00 um
+   * - D5
+     - A write in the cycle before a read may spoil the read, and neither
+       timing nor the kit's model shows it.
+     - medium
+     - No macro is accessed in the cycle after any access; the buffer skips
+       the cycle before a read of its macro.
+     - access assertion in every run; planted ``write_before_read`` and
+       ``write_after_read`` fail the bench
+   * - 30
+     - The exception's query used a command that neither the router nor the
+       sign-off timer has, so the constraints stopped there, and synthesis
+       dropped the exception with warnings.
+     - high
+     - The query takes the end points of the macros' outputs with a command
+       that both tools have; synthesis reads the base's functional
+       constraints, as for the base.
+     - every layout stage reads the constraints and stops on a failed query;
+       sign-off's ``exceptions`` and ``sdc`` in run compact-1
+   * - 31
+     - With a window of 8,184 samples replaying, a window of 33 samples and
+       one of 1 sample at spacing 1 push three words within five cycles while
+       segment 1 reads word 255 again three cycles after its first read, which
+       blocks macro 1 for six cycles. The two-word buffer overflows and the
+       padded word is lost (shown in a simulation of the capture unit).
+     - medium
+     - No word is read again at a continuing segment start, so a read blocks
+       its macro for three cycles; the buffer is four words deep and its
+       bound is restated.
+     - the reviewer's case and a sweep of 66,408 capture-unit runs (windows of
+       1, 17, 33 and 49 samples at every cycle of two replays), none failing;
+       buffer assertion in every run
+   * - 32
+     - A CAPTURE_STOP in a cycle that carries a window sample counts the
+       sample but does not store it, so it replays as stale ring content.
+       The base's capture unit has the same code, and *Specification* does not
+       say on which side of the stop that sample falls.
+     - medium
+     - Not fixed: the base's RTL is frozen and the derivative keeps its
+       function. Open for every revision.
+     - none yet
+   * - 33
+     - The one-cycle start delay for a segment in another word of the macro
+       read in the cycle before can never occur, since the sequencer starts
+       groups and windows only from its idle state.
+     - low
+     - The delay is removed; *Specification* says why the case does not arise.
+     - access assertion in every run
+   * - 34
+     - The write decision depends on the sequencer's start in the same cycle,
+       a path of about 22 cells from the result buffer to the macros' enables
+       across the die.
+     - low
+     - None. In run compact-1 the worst path to an enable, from
+       ``u_result.reserve_pointer[1]`` to ``snap_ram1`` A_MEN, has 1.74 ns to
+       spare (router's extraction, slow corner); the start can be registered
+       if a later layout needs it.
+     - sign-off ``slack`` of each run
+   * - 35
+     - The macro's simulation view did not check the access rule, and a netlist
+       simulation has no assertions, so the gate-level runs could not see a
+       broken access rule.
+     - low
+     - The view stores or reads a word inverted when the macro is accessed in
+       the cycle after another access.
+     - sign-off ``gatesim`` on both netlists (the planted faults are run on the
+       RTL only)
+   * - 36
+     - *Specification*, Ring addressing, says the next window after a flush
+       starts at word 0, but the capture unit does not clear its head word on
+       a flush, in the base as in the derivative.
+     - low
+     - Not fixed, as row 32; the word a window starts at is not seen at the
+       ports.
+     - none
+   * - 37
+     - The derivative had no floorplan section, no rule for the mouth of its
+       channel, and a macro area from rounded figures.
+     - low
+     - *Specification*, Derivative outline and Derivative floorplan.
+     - floorplan check in CI
+   * - 38
+     - The text said that segments 3 and 7 always start in the word read in the
+       cycle before, which fails when the sequencer pauses before a short last
+       segment.
+     - low
+     - Restated with row 31's rule.
+     - directed run ``segment7``

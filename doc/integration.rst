@@ -68,6 +68,16 @@ layer comparison. A new register bit uses a spare flop, whose clock pin moves
 from its tie net to the nearest leaf of ``core_clk`` with room, and whose scan
 pins join a chain.
 
+``gbb_compact`` is a derivative with the ECO revision's function, ports,
+registers, ID and clock (135.04 MHz, 33 cycles a sample), but its own layout:
+two 1P 1024x64 snapshot macros in place of eight 256x64, a smaller outline
+(2,169.12 × 1,455.30 um, 3,156,720 um², against 2,297.28 × 1,542.24 um) and
+so other pin positions on the same edges, its own power grid points and its own
+scan chains. Firmware cannot tell it from the ECO revision and needs no
+change. Replayed samples reach the lanes one cycle later inside the block,
+which no port shows (*Interface*, Derivative ``gbb_compact``). Its views are
+its own. It is not signed off yet, and it is not part of release 1.4.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 18 16 22 28
@@ -546,7 +556,9 @@ Repository
    * - Folder
      - Contents
    * - ``rtl/``
-     - SystemVerilog RTL, one module per file
+     - SystemVerilog RTL, one module per file; the derivative's top, capture
+       unit and macro wrapper in ``rtl/compact/``, with the simulation view of
+       its snapshot macro in ``rtl/compact/sim/``
    * - ``tb/``
      - the self-checking top-level testbench and its reference model
    * - ``model/``
@@ -556,7 +568,8 @@ Repository
      - SDC for the modes ``func`` and ``shift``
    * - ``flow/``
      - floorplan, power grid, placement, scan, clock tree, routing, closing,
-       fill (with its rules, ``fill_rules.json``) and hand-off stages
+       fill (with its rules, ``fill_rules.json``) and hand-off stages; the
+       derivative's floorplan, settings and placement steps in ``flow/compact/``
    * - ``eco/``
      - the ECO round scripts of the ECO revision (``round_N.tcl``) and of the
        speed grade (``fast_round_N.tcl``); for ``gbb_fix`` the patches of RTL,
@@ -571,8 +584,11 @@ Repository
        mapping, held-wire DEF and splice, and GDS layer comparison of
        ``gbb_metal``
    * - ``signoff/``
-     - sign-off configurations of the five revisions, the locked limits and
-       the open items
+     - sign-off configurations of the five revisions and of the derivative,
+       the locked limits and the open items
+   * - ``tests/``
+     - the derivative's directed testbench (``compact/``), its planted faults
+       (``faults/compact/``) and the model's test vectors
    * - ``doc/``
      - *Specification*, *Interface*, *Integration*, *Design review* and
        *Protocol models*
@@ -583,5 +599,5 @@ Repository
        tools, with their versions, the steps each runs and the build notes for a
        new machine
    * - ``mk/``
-     - the make includes of CI, sign-off, the ECO rounds, hand-off, own checks
-       and the needs check
+     - the make includes of CI, sign-off, the ECO rounds, the derivative,
+       hand-off, own checks and the needs check

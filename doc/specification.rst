@@ -1535,11 +1535,27 @@ rows above and below it. The east column holds 828.47 um of macros and leaves
 band between the two 784.48 um columns and their 10 um halos is about 560 um
 wide. The channel's mouth is kept free of cells for 200 um, as in the base,
 and the router sees every track (*Pin channels*). The placer puts the read
-registers itself: a fence that held them in the channel west of the mouth made
-the mouth overflow at global routing (run record *Derivative with two snapshot
-macros*). The bank select and the quarter mux form one stage of logic after
+registers itself, in the channel or in a band east of its mouth, 100 um above
+and below the channel's height. A step after global placement moves any that
+it leaves elsewhere into that band (4 of 128 in run compact-2). A fence that
+held them in the channel made the mouth overflow at global routing (run record
+*Derivative with two snapshot macros*). The bank select and the quarter mux form one stage of logic after
 the read registers, which the placer puts at the mouth, so the channel can
 carry up to 128 read-register or macro outputs out, against the plan's 64,
 besides the 64 write bits, two addresses and the selects. It routes with no
 overflow. Pin edges, layers, the power grid, the
 halos, the eight scan chains and clock gating are the base's.
+
+Derivative RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 6e9195d, after the first full pass
+asked for no further change (run record *Derivative with two snapshot
+macros*). Its synthesized netlist at 7.41 ns holds 48,340 cells: 46,516 logic
+cells, 1,807 buffers, 10 ties, 6,670 registers, 8 clock gates and the 7
+macros. The standard cells take 720,818 um² and the macros 1,003,053 um². The
+core is 2,148.96 × 1,432.62 um and the die 2,169.12 × 1,455.30 um, or
+3,156,720 um². The core size is set in ``flow/compact/settings.tcl`` from here
+on, and the floorplan stops if a netlist fills it by more than a point above or
+below 56%. A later change to ``rtl/compact/`` needs a reason from a report, a
+review or a failing test.
