@@ -300,6 +300,42 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 to 0.94 mm2 (62%)
+   * - compact-0
+     - ``gbb_compact``, first RTL, 74b084b
+     - placed; routed and closed
+     - (-0.586) with the exception dropped; (+0.422) read again; (+0.229) closed
+     - -7.65; 0
+     - +0.075
+     - 0
+     - 0
+     -
+   * - compact-fence
+     - ``gbb_compact``, first RTL
+     - global route, read registers fenced
+     -
+     -
+     -
+     - 3,182; stopped at 4,469 and 3,319
+     -
+     -
+   * - compact-1
+     - ``gbb_compact``, frozen RTL, 6e9195d
+     - route, sign-off
+     - (+0.385)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 0.92 mm2 (63%)
+   * - compact-2
+     - ``gbb_compact``, frozen RTL, ba9671e
+     - route, sign-off
+     - (+0.095)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 0.93 mm2 (63%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -312,7 +348,8 @@ renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
 *Functional ECO of the register block* (the patch, round 1, fix-1 of
 ``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
-*Metal-only revision* (metal-1) and *Release 1.4*. Runs base-1,
+*Metal-only revision* (metal-1), *Release 1.4* and *Derivative with two
+snapshot macros* (compact-0, compact-fence, compact-1 and compact-2). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
