@@ -995,9 +995,9 @@ Derivative ``gbb_compact``
 Firmware cannot tell the two apart by a register, and needs no change. Inside,
 a snapshot read takes two cycles, so replayed samples reach the lanes one core
 cycle later than in ``gbb_eco``, and each segment's dump records are written
-one cycle later. No port sees another cycle count: the register port's
-handshake, the gap link, ``irq``, ``epoch`` and the replay throughput
-(``bench_ms_cycles``) are unchanged, and the locked testbench passes on the
-derivative as it stands. The pins stay on their edges, at positions that follow
+one cycle later. The register port's handshake, the gap link, ``irq`` and
+``epoch`` keep their cycle counts, the replay throughput reads 1,032 cycles a
+replayed millisecond against 1,033 in ``gbb_eco`` (``bench_ms_cycles``), and
+the locked testbench passes on the derivative as it stands. The pins stay on their edges, at positions that follow
 the derivative's own outline.
 
