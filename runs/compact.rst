@@ -271,6 +271,19 @@ The own checks (``make own-checks-compact``) pass on compact-2:
 of ba9671e with an empty HOME) passed in 6 min 53 s with the derivative's
 placement, floorplan check and early sign-off.
 
+Released views
+--------------
+
+The derivative's flow changed scripts that the released revisions share
+(``flow/settings.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl``, the Makefile,
+``tools/synth.tcl``, ``scripts/merge_gds.py``), each so that the base's
+behaviour stands when no derivative is named. The base was built from
+synthesis to GDS on a clean clone of ba9671e, and its four views equal
+``views.sha256``. In the project's build folder the base was then rebuilt from
+synthesis, ``gbb_eco``'s and ``gbb_fast``'s rounds, ``gbb_fix``'s patch stage
+and rounds and ``gbb_metal``'s mapping, held routing and fill ran again on it,
+and ``make check-checksums`` reported 16 OK, so no released view changed.
+
 What was not done
 -----------------
 

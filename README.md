@@ -30,7 +30,7 @@ Release 1.4. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3 and met
 - `gbb`, `gbb_eco`, `gbb_fast`: SIGNOFF PASS (29, 30 and 30 passed) in run release-1.4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 88ecce5; own checks pass; layouts as in release 1.2.1, byte for byte.
 - `gbb_fix`: SIGNOFF PASS (30 passed) in run release-1.4, again after a pull of the release commit cdacc37, which adds the rows of run fix-3, and in run fix-3, which wrote its figures. Since release 1.4 its patch stage also places 960 spare cells in 60 clusters (13,390 um2, 1.57% of the instances), so its views changed (*Functional ECO of the register block*, Spare cells). The bench now tests both resets together during a wait and a core reset in each cycle of a GAP_TIMEOUT write.
 - `gbb_metal`: SIGNOFF PASS (30 passed) after the pull of cdacc37 in the release clone, and in run metal-1, which wrote its figures; at 88ecce5 it failed only the record check, for want of its rows (*Release 1.4*). Own checks pass, with the GDS comparison: every layer below Metal1 equals `gbb_fix`'s, and Metal1 fill, Via1 to Metal5 differ (*Metal-only revision*).
-- `gbb_compact`: SIGNOFF PASS (30 passed) in run compact-2, its first full pass (`make compact`, then `signoff run signoff/gbb_compact.toml --record` on the project's build of ba9671e); own checks pass (*Derivative with two snapshot macros*). RTL frozen at 6e9195d (48,340 cells, 720,818 um2 of cells); core 2,148.96 x 1,432.62 um, die 2,169.12 x 1,455.30 um, 3,156,720 um2, 10.9% below the base's. Closure at its locked outline, hand-off views and a release are still to come.
+- `gbb_compact`: SIGNOFF PASS (30 passed) in run compact-2, its first full pass (`make compact`, then `signoff run signoff/gbb_compact.toml --record` on the project's build of ba9671e); own checks pass (*Derivative with two snapshot macros*). RTL frozen at 6e9195d (48,340 cells, 720,818 um2 of cells); core 2,148.96 x 1,432.62 um, die 2,169.12 x 1,455.30 um, 3,156,720 um2, 10.9% below the base's. Closure at its locked outline, hand-off views and a release are still to come. With the flow changes it brought, all five released revisions were rebuilt in the project's build folder, and `make check-checksums` reports 16 OK.
 - Hand-off (`make handoff` on a second clean clone of 88ecce5): views of all five with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint; `make check-checksums` 16 OK on `runs/views.sha256` (*Release 1.4*).
 
 Open:
