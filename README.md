@@ -1,6 +1,6 @@
 # gbb: GNSS L1 C/A snapshot correlator
 
-`gbb` is the GNSS L1 C/A snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. It captures each GNSS window between NTN slots (4.092 MS/s) into an 8 ms snapshot ring, replays it through four correlator lanes, writes a dump record per channel and millisecond for firmware to read over an asynchronous register port, and advances all 256 channels across each NTN gap. The block is flat: 48,064 cells and 13 SRAM macros. The block is delivered in five revisions: the base `gbb` at 130.94 MHz (7.637 ns, 32 cycles a sample), the ECO revision `gbb_eco` at 135.04 MHz (7.41 ns, 33) and the speed grade `gbb_fast` at 143.27 MHz (6.98 ns, 35), both reached by timing ECO rounds on the frozen routed base, `gbb_fix`, the ECO revision with a timeout on the wait for a gap record, added to the register block by a functional ECO on the same base, with 960 spare cells, and `gbb_metal`, a metal-only stepping of `gbb_fix` whose ID reads stepping 0x02. A cost-down derivative, `gbb_compact`, holds the snapshot ring in two 1P 1024x64 macros on a die 10.9% smaller; it has passed its first full pass and its RTL freeze, and is not signed off yet. *Specification*, *Interface* and *Integration* are in `doc/`, the run records in `runs/`.
+`gbb` is the GNSS L1 C/A snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. It captures each GNSS window between NTN slots (4.092 MS/s) into an 8 ms snapshot ring, replays it through four correlator lanes, writes a dump record per channel and millisecond for firmware to read over an asynchronous register port, and advances all 256 channels across each NTN gap. The block is flat: 48,064 cells and 13 SRAM macros. The block is delivered in five revisions: the base `gbb` at 130.94 MHz (7.637 ns, 32 cycles a sample), the ECO revision `gbb_eco` at 135.04 MHz (7.41 ns, 33) and the speed grade `gbb_fast` at 143.27 MHz (6.98 ns, 35), both reached by timing ECO rounds on the frozen routed base, `gbb_fix`, the ECO revision with a timeout on the wait for a gap record, added to the register block by a functional ECO on the same base, with 960 spare cells, and `gbb_metal`, a metal-only stepping of `gbb_fix` whose ID reads stepping 0x02. A cost-down derivative, `gbb_compact`, holds the snapshot ring in two 1P 1024x64 macros on a die 10.9% smaller; its RTL is frozen and its first full pass passed sign-off (run compact-2), but it is not signed off for a release yet, since its outline has not joined its locked limits and it has no hand-off views. *Specification*, *Interface* and *Integration* are in `doc/`, the run records in `runs/`.
 
 ![routed layout](doc/images/gbb_routed.png)
 
