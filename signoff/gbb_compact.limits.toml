@@ -96,3 +96,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_ms_cycles"
 max = 1054
+
+# outline fixed at the derivative's RTL freeze: die 2,169.12 x 1,455.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 3157000
