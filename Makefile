@@ -151,5 +151,6 @@ include mk/eco_metal.mk
 include tools/eco.mk
 include mk/eco_fast.mk
 include mk/handoff.mk
+include mk/capture_tests.mk
 include mk/needs.mk
 include mk/compact.mk

@@ -1,0 +1,15 @@
+# the derivative's write-buffer sweep (Design review, row 31), outside CI: bursts of 1, 17, 33 and 49
+# samples at every cycle of the two replays of a held window of 8,184 samples, which last 4,094 cycles
+COMPACT_SWEEP_DIR ?= build/compact_sweep
+COMPACT_SWEEP_JOBS ?= 8
+COMPACT_SWEEP_SPAN ?= 4094
+COMPACT_SWEEP_RUNS ?= 16376
+COMPACT_SWEEP_PATCH ?=
+
+.PHONY: compact-sweep
+
+compact-sweep:
+	$(PYTHON_EXE) scripts/capture_sweep.py --work $(COMPACT_SWEEP_DIR) --jobs $(COMPACT_SWEEP_JOBS) \
+	  --span $(COMPACT_SWEEP_SPAN) --expected $(COMPACT_SWEEP_RUNS) $(if $(COMPACT_SWEEP_PATCH),--patch $(COMPACT_SWEEP_PATCH))
+
+NEEDS_compact-sweep := $(SIM_TOOL) $(PYTHON_EXE) patch
