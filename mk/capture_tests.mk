@@ -1,3 +1,14 @@
+# ring tests of both capture units (Design review, rows 32 and 36), short enough for every landing
+CAPTURE_TESTS_DIR ?= build/capture_tests
+CAPTURE_TESTS_PATCH ?=
+
+.PHONY: capture-tests
+
+capture-tests:
+	$(PYTHON_EXE) scripts/capture_tests.py --work $(CAPTURE_TESTS_DIR) $(addprefix --patch ,$(CAPTURE_TESTS_PATCH))
+
+NEEDS_capture-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
+
 # the derivative's write-buffer sweep (Design review, row 31), outside CI: bursts of 1, 17, 33 and 49
 # samples at every cycle of the two replays of a held window of 8,184 samples, which last 4,094 cycles
 COMPACT_SWEEP_DIR ?= build/compact_sweep
