@@ -332,7 +332,8 @@ CTRL
      - CAPTURE_STOP
      - W1
      - 0
-     - disables capture and seals a window being captured
+     - disables capture and seals a window being captured (see `Stop on a
+       window sample`_)
    * - 1
      - HOLD_REQ
      - RW
@@ -1001,3 +1002,81 @@ replayed millisecond against 1,033 in ``gbb_eco`` (``bench_ms_cycles``), and
 the locked testbench passes on the derivative as it stands. The pins stay on their edges, at positions that follow
 the derivative's own outline.
 
+Known deviations
+----------------
+
+Stop on a window sample
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every revision (``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix``, ``gbb_metal``
+and ``gbb_compact``) seals a window on CTRL.CAPTURE_STOP in the same way and
+has this deviation. The stop acts in the core cycle after the write's core
+access, and a sample is acted on in the cycle after it is on ``fe_i`` and
+``fe_q`` with ``fe_valid``. When the write's core access falls in the cycle of a
+sample of the window under capture, the stop meets that sample. The sample is
+then counted as the window's last, but it is stored only if it completes its
+ring word.
+
+Sample k of a window, counted from 0, is nibble k mod 16 of ring word
+b + floor(k / 16), where b is the window's start word.
+
+.. list-table:: CAPTURE_STOP meeting sample k
+   :header-rows: 1
+   :widths: 20 16 28 36
+
+   * - Sample k
+     - Sample count
+     - Ring word of sample k
+     - Replayed as sample k
+   * - 0, the window's first
+     - no descriptor, the window is not captured
+     - not allocated
+     - not replayed
+   * - k mod 16 = 15
+     - k + 1
+     - written complete
+     - the captured sample
+   * - k mod 16 from 1 to 14
+     - k + 1
+     - written padded, with code 0000 in nibble k mod 16
+     - I = +1, Q = +1
+   * - k mod 16 = 0, k ≥ 16
+     - k + 1
+     - allocated and never written
+     - nibble 0 of what the word last held: the sample at the same ring
+       position of the last window that wrote the word (at least one lap of
+       2,048 words earlier, or before a core reset, which leaves the macros as
+       they are), undefined if the word has not been written since power-up
+
+In every other respect the outcome is that of a stop between samples.
+WINDOW_STARTS counted the window at its start, the dropped count does not
+change, the window is sealed in that cycle, capture is disabled, and the later
+samples of the window are neither counted nor dropped. The window takes
+ceil((k + 1) / 16) ring words, and the next window starts after them. The
+replay, the sample counts of the dump records and the channels' time reference
+(*Specification*, Time reference) take sample k as the window's last captured
+sample, so the phases after the window and its gap are those of a window of
+k + 1 samples, and only the value of sample k is wrong.
+
+A window can therefore carry at most one wrong sample, its last, which falls in
+its last segment (millisecond index floor(k / 4,092)). Only that segment's
+records are affected, for every channel replayed. In each of a record's twelve
+sums the error is the wiped-off component of the sample that is read less that
+of the true sample, times the code value of ±1. A wiped-off component lies
+between -9 and +9 (*Specification*, Carrier NCO and wipe-off), so a sum is off by
+at most 18 where the replay reads earlier content, and by at most 12 where it
+reads code 0000 (I = Q = +1 against I = Q = -3). Saturation of the dump word can
+only reduce the error.
+
+A stop that falls between windows cannot meet a window sample. Firmware that
+knows when windows start and end (from the NTN schedule) starts the CTRL write
+after a window's last sample and has its ``reg_ack`` before the next window's
+first sample, because the core access lies between ``reg_req`` and ``reg_ack``
+(at most 16 ``reg_clk`` cycles, `Register port protocol`_). Reading
+STATUS.CAPTURING as 0 before the write is not enough, since a window can start
+between the read and the write. A stop that meets a window's first sample is
+harmless, because that window is not captured at all. Under the hold, FLUSH and
+CAPTURE_STOP in one write discard the window in progress without this
+deviation, together with every waiting window (`Flush`_). Where a stop inside a
+window cannot be avoided, firmware can drop the records of that window's last
+segment, which are the only ones affected.
