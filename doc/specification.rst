@@ -289,8 +289,11 @@ of a word (0 to 15) is in bits 4n+3:4n, and quarter q holds samples 4q to 4q + 3
 Every window starts on a new word. A window of S samples starting at word b
 occupies words b to b + ceil(S / 16) - 1, modulo 2,048. A word is allocated at
 its first sample and stays in use until the last group of its window has read it,
-or until a flush. A window with no samples uses no words. After a core reset or a
-flush the next window starts at word 0.
+or until a flush. A window with no samples uses no words. After a core reset the
+next window starts at word 0. A flush frees every word but keeps the head word,
+the next word to be allocated, so the next window starts at the word after the
+last one allocated before the flush, whether that word's window was sealed or
+ended by the flush.
 
 Channel state
 ~~~~~~~~~~~~~
@@ -696,10 +699,12 @@ Flush
 ~~~~~
 
 CTRL.FLUSH, under the hold, discards every descriptor, the gap register and the
-ring contents, and ends a capture in progress without sealing it. Capture stays
-enabled or disabled as it was, and the next window start under capture gets the
-next number. HOLD_INFO.started returns to 0. The dump ring, WINDOW_STARTS and
-ERRORS are kept.
+ring contents, and ends a capture in progress without sealing it. Every ring word
+is freed and a word waiting in the write buffer is dropped, but the head word is
+kept, so the next window starts where the ring stood (`Ring addressing`_).
+Capture stays enabled or disabled as it was, and the next window start under
+capture gets the next number. HOLD_INFO.started returns to 0. The dump ring,
+WINDOW_STARTS and ERRORS are kept.
 
 Sequence number wrap
 ~~~~~~~~~~~~~~~~~~~~
@@ -1351,8 +1356,9 @@ The macros take 1,003,053 um² (from their LEF sizes), against 1,220,611 um² in
 
 Ring word w (0 to 2,047) is row w >> 1 (bits 10:1 of w) of ``snap_ram``\ (w mod
 2). Samples and quarters sit in a word as in ``gbb`` (*Ring addressing*), and the
-ring's allocation, release, overrun and flush rules are unchanged. Consecutive
-words alternate between the two macros.
+ring's allocation, release, overrun and flush rules are unchanged, so a flush
+keeps the head word here too. Consecutive words alternate between the two
+macros.
 
 Read pipeline
 ~~~~~~~~~~~~~
