@@ -420,8 +420,10 @@ Row 38 was found while the directed testbench was written.
      - No word is read again at a continuing segment start, so a read blocks
        its macro for three cycles; the buffer is four words deep and its
        bound is restated.
-     - the reviewer's case and a sweep of 66,408 capture-unit runs (windows of
-       1, 17, 33 and 49 samples at every cycle of two replays), none failing;
+     - ``make compact-sweep`` (``tests/compact/capture_sweep_tb.sv``): the
+       reviewer's burst with windows of 1, 17, 33 and 49 samples at every
+       cycle of the two replays (4,094 cycles), 16,376 runs, all passing in
+       run capture-sweep-1; the planted one-word buffer fails 7,120 of them;
        buffer assertion in every run
    * - 32
      - A CAPTURE_STOP in a cycle that carries a window sample counts the
@@ -430,8 +432,14 @@ Row 38 was found while the directed testbench was written.
        say on which side of the stop that sample falls.
      - medium
      - Not fixed: the base's RTL is frozen and the derivative keeps its
-       function. Open for every revision.
-     - none yet
+       function. Open for every revision. *Interface*, Stop on a window
+       sample, gives the outcome by sample position, its bound on a dump
+       record and how firmware avoids it.
+     - ``make capture-tests`` (``tests/capture/``): a stop on each of samples
+       0 to 47 of a window and after every fifth sample, on both capture
+       units alone, passing in run capture-tests-1; a copy whose padded word
+       keeps the sample fails it. The path from the CTRL write and the dump
+       records are read from the RTL, not simulated.
    * - 33
      - The one-cycle start delay for a segment in another word of the macro
        read in the cycle before can never occur, since the sequencer starts
@@ -464,8 +472,11 @@ Row 38 was found while the directed testbench was written.
        a flush, in the base as in the derivative.
      - low
      - Not fixed, as row 32; the word a window starts at is not seen at the
-       ports.
-     - none
+       ports. *Specification*, Ring addressing and Flush, now say that a
+       flush keeps the head word.
+     - ``make capture-tests``: flushes after and inside a window on both
+       capture units, passing in run capture-tests-1; a copy that clears the
+       head word on a flush fails it
    * - 37
      - The derivative had no floorplan section, no rule for the mouth of its
        channel, and a macro area from rounded figures.
