@@ -11,7 +11,7 @@ NEEDS_capture-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_RO
 
 # the derivative's write-buffer sweep (Design review, row 31), outside CI: bursts of 1, 17, 33 and 49
 # samples at every cycle of the two replays of a held window of 8,184 samples, which last 4,094 cycles
-COMPACT_SWEEP_DIR ?= build/compact_sweep
+COMPACT_SWEEP_DIR ?= build/capture_sweep
 COMPACT_SWEEP_JOBS ?= 8
 COMPACT_SWEEP_SPAN ?= 4094
 COMPACT_SWEEP_RUNS ?= 16376
