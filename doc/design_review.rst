@@ -427,7 +427,8 @@ Row 38 was found while the directed testbench was written.
        buffer assertion in every run
    * - 32
      - A CAPTURE_STOP in a cycle that carries a window sample counts the
-       sample but does not store it, so it replays as stale ring content.
+       sample but stores it only if it completes its word, so it replays as
+       code 0000 or, at the first nibble of a word, as earlier ring content.
        The base's capture unit has the same code, and *Specification* does not
        say on which side of the stop that sample falls.
      - medium

@@ -1,12 +1,12 @@
-# landing checks: the bench and its mutants, the model, the flow through placement,
-# equivalence of the placed netlist, the early sign-off and the floorplan targets, and the
+# landing checks: the bench and its mutants, the model, the ring tests of both capture units, the flow
+# through placement, equivalence of the placed netlist, the early sign-off and the floorplan targets, and the
 # derivative's placement, floorplan targets and early sign-off
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
 .PHONY: ci ci-function ci-model ci-flow ci-early ci-compact
 
-ci: ci-function ci-model ci-flow ci-early ci-compact
+ci: ci-function ci-model capture-tests ci-flow ci-early ci-compact
 
 ci-function:
 	signoff run signoff/gbb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
