@@ -99,10 +99,7 @@ set stack_y1 [expr {$stack_y0 + $pair_height}]
 set west_edge [expr {$core_x0 + $snap_width}]
 
 # east column with the state pair at the north edge and the dump macros on its west side
-set east_x [expr {0.48 * ceil(($core_x1 - $state_width) / 0.48)}]
-if {$east_x + $state_width > $core_x1 + 1e-6} {
-  set east_x [expr {0.48 * floor(($core_x1 - $state_width) / 0.48)}]
-}
+set east_x [expr {0.48 * floor(($core_x1 - $state_east_gap - $state_width) / 0.48)}]
 put_macro state_ram0 $east_x [expr {$core_y1 - $state_height}] R0
 put_macro state_ram1 $east_x [expr {$core_y1 - 2 * $state_height - $state_channel}] MX
 put_macro dump_ram2 $east_x $core_y0 MX

@@ -19,6 +19,11 @@ foreach corner {slow fast typ} suffix {slow_1p08V_125C fast_1p32V_m55C typ_1p20V
 set core_width 2148.96
 set core_height 1432.62
 
+# The state pair stands this far from the east edge, so that the state channel opens at both ends.
+# Against the edge, every wire from its east half went round the pair's west end (2.2 mm from
+# state_ram0 to state_read[53] in run compact-2).
+set state_east_gap 40.0
+
 # placement and timing repair at the derivative's own period
 set periods {7.41}
 set repair_period [env_or REPAIR_PERIOD 7.41]
