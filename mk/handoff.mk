@@ -14,7 +14,7 @@ handoff_session = $(LAYOUT) $(1) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 
 # a static timer session that writes one stand-alone SDC (one mode, one corner)
 sdc_session = sta -no_splash -exit scripts/handoff_sdc.tcl > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
 
-# $(call handoff_views,NAME,LAYOUT,DATABASE,PERIOD,SIGNOFF,DEFINES)
+# $(call handoff_views,NAME,LAYOUT,DATABASE,PERIOD,SIGNOFF,DEFINES[,FUNCTIONAL_SDC])
 # The views and their checksums are written even when a check of them fails, and the target fails after.
 define handoff_views
 	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/work/$(1)
@@ -23,8 +23,10 @@ define handoff_views
 	$(PYTHON_EXE) scripts/fill_timing.py --netlist $(2)/gbb_routed.v \
 	  --parasitics $(HANDOFF_ROOT)/work/$(1)/parasitics_run/parasitics --router-unfilled $(2)/8_unfilled.spef \
 	  --router-filled $(2)/8_fill.spef --period $(4) --crossing-bound $${CROSSING_BOUND:-7.41} --sta sta \
+	  --func-sdc $(or $(7),constraints/gbb_func.sdc) \
 	  --work $(HANDOFF_ROOT)/work/$(1)/fill_load --threads 4 > $(HANDOFF_ROOT)/work/$(1)/fill_load.txt
-	export HANDOFF_NAME=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) HANDOFF_DATABASE=$(abspath $(3)) \
+	export SDC_FUNC=$(abspath $(or $(7),constraints/gbb_func.sdc)) \
+	  HANDOFF_NAME=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) HANDOFF_DATABASE=$(abspath $(3)) \
 	  HANDOFF_SPEF_DIR=$(abspath $(HANDOFF_ROOT)/work/$(1)/fill_load/parasitics) HANDOFF_PERIOD=$(4) && \
 	for corner in slow typ fast; do \
 	  export HANDOFF_CORNER=$$corner && \
@@ -46,7 +48,7 @@ define handoff_views
 	status=0; \
 	$(PYTHON_EXE) scripts/check_handoff_sdc.py --netlist $(HANDOFF_ROOT)/$(1)/gbb.v \
 	  --parasitics $(HANDOFF_ROOT)/work/$(1)/fill_load/parasitics --written $(HANDOFF_ROOT)/$(1) \
-	  --period $(4) --work $(HANDOFF_ROOT)/work/$(1)/sdc_check --jobs 4 | tee $(HANDOFF_ROOT)/work/$(1)/sdc_check.txt \
+	  --func-sdc $(or $(7),constraints/gbb_func.sdc) --period $(4) --work $(HANDOFF_ROOT)/work/$(1)/sdc_check --jobs 4 | tee $(HANDOFF_ROOT)/work/$(1)/sdc_check.txt \
 	  || status=1; \
 	$(PYTHON_EXE) scripts/check_liberty_corners.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/gbb_$(corner).lib) \
 	  | tee $(HANDOFF_ROOT)/work/$(1)/liberty_check.txt || status=1; \
@@ -55,8 +57,9 @@ define handoff_views
 	if [ $$status -ne 0 ]; then echo "handoff $(1): a check of the views failed (see above)"; fi; exit $$status
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal density checksums check-checksums
-handoff: handoff-base handoff-eco handoff-fast handoff-fix handoff-metal
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-compact density checksums \
+  check-checksums
+handoff: handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-compact
 
 handoff-base: $(LAYOUT_DIR)/gbb.gds
 	$(call handoff_views,gbb,$(LAYOUT_DIR),$(BASE_DATABASE),$(BASE_PERIOD),signoff/gbb.toml,)
@@ -80,6 +83,11 @@ handoff-fix: $(FIX_LAST)/gbb.gds
 handoff-metal: $(METAL_LAYOUT)/gbb.gds
 	$(call handoff_views,gbb_metal,$(METAL_LAYOUT),$(METAL_LAYOUT)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_metal.toml,-D start=$(FIX_LAST))
 
+# the derivative, with its own macros, constraints and snapshot read exception
+handoff-compact: export DERIVATIVE_SETTINGS := $(abspath flow/compact/settings.tcl)
+handoff-compact: compact
+	$(call handoff_views,gbb_compact,$(COMPACT_DIR),$(COMPACT_DIR)/8_fill.odb,7.41,signoff/gbb_compact.toml,,constraints/gbb_compact_func.sdc)
+
 # metal density of the block by the kit's own deck, outside CI
 # The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill
 # is. The summary fails instead when the deck's table or marker database is incomplete.
@@ -97,11 +105,13 @@ density: $(LAYOUT_DIR)/gbb.gds
 # can be checked against them: make checksums writes the record, make check-checksums compares a build with it
 VIEW_SUMS ?= runs/views.sha256
 VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
-  $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST) $(FIX_LAST) $(METAL_LAYOUT),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds)
+  $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST) $(FIX_LAST) $(METAL_LAYOUT),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds) \
+  $(COMPACT_DIR)/gbb_routed.def $(COMPACT_DIR)/gbb_filled.def $(COMPACT_DIR)/gbb_routed.v $(COMPACT_DIR)/gbb.gds
 
 checksums:
 	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco,"; \
-	  echo "# gbb_fast, gbb_fix and gbb_metal, written by make checksums"; \
+	  echo "# gbb_fast, gbb_fix and gbb_metal, and of gbb_compact's unfilled and filled DEF, netlist and GDS,"; \
+	  echo "# written by make checksums"; \
 	  echo "# from a release build; make check-checksums compares a build with these lines"; \
 	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
 

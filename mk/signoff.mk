@@ -1,7 +1,8 @@
 # the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
 # the base, the 135.04 MHz revision, the 143.27 MHz speed grade, the gap timeout revision and its metal-only
-# stepping, each run even when one before it fails
-.PHONY: signoff power-sources
+# stepping, each run even when one before it fails, and beside them the derivative gbb_compact, which
+# shares no built file with them
+.PHONY: signoff signoff-released signoff-compact signoff-released-steps signoff-compact-steps power-sources
 
 # --record renews runs/signoff.csv, --release holds the release bars
 SIGNOFF_FLAGS ?=
@@ -9,7 +10,17 @@ SIGNOFF_FLAGS ?=
 power-sources: $(LAYOUT_DIR)/gbb.gds
 	python3 scripts/power_sources.py $(LAYOUT_DIR)/gbb_routed.def --output signoff/gbb_power.toml
 
+# two chains side by side, each a serial make of its own
 signoff:
+	$(MAKE) -j 2 -k signoff-released signoff-compact
+
+signoff-released:
+	$(MAKE) -j 1 signoff-released-steps
+
+signoff-compact:
+	$(MAKE) -j 1 signoff-compact-steps
+
+signoff-released-steps:
 	$(MAKE) synth
 	$(MAKE) gds pictures
 	$(MAKE) power-sources
@@ -25,3 +36,7 @@ signoff:
 	$(MAKE) signoff-metal || status=1; \
 	$(MAKE) own-checks-metal || status=1; \
 	exit $$status
+
+signoff-compact-steps:
+	$(MAKE) compact-power-sources
+	$(MAKE) compact-signoff

@@ -26,7 +26,7 @@ def run_session(args, mode, corner, source):
                        ENDPOINTS=os.path.join(work, label + ".endpoints"))
     environment.pop("CORE_PERIOD", None)
     if source == "original":
-        environment["SDC"] = os.path.join(ROOT, "constraints", f"gbb_{mode}.sdc")
+        environment["SDC"] = os.path.join(ROOT, args.func_sdc if mode == "func" else f"constraints/gbb_{mode}.sdc")
         environment["CORE_PERIOD"] = args.period
     else:
         # each corner's own file, written with that corner's reference register
@@ -82,6 +82,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--parasitics", required=True, help="folder of sign-off's SPEF files")
+    parser.add_argument("--func-sdc", default="constraints/gbb_func.sdc", help="the revision's functional constraints")
     parser.add_argument("--written", required=True, help="folder that holds gbb_<mode>_<corner>.sdc for each mode and corner")
     parser.add_argument("--period", required=True, help="core period of the revision, in ns")
     parser.add_argument("--work", required=True)

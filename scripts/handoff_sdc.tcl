@@ -15,7 +15,7 @@ read_spef $::env(HANDOFF_SPEF_DIR)/$corner_name.spef
 
 # mode constraints at the revision's period
 set mode $::env(HANDOFF_MODE)
-set constraints $root_dir/constraints/gbb_$mode.sdc
+set constraints [expr {$mode eq "func" ? $sdc_func : "$root_dir/constraints/gbb_$mode.sdc"}]
 set ::clock_tree_built 1
 set ::CORE_PERIOD $::env(HANDOFF_PERIOD)
 sta::redirect_string_begin
@@ -40,6 +40,25 @@ if {$dated != 1} {
   error "expected one date line in $sdc, found $dated"
 }
 regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+
+# The written file keeps no comment, so the reason given for the multicycle paths in the constraints is
+# put back above the first of them.
+set multicycle [string first "\nset_multicycle_path" $text]
+if {$multicycle >= 0} {
+  set handle [open $constraints]
+  set source [read $handle]
+  close $handle
+  set reason {}
+  foreach block [regexp -all -inline {(?:#[^\n]*\n)+(?:[^#\n][^\n]*\n)*} $source] {
+    if {[string match "*set_multicycle_path*" $block]} {
+      append reason [join [regexp -all -inline -line {^#.*$} $block] \n] \n
+    }
+  }
+  if {$reason eq ""} {
+    error "$constraints gives no reason above its multicycle paths"
+  }
+  set text "[string range $text 0 $multicycle]$reason[string range $text [expr {$multicycle + 1}] end]"
+}
 set handle [open $sdc w]
 puts -nonewline $handle $text
 close $handle
