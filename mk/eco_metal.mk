@@ -1,5 +1,6 @@
 # metal-only revision gbb_metal: the ID stepping change mapped by hand onto gbb_fix's spare cells, routed
 # with every other wire held, and fill redrawn where wires changed, each stage in a folder of its own
+# A changed net keeps the wires that still serve it, and only its new pin is routed, as a branch to that wiring.
 METAL_DIR ?= build/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
@@ -40,7 +41,7 @@ $(METAL_SRC)/applied: $(METAL_SRC)/sources.inputs
 # The difference is chosen by hand: not _002217_ (address bits 11:2 all 0) and not _002925_ (an access that
 # reads, of bits 1:0 at 0) was proven against the patched RTL. The search's cheapest candidate by layers,
 # address bits 7:4 and 3:2 with _002925_, held on 81,920 random vectors but left the proof undecided with two
-# differing points, so it is not taken. _002217_ runs on Metal4 and Metal5, which the change then alters too.
+# differing points, so it is not taken. _002217_ keeps its wires on Metal4 and Metal5 and gains a branch below.
 METAL_DIFFERENCE := _002217_:0 _002925_:0
 $(METAL_DIR)/map/edits.tcl: $(METAL_SYNTH_NETLIST) $(FIX_LAST)/gbb_routed.def scripts/metal_map.py scripts/fix_cones.py \
   mk/eco_metal.mk
@@ -59,18 +60,27 @@ $(METAL_DIR)/patch/gbb_patched.def: $(METAL_DIR)/patch/patch.inputs
 	{ $(LAYOUT) eco/metal_patch.tcl > $(@D)/metal_patch.log 2>&1 || { tail -n 20 $(@D)/metal_patch.log; exit 1; }; }
 
 # the changed nets alone, routed in a scratch layout where every other net is a special net, then spliced
+# Each changed net keeps the wires that still lead to its pins (plan.json). A net that gained a pin is held
+# too, and a scratch net routes the new pin to a terminal on the nearest point of its kept Metal2 or Metal3
+# wire, which the splice joins to the net under its own name. Clock wires near the change are held widened by
+# what the clock rule's spacing adds, since a special net carries no non-default rule.
 $(METAL_LAYOUT)/route.inputs: $(METAL_DIR)/patch/gbb_patched.def scripts/held_def.py scripts/splice_def.py \
-  flow/held_route.tcl eco/metal_load.tcl FORCE
+  scripts/def_geometry.py scripts/net_connectivity.py flow/held_route.tcl eco/metal_load.tcl FORCE
 	@$(call content_stamp,$(METAL_DIR)/patch/gbb_patched.def $(METAL_DIR)/patch/changed_nets.txt scripts/held_def.py \
-	  scripts/splice_def.py flow/held_route.tcl eco/metal_load.tcl flow/settings.tcl)
+	  scripts/splice_def.py scripts/def_geometry.py scripts/net_connectivity.py flow/held_route.tcl \
+	  eco/metal_load.tcl flow/settings.tcl)
 
 $(METAL_LAYOUT)/gbb_routed.def: $(METAL_LAYOUT)/route.inputs
-	python3 scripts/held_def.py $(METAL_DIR)/patch/gbb_patched.def $(METAL_DIR)/patch/changed_nets.txt $(@D)/scratch.def
+	python3 scripts/held_def.py $(METAL_DIR)/patch/gbb_patched.def $(METAL_DIR)/patch/changed_nets.txt $(@D)/scratch.def \
+	  --plan $(@D)/plan.json --layers $(METAL_ROUTE_LAYERS) > $(@D)/held_def.log 2>&1; \
+	  status=$$?; cat $(@D)/held_def.log; [ $$status -eq 0 ]
 	export HELD_DEF=$(abspath $(@D))/scratch.def HELD_ROUTED=$(abspath $(@D))/scratch_routed.def \
 	  HELD_LAYERS=$(METAL_ROUTE_LAYERS) RESULTS=$(abspath $(@D)) THREADS=$(THREADS) && \
 	{ $(LAYOUT) flow/held_route.tcl > $(@D)/held_route.log 2>&1 || { tail -n 20 $(@D)/held_route.log; exit 1; }; }
 	python3 scripts/splice_def.py $(METAL_DIR)/patch/gbb_patched.def $(@D)/scratch_routed.def \
-	  $(METAL_DIR)/patch/changed_nets.txt $@.new
+	  $(METAL_DIR)/patch/changed_nets.txt $@.new --plan $(@D)/plan.json
+	python3 scripts/net_connectivity.py $@.new $(METAL_DIR)/patch/changed_nets.txt > $(@D)/connectivity.txt; \
+	  status=$$?; cat $(@D)/connectivity.txt; [ $$status -eq 0 ]
 	export METAL_DEF=$(abspath $@).new RESULTS=$(abspath $(@D)) THREADS=$(THREADS) && \
 	{ $(LAYOUT) eco/metal_load.tcl > $(@D)/metal_load.log 2>&1 || { tail -n 20 $(@D)/metal_load.log; exit 1; }; }
 	mv $@.new $@

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import sys
+
+import def_geometry as geometry
 
 WIRE_TYPES = ('ROUTED', 'FIXED', 'COVER', 'NOSHIELD')
 ORIENTS = ('N', 'S', 'E', 'W', 'FN', 'FS', 'FE', 'FW')
@@ -57,7 +60,7 @@ def find_sections(lines):
         words = line.split()
         if not words:
             continue
-        if words[0] in ('VIAS', 'NONDEFAULTRULES', 'SPECIALNETS', 'NETS', 'COMPONENTS') and len(words) == 3:
+        if words[0] in ('VIAS', 'NONDEFAULTRULES', 'PINS', 'SPECIALNETS', 'NETS', 'COMPONENTS') and len(words) == 3:
             starts[words[0]] = index
         elif words[0] == 'END' and len(words) == 2 and words[1] in starts:
             starts['END ' + words[1]] = index
@@ -276,19 +279,170 @@ def unrouted_entry(tokens):
     return ['    ' + ' '.join(header) + ' ;']
 
 
+def prune(name, layout, tech, shapes, components):
+    """The net's wiring lines that still serve its pins, and the pins that they reach."""
+    lines = layout.net_text(name)
+    connections, rule, _ = geometry.net_header(lines)
+    wiring = geometry.wiring_lines(lines)
+    elements = shapes.regular(name, wiring, rule)
+    pins = {connection: components.pin_shapes(*connection) for connection in connections}
+
+    def touches_pin(element, pin):
+        return any(layer == pin_layer and geometry.overlap(rect, pin_rect)
+                   for layer, rect in element for pin_layer, pin_rect in pins[pin])
+
+    neighbours = {number: set() for number, _ in elements}
+    for number, element in elements:
+        for other, other_element in elements:
+            if other != number and any(geometry.conducts(tech, a, b) for a in element for b in other_element):
+                neighbours[number].add(other)
+    served = {number for number, element in elements if any(touches_pin(element, pin) for pin in pins)}
+
+    # pins of other nets that the old wires land on, the ends of the wire that the change cut off
+    bounds = [rect for _, element in elements for _, rect in element]
+    if not bounds:
+        return wiring, dict(elements), [], [], connections, set()
+    box = (min(rect[0] for rect in bounds), min(rect[1] for rect in bounds),
+           max(rect[2] for rect in bounds), max(rect[3] for rect in bounds))
+    foreign = []
+    for instance, (_, origin, _) in components.place.items():
+        if not geometry.touch(geometry.grow(box, 20000), (origin[0], origin[1], origin[0], origin[1])):
+            continue
+        for pin, pin_shapes in components.all_pins(instance).items():
+            if (instance, pin) not in pins:
+                foreign += pin_shapes
+    frontier = [number for number, element in elements
+                if any(layer == pin_layer and geometry.overlap(rect, pin_rect)
+                       for layer, rect in element for pin_layer, pin_rect in foreign)]
+
+    elements = dict(elements)
+
+    def pieces_of(members):
+        found = []
+        left = set(members)
+        while left:
+            stack = [left.pop()]
+            piece = set(stack)
+            while stack:
+                for other in neighbours[stack.pop()] & left:
+                    left.discard(other)
+                    piece.add(other)
+                    stack.append(other)
+            found.append(piece)
+        return found
+
+    def pin_groups(members):
+        groups = {frozenset(pin for pin in pins if any(touches_pin(elements[number], pin) for number in piece))
+                  for piece in pieces_of(members)}
+        return groups - {frozenset()}
+
+    # the cut-off wire is eaten back from those pins for as long as the net's own pins stay joined as before
+    kept = set(neighbours)
+    before = pin_groups(kept)
+    while frontier:
+        number = frontier.pop()
+        if number not in kept or number in served:
+            continue
+        if pin_groups(kept - {number}) == before:
+            kept.discard(number)
+            frontier += sorted(neighbours[number] & kept)
+
+    pieces = pieces_of(kept)
+    reached = {pin for pin in pins if any(touches_pin(elements[number], pin) for number in kept)}
+    return wiring, elements, sorted(kept), pieces, connections, reached
+
+
+def terminal(name, wiring, elements, kept, pins, layers, gap, tracks):
+    """The point of the kept wiring on a routing layer that lies nearest the new pins, clear of its other shapes."""
+    targets = [((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2) for shapes in pins for _, rect in shapes]
+    best = None
+    for number in kept:
+        element = elements[number]
+        for layer, rect in element:
+            if layer not in layers or len(element) != 1 or 'RECT' in wiring[number].split():
+                continue
+            vertical = rect[3] - rect[1] > rect[2] - rect[0]
+            width = min(rect[2] - rect[0], rect[3] - rect[1])
+            if vertical:
+                centre = (rect[0] + rect[2]) // 2
+                low, high = rect[1] + width // 2 + gap, rect[3] - width // 2 - gap
+                start, step = tracks[(layer, 'Y')]
+            else:
+                centre = (rect[1] + rect[3]) // 2
+                low, high = rect[0] + width // 2 + gap, rect[2] - width // 2 - gap
+                start, step = tracks[(layer, 'X')]
+            position = start + max(0, -(-(low - start) // step)) * step
+            while position <= high:
+                point = (centre, position) if vertical else (position, centre)
+                window = geometry.grow((point[0], point[1], point[0], point[1]), gap + width)
+                clear = all(other_layer != layer or not geometry.touch(other_rect, window)
+                            for other in kept if other != number for other_layer, other_rect in elements[other])
+                if clear:
+                    cost = sum(abs(point[0] - x) + abs(point[1] - y) for x, y in targets)
+                    if best is None or cost < best[0]:
+                        best = (cost, number, layer, point, vertical, width)
+                position += step
+    if best is None:
+        raise DefError('net %s: no point of its kept wiring on %s can take a branch' % (name, ' or '.join(layers)))
+    return best[1:]
+
+
+def cut_segment(line, point, vertical, gap):
+    """The wiring line of a straight segment as two lines that leave a gap around the point."""
+    words = line.split()
+    lead = words[:2] if words[0] == '+' else words[:1]
+    layer = words[len(lead)]
+    points = [word for word in words[len(lead) + 1:]]
+    values = [value for value in points if value not in '()']
+    if len(values) != 4:
+        raise DefError('segment %r is not a plain two-point wire' % line.strip())
+    first = [int(values[0]), int(values[1])]
+    second = [first[0] if values[2] == '*' else int(values[2]), first[1] if values[3] == '*' else int(values[3])]
+    axis = 1 if vertical else 0
+    low, high = sorted((first, second), key=lambda point: point[axis])
+    pieces = []
+    for start, end in ((low[axis], point[axis] - gap), (point[axis] + gap, high[axis])):
+        if end > start:
+            a = list(low)
+            b = list(low)
+            a[axis], b[axis] = start, end
+            pieces.append('%s %s ( %d %d ) ( %d %d )' % (' '.join(lead), layer, a[0], a[1], b[0], b[1]))
+            lead = ['NEW']
+    return pieces
+
+
+def clock_margins(layout, tech, shapes, regions, names, layers):
+    """Each clock wire near the change on the route's layers, grown by what its rule's spacing adds to the layer's."""
+    if len(layout.rules) != 1:
+        raise DefError('one non-default rule expected for the clock nets, found %d' % len(layout.rules))
+    rule = next(iter(layout.rules.values()))
+    grown = {}
+    for net, use, _, layer, rect in geometry.shapes_near(layout, shapes, regions, skip=names):
+        if use != 'CLOCK' or layer not in layers:
+            continue
+        if 'spacing' not in rule.get(layer, {}):
+            raise DefError('the clock rule gives no spacing on %s' % layer)
+        margin = rule[layer]['spacing'] - round(tech.spacing[layer] * 1000)
+        grown.setdefault(net, []).append((layer, geometry.grow(rect, margin)))
+    return grown
+
+
 def main():
     parser = argparse.ArgumentParser(description='Moves every routed net that is not listed into '
-                                     'SPECIALNETS with the same shapes, and strips the wiring of the '
-                                     'listed nets.')
+                                     'SPECIALNETS with the same shapes, keeps the wiring of a listed net that still '
+                                     'serves it, and leaves the rest of the listed nets to the router.')
     parser.add_argument('def_in')
     parser.add_argument('net_list')
     parser.add_argument('def_out')
+    parser.add_argument('--plan', required=True, help='JSON file for the splice: each listed net\'s kept wiring '
+                        'and its branch')
+    parser.add_argument('--layers', default='Metal2-Metal3', help='layers of the route, BOTTOM-TOP')
     parser.add_argument('--tech-lef', default=default_tech_lef())
     args = parser.parse_args()
 
     lines = open(args.def_in).read().split('\n')
     sections = find_sections(lines)
-    for key in ('SPECIALNETS', 'NETS', 'END SPECIALNETS', 'END NETS'):
+    for key in ('SPECIALNETS', 'NETS', 'END SPECIALNETS', 'END NETS', 'PINS', 'END PINS'):
         if key not in sections:
             raise DefError('%s: no %s section' % (args.def_in, key))
     units = [line.split() for line in lines[:sections['NETS']] if line.startswith('UNITS DISTANCE MICRONS')]
@@ -306,40 +460,119 @@ def main():
     missing = [name for name in listed if name not in names]
     if missing:
         raise DefError('listed nets not in %s: %s' % (args.def_in, ' '.join(missing)))
-    listed = set(listed)
+
+    # what each listed net keeps of its wires
+    tech = geometry.Tech(args.tech_lef)
+    _, cell_lefs = geometry.default_lefs()
+    layout = geometry.Def(args.def_in)
+    shapes = geometry.Shapes(tech, layout)
+    components = geometry.Components(layout, geometry.Cells(cell_lefs))
+    bottom, top = args.layers.split('-')
+    route_layers = tech.routing[tech.routing.index(bottom):tech.routing.index(top) + 1]
+    tracks = layout.tracks
+
+    # the held wire is cut back two tracks on each side of a terminal, so that the router can land on it without
+    # taking the net's own wire for another net's
+    gap = 2 * min(step for (layer, _), (_, step) in tracks.items() if layer in route_layers)
+    plan = {}
+    held_text = {}
+    terminals = []
+    regions = []
+    for name in listed:
+        wiring, elements, kept, pieces, connections, reached = prune(name, layout, tech, shapes, components)
+        for connection in connections:
+            regions += [geometry.grow(rect, 100000) for _, rect in components.pin_shapes(*connection)]
+        entry = {'kept': [wiring[number] for number in kept], 'dropped': len(wiring) - len(kept)}
+        if not kept or len(pieces) != 1 or len(reached) < 2:
+            entry.update(mode='whole', kept=[])
+        elif len(reached) == len(connections):
+            entry['mode'] = 'kept'
+        else:
+            new_pins = [connection for connection in connections if connection not in reached]
+            number, layer, point, vertical, width = terminal(
+                name, wiring, elements, kept, [components.pin_shapes(*pin) for pin in new_pins], route_layers, gap,
+                tracks)
+            branch = 'branch_%d' % len(terminals)
+            terminals.append((branch, layer, point, width))
+            entry.update(mode='branch', branch=branch, pins=[list(pin) for pin in new_pins],
+                         terminal=[layer, point[0], point[1]])
+            held = [line for index, line in enumerate(wiring) if index in kept and index != number]
+            held += cut_segment(wiring[number], point, vertical, gap)
+            held_text[name] = (sorted(reached), geometry.relead(held))
+        if entry['mode'] == 'kept':
+            held_text[name] = (sorted(reached), geometry.relead(entry['kept']))
+        plan[name] = entry
+        print('%-16s %-6s %d of %d wiring lines kept, pins reached %d of %d%s' % (
+            name, entry['mode'], len(entry['kept']), len(wiring), len(reached) if entry['mode'] != 'whole' else 0,
+            len(connections), ', branch at %s (%d %d)' % tuple(entry['terminal']) if 'terminal' in entry else ''))
+
+    # a special net carries no non-default rule, so each clock wire near the change is held widened by what its
+    # rule's spacing adds, and the router keeps the layer's own spacing to that
+    margins = clock_margins(layout, tech, shapes, regions, set(listed), route_layers)
+    print('%d clock wire shapes of %d clock nets near the change widened to the clock rule\'s spacing'
+          % (sum(len(rects) for rects in margins.values()), len(margins)))
 
     special = []
     regular = []
     held = 0
+    listed = set(listed)
     for name, first, last in entries:
         tokens = ' '.join(lines[first:last]).split()
         routed = any(tokens[index] == '+' and tokens[index + 1] in WIRE_TYPES for index in range(len(tokens) - 1))
-        if name in listed:
+        if name in held_text:
+            reached, wiring = held_text[name]
+            text = '- %s %s + USE SIGNAL %s ;' % (name, ' '.join('( %s %s )' % pin for pin in reached),
+                                                  ' '.join(wiring))
+            special += converter.special_entry(name, text.split())
+            held += 1
+            if plan[name]['mode'] == 'branch':
+                regular.append('    - %s ( PIN %s ) %s + USE SIGNAL ;' % (
+                    plan[name]['branch'], plan[name]['branch'],
+                    ' '.join('( %s %s )' % tuple(pin) for pin in plan[name]['pins'])))
+        elif name in listed:
             regular += unrouted_entry(tokens)
         elif routed:
-            special += converter.special_entry(name, tokens)
+            entry = converter.special_entry(name, tokens)
+            if name in margins:
+                entry[-1] = entry[-1][:-2]
+                for layer, rect in margins[name]:
+                    entry += ['      + ROUTED + RECT %s' % patch for patch in converter.patch(layer, *rect)]
+                entry[-1] += ' ;'
+            special += entry
             held += 1
         else:
             regular += lines[first:last]
     special_count = int(lines[sections['SPECIALNETS']].split()[1])
+    pin_count = int(lines[sections['PINS']].split()[1])
 
-    out = lines[:sections['SPECIALNETS']]
+    # a terminal for each branch, on the kept wire that the branch is to join
+    pins = ['    - %s + NET %s + DIRECTION INPUT + USE SIGNAL + LAYER %s ( %d %d ) ( %d %d ) + FIXED ( %d %d ) N ;'
+            % (branch, branch, layer, -width // 2, -width // 2, width // 2, width // 2, point[0], point[1])
+            for branch, layer, point, width in terminals]
+
+    out = lines[:sections['PINS']]
+    out.append('PINS %d ;' % (pin_count + len(pins)))
+    out += lines[sections['PINS'] + 1:sections['END PINS']] + pins
+    out += lines[sections['END PINS']:sections['SPECIALNETS']]
     out.append('SPECIALNETS %d ;' % (special_count + held))
     out += lines[sections['SPECIALNETS'] + 1:sections['END SPECIALNETS']]
     out += special
     out += lines[sections['END SPECIALNETS']:sections['NETS']]
-    out.append('NETS %d ;' % (len(entries) - held))
+    out.append('NETS %d ;' % (len(entries) - held + len(terminals)))
     out += regular
     out += lines[sections['END NETS']:]
     with open(args.def_out, 'w') as handle:
         handle.write('\n'.join(out))
-    print('%d nets held as special nets, %d listed nets stripped, %d other nets left in NETS'
-          % (held, len(listed), len(entries) - held - len(listed)))
+    with open(args.plan, 'w') as handle:
+        json.dump(plan, handle, indent=1)
+    print('%d nets held as special nets, %d listed nets routed whole, %d branches, %d other nets left in NETS'
+          % (held, sum(entry['mode'] == 'whole' for entry in plan.values()), len(terminals),
+             len(entries) - held - len(listed)))
 
 
 if __name__ == '__main__':
     try:
         main()
-    except (DefError, OSError) as error:
+    except (DefError, geometry.GeometryError, OSError) as error:
         print('error: %s' % error, file=sys.stderr)
         sys.exit(1)

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
+
+import def_geometry as geometry
 
 WIRING = re.compile(r'\+ (ROUTED|FIXED|COVER|NOSHIELD) ')
 CONNECTION = re.compile(r'\( (\S+) (\S+) \)')
@@ -76,35 +79,61 @@ def via_entries(lines):
 
 def main():
     parser = argparse.ArgumentParser(description='Writes the patched DEF with the listed nets wired as in '
-                                     'the routed scratch DEF.')
+                                     'the routed scratch DEF, each branch joined to the wiring that its net kept.')
     parser.add_argument('patched_def')
     parser.add_argument('routed_def')
     parser.add_argument('net_list')
     parser.add_argument('def_out')
+    parser.add_argument('--plan', required=True, help='the kept wiring and branch of each listed net')
     args = parser.parse_args()
 
     patched = open(args.patched_def).read().split('\n')
     routed = open(args.routed_def).read().split('\n')
     listed = [line.strip() for line in open(args.net_list) if line.strip()]
+    plan = json.load(open(args.plan))
 
     nets_begin, nets_end, order, entries = net_entries(patched)
     _, _, _, routed_entries = net_entries(routed)
 
-    # listed nets from the scratch route
+    # listed nets from the scratch route, whole or as a branch added to the wiring that they keep
     spliced = {}
     for name in listed:
         if name not in entries:
             raise SpliceError('net %s is not in %s' % (name, args.patched_def))
-        if name not in routed_entries:
-            raise SpliceError('net %s is not in %s' % (name, args.routed_def))
+        if name not in plan:
+            raise SpliceError('net %s has no entry in %s' % (name, args.plan))
         kept = header(entries[name], name)
-        scratch = routed_entries[name]
-        if sorted(CONNECTION.findall(kept)) != sorted(CONNECTION.findall(header(scratch, name))):
-            raise SpliceError('net %s connects other pins in %s' % (name, args.routed_def))
-        wiring = scratch[1:]
-        if not wiring or not WIRING.search(wiring[0]):
-            raise SpliceError('net %s is not routed in %s' % (name, args.routed_def))
-        spliced[name] = [kept] + wiring
+        mode = plan[name]['mode']
+        if mode == 'whole':
+            if name not in routed_entries:
+                raise SpliceError('net %s is not in %s' % (name, args.routed_def))
+            scratch = routed_entries[name]
+            if sorted(CONNECTION.findall(kept)) != sorted(CONNECTION.findall(header(scratch, name))):
+                raise SpliceError('net %s connects other pins in %s' % (name, args.routed_def))
+            wiring = scratch[1:]
+            if not wiring or not WIRING.search(wiring[0]):
+                raise SpliceError('net %s is not routed in %s' % (name, args.routed_def))
+            spliced[name] = [kept] + wiring
+            continue
+        wiring = list(plan[name]['kept'])
+        if mode == 'branch':
+            branch = plan[name]['branch']
+            if branch not in routed_entries:
+                raise SpliceError('branch %s of net %s is not in %s' % (branch, name, args.routed_def))
+            scratch = routed_entries[branch]
+            pins = sorted(pin for pin in CONNECTION.findall(header(scratch, branch)) if pin[0] != 'PIN')
+            if pins != sorted(tuple(pin) for pin in plan[name]['pins']):
+                raise SpliceError('branch %s connects other pins than net %s gained' % (branch, name))
+            branch_wiring = geometry.wiring_lines(scratch)
+            if not branch_wiring:
+                raise SpliceError('branch %s is not routed in %s' % (branch, args.routed_def))
+            wiring += branch_wiring
+        elif mode != 'kept':
+            raise SpliceError('net %s: unknown mode %s' % (name, mode))
+        if not wiring:
+            raise SpliceError('net %s keeps no wire' % name)
+        spliced[name] = [kept] + geometry.relead(wiring)
+        spliced[name][-1] += ' ;'
 
     # vias that the router defined for them
     vias_begin, vias_end, vias = via_entries(patched)
@@ -156,6 +185,6 @@ def main():
 if __name__ == '__main__':
     try:
         main()
-    except (SpliceError, OSError) as error:
+    except (SpliceError, OSError, ValueError, KeyError) as error:
         print('error: %s' % error, file=sys.stderr)
         sys.exit(1)
