@@ -10,17 +10,17 @@ set dbu [$block getDbUnitsPerMicron]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/8_unfilled.spef
 
-# windows on each layer around the old and new wires of every changed net, a via counting on its bottom and
-# top metal
-set window_margin [expr {round(2.0 * $dbu)}]
-set windows [dict create]
+# shapes that the change added or removed on each layer, a via counting on its bottom and top metal; wires
+# that a changed net keeps are left out, so their layers' fill stays as it was
+set old [dict create]
 set handle [open $::env(FILL_OLD_WIRES)]
 gets $handle
 while {[gets $handle line] >= 0} {
   lassign [split $line \t] name layer x0 y0 x1 y1
-  dict lappend windows $layer [list $x0 $y0 $x1 $y1]
+  dict set old [list $layer $x0 $y0 $x1 $y1] 1
 }
 close $handle
+set new [dict create]
 set handle [open $::env(FILL_NETS)]
 set nets [split [string trim [read $handle]] \n]
 close $handle
@@ -39,22 +39,50 @@ foreach name $nets {
     set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     if {[$shape isVia]} {
       set via [$shape getTechVia]
-      dict lappend windows [[$via getBottomLayer] getName] $box
-      dict lappend windows [[$via getTopLayer] getName] $box
+      dict set new [list [[$via getBottomLayer] getName] {*}$box] 1
+      dict set new [list [[$via getTopLayer] getName] {*}$box] 1
     } else {
-      dict lappend windows [[$shape getTechLayer] getName] $box
+      dict set new [list [[$shape getTechLayer] getName] {*}$box] 1
     }
   }
 }
-dict for {layer boxes} $windows {
+set added [dict create]
+set removed 0
+foreach key [dict keys $new] {
+  if {![dict exists $old $key]} {
+    dict lappend added [lindex $key 0] [lrange $key 1 end]
+  }
+}
+foreach key [dict keys $old] {
+  if {![dict exists $new $key]} {
+    incr removed
+  }
+}
+dict for {layer boxes} $added {
+  puts "fill: $layer [llength $boxes] shapes added"
+}
+puts "fill: $removed shapes removed, their fill left as it was"
+
+# an added shape clears the start's fill within the fill's own spacing to other metal
+set windows [dict create]
+dict for {layer boxes} $added {
+  set file $results/fill_rules_$layer.json
+  if {![file exists $file]} {
+    continue
+  }
+  set handle [open $file]
+  set rules [read $handle]
+  close $handle
+  if {![regexp {"space_to_non_fill":\s*([0-9.]+)} $rules - spacing]} {
+    error "fill: no space_to_non_fill in $file"
+  }
+  set margin [expr {round($spacing * $dbu)}]
   set grown {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    lappend grown [list [expr {$x0 - $window_margin}] [expr {$y0 - $window_margin}] [expr {$x1 + $window_margin}] \
-      [expr {$y1 + $window_margin}]]
+    lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
   dict set windows $layer $grown
-  puts "fill: $layer [llength $grown] windows"
 }
 
 proc overlap {a b} {
@@ -66,6 +94,7 @@ proc overlap {a b} {
 # the start's fill, but where it meets a window of its layer
 set kept 0
 set cleared 0
+set redraw [dict create]
 set handle [open $::env(FILL_START)]
 set inside 0
 while {[gets $handle line] >= 0} {
@@ -93,6 +122,7 @@ while {[gets $handle line] >= 0} {
   }
   if {$clear} {
     incr cleared
+    dict lappend redraw $layer $box
     continue
   }
   odb::dbFill_create $block 0 0 [$tech findLayer $layer] $x0 $y0 $x1 $y1
@@ -104,13 +134,9 @@ if {!$inside || $kept == 0} {
 }
 puts "fill: $kept shapes kept, $cleared cleared"
 
-# fill redrawn in each window, on its own layer alone; the fill step keeps its spacing to the fill that stays
-dict for {layer boxes} $windows {
+# fill redrawn where it was cleared, on its own layer alone; the fill step keeps its spacing to the fill that stays
+dict for {layer boxes} $redraw {
   set file $results/fill_rules_$layer.json
-  if {![file exists $file]} {
-    puts "fill: $layer has no fill rule, so nothing is redrawn there"
-    continue
-  }
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     density_fill -rules $file \

@@ -93,7 +93,7 @@ $(METAL_SPEF): $(METAL_LAYOUT)/gbb_routed.def scripts/eco_misses.py signoff/gbb_
 	  [ $$? -eq 1 ]
 	$(PYTHON_EXE) scripts/eco_misses.py $(METAL_LAYOUT)/parasitics_run/report.json > $(METAL_LAYOUT)/misses.txt
 
-# gbb_fix's fill, redrawn in the windows where wires changed
+# gbb_fix's fill, cleared where an added shape comes within the fill's spacing and redrawn there
 $(METAL_LAYOUT)/gbb_filled.def: $(METAL_LAYOUT)/gbb_routed.def $(FIX_LAST)/gbb_filled.def flow/metal_fill.tcl \
   flow/fill_rules.json scripts/split_fill_rules.py $(STAGE_INPUTS)
 	python3 scripts/split_fill_rules.py --rules flow/fill_rules.json --output-dir $(@D)
