@@ -111,10 +111,35 @@ $(METAL_DIR)/gds_xor.txt: $(METAL_LAYOUT)/gbb.gds $(FIX_LAST)/gbb.gds scripts/gd
 	  --threads $(THREADS) --report $(METAL_DIR)/gds_xor.rpt > $@.new 2>&1; status=$$?; cat $@.new; \
 	  [ $$status -eq 0 ] && mv $@.new $@
 
-# the revision's own checks, with gbb_fix's scan chains, and the layer comparison
+# the revision's own checks, with gbb_fix's scan chains, the changed wires' spacing to clock wires on the final
+# layout, and the layer comparison
 own-checks-metal: eco-metal
+	status=0; \
+	$(PYTHON_EXE) scripts/clock_spacing.py --layout $(METAL_LAYOUT)/gbb_filled.def --reference $(FIX_LAST)/gbb_routed.def \
+	  --nets $(METAL_DIR)/patch/changed_nets.txt --report $(METAL_LAYOUT)/clock_spacing.txt || status=1; \
 	$(MAKE) own-checks LAYOUT_DIR=$(METAL_LAYOUT) OWN_CHECKS_DIR=$(METAL_LAYOUT)/own_checks \
 	  OWN_CHAINS=$(FIX_DIR)/round_0/scan_chains.tsv OWN_SPEF=$(METAL_SPEF) \
 	  OWN_PARASITICS=$(METAL_LAYOUT)/parasitics_run/parasitics OWN_PERIOD=7.41 OWN_BOUND=7.41 \
-	  OWN_DESIGN=design_metal.json
-	cat $(METAL_DIR)/gds_xor.txt
+	  OWN_DESIGN=design_metal.json || status=1; \
+	cat $(METAL_DIR)/gds_xor.txt; \
+	if [ $$status -ne 0 ]; then echo "own checks of gbb_metal failed"; fi; exit $$status
+
+# each check of the change on a planted fault, which it must find (exit 1), and on a missing layout, which it
+# must refuse (exit 2): a branch without its last segment, and a wire 0.3 um beside a clock wire
+METAL_PLANTED := $(METAL_DIR)/planted
+.PHONY: metal-planted
+metal-planted: $(METAL_LAYOUT)/gbb_filled.def
+	mkdir -p $(METAL_PLANTED)
+	branch=$$(python3 -c "import json; plan = json.load(open('$(METAL_LAYOUT)/plan.json')); \
+	  print(next(name for name, entry in plan.items() if entry['mode'] == 'branch'))") && \
+	python3 scripts/plant_metal_faults.py open $(METAL_LAYOUT)/gbb_routed.def $$branch $(METAL_PLANTED)/open_branch.def
+	python3 scripts/net_connectivity.py $(METAL_PLANTED)/open_branch.def $(METAL_DIR)/patch/changed_nets.txt; \
+	  test $$? -eq 1
+	python3 scripts/plant_metal_faults.py clock $(METAL_LAYOUT)/gbb_filled.def metal_and_0 $(METAL_PLANTED)/close_clock.def
+	$(PYTHON_EXE) scripts/clock_spacing.py --layout $(METAL_PLANTED)/close_clock.def --reference $(FIX_LAST)/gbb_routed.def \
+	  --nets $(METAL_DIR)/patch/changed_nets.txt --report $(METAL_PLANTED)/close_clock.txt > /dev/null; \
+	  status=$$?; grep FAIL $(METAL_PLANTED)/close_clock.txt; test $$status -eq 1
+	$(PYTHON_EXE) scripts/clock_spacing.py --layout $(METAL_PLANTED)/missing.def --reference $(FIX_LAST)/gbb_routed.def \
+	  --nets $(METAL_DIR)/patch/changed_nets.txt --report $(METAL_PLANTED)/missing.txt; test $$? -eq 2
+	python3 scripts/net_connectivity.py $(METAL_PLANTED)/missing.def $(METAL_DIR)/patch/changed_nets.txt; test $$? -eq 2
+	@echo "planted faults: each check failed as it must"
