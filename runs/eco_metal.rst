@@ -10,7 +10,8 @@ the patches of ``core_regs``, the reference model and the testbench, which
 apply on top of ``gbb_fix``'s to copies in ``build/metal/src``, and ``make
 eco-metal`` runs each step below as a stage with its own folder. The figures
 are from the build of commit 88ecce5 in the project's build folder, whose
-sign-off is run metal-1.
+sign-off is run metal-1, but for those of the section on the branch route,
+which come from build metal-2.
 
 Sources
 -------
@@ -84,7 +85,8 @@ are, ``flow/held_route.tcl`` routes the ten nets alone on Metal2 and Metal3
 antenna violation, and ``scripts/splice_def.py`` writes their wires into the
 patched DEF and fails unless all 61,327 other nets are byte-identical and the
 components unchanged. The router reported 0 violations and 0 antenna
-violations.
+violations. Build metal-2 keeps the wires that a changed net still needs and
+routes only its new pin (section on the branch route below).
 
 .. list-table:: Wire of the changed nets, in um
    :header-rows: 1
@@ -315,13 +317,210 @@ this netlist with ``ID reads 6bb00204``, as it must), the targets, timing with
 fill (above) and the kit's density deck (Metal2 38.50%, every layer within its
 rules), and the GDS comparison.
 
+Branch route and clock spacing
+------------------------------
+
+Run metal-1 changed nine masks because ``_002217_``, which only gained the
+NOR2's input, was routed again whole on Metal2 and Metal3, so its Metal4 and
+Metal5 wires and their vias went, and because fill was redrawn around every old
+and new wire of the changed nets, kept or not. Its scratch layout also held the
+clock nets without their spacing rule, and its new wires came within 0.215 um
+of clock wires on Metal3.
+
+Each changed net now keeps the wires that still lead to its own pins.
+``scripts/held_def.py`` eats a net's old wiring back from the pins that the
+change gave to other nets, one wiring element at a time and only while the
+net's own pins stay joined as before. A net that still reaches every pin is
+held as it is (the three tie nets). A net that reaches two pins or more but not
+the new one is held too, and a scratch net (``branch_N``) routes the new pin to
+a terminal on the nearest track point of the net's kept Metal2 or Metal3 wire.
+The kept wire is cut back two tracks on each side of the terminal in the
+scratch layout alone, so that the router can land on it. The other nets are
+routed whole, as before: the three new nets, and ``_002926_`` and ``_002939_``,
+whose only old load went to the new XOR2 outputs. ``scripts/splice_def.py``
+writes the kept wiring and the branch's wiring under the net's own name, and
+``scripts/net_connectivity.py`` then fails ``make eco-metal`` unless every
+changed net joins all its pins in one connected set of shapes that overlaps no
+other net's wire or pin and no cell's obstruction.
+
+The clock tree gives ``CTS_NDR_0`` (spacing 0.56 um on Metal2 and 0.44 um on
+Metal3) to its upper 51 nets alone, and none of them runs within 5 um of the
+changed wires of build metal-2. Because a special net carries no non-default
+rule, every clock wire on Metal2 and Metal3 within 100 um of a changed net's
+pin (6,375 shapes of 219 clock nets) is held widened by what the rule adds to
+the layer's own spacing, 0.35 um on Metal2 and 0.23 um on Metal3. The router
+then keeps the rule's spacing to every clock wire, leaf nets included. The
+widened wires overlap their held neighbours (2,226 violations between held
+wires), which ``flow/held_route.tcl`` does not count, because the final layout
+keeps those wires as they were. Any violation that touches a routed net, or
+that involves no clock net, still fails the stage.
+
+Fill is cleared only where a shape that the change added comes within the
+fill's own spacing to other metal (0.6 um), and redrawn only where it was
+cleared. The 31 shapes that the change removed leave the fill around them as it
+was.
+
+The figures below are from ``make own-checks-metal`` on commit 4bbfd73 in the
+branch's own build folder (build metal-2). Sign-off was not run on this layout.
+
+.. list-table:: Branches, held route of build metal-2
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - Net
+     - Terminal (um)
+     - Branch wire (um)
+     - Vias
+   * - ``_002217_``
+     - Metal3, 1841.76, 771.96
+     - 239.2 (Metal2 120.8, Metal3 118.4)
+     - 3 Via2, 1 Via1
+   * - ``_002925_``
+     - Metal3, 1638.72, 683.34
+     - 121.9 (Metal2 33.3, Metal3 88.6)
+     - 3 Via2, 1 Via1
+
+``_002217_`` now has 707 um of wire (Metal2 158, Metal3 143, Metal4 214, Metal5
+192), against 605 um in metal-1, because the nearest point of its kept Metal2
+and Metal3 wire lies about 116 um east and 120 um north of the NOR2. Its Metal4
+and Metal5 wires and their vias are those of ``gbb_fix``. The tie nets keep 25
+to 30 of their 33 to 40 wiring elements.
+
+``scripts/gds_xor.py`` against ``gbb_fix``'s GDS (223 s at 4 threads):
+
+.. list-table:: Layers that differ from gbb_fix, XOR polygons (um2)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Layer
+     - metal-1
+     - metal-2
+   * - Metal1 fill (8/22)
+     - 17 (5.5)
+     - identical
+   * - Via1 (19/0)
+     - 11 (0.4)
+     - 5 (0.2)
+   * - Metal2 (10/0), fill (10/22)
+     - 534 (121.9), 425 (922.6)
+     - 167 (68.6), 85 (284.0)
+   * - Via2 (29/0)
+     - 97 (3.5)
+     - 37 (1.3)
+   * - Metal3 (30/0), fill (30/22)
+     - 244 (216.6), 447 (764.8)
+     - 92 (159.1), 93 (248.0)
+   * - Via3 (49/0)
+     - 2 (0.07)
+     - identical
+   * - Metal4 (50/0), fill (50/22)
+     - 16 (43.1), 63 (250.5)
+     - identical
+   * - Via4 (66/0)
+     - 6 (0.2)
+     - identical
+   * - Metal5 (67/0), fill (67/22)
+     - 10 (38.6), 42 (41.6)
+     - identical
+   * - Masks that change
+     - 9
+     - 4 (Via1, Metal2, Via2, Metal3)
+
+Metal1 gains three shapes (the new vias' bottom enclosures), which lie within
+the cells' pins, so the Metal1 mask is unchanged. Every layer below Metal1 is
+identical in both runs.
+
+``scripts/clock_spacing.py`` (in ``make own-checks-metal``) measures, on the
+filled DEF, the distance from every wire shape of a changed net that
+``gbb_fix``'s routed DEF does not hold to each clock wire within 5 um, on its
+own layer and on the layers next to it. It takes the spacing from the layout's
+non-default rule, holds every clock wire to it on the same layer, and reports
+the distances to the next layers as information, since the rule binds on one
+layer. It fails, and does not skip, on a missing, truncated or unreadable DEF
+(exit 2).
+
+.. list-table:: Least distance from a changed wire to a clock wire, in um
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Layer
+     - Rule
+     - metal-1
+     - metal-2
+   * - Metal1, same layer
+     - 0.52
+     - 3.118
+     - 3.118
+   * - Metal2, same layer
+     - 0.56
+     - 0.275
+     - 0.755
+   * - Metal3, same layer
+     - 0.44
+     - 0.215
+     - 0.635
+   * - Metal2 to Metal1 wires
+     - none
+     - 0.235
+     - 0.715
+
+The metal-1 column is measured on the layout in the project's build folder,
+which the flow of run metal-1 made. The check fails there with 22 findings
+under the rule, the closest at 0.215 um, among them ``_002217_`` beside
+``clknet_22_62__f_clk``, which carries no rule in ``gbb_fix``. Wires on layers
+next to each other cross, so their in-plane distance is 0 in both layouts.
+
+``make metal-planted`` plants a fault for each check and fails unless each
+check finds it: the spliced DEF without the last segment of ``_002217_``'s
+branch (``net _002217_: open, a piece of 3 shapes ... reaching
+spare_35_nor2_2_0/A``), a 1 um Metal3 wire added to ``metal_and_0`` 0.300 um
+above ``clknet_leaf_75__000840_`` (``Metal3 wire of metal_and_0 ... is 0.300 um
+from clock net clknet_leaf_75__000840_, under the rule's 0.440 um``), and a
+missing DEF for both checks (exit 2). The held route's count was seen to fail
+once by hand, on a scratch layout with a Metal3 rectangle of a clock net
+planted over ``branch_1``'s terminal (``held route: 2 violations``). The
+planted inputs are written to ``build/metal/planted`` and are not kept.
+
+.. list-table:: Timing of build metal-2, sign-off's parasitics (``parasitics,slack,electrical``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - metal-1
+     - metal-2
+   * - setup, func slow (ns)
+     - +0.220
+     - +0.220
+   * - hold, func fast (ns)
+     - +0.033
+     - +0.033
+   * - setup at read data bit 8, bit 9 D (ns)
+     - +0.660, +0.576
+     - +0.724, +0.645
+   * - hold at read data bit 8, bit 9 D, fast (ns)
+     - +0.466, +0.502
+     - +0.463, +0.488
+   * - misses counted (``misses.txt``)
+     - 0
+     - 0
+
+The final netlist is proven equal to the patched RTL (``equivalence: exit 0``,
+``build/metal/equiv_rtl.txt``); the cone, the spares and the difference are
+those of metal-1.
+
+``make own-checks-metal`` passes on build metal-2: the clock spacing above,
+scan shift through all eight chains with no mismatch, the reset simulation on
+the revision's RTL and netlist, the layout targets, timing with fill (func
+slow setup +0.197 ns without fill and +0.122 ns with it, every mode and corner
+met) and the kit's density deck (Metal2 38.51%, Metal3 39.20%, every layer
+within its rules), besides the layer comparison.
+
 Open
 ----
 
-- ``_002217_`` is routed again whole, so Metal4, Via4, Metal5 and Via3 change
-  where only a branch to the NOR was needed. The router cannot add a branch to
-  a held net.
-- In the scratch layout the held clock nets keep their wires but not their
-  wider spacing rule, so a new wire may pass a clock wire at the minimum
-  spacing (seen at 215 nm against the rule's 440 nm on a test net).
+- Sign-off was not run on build metal-2, so its frozen, DRC, LVS, antenna and
+  routing checks of this layout are still to come.
+- The router checked the routed nets against the held wires, and
+  ``scripts/net_connectivity.py`` the changed nets' opens and shorts, but no
+  DRC deck has run on the spliced layout.
 - The candidate search rests on random vectors; only the proof decides.
