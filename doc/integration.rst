@@ -2,9 +2,9 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views, in five revisions: three of the same RTL, ``gbb_fix``, which
-adds a timeout on the wait for a gap record, and ``gbb_metal``, its metal-only
-stepping. It needs two clocks, two
+netlist views, in six revisions: three of the same RTL, ``gbb_fix``, which
+adds a timeout on the wait for a gap record, ``gbb_metal``, its metal-only
+stepping, and the smaller derivative ``gbb_compact``. It needs two clocks, two
 resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
@@ -76,7 +76,35 @@ so other pin positions on the same edges, its own power grid points and its own
 scan chains. Firmware cannot tell it from the ECO revision and needs no
 change. Replayed samples reach the lanes one cycle later inside the block,
 which no port shows (*Interface*, Derivative ``gbb_compact``). Its views are
-its own. It is not signed off yet, and it is not part of release 1.4.
+its own and must not be mixed with any other revision's. They differ as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Difference from the ECO revision's
+   * - GDS, DEF, LEF
+     - outline 2,169.12 × 1,455.30 um; seven macros (``snap_ram0`` and
+       ``snap_ram1``, RM_IHPSG13_1P_1024x64_c2_bm_bist, in place of eight
+       RM_IHPSG13_1P_256x64_c2_bm_bist; the two state and three dump macros
+       as before); pins on the same edges at other positions; TopMetal1
+       supply stripes at the same pitch over the smaller outline
+   * - netlist
+     - the derivative's capture unit and macro wrappers, its own scan chains
+       (eight, as in the base)
+   * - Liberty, SPEF
+     - its own timing and parasitics at each corner; the port budgets are the
+       ECO revision's fractions of 7.41 ns
+   * - SDC
+     - the ECO revision's clocks, port delays and crossing bounds, and a
+       multicycle exception (setup 2, hold 1) from the two snapshot macros to
+       the 128 read-register bits inside the block, with its reason as a
+       comment. The ports do not see this two-cycle read, so a chip-level
+       timing run needs nothing for it beyond reading the file.
+
+``gbb_compact`` is signed off since release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +140,11 @@ its own. It is not signed off yet, and it is not part of release 1.4.
      - 33
      - 33, written by firmware
      - ``build/handoff/gbb_metal/``
+   * - derivative
+     - 135.04 MHz (7.41 ns)
+     - 33
+     - 33, written by firmware
+     - ``build/handoff/gbb_compact/``
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision
@@ -499,8 +532,8 @@ files written by the router's timer one corner at a time still took another
 register at the fast corner (5.17 ps). The files of release 1.2.1 are written
 by the same timer as sign-off's, one corner a session, and agreed to 0.00 ps
 on every endpoint, at each corner and for all three revisions (*Release
-1.2.1*), for all four in release 1.3 (*Release 1.3*), and for all five in
-release 1.4 (*Release 1.4*).
+1.2.1*), for all four in release 1.3 (*Release 1.3*), for all five in
+release 1.4 (*Release 1.4*), and for all six in release 1.5 (*Release 1.5*).
 
 The Liberty views and the read-back use the kit's standard-cell views, as the
 layout flow does, while sign-off times with the platform's copy of an earlier
@@ -509,8 +542,9 @@ release of them. On the layout of run base-2 at 7.41 ns the kit's views give
 corner than sign-off does (+0.258 against +0.280 ns, and +0.004 against
 +0.028 ns), so the views are the more pessimistic.
 
-The written SDC keeps the project's exceptions, without their comments. Their
-reasons are these.
+The written SDC keeps the project's exceptions. It drops their comments but
+for the reason of a multicycle path, which is written above the first of them.
+The reasons are these.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +579,12 @@ reasons are these.
        outputs
      - every flop loads its chain neighbour in shift, so nothing that enters
        or leaves by a functional port is captured
+   * - ``func``, ``gbb_compact`` only
+     - ``set_multicycle_path 2 -setup`` and ``1 -hold`` from ``snap_ram0`` and
+       ``snap_ram1`` to the 128 ``u_capture.read_reg`` bits
+     - a read register loads at the end of the second cycle after its
+       macro's read, and the macro is not accessed in between, which the
+       capture unit's assertions check in every simulation
 
 Repository
 ----------

@@ -1530,27 +1530,46 @@ Derivative floorplan
    * - Centre
      - the lanes and the sequencer, around the channel mouth
    * - East
-     - as in ``gbb``: ``state_ram0`` (R0) above ``state_ram1`` (MX) at the
-       north edge, the register port and result buffer logic beside the east
-       pins, ``dump_ram0`` (MX), and ``dump_ram1`` (R0) above ``dump_ram2``
-       (MX) at the south
+     - as in ``gbb``, but 40 um from the east edge: ``state_ram0`` (R0) above
+       ``state_ram1`` (MX) at the north edge, the register port and result
+       buffer logic beside the east pins, ``dump_ram0`` (MX), and
+       ``dump_ram1`` (R0) above ``dump_ram2`` (MX) at the south
 
 The pair is 2 × 336.46 + 100 = 772.92 um high, which leaves about 330 um of
 rows above and below it. The east column holds 828.47 um of macros and leaves
-604 um for the register port, result buffer and extrapolator, and the centre
-band between the two 784.48 um columns and their 10 um halos is about 560 um
-wide. The channel's mouth is kept free of cells for 200 um, as in the base,
+604 um for the register port, result buffer and extrapolator. It stands 40 um
+from the core's east edge, so the centre band between the two 784.48 um
+columns and their 10 um halos is 520 um wide.
+
+The state channel opens at both ends. The macros block every signal layer, and
+most state read registers and the sequencer logic they feed lie below the
+pair. With the pair against the core's east edge, only the 10.08 um die margin
+passed its east end, 21 tracks on each of Metal2 and Metal4, the vertical
+layers, and all of them were taken in runs compact-1 and compact-2. Every other
+wire from the channel's east half went round the pair's west end. In run
+compact-2 the wire from ``state_ram0`` to ``state_read[53]`` was 2,188 um long
+against 370 um in a straight line, and its path had +0.095 ns at sign-off
+where the next had +0.539 ns. The 40 um gap adds 83 tracks on each vertical
+layer. In run compact-3, 122 nets pass it (57 on Metal2 and 65 on Metal4), the
+same wire is 382 um long, and the worst path has +0.531 ns.
+
+The snapshot channel's mouth is kept free of cells for 200 um, as in the base,
 and the router sees every track (*Pin channels*). The placer puts the read
 registers itself, in the channel or in a band east of its mouth, 100 um above
-and below the channel's height. A step after global placement moves any that
-it leaves elsewhere into that band (4 of 128 in run compact-2). A fence that
-held them in the channel made the mouth overflow at global routing (run record
-*Derivative with two snapshot macros*). The bank select and the quarter mux form one stage of logic after
-the read registers, which the placer puts at the mouth, so the channel can
-carry up to 128 read-register or macro outputs out, against the plan's 64,
-besides the 64 write bits, two addresses and the selects. It routes with no
-overflow. Pin edges, layers, the power grid, the
-halos, the eight scan chains and clock gating are the base's.
+and below the channel's height. A step after global placement moves any that it
+leaves elsewhere into that band (8 of 128 in run compact-3). A fence that held
+them in the channel made the mouth overflow at global routing (run record
+*Derivative with two snapshot macros*).
+
+The bank select and the quarter mux are not a stage under the pins. They form
+one stage of logic after the read registers, which the placer puts at the
+mouth, so the channel carries up to 128 read-register or macro outputs out,
+against the plan's 64, besides the 64 write bits, two addresses and the
+selects. That is about 210 nets, which need 67 um at the 3.125 tracks per um
+of *Pin channels*, against the channel's 100 um. The routed layout of run
+compact-3 uses at most 101 of the channel's 178 tracks at its busiest cut, and
+global routing has no overflow. Pin edges, layers, the power grid, the halos,
+the eight scan chains and clock gating are the base's.
 
 Derivative RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

@@ -18,20 +18,20 @@ gbb,wire_length_um,3.45415e+06
 gbb_compact,bench_ms_cycles,1032
 gbb_compact,bench_replay_end_ns,4.14282e+06
 gbb_compact,bench_replay_start_ns,4.02042e+06
-gbb_compact,cell_area_um2,925683
+gbb_compact,cell_area_um2,922826
 gbb_compact,core_area_um2,3.07864e+06
 gbb_compact,die_area_um2,3.15672e+06
 gbb_compact,excepted_endpoints,2578
 gbb_compact,exceptions,16
-gbb_compact,hold_slack_ns,0.106016
+gbb_compact,hold_slack_ns,0.076293
 gbb_compact,max_delays_ns,7.41
 gbb_compact,multicycles,3
 gbb_compact,period_ns,7.41
-gbb_compact,power_mw,32.2662
-gbb_compact,setup_slack_ns,0.094992
+gbb_compact,power_mw,32.4449
+gbb_compact,setup_slack_ns,0.530683
 gbb_compact,synth_cells,48333
 gbb_compact,timed_endpoints,28688
-gbb_compact,wire_length_um,3.18649e+06
+gbb_compact,wire_length_um,3.17114e+06
 gbb_eco,bench_ms_cycles,1033
 gbb_eco,bench_replay_end_ns,4.14292e+06
 gbb_eco,bench_replay_start_ns,4.02042e+06
