@@ -336,6 +336,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.93 mm2 (63%)
+   * - compact-3
+     - ``gbb_compact``, frozen RTL, 01dcc04
+     - route, sign-off ``--record``, state pair 40 um off the east edge
+     - (+0.531)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 0.92 mm2 (63%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -349,7 +358,8 @@ fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
 *Functional ECO of the register block* (the patch, round 1, fix-1 of
 ``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
 *Metal-only revision* (metal-1), *Release 1.4* and *Derivative with two
-snapshot macros* (compact-0, compact-fence, compact-1 and compact-2). Runs base-1,
+snapshot macros* (compact-0, compact-fence, compact-1, compact-2, compact-3,
+capture-sweep-1 and capture-tests-1). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions

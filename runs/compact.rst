@@ -284,19 +284,183 @@ synthesis, ``gbb_eco``'s and ``gbb_fast``'s rounds, ``gbb_fix``'s patch stage
 and rounds and ``gbb_metal``'s mapping, held routing and fill ran again on it,
 and ``make check-checksums`` reported 16 OK, so no released view changed.
 
+Closure at the locked outline
+-----------------------------
+
+The derivative's outline joined its locked limits as a goal, a die of at most
+3,157,000 um², which the outline of run compact-2 meets (3,156,720 um²). Its
+worst path stood apart: +0.095 ns at sign-off against +0.539 ns for the next,
+and +0.077 ns with fill. Both runs were read at their worst path, compact-1
+after a rebuild of its layout from commit 311d1bf at eight threads in a
+separate folder, with the router's extraction and propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path from ``state_ram0``
+     - compact-1
+     - compact-2
+     - compact-3
+   * - to ``state_read[45]``: repeater at, wire to the gates
+     - x 2,146.6 um, 2,297 um
+     - x 2,051.0 um, 524 um
+     - x 2,017.4 um, 600 um
+   * - slack
+     - +0.400 ns
+     - +0.680 ns
+     - +0.730 ns
+   * - to ``state_read[53]``: repeater at, wire to the gates
+     - x 2,156.6 um, 386 um
+     - x 2,156.6 um, 2,188 um
+     - x 2,132.6 um, 382 um
+   * - slack
+     - +0.683 ns
+     - +0.146 ns
+     - +0.775 ns
+
+In both runs the worst path runs from a pin of ``state_ram0`` in the state
+channel to a register and its two gates placed below ``state_ram1``, 240 um
+away in a straight line. The macros block every signal layer, and the pair
+stood against the core's east edge, so the only way past its east end was the
+10.08 um die margin, whose 21 tracks on Metal2 and 21 on Metal4 carried 43
+nets in both runs. Wires that found no track there went round the pair's west
+end, 2.2 to 2.3 mm, and whichever bit the router sent that way became the
+worst path (the repeater's strength then decides how bad: a buf_8 in
+compact-1, a buf_2 in compact-2). The placer does not see the detour, since
+its wire model crosses the macros, and timing repair at global routing leaves
+a path alone that meets its target.
+
+Two moves after global placement were tried first and judged at global
+routing: the state read registers and their gates into the west mouth of the
+state channel (+0.227 ns, the reads from the east end of the channel now long)
+and into the channel at their own x (-0.115 ns, the registers' outputs now
+going round the pair to the extrapolator). Neither was kept. The fix is in
+the floorplan: the east column stands 40 um from the core's east edge
+(``state_east_gap``), which opens the channel at both ends. The centre band
+narrows from 560 to 520 um. Run compact-3 is ``make compact`` and then
+``make compact-signoff SIGNOFF_FLAGS=--record`` on the project's build of
+commit 01dcc04, with the power sources of 055211c. In it 122 nets pass the
+gap, 57 on Metal2 and 65 on Metal4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - compact-1
+     - compact-2
+     - compact-3
+   * - placed / global route / closed (router)
+     - +0.546 / - / -
+     - +0.454 / +0.156 / +0.146 ns
+     - +0.561 / +0.513 / +0.548 ns
+   * - setup at sign-off
+     - +0.385 ns
+     - +0.095 ns
+     - +0.531 ns
+   * - setup with fill (own check)
+     - -
+     - +0.077 ns
+     - +0.465 ns
+   * - hold at sign-off / with fill
+     - +0.102 ns / -
+     - +0.106 / +0.085 ns
+     - +0.076 / +0.048 ns
+   * - wire length, power, IR drop
+     - -
+     - 3.19 m, 32.27 mW, 0.071%
+     - 3.17 m, 32.44 mW, 0.057%
+
+Compact-3 ended::
+
+    PASS  drc          3 of 3 items passed, 2126 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 105 s
+    SIGNOFF PASS gbb_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The worst path is now ``state_ram1`` A_DOUT[24] to ``state_read[88]``, one of
+many state reads near it, and the worst hold path is the port input
+``reg_wdata[15]`` at the fast corner. Bench 14 of 14 (``bench_ms_cycles``
+1,032), coverage 99.60% and 98.89%, mutants 30 of 30 and 18 of 20 (the base's
+survivors 92 and 102), gate level 20 of 20, equivalence, RTL match,
+crossings, 0 DRC markers and LVS clean (165,036 instances, 59,580 nets) are as
+before. The own checks pass: scan shift through all eight chains with no
+mismatch, the reset simulation on RTL and netlist, the targets (snapshot
+channel at most 101 of 178 tracks, state channel 75 of 196, core_clk skew
+156 ps slow and 75 ps fast), timing with fill, and density with fill (Metal2
+38.69%).
+
+Hand-off views
+--------------
+
+``make handoff-compact`` writes the derivative's views into
+``build/handoff/gbb_compact/`` as for the other revisions. The functional SDC
+comes from ``constraints/gbb_compact_func.sdc`` and carries the snapshot read's
+multicycle paths with the comment that gives their reason, which the writer
+copies from the constraints and without which it stops (seen on a copy of the
+constraints without the comment). On the layout of compact-3 every mode,
+corner and check agreed with the project's constraints to 0.00 ps, and the
+Liberty corner check passed (184 tables, fast over slow 0.404 to 0.477).
+
+Write-buffer sweep and ring tests
+---------------------------------
+
+The write-buffer sweep behind row 31 of *Design review* now runs in the project
+(``make compact-sweep``, ``tests/compact/capture_sweep_tb.sv``). It places the
+reviewer's burst, a window of 1, 17, 33 or 49 samples and then a one-sample
+window, at every cycle of the two 4,094-cycle replays of a held window of
+8,184 samples, and checks every replayed quarter and the burst's ring words,
+with the ring cleared to unknown values before each run. The earlier sweep's
+count of 66,408 runs is not borne out by this harness, which makes 16,376, and
+is withdrawn. Rows 32 and 36 are covered by ``make capture-tests``, which runs
+in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 24
+
+   * - Run
+     - Input
+     - Runs
+     - Result
+   * - capture-sweep-1
+     - ``make compact-sweep``, eight jobs
+     - 16,376
+     - all passed, 6 s
+   * - capture-sweep, fault
+     - with ``one_word_buffer.patch``
+     - 16,376
+     - 7,120 failed
+   * - capture-sweep, short list
+     - ``COMPACT_SWEEP_SPAN=1000``
+     - 4,000
+     - failed, 16,376 expected
+   * - capture-tests-1
+     - ``make capture-tests``, both capture units
+     - 2 × 63
+     - both passed
+   * - capture-tests, faults
+     - a stop that keeps the sample; a flush that clears the head word
+     - 2 × 63
+     - 43 and 147 failures
+
+The sweep's sequencer is a model, not ``chan_seq``. The ring tests run the two
+capture units alone, so the path from the CTRL write to the stop, the dump
+records and the error bounds in *Interface*, Stop on a window sample, are read
+from the RTL and worked out, not simulated. That a flush drops a word waiting
+in the write buffer is read from the RTL alone.
+
 What was not done
 -----------------
 
-- The derivative has no hand-off views and is not in a release. Its die-area
-  goal is not yet in its locked limits.
 - Rows 32 and 36 of *Design review* are faults of the base's capture unit,
-  which the derivative keeps; they are not fixed in any revision.
+  which the derivative keeps; they are documented (*Interface*, Stop on a
+  window sample; *Specification*, Ring addressing) and tested, not fixed.
 - The 2:1 bank select is not a stage of its own under the pins, so up to 128
   outputs leave the channel where the plan counted 64. The channel routes with
   no overflow.
 - Sign-off runs the directed testbench only under coverage and mutants; its
   fault is judged by the project's own run of it.
-- The sweep of 66,408 runs behind row 31 used a harness of the capture unit
-  alone outside the project, with a sequencer model that pauses 25 cycles
-  between groups.
-
+- The read registers of the snapshot pair are kept near its channel by a move
+  after global placement (8 of 128 in compact-3), not by a placement rule.
