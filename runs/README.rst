@@ -345,6 +345,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 mm2 (63%)
+   * - metal-2
+     - patched twice, fe8fd5a
+     - ``gbb_metal``, branch route, sign-off ``--record``
+     - (+0.220)
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 0.94 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -357,7 +366,7 @@ renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
 *Functional ECO of the register block* (the patch, round 1, fix-1 of
 ``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
-*Metal-only revision* (metal-1), *Release 1.4* and *Derivative with two
+*Metal-only revision* (metal-1, metal-2), *Release 1.4* and *Derivative with two
 snapshot macros* (compact-0, compact-fence, compact-1, compact-2, compact-3,
 capture-sweep-1 and capture-tests-1). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the

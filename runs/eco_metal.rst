@@ -11,7 +11,7 @@ apply on top of ``gbb_fix``'s to copies in ``build/metal/src``, and ``make
 eco-metal`` runs each step below as a stage with its own folder. The figures
 are from the build of commit 88ecce5 in the project's build folder, whose
 sign-off is run metal-1, but for those of the section on the branch route,
-which come from build metal-2.
+which come from run metal-2.
 
 Sources
 -------
@@ -345,7 +345,7 @@ other net's wire or pin and no cell's obstruction.
 
 The clock tree gives ``CTS_NDR_0`` (spacing 0.56 um on Metal2 and 0.44 um on
 Metal3) to its upper 51 nets alone, and none of them runs within 5 um of the
-changed wires of build metal-2. Because a special net carries no non-default
+changed wires of run metal-2. Because a special net carries no non-default
 rule, every clock wire on Metal2 and Metal3 within 100 um of a changed net's
 pin (6,375 shapes of 219 clock nets) is held widened by what the rule adds to
 the layer's own spacing, 0.35 um on Metal2 and 0.23 um on Metal3. The router
@@ -360,10 +360,28 @@ fill's own spacing to other metal (0.6 um), and redrawn only where it was
 cleared. The 31 shapes that the change removed leave the fill around them as it
 was.
 
-The figures below are from ``make own-checks-metal`` on commit 4bbfd73 in the
-branch's own build folder (build metal-2). Sign-off was not run on this layout.
+Run metal-2 is ``make eco-metal``, then ``make signoff-metal
+SIGNOFF_FLAGS=--record`` and ``make own-checks-metal`` on the project's build of
+commit fe8fd5a at eight threads. Its filled DEF and layer comparison equal
+those of the same flow at four threads in a separate folder, byte for byte.
+Sign-off ended::
 
-.. list-table:: Branches, held route of build metal-2
+    PASS  frozen       6 of 6 items passed, 279 s
+    PASS  lvs          11 of 11 items passed, 845 s
+    PASS  drc          3 of 3 items passed, 1818 s
+    SIGNOFF PASS gbb_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``frozen`` reports 0 changes in ports, pins, pin order, outline, clock tree
+and ``base_layers``, which has no exception. Setup is +0.220 ns
+(``state_ram1`` to ``u_seq.state_read[123]``, as in ``gbb_fix``), hold
++0.033 ns, scan shift +0.461 ns, power 32.25 mW, and the rows of
+``runs/signoff.csv`` change only in the last digits (setup 0.220081 to
+0.220074 ns, wire length 3.52064 to 3.52075 m). The revision's views change:
+its changed nets keep ``gbb_fix``'s wires where metal-1 had routed them again,
+so the filled DEF, the GDS and the parasitics differ from release 1.4's, while
+the netlist is the same. ``runs/views.sha256`` is renewed for them.
+
+.. list-table:: Branches, held route of run metal-2
    :header-rows: 1
    :widths: 16 28 30 26
 
@@ -481,7 +499,7 @@ once by hand, on a scratch layout with a Metal3 rectangle of a clock net
 planted over ``branch_1``'s terminal (``held route: 2 violations``). The
 planted inputs are written to ``build/metal/planted`` and are not kept.
 
-.. list-table:: Timing of build metal-2, sign-off's parasitics (``parasitics,slack,electrical``)
+.. list-table:: Timing of run metal-2, sign-off's parasitics (``parasitics,slack,electrical``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -508,7 +526,7 @@ The final netlist is proven equal to the patched RTL (``equivalence: exit 0``,
 ``build/metal/equiv_rtl.txt``); the cone, the spares and the difference are
 those of metal-1.
 
-``make own-checks-metal`` passes on build metal-2: the clock spacing above,
+``make own-checks-metal`` passes on run metal-2: the clock spacing above,
 scan shift through all eight chains with no mismatch, the reset simulation on
 the revision's RTL and netlist, the layout targets, timing with fill (func
 slow setup +0.197 ns without fill and +0.122 ns with it, every mode and corner
@@ -518,9 +536,11 @@ within its rules), besides the layer comparison.
 Open
 ----
 
-- Sign-off was not run on build metal-2, so its frozen, DRC, LVS, antenna and
-  routing checks of this layout are still to come.
-- The router checked the routed nets against the held wires, and
-  ``scripts/net_connectivity.py`` the changed nets' opens and shorts, but no
-  DRC deck has run on the spliced layout.
+- The clock tree's leaf nets carry no spacing rule in ``gbb_fix``, so the held
+  route and the own check hold the changed wires to the rule's spacing from
+  every clock wire, which is stricter than ``gbb_fix``'s own routing.
+- Clock wires are widened for the router only within 100 um of a changed pin;
+  a branch routed further out is caught by the own check, not kept away by the
+  router.
+- Fill around the 31 removed shapes is left as it was.
 - The candidate search rests on random vectors; only the proof decides.

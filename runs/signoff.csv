@@ -88,11 +88,11 @@ gbb_metal,core_area_um2,3.46022e+06
 gbb_metal,die_area_um2,3.54296e+06
 gbb_metal,excepted_endpoints,2388
 gbb_metal,exceptions,14
-gbb_metal,hold_slack_ns,0.033434
+gbb_metal,hold_slack_ns,0.033443
 gbb_metal,max_delays_ns,7.41
 gbb_metal,period_ns,7.41
-gbb_metal,power_mw,32.2531
-gbb_metal,setup_slack_ns,0.220081
+gbb_metal,power_mw,32.2526
+gbb_metal,setup_slack_ns,0.220074
 gbb_metal,synth_cells,48088
 gbb_metal,timed_endpoints,29250
-gbb_metal,wire_length_um,3.52064e+06
+gbb_metal,wire_length_um,3.52075e+06
