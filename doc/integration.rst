@@ -50,23 +50,25 @@ net and no scan chain.
 ``gbb_metal`` is ``gbb_fix`` with ID's stepping field reading 0x02 (ID
 0x6BB0_0204 at four lanes), so firmware tells the two apart by reading ID.
 It was made on ``gbb_fix``'s database in metal and via layers alone: its cells,
-their places, the fill cells and every front-end layer equal ``gbb_fix``'s, and
-it differs in Metal1 fill, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
-Metal5 (run record *Metal-only revision*). Its netlist rewires three spare
-gates into the read data of bits 8 and 9, so its netlist, database, GDS,
-parasitics and timing views are its own. Everything else, the clock, the
-chains and the firmware sequence, is ``gbb_fix``'s.
+their places, the fill cells and every front-end layer equal ``gbb_fix``'s.
+Since release 1.5 the changed nets keep ``gbb_fix``'s wires and only the new
+connections are routed, as branches on Metal2 and Metal3, so it differs in four
+masks, Via1, Metal2, Via2 and Metal3, where release 1.4 changed nine (run
+record *Metal-only revision*). Its netlist rewires three spare gates into the
+read data of bits 8 and 9, so its netlist, database, GDS, parasitics and timing
+views are its own. Everything else, the clock, the chains and the firmware
+sequence, is ``gbb_fix``'s.
 
-A later metal-only change of ``gbb_fix`` or ``gbb_metal`` follows the same
-path (``make eco-metal``): a patch in ``eco/metal/``, synthesis of the patched
-copies, ``scripts/metal_map.py`` to find the changed registers and a
-difference of existing nets, spare gates chosen near the changed registers
-(``spares.tsv`` in the patch stage's folder lists all of them with their
-places), routing of the changed nets alone with every other wire held, fill
-redrawn around the changed wires, the proof against the patched RTL and the
-layer comparison. A new register bit uses a spare flop, whose clock pin moves
-from its tie net to the nearest leaf of ``core_clk`` with room, and whose scan
-pins join a chain.
+A later metal-only change of ``gbb_fix`` or ``gbb_metal`` follows the same path
+(``make eco-metal``): a patch in ``eco/metal/``, synthesis of the patched
+copies, ``scripts/metal_map.py`` to find the changed registers and a difference
+of existing nets, spare gates chosen near the changed registers (``spares.tsv``
+in the patch stage's folder lists all of them with their places), routing of
+the changed nets alone with every other wire held (a net that gains a pin keeps
+its wires and gets a branch), fill redrawn around the changed wires, the proof
+against the patched RTL and the layer comparison. A new register bit uses a
+spare flop, whose clock pin moves from its tie net to the nearest leaf of
+``core_clk`` with room, and whose scan pins join a chain.
 
 ``gbb_compact`` is a derivative with the ECO revision's function, ports,
 registers, ID and clock (135.04 MHz, 33 cycles a sample), but its own layout:
