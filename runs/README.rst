@@ -354,6 +354,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.94 mm2 (62%)
+   * - release-1.5
+     - 4 lanes, patched, patched twice and the derivative, c2c8a0d
+     - six revisions filled, sign-off ``--release`` and own checks
+     - +0.507 (+0.280); +0.064 at 6.98 ns; ``gbb_fix`` and ``gbb_metal`` (+0.220); ``gbb_compact`` (+0.531)
+     - 0
+     - +0.028; +0.059; +0.033; +0.076
+     - 0
+     - 0
+     - 0.92 to 0.94 mm2 (62% to 63%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -366,7 +375,7 @@ renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
 *Functional ECO of the register block* (the patch, round 1, fix-1 of
 ``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
-*Metal-only revision* (metal-1, metal-2), *Release 1.4* and *Derivative with two
+*Metal-only revision* (metal-1, metal-2), *Release 1.4*, *Release 1.5* (release-1.5) and *Derivative with two
 snapshot macros* (compact-0, compact-fence, compact-1, compact-2, compact-3,
 capture-sweep-1 and capture-tests-1). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
@@ -378,14 +387,16 @@ release-1.1.1 all three on a clean clone of c9f6c59 on a replaced machine (51
 min), release-1.2 all three, filled, on a clean clone of aa70d86 (87
 min), release-1.2.1 all three on a clean clone of 2b2d375 on a replaced
 machine (86 min), release-1.3 all four on a clean clone of 71b7f44 (117
-min), and release-1.4 all five on a clean clone of 88ecce5 (144 min), with
+min), release-1.4 all five on a clean clone of 88ecce5 (144 min), with
 ``gbb_fix`` and ``gbb_metal`` signed off again after a pull of cdacc37, which
-adds their recorded rows. Base-2,
-release-base, release-1.0.1, release-1.1, release-1.1.1, release-1.2, release-1.2.1, release-1.3 and release-1.4 built the same
+adds their recorded rows, and release-1.5 all six on a clean clone of c2c8a0d
+(128 min, the derivative's chain beside the others). Base-2,
+release-base, release-1.0.1, release-1.1, release-1.1.1, release-1.2, release-1.2.1, release-1.3, release-1.4 and release-1.5 built the same
 routed DEF byte for byte, and release-1.1 the speed grade's round 2 DEF equal
 to fast-2's, and release-1.3 ``gbb_fix``'s round 1 DEF, netlist and GDS equal to
-those of fix-1, and release-1.4 those of ``gbb_fix`` and ``gbb_metal`` equal to
-fix-3's and metal-1's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
-base's unfilled routed DEF, from release-1.4 stand in ``views.sha256``, which ``make checksums`` writes and
+those of fix-1, release-1.4 those of ``gbb_fix`` and ``gbb_metal`` equal to
+fix-3's and metal-1's, and release-1.5 ``gbb_metal``'s and ``gbb_compact``'s equal
+to metal-2's and compact-3's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
+base's and ``gbb_compact``'s unfilled routed DEF, from release-1.5 stand in ``views.sha256``, which ``make checksums`` writes and
 ``make check-checksums`` compares a build with. The figures of the last recorded sign-off run stand in ``signoff.csv``,
 which the sign-off command writes.
