@@ -1510,7 +1510,9 @@ the start delay out, and the frozen netlist holds 48,340 cells and
 720,818 um² of standard cells. With the macros' 1,003,053 um² that is
 1,723,872 um², so the core is 3,078,342 um², 2,148.84 × 1,432.56 um as a 3:2
 rectangle and 2,148.96 × 1,432.62 um on the grid. The die is 2,169.12 ×
-1,455.30 um, 3,156,720 um², which is 10.9% less than the base's 3,542,966 um².
+1,455.30 um, 3,156,720 um², which is 10.9% less than the base's 3,542,966 um². The
+derivative's sign-off limits hold this outline as a goal of at most
+3,157,000 um² of die.
 
 Derivative floorplan
 ~~~~~~~~~~~~~~~~~~~~
