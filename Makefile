@@ -154,3 +154,4 @@ include mk/handoff.mk
 include mk/capture_tests.mk
 include mk/needs.mk
 include mk/compact.mk
+include mk/lp.mk

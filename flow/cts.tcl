@@ -33,6 +33,10 @@ repair_timing -setup
 repair_hold
 detailed_placement
 
+if {[info exists after_clock_tree]} {
+  source $after_clock_tree
+}
+
 file delete $results/4_cts_check.rpt
 check_placement -verbose -report_file_name $results/4_cts_check.rpt
 if {[file exists $results/4_cts_check.rpt] && [file size $results/4_cts_check.rpt] > 0} {

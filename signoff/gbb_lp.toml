@@ -1,0 +1,80 @@
+name = "gbb_lp"
+include = ["signoff/gbb_lp.limits.toml", "signoff/gbb_power.toml"]
+design = "design_lp.json"
+
+[vars]
+layout = "build/lp"
+# the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
+final_def = "gbb_filled.def"
+# gbb_fix's last round, whose outline and pins the stepping keeps
+start = "build/fix/round_1"
+core_period = "7.41"
+
+[files]
+synth = "build/lp/synth/gbb_synth.v"
+def = "$layout/$final_def"
+gds = "$layout/gbb.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbb_func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# crossings between core_clk and port_clk, and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+modes = ["func"]
+reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.xfer_addr", "u_port.xfer_wdata", "u_port.xfer_we"]
+reason = "held stable by the port side from the request until the acknowledge returns; the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_port.reg_rdata"]
+reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
+
+# a planted fault of the power patch; the bench must fail with it
+[[fault]]
+patch = "tests/faults/lp/slot_enable_drop.patch"
+fails = "bench"
+
+[frozen]
+# the stepping is a new layout that drops into gbb_fix's place in the chip, so only the outline and the pins
+# are held against gbb_fix's unfilled routed DEF
+start = "$start/gbb_routed.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new set of base layers on gbb_fix's floorplan: the standard cells, the clock tree and the routing differ, while the die, the pin shapes, edges and order stay, so that the chip's floorplan takes it unchanged"
