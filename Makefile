@@ -152,6 +152,7 @@ include tools/eco.mk
 include mk/eco_fast.mk
 include mk/handoff.mk
 include mk/capture_tests.mk
+include mk/low_power.mk
 include mk/needs.mk
 include mk/compact.mk
 include mk/lp.mk
