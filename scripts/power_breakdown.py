@@ -458,6 +458,12 @@ def write_rst(path, rows, windows, units):
                 values += ['%.3f' % row[5], '%.3f' % row[6], '%.2f' % (1e3 * row[5] / row[4])]
         if values:
             lines.append([name, '{:,}'.format(index[('registers', name, '', labels[0])][4])] + values)
+    values = []
+    for label in labels:
+        selected = [row for row in rows if row[0] == 'registers' and row[3] == label]
+        values += ['%.3f' % sum(row[5] for row in selected), '%.3f' % sum(row[6] for row in selected), '']
+    count = sum(row[4] for row in rows if row[0] == 'registers' and row[3] == labels[0])
+    lines.append(['all', '{:,}'.format(count)] + values)
     header = ['registers of', 'count']
     for label in labels:
         header += ['%s internal, mW' % label, 'switching, mW', 'internal, uW each']
@@ -468,6 +474,9 @@ def write_rst(path, rows, windows, units):
         counts = [index.get(('groups', name, group, labels[0]), (0,) * 5)[4] for group in GROUPS + ['spare']]
         if sum(counts):
             lines.append([name] + ['{:,}'.format(count) for count in counts] + ['{:,}'.format(sum(counts))])
+    counts = [sum(row[4] for row in rows if row[0] == 'groups' and row[2] == group and row[3] == labels[0])
+              for group in GROUPS + ['spare']]
+    lines.append(['all'] + ['{:,}'.format(count) for count in counts] + ['{:,}'.format(sum(counts))])
     parts.append(rst_table(['unit', 'gated', 'enable', 'every cycle', 'spare', 'total'], lines))
 
     lines = []
