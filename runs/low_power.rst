@@ -1,0 +1,235 @@
+Low-power stepping
+==================
+
+The low-power stepping ``gbb_lp`` has the function of ``gbb_metal`` and a goal
+of at most 25.8 mW on the testbench's workload (``signoff/gbb_lp.limits.toml``),
+which is 6.45 mW below the 32.25 mW that ``gbb_metal`` takes. This record
+starts with the measured breakdown of ``gbb_metal``, from which the register
+groups to gate are chosen.
+
+Runs
+----
+
+Every run read the project's build of ``gbb_metal`` (final DEF
+``gbb_filled.def``), whose whole-run power equals run metal-2's, and ran
+sign-off's power check alone, at the typical corner (``typ_1p20V_25C``) with
+``clk`` at 7.41 ns and ``reg_clk`` at 20 ns. ``make power-breakdown-metal``
+runs both power checks and the script into ``build/power/metal``.
+
+===========================  =================================================  ==============================
+Run                          Command                                            Result
+===========================  =================================================  ==============================
+breakdown-metal-1            ``signoff run signoff/gbb_metal.toml --only        PASS power, 4 of 4 items,
+                             power -j 4``                                       32.253 mW
+breakdown-metal-replay-1     the same on ``signoff/gbb_metal_replay.toml``      ERROR power, see below
+breakdown-metal-replay-2     the same, with the window named by the bench's     PASS power, 4 of 4 items,
+                             own figures                                        69.134 mW
+breakdown-metal-2            ``make power-breakdown-metal``, both runs and      PASS both, 32.253 and
+                             the script (5 min 37 s)                            69.134 mW, same tables
+===========================  =================================================  ==============================
+
+The replay window is set by ``signoff/gbb_metal_replay.toml``, which includes
+``gbb_metal``'s configuration and takes power from ``from_ns`` to ``to_ns``. Run
+breakdown-metal-replay-1 named the window by the report's figure names and
+failed::
+
+    ERROR power        0 of 1 items passed, 141 s
+            error run: power.from_ns must be a time within the run's 4167800 ns, or the name of a FIGURE that the run prints
+
+The bench prints ``FIGURE replay_start_ns`` and ``FIGURE replay_end_ns``, and
+the report prefixes them with ``bench_``. With the printed names the check
+counts activity over the window that the netlist run prints, 4,020,425 to
+4,142,920 ns (122,495 ns, 2.9% of the run), the same as the RTL's figures.
+
+``scripts/power_breakdown.py`` sums ``power/instances.tsv`` of each run over
+the final DEF. The figures below come from runs breakdown-metal-1 (whole run)
+and breakdown-metal-replay-2 (replay), and run breakdown-metal-2 gave the same
+TSV, figure for figure.
+
+Sign-off's figures
+------------------
+
+======================  =========  ==========
+Figure                  Whole, mW  Replay, mW
+======================  =========  ==========
+power_mw                   32.253      69.134
+clock_power_mw             13.043      22.051
+sequential_power_mw        18.084      34.352
+combinational_power_mw      0.318       9.778
+macro_power_mw              0.808       2.954
+internal_power_mw          26.875      52.569
+switching_power_mw          5.363      16.551
+leakage_power_mw            0.014       0.015
+======================  =========  ==========
+
+By kind
+-------
+
+The clock tree is every buffer traced from ``clk`` and ``reg_clk`` to a
+register's clock pin. Its 13.03 mW and the 8 gates' 0.017 mW make up
+sign-off's clock power, and the registers its sequential power.
+
+=========================  =========  =========  ====  ==========  ====
+Kind                       Instances  Whole, mW  %     Replay, mW  %
+=========================  =========  =========  ====  ==========  ====
+registers                      6,641     18.084  56.1      34.352  49.7
+clock tree                     1,403     13.026  40.4      22.012  31.8
+clock gates                        8      0.017   0.1       0.039   0.1
+logic                         53,071      0.318   1.0       9.778  14.1
+macros                            13      0.808   2.5       2.954   4.3
+fill, tap, antenna, decap    113,552      0.000   0.0       0.000   0.0
+=========================  =========  =========  ====  ==========  ====
+
+By unit
+-------
+
+A cell whose name carries a unit's instance is that unit's. Synthesis leaves
+most logic cells flat, so each of them is given the unit that most of its loads
+have, and failing that most of its drivers. This puts every cell in a unit
+here, but the split of logic between neighbouring units is approximate. The
+macros, their tie cells and the fill stand in the top level.
+
+===========  =========  =========  ====  ==========  ====
+Unit         Instances  Whole, mW  %     Replay, mW  %
+===========  =========  =========  ====  ==========  ====
+u_extrap         7,194      5.053  15.7       5.068   7.3
+u_result         3,780      2.641   8.2       2.412   3.5
+u_capture        3,239      3.312  10.3       4.262   6.2
+u_seq            3,334      2.827   8.8       2.661   3.8
+u_queue          1,819      1.886   5.8       1.920   2.8
+u_regs           1,812      1.577   4.9       1.595   2.3
+u_port             805      0.211   0.7       0.254   0.4
+g_lane[0]        7,844      0.216   0.7       6.414   9.3
+g_lane[1]        7,703      0.219   0.7       6.495   9.4
+g_lane[2]        7,904      0.220   0.7       6.536   9.5
+g_lane[3]        7,918      0.218   0.7       6.473   9.4
+resets              14      0.032   0.1       0.034   0.0
+clock tree       1,403     13.026  40.4      22.012  31.8
+spare cells      1,005      0.000   0.0       0.001   0.0
+top-level      118,914      0.815   2.5       2.996   4.3
+===========  =========  =========  ====  ==========  ====
+
+Over the whole run the lanes take 0.87 mW, since their clocks are stopped
+for 97% of it. The seven other units take 17.5 mW, of which 17.4 mW is the
+internal power of their registers, most of which load nothing in most
+cycles.
+
+Registers
+---------
+
+The groups come from the synthesis register record of ``gbb_metal``
+(``gbb.registers.tsv``): a register behind one of the lanes' eight clock gates
+is gated, a ``$_DFFE_*`` or ``$_SDFFE_*`` cell has a load enable (a feedback
+multiplexer), and the rest load in every cycle. Every register of the layout
+is in the record but the 60 spare flops, whose clock pins are tied. A sample
+was read against the RTL: the extrapolator's stage 1 (``e1_*``) loads under
+its slot condition and stages 2 to 5 (``e2_*`` to ``e5_*``) in every cycle, as
+do the result buffer's ``slot_data`` and ``slot_target`` and the capture
+unit's ``smp_data``, while the sequencer's ``write_index`` loads only in some
+states, and every register of ``corr_lane`` is clocked by ``gclk`` or
+``dump_gclk``.
+
+Internal power is that of the registers of the unit, switching power that of
+their outputs, per register in the last columns.
+
+===========  =====  ======  ===========  =====  ==============  ==============  ==================  ===================
+Unit         Gated  Enable  Every cycle  Spare  Whole internal  Whole internal  Replay internal     Replay internal
+                                                mW              uW each         mW                  uW each
+===========  =====  ======  ===========  =====  ==============  ==============  ==================  ===================
+u_extrap         0     443          424      0           5.050            5.82               5.053                5.83
+u_result         0     312          147      0           2.639            5.75               2.379                5.18
+u_capture        0     489          116      0           3.277            5.42               3.389                5.60
+u_seq            0     471           19      0           2.822            5.76               2.555                5.21
+u_queue          0     308           21      0           1.881            5.72               1.920                5.84
+u_regs           0     245           25      0           1.566            5.80               1.576                5.84
+u_port           0      91            6      0           0.209            2.16               0.207                2.14
+g_lane[0]      864       0            0      0           0.139            0.16               3.979                4.60
+g_lane[1]      864       0            0      0           0.140            0.16               3.992                4.62
+g_lane[2]      864       0            0      0           0.140            0.16               4.003                4.63
+g_lane[3]      864       0            0      0           0.139            0.16               3.977                4.60
+resets           0       0            8      0           0.032            4.05               0.034                4.23
+spare cells      0       0            0     60           0.000            0.00               0.000                0.00
+all          3,456   2,359          766     60          18.035                              33.064
+===========  =====  ======  ===========  =====  ==============  ==============  ==================  ===================
+
+Outside the lanes the registers' switching power is below 0.01 mW in every
+unit over the whole run (0.013 mW in all), so their internal power is that of
+the clock pin. An ungated register on ``clk`` takes 5.4 to 5.8 uW, or 40 to 43
+fJ a cycle at 135.04 MHz, which is 1.7 times the 3.4 uW (26 fJ) estimated for ``gbb_lp`` before this
+measurement.
+The registers of ``u_port`` run on ``reg_clk`` at 50 MHz.
+
+Expected savings
+----------------
+
+The bound for a group is the internal power of its registers and their share
+of the leaf buffers' power that drive them, split equally over each leaf's
+pins. It is reached only if the group's clock stops in every cycle of the
+window. The bound leaves out the tree above the leaves, which stays on for
+the other pins, and the power of the new gates (a lane's gate takes 2.0 to 2.2
+uW over the whole run). The group that loads in every cycle can be gated only
+after the power patch gives it a load enable.
+
+===========  ===========  =========  ========  ========  =========  ========  ========  =========
+Unit         Group        Registers  Whole     Whole     Whole      Replay    Replay    Replay
+                                     pins, mW  leaf, mW  at most,   pins, mW  leaf, mW  at most,
+                                                         mW                             mW
+===========  ===========  =========  ========  ========  =========  ========  ========  =========
+u_extrap     enable             443     2.579     0.941      3.519     2.581     0.941      3.522
+u_result     enable             312     1.792     0.733      2.525     1.579     0.733      2.312
+u_capture    enable             489     2.622     1.143      3.766     2.569     1.143      3.713
+u_seq        enable             471     2.712     1.030      3.741     2.444     1.030      3.473
+u_queue      enable             308     1.773     0.692      2.465     1.797     0.692      2.489
+u_regs       enable             245     1.411     0.568      1.980     1.421     0.568      1.990
+u_port       enable              91     0.196     0.128      0.324     0.193     0.128      0.321
+all          enable           2,359    13.085     5.235     18.320    12.584     5.235     17.820
+u_extrap     every cycle        424     2.471     0.887      3.358     2.472     0.887      3.359
+u_result     every cycle        147     0.847     0.366      1.213     0.800     0.366      1.166
+u_capture    every cycle        116     0.655     0.298      0.952     0.820     0.298      1.117
+u_seq        every cycle         19     0.111     0.041      0.151     0.111     0.041      0.152
+u_queue      every cycle         21     0.108     0.045      0.153     0.123     0.045      0.168
+u_regs       every cycle         25     0.155     0.063      0.217     0.154     0.063      0.217
+u_port       every cycle          6     0.013     0.007      0.020     0.014     0.007      0.021
+resets       every cycle          8     0.032     0.015      0.047     0.034     0.015      0.048
+all          every cycle        766     4.392     1.720      6.112     4.529     1.720      6.249
+===========  ===========  =========  ========  ========  =========  ========  ========  =========
+
+``u_regs`` and the sequencer's control registers are to stay ungated in
+``gbb_lp``, so that a later metal-only change can still use the spares, and
+the rows of ``u_regs`` and part of those of ``u_seq`` then give no saving. The 6.45 mW that the goal needs is 35%
+of the enable group's bound over the whole run. The reset synchronizers
+cannot be gated and are listed only for completeness.
+
+Checks of the script
+--------------------
+
+The script stopped with exit code 1 on each of these inputs, made from the
+tables of run breakdown-metal-1:
+
+=================================================  ===============================================================
+Input                                              Message
+=================================================  ===============================================================
+a run folder with no ``power/instances.tsv``       ``can not read .../power/instances.tsv: No such file or
+                                                   directory``
+the table's header alone                           ``... holds no instance``
+``n/a`` in the total of line 1000                  ``...:1000: unparsed figure in 'FILLER_104_1695 ...'``
+the first 99,999 instances                         ``0 instances not in the layout (), 74689 of the layout not in
+                                                   the table (...)``
+no ``report.json``                                 ``can not read .../report.json: No such file or directory``
+200 logic cells cut from every net                 ``192 instances (0.0002 mW) have no unit, more than 0.10%
+                                                   (...)``
+the register record cut after 2,998 registers      ``register g_lane[3].u_lane.dump_tap[0][22]$_DFF_P_ is neither
+                                                   in the record nor a spare``
+=================================================  ===============================================================
+
+With ``--tolerance 0.002`` the cut layout passed with 192 cells without a
+unit, which shows the bound acting.
+
+Not covered
+-----------
+
+Sign-off counts activity from a netlist run without cell delays, so glitch
+power is left out, which matters most for the logic in the replay window. All
+figures are at the typical corner. The leaf share is split by pin count, not
+by pin capacitance. The savings are bounds and not estimates of a patched
+layout, because the enables' duty in each window was not measured.
