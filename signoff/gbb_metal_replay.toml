@@ -1,4 +1,6 @@
 # gbb_metal as signed off, with power taken over the replay window of the workload run alone
+# Run it with --only power. An including file can not rename the level, so its report is named
+# gbb_metal, and a whole run would be held to gbb_metal's recorded figures.
 include = ["signoff/gbb_metal.toml"]
 
 [power]
