@@ -196,9 +196,10 @@ all          every cycle        766     4.392     1.720      6.112     4.529    
 
 ``u_regs`` and the sequencer's control registers are to stay ungated in
 ``gbb_lp``, so that a later metal-only change can still use the spares, and
-the rows of ``u_regs`` and part of those of ``u_seq`` then give no saving. The 6.45 mW that the goal needs is 35%
-of the enable group's bound over the whole run. The reset synchronizers
-cannot be gated and are listed only for completeness.
+the rows of ``u_regs`` and part of those of ``u_seq`` then give no saving.
+The 6.45 mW that the goal needs is 35% of the enable group's bound over the
+whole run. The reset synchronizers cannot be gated and are listed only for
+completeness.
 
 Checks of the script
 --------------------
