@@ -153,6 +153,7 @@ include mk/eco_fast.mk
 include mk/handoff.mk
 include mk/capture_tests.mk
 include mk/low_power.mk
+include mk/insertion.mk
 include mk/needs.mk
 include mk/compact.mk
 include mk/lp.mk
