@@ -377,8 +377,9 @@ fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
 ``gbb_fix`` and, for its spares, fix-2 and fix-3), *Release 1.3* and
 *Metal-only revision* (metal-1, metal-2), *Release 1.4*, *Release 1.5* (release-1.5), *Derivative with two
 snapshot macros* (compact-0, compact-fence, compact-1, compact-2, compact-3,
-capture-sweep-1 and capture-tests-1) and *Low-power stepping* (breakdown-metal-1,
-breakdown-metal-replay-1, breakdown-metal-replay-2 and breakdown-metal-2). Runs base-1,
+capture-sweep-1 and capture-tests-1), *Low-power stepping* (breakdown-metal-1,
+breakdown-metal-replay-1, breakdown-metal-replay-2 and breakdown-metal-2) and
+*Clock insertion delay* (insertion-fix-1). Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
