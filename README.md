@@ -56,6 +56,7 @@ Open:
 | `make handoff` | views of each revision in `build/handoff/`, read back and checksummed |
 | `make checksums`, `make check-checksums` | record and compare the SHA-256 of each revision's DEF, netlist and GDS (`runs/views.sha256`) |
 | `make own-checks`, `make density`, `make antenna-strict` | own checks of a layout, outside sign-off |
+| `make insertion-fix`, `make insertion` | clock insertion delay at the slow and fast corners and the skew at the port registers, of `gbb_fix` or of the layout that `INSERTION_DEF`, `INSERTION_NETLIST`, `INSERTION_PARASITICS` and `INSERTION_PERIOD` name (`runs/clock_insertion.rst`) |
 | `make synth` ... `make gds` | single stages into `build/pnr`, each rerun when its inputs' content changes |
 | `make model`, `make setup` | the Murphi protocol models, and the packages they need |
 
