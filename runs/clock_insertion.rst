@@ -10,15 +10,14 @@ Method
 ------
 
 ``make insertion`` runs ``scripts/clock_insertion.py`` on one routed layout,
-named by ``INSERTION_DEF``, ``INSERTION_NETLIST``, ``INSERTION_PARASITICS``
-(a folder with one SPEF per corner) and ``INSERTION_PERIOD``.
-``make insertion-fix`` sets them to the last round of ``gbb_fix``. Each
-corner is timed in a session of its own (``scripts/clock_insertion.tcl`` in
-OpenROAD), because arrivals mix when several corners are loaded. A session
-reads the corner's Liberty of the cells and both SRAM macros, the platform's
-technology, cell and macro LEFs, the unfilled routed DEF, sign-off's
-extraction of it at that corner and ``constraints/gbb_func.sdc`` with
-propagated clocks.
+named by ``INSERTION_DEF``, ``INSERTION_NETLIST``, ``INSERTION_PARASITICS`` (a
+folder with one SPEF per corner) and ``INSERTION_PERIOD``. ``make
+insertion-fix`` sets them to the last round of ``gbb_fix``. Each corner is
+timed by an OpenROAD process of its own (``scripts/clock_insertion.tcl``),
+because arrivals mix when several corners are loaded. Each process reads the
+corner's Liberty of the cells and both SRAM macros, the platform's technology,
+cell and macro LEFs, the unfilled routed DEF, sign-off's extraction of it at
+that corner and ``constraints/gbb_func.sdc`` with propagated clocks.
 
 The insertion delay of a sink is its late arrival of the active clock edge
 after the on-chip variation derates are removed, so it is the nominal delay
@@ -35,10 +34,10 @@ registers, so these reach the ports through combinational logic only. The
 clock and reset ports are left out. The skew is the largest minus the
 smallest insertion delay among the port registers of one clock.
 
-The driver fails when an input file is missing, a session does not end with
-its result, a line of the result cannot be read, a driver with loads has no
-parasitics, a clocked sink has no arrival, a clock pin without a clock is not
-tied off, any of the counted sets is empty, or the layout's registers and
+The driver fails when an input file is missing, a timing process does not end
+with its result, a line of the result cannot be read, a driver with loads has
+no parasitics, a clocked sink has no arrival, a clock pin without a clock is
+not tied off, any of the counted sets is empty, or the layout's registers and
 macros differ in number from the netlist's instances of the same cells.
 
 Run insertion-fix-1
@@ -49,7 +48,7 @@ project's build folder, took 55 s on 4 threads. Its layout is round 1 of
 ``gbb_fix``, whose filled DEF and netlist match ``runs/views.sha256``. The
 parasitics are sign-off's own (``round_1/parasitics_run``), extracted from
 this unfilled DEF, which differ between corners only in their capacitance
-unit (1.12 pF slow, 0.88 pF fast). All checks passed. In every session the
+unit (1.12 pF slow, 0.88 pF fast). All checks passed. At both corners the
 816 drivers without parasitics had no load (spare cell outputs and unused
 macro read data), and the 76 clock pins without a clock were tied low (60
 spare flops and the 16 BIST clocks of the macros).
@@ -105,7 +104,7 @@ Not measured
 
 - Shift mode. ``test_mode`` reaches only the reset synchronizers and shift
   turns every clock gate on, so the clock paths are those of the functional
-  mode, but no session ran with ``constraints/gbb_shift.sdc``.
+  mode, but no run used ``constraints/gbb_shift.sdc``.
 - The typical corner, and the layout with metal fill, whose extraction
   sign-off does not make.
 - Arrivals with the on-chip variation derates of the constraints (5%), and

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and port-register skew of a routed layout of gbb, one timing session per corner."""
+"""Clock insertion delay and port-register skew of a routed layout of gbb, one timer process per corner."""
 
 import argparse
 import os
@@ -51,7 +51,7 @@ def run_corner(corner, spef, args):
 
 
 def parse(text, check, corner):
-    """Sinks, undriven loads and the port count from one session's log."""
+    """Sinks, undriven loads and the port count from one corner's log."""
     sinks = []
     unannotated = []
     roots = {}
@@ -152,7 +152,7 @@ def main():
     rows = []
     for corner in args.corners:
         code, text, seconds, log = run_corner(corner, spefs[corner], args)
-        print(f"info  {corner}: session of {seconds:.0f} s, log {log}")
+        print(f"info  {corner}: timed in {seconds:.0f} s, log {log}")
         errors = re.findall(r"^(?:\[ERROR.*|Error:.*)$", text, re.M)
         check.expect(code == 0 and f"DONE {corner}" in text and not errors,
                      f"{corner}: corner loaded and measured (exit {code}{', ' + errors[0] if errors else ''})")

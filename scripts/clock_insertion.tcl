@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set corner $::env(CORNER)
 set_thread_count [env_or THREADS 4]
 
-# one corner per session, because arrivals of several loaded corners mix
+# one corner per process, because arrivals of several loaded corners mix
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
