@@ -23,3 +23,12 @@ $(METAL_SYNTH_NETLIST): $(METAL_SRC)/rtl.inputs design_metal.json constraints/gb
 
 $(METAL_DIR)/equiv_rtl.txt: $(METAL_LAYOUT)/gbb_routed.def $(METAL_SYNTH_NETLIST)
 	DESIGN_JSON=design_metal.json $(EQUIV) $(METAL_LAYOUT)/gbb_routed.v $(METAL_SYNTH_DIR)/stages $(METAL_DIR)/equiv_rtl scan 2>&1 | tee $@
+
+# the low-power stepping: its placed and its final netlist, each proved against the patched RTL
+.PHONY: lp-equiv-place
+lp-equiv-place:
+	DESIGN_JSON=design_lp.json $(EQUIV) $(LP_DIR)/3_place.v $(LP_DIR)/synth/stages $(LP_DIR)/equiv_place scan 2>&1 | \
+	  tee $(LP_DIR)/equiv_place.txt
+
+$(LP_DIR)/equiv_rtl.txt: $(LP_DIR)/gbb.gds
+	DESIGN_JSON=design_lp.json $(EQUIV) $(LP_DIR)/gbb_routed.v $(LP_DIR)/synth/stages $(LP_DIR)/equiv_rtl scan 2>&1 | tee $@
