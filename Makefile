@@ -12,6 +12,8 @@ SDC_FUNC ?= constraints/gbb_func.sdc
 # constraints source, its sign-off configuration and the period that fill and closing use
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 DERIVATIVE_SETTINGS ?=
+# hook scripts that a derivative's settings source, so that their changes rerun the stages
+DERIVATIVE_SCRIPTS ?=
 SDC_SOURCES ?=
 SIGNOFF_CONFIG ?= signoff/gbb.toml
 FILL_PERIOD ?= 7.637
@@ -38,11 +40,12 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ 
 run_stage = start=$$(date +%s) && $(LAYOUT) $(1) 2>&1 | tee $(LAYOUT_DIR)/$(2).log && \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtime.txt
 
-FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl $(FLOORPLAN_SCRIPT) $(DERIVATIVE_SETTINGS)
+FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl $(FLOORPLAN_SCRIPT) $(DERIVATIVE_SETTINGS) $(DERIVATIVE_SCRIPTS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(DERIVATIVE_SETTINGS)
 PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc \
-  $(wildcard flow/scan_*.tcl) $(DERIVATIVE_SETTINGS) $(SDC_SOURCES)
-STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc $(DERIVATIVE_SETTINGS) $(SDC_SOURCES)
+  $(wildcard flow/scan_*.tcl) $(DERIVATIVE_SETTINGS) $(DERIVATIVE_SCRIPTS) $(SDC_SOURCES)
+STAGE_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FUNC) constraints/gbb_common.sdc $(DERIVATIVE_SETTINGS) \
+  $(DERIVATIVE_SCRIPTS) $(SDC_SOURCES)
 
 .PHONY: floorplan pdn place congestion cts global-route route close fill gds pictures check-floorplan clean FORCE
 
@@ -148,6 +151,7 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/eco_fix.mk
 include mk/eco_metal.mk
+include mk/lp.mk
 include tools/eco.mk
 include mk/eco_fast.mk
 include mk/handoff.mk
@@ -156,4 +160,3 @@ include mk/low_power.mk
 include mk/insertion.mk
 include mk/needs.mk
 include mk/compact.mk
-include mk/lp.mk

@@ -16,6 +16,10 @@ repair_design
 read_constraints $repair_period
 detailed_placement
 
+if {[info exists before_clock_tree]} {
+  source $before_clock_tree
+}
+
 # clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance \

@@ -184,6 +184,9 @@ set_io_pin_constraint -pin_names [get_ports {reg_* irq epoch}] \
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* test_mode}] \
   -region [format "bottom:%.2f-%.2f" $band_x0 $band_x1]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[info exists after_floorplan]} {
+  source $after_floorplan
+}
 
 report_design_area
 write_db $results/1_floorplan.odb

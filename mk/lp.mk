@@ -1,12 +1,14 @@
 # low-power stepping gbb_lp: gbb_metal's function with the power patch, a new layout at 7.41 ns on the
 # base's floorplan, so that it drops into gbb_fix's place
 LP_DIR ?= build/lp
-LP_SRC := $(LP_DIR)/src
+# design_lp.json names the patched copies here, whichever folder the layout is built in
+LP_SRC := build/lp/src
 LP_PATCHES := eco/lp/power.patch eco/lp/core_regs.patch eco/lp/tb.patch eco/lp/model.patch
 LP_MAKE = $(MAKE) DESIGN_JSON=design_lp.json SYNTH_DIR=$(LP_DIR)/synth NETLIST=$(LP_DIR)/synth/gbb_synth.v \
-  LAYOUT_DIR=$(LP_DIR) DERIVATIVE_SETTINGS=flow/lp/settings.tcl SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41
+  LAYOUT_DIR=$(LP_DIR) DERIVATIVE_SETTINGS=flow/lp/settings.tcl \
+  DERIVATIVE_SCRIPTS="flow/lp/pins.tcl flow/lp/gate_places.tcl flow/lp/before_clock_tree.tcl flow/lp/after_clock_tree.tcl eco/fix_spares.tcl" SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41
 
-.PHONY: lp-sources lp-model lp-synth lp-place lp-global-route lp lp-check-floorplan
+.PHONY: lp-sources lp-model lp-synth lp-place lp-global-route lp lp-check-floorplan lp-pins
 
 # gbb_metal's patched copies with the power patch on top
 lp-sources: $(LP_SRC)/applied
@@ -39,3 +41,33 @@ lp: lp-synth
 lp-check-floorplan: lp-place
 	python3 scripts/check_floorplan.py --floorplan $(LP_DIR)/1_floorplan.def --placed $(LP_DIR)/3_place.def \
 	  --chains $(LP_DIR)/scan_chains.tsv --settings flow/settings.tcl --settings flow/lp/settings.tcl
+
+# clock gates after the tree: a tree buffer after each, slew and fanout at its output, enable slack
+.PHONY: lp-gate-check lp-power-sources own-checks-lp lp-signoff
+lp-gate-check: $(LP_DIR)/4_cts_clock_gates_typ.tsv $(LP_DIR)/4_cts_clock_gates_slow.tsv
+
+$(LP_DIR)/4_cts_clock_gates_%.tsv: $(LP_DIR)/4_cts.odb flow/lp/clock_gate_check.tcl
+	export RESULTS=$(abspath $(LP_DIR)) DERIVATIVE_SETTINGS=$(abspath flow/lp/settings.tcl) \
+	  NETLIST=$(abspath $(LP_DIR)/synth/gbb_synth.v) THREADS=$(THREADS) CHECK_CORNER=$* && \
+	{ $(LAYOUT) flow/lp/clock_gate_check.tcl > $(LP_DIR)/clock_gate_check_$*.log 2>&1 || \
+	  { tail -n 20 $(LP_DIR)/clock_gate_check_$*.log; rm -f $@; exit 1; }; }
+	tail -n 1 $(LP_DIR)/clock_gate_check_$*.log
+
+# the stepping's own copy of the supply feed points, from its own grid
+lp-power-sources: lp
+	python3 scripts/power_sources.py $(LP_DIR)/gbb_routed.def --output signoff/gbb_lp_power.toml
+
+own-checks-lp:
+	DERIVATIVE_SETTINGS=$(abspath flow/lp/settings.tcl) $(MAKE) own-checks LAYOUT_DIR=$(LP_DIR) OWN_PERIOD=7.41 \
+	  OWN_DESIGN=design_lp.json OWN_TARGET_ARGS="--settings flow/settings.tcl --settings flow/lp/settings.tcl"
+
+lp-signoff: lp lp-gate-check
+	status=0; \
+	signoff run signoff/gbb_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-lp || status=1; \
+	exit $$status
+
+# gbb_fix's pin places for the stepping's floorplan; the written file is committed
+lp-pins: $(FIX_LAST)/gbb_routed.def
+	python3 scripts/pin_places.py $(FIX_LAST)/gbb_routed.def --source "gbb_fix's unfilled routed DEF (make lp-pins)" \
+	  --output flow/lp/pins.tcl

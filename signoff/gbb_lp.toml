@@ -1,5 +1,5 @@
 name = "gbb_lp"
-include = ["signoff/gbb_lp.limits.toml", "signoff/gbb_power.toml"]
+include = ["signoff/gbb_lp.limits.toml", "signoff/gbb_lp_power.toml"]
 design = "design_lp.json"
 
 [vars]

@@ -76,13 +76,11 @@
        wbuf_word <= pack_word;
        wbuf_data <= pack;
      end
-@@ -352,13 +361,14 @@
-     b_select <= {quarter[4:3], quarter[1:0]};
+@@ -353,12 +362,13 @@
    end
  
--  logic [3:0][63:0] pair_word;
-+  logic [63:0] pair_word [4];
-+  logic [3:0]  pair_clk;
+   logic [3:0][63:0] pair_word;
++  logic [3:0]       pair_clk;
  
 -  always_ff @(posedge clk) begin
 -    for (int p = 0; p < 4; p++) begin
@@ -179,23 +177,6 @@
  
    input  logic        win_open,
    input  logic [7:0]  win_seq,
-@@ -36,11 +37,11 @@
- );
- 
-   // entries
--  logic [3:0][7:0]  first_seq;
--  logic [3:0][7:0]  last_seq;
--  logic [3:0][10:0] start_word;
--  logic [3:0][15:0] samples;
--  logic [3:0][23:0] dropped;
-+  logic [7:0]       first_seq [4];
-+  logic [7:0]       last_seq [4];
-+  logic [10:0]      start_word [4];
-+  logic [15:0]      samples [4];
-+  logic [23:0]      dropped [4];
-   logic [3:0]       sealed;
-   logic [1:0]       head;
-   logic [2:0]       count;
 @@ -88,23 +89,38 @@
      end
    end

@@ -1,4 +1,7 @@
-# spare clusters as in gbb_fix, placed once the tree and its repairs are in
+# clock gates freed, and spare clusters as in gbb_fix, placed once the tree and its repairs are in
+foreach inst $locked_gates {
+  $inst setPlacementStatus PLACED
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,11 +1,17 @@
 # low-power stepping gbb_lp, sourced after the base's settings
 
+# floorplan
+# The base's floorplan places the pins by the netlist, so gbb_fix's pin places are put back after it.
+set after_floorplan $flow_dir/lp/pins.tcl
+
 # placement and timing repair at the stepping's own period
 set periods {7.41}
 set repair_period [env_or REPAIR_PERIOD 7.41]
+set after_global_place $flow_dir/lp/gate_places.tcl
+
+# clock tree
+set before_clock_tree $flow_dir/lp/before_clock_tree.tcl
+set after_clock_tree $flow_dir/lp/after_clock_tree.tcl
 
 # closing
 set close_period [env_or CLOSE_PERIOD 7.41]
-
-# clock tree
-set after_clock_tree $flow_dir/lp/after_clock_tree.tcl
