@@ -1,12 +1,13 @@
 # landing checks: the bench and its mutants, the model, the ring tests of both capture units, the flow
 # through placement, equivalence of the placed netlist, the early sign-off and the floorplan targets, and the
-# derivative's placement, floorplan targets and early sign-off
+# derivative's and the low-power stepping's placement, floorplan targets and early sign-off, with the stepping's
+# placed netlist proved against its patched RTL
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-compact
+.PHONY: ci ci-function ci-model ci-flow ci-early ci-compact ci-lp
 
-ci: ci-function ci-model capture-tests ci-flow ci-early ci-compact
+ci: ci-function ci-model capture-tests ci-flow ci-early ci-compact ci-lp
 
 ci-function:
 	signoff run signoff/gbb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
@@ -26,3 +27,8 @@ ci-compact:
 	$(MAKE) compact-check-floorplan COMPACT_DIR=$(CI_DIR)/compact
 	signoff run signoff/gbb_compact.toml --early $(CI_DIR)/compact/3_place.def --out $(CI_DIR)/compact_early
 
+
+ci-lp:
+	$(MAKE) lp-check-floorplan LP_DIR=$(CI_DIR)/lp
+	$(MAKE) lp-equiv-place LP_DIR=$(CI_DIR)/lp
+	signoff run signoff/gbb_lp.toml --early $(CI_DIR)/lp/3_place.def --out $(CI_DIR)/lp_early

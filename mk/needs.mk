@@ -22,15 +22,17 @@ $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-f
 $(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model eco-metal signoff-metal own-checks-metal \
   metal-sources metal-model,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
 NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS) patch
-$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
+$(foreach goal,lp lp-sources lp-model lp-synth lp-place lp-global-route lp-check-floorplan lp-gate-check lp-power-sources \
+  lp-equiv-place own-checks-lp lp-signoff,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
+$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-lp,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout
 NEEDS_checksums := sha256sum
 NEEDS_check-checksums := sha256sum grep
 # CI builds no GDS, so it needs no KLayout
-$(foreach goal,ci ci-function ci-model ci-flow ci-early,\
-  $(eval NEEDS_$(goal) := $(SYNTH_NEEDS) $(LAYOUT_TOOL) $(EQUIV_TOOL) signoff tclsh sha256sum cmp tee))
+$(foreach goal,ci ci-function ci-model ci-flow ci-early ci-lp,\
+  $(eval NEEDS_$(goal) := $(SYNTH_NEEDS) $(LAYOUT_TOOL) $(EQUIV_TOOL) signoff tclsh sha256sum cmp tee patch))
 
 # an item that is sure to be missing, to see the check stop a build: make signoff NEEDS_EXTRA=no-such-tool
 NEEDS_EXTRA ?=
