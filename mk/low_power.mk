@@ -17,3 +17,17 @@ power-breakdown-metal:
 	  --tsv $(POWER_BREAKDOWN_DIR)/breakdown.tsv --rst $(POWER_BREAKDOWN_DIR)/breakdown.rst
 
 NEEDS_power-breakdown-metal = $(KIT_NEEDS) signoff $(PYTHON_EXE)
+
+# the same breakdown of the low-power stepping gbb_lp, on its signed-off layout
+POWER_BREAKDOWN_LP_DIR ?= build/power/lp
+.PHONY: power-breakdown-lp
+
+power-breakdown-lp:
+	signoff run signoff/gbb_lp.toml --only power -j $(POWER_THREADS) --out $(POWER_BREAKDOWN_LP_DIR)/whole
+	signoff run signoff/gbb_lp_replay.toml --only power -j $(POWER_THREADS) --out $(POWER_BREAKDOWN_LP_DIR)/replay
+	$(PYTHON_EXE) scripts/power_breakdown.py --layout $(LP_DIR)/gbb_filled.def --lef $(POWER_LEFS) \
+	  --registers $(LP_DIR)/synth/gbb.registers.tsv \
+	  --window whole=$(POWER_BREAKDOWN_LP_DIR)/whole --window replay=$(POWER_BREAKDOWN_LP_DIR)/replay \
+	  --tsv $(POWER_BREAKDOWN_LP_DIR)/breakdown.tsv --rst $(POWER_BREAKDOWN_LP_DIR)/breakdown.rst
+
+NEEDS_power-breakdown-lp = $(KIT_NEEDS) signoff $(PYTHON_EXE)
