@@ -305,16 +305,40 @@ ID
    * - 15:8
      - STEPPING
      - RO
-     - 0x01 or 0x02
-     - 0x01 in ``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix`` and
-       ``gbb_compact``, 0x02 in ``gbb_metal``
+     - see below
+     - stepping of the base layers and of later metal-only changes
    * - 7:0
      - LANES
      - RO
      - ``N_LANES``
      - number of correlator lanes
 
-At four lanes ID reads 0x6BB0_0104, and 0x6BB0_0204 in ``gbb_metal``.
+Each set of base layers owns a range of STEPPING values. Its first layout
+takes the lowest value of the range and each later metal-only change of it the
+next free value, so that firmware tells every stepping apart by ID alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Base layers
+     - Range
+     - Stepping
+     - ID at four lanes
+   * - ``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix``, ``gbb_compact``
+     - 0x01
+     - 0x01
+     - 0x6BB0_0104
+   * - metal-only steppings of ``gbb_fix``
+     - 0x02 to 0x0F
+     - 0x02 (``gbb_metal``)
+     - 0x6BB0_0204
+   * - ``gbb_lp`` and its metal-only steppings
+     - 0x10 to 0x1F
+     - 0x10 (``gbb_lp``)
+     - 0x6BB0_1004
+
+A new set of base layers after ``gbb_lp`` starts at the next multiple of 0x10.
 
 CTRL
 ~~~~

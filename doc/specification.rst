@@ -1586,3 +1586,178 @@ core is 2,148.96 × 1,432.62 um and the die 2,169.12 × 1,455.30 um, or
 on, and the floorplan stops if a netlist fills it by more than a point above or
 below 56%. A later change to ``rtl/compact/`` needs a reason from a report, a
 review or a failing test.
+
+Low-power stepping ``gbb_lp``
+-----------------------------
+
+``gbb_lp`` has the function of ``gbb_metal`` (the gap wait timeout, 135.04 MHz,
+33 cycles a sample) and takes less power in the workload that captures for most
+of its run. It is a new set of base layers, built and closed at 7.41 ns
+directly, and drops into the place of ``gbb_fix`` and ``gbb_metal`` in the
+chip's floorplan: the same die and core, pin shapes, edges and order, the same
+macros in the same places and orientations, the same power grid and supply
+pins and the same eight scan ports. Only the standard cells, the clock tree and
+the routing differ. Its timing views differ too, so the chip times it again with
+its own Liberty and SDC, while the port budgets hold the boundary as in every
+revision. ID reads 0x6BB0_1004 (*Interface*, ID). Its sign-off configuration
+is ``signoff/gbb_lp.toml`` (level ``gbb_lp``, locked limits in
+``signoff/gbb_lp.limits.toml``), its file list ``design_lp.json`` and its
+build folder ``build/lp``. The frozen RTL files stay as they are: the power
+patch ``eco/lp/power.patch`` and the ID patch ``eco/lp/core_regs.patch`` are
+applied on top of ``gbb_fix``'s and ``gbb_metal``'s patches to copies in
+``build/lp/src`` (``make lp-sources``).
+
+Clock gating
+~~~~~~~~~~~~
+
+The power patch clocks 31 register groups of the extrapolator, the result
+buffer, the descriptor queue, the capture unit and the sequencer's datapath
+through clock gates, each an instance of ``clock_gate`` (sg13g2_slgcp_1) with
+``scan_en`` on its test enable, so shift clocks every flop. A group's always
+block runs on the gated clock and loses the hold arm that its enable used to
+select, so synthesis builds no feedback multiplexer for it. A gate's enable is
+exactly the condition under which the group loaded before, so every register
+holds the same value in every cycle, with two exceptions where the patch adds
+an enable to registers that loaded in every cycle. No port of the block
+differs in any cycle from ``gbb_metal``.
+
+.. list-table:: Gated groups of ``gbb_lp``
+   :header-rows: 1
+   :widths: 14 36 8 42
+
+   * - Unit
+     - Registers
+     - Bits
+     - Gate enable
+   * - ``u_extrap``
+     - ``len_active_q``, ``len_inactive_q``, ``channels_q``
+     - 59
+     - ``start && !busy``
+   * - ``u_extrap``
+     - ``len``, ``kept_written``
+     - 79
+     - ``slot == 1``
+   * - ``u_extrap``
+     - ``kept_read``
+     - 54
+     - ``slot == 2``
+   * - ``u_extrap``
+     - stage 1 (``e1_*``)
+     - 230
+     - ``busy && slot == 2 && !frame[8]``
+   * - ``u_extrap``
+     - stages 2 to 5 (``e2_*`` to ``e5_*``), one gate each
+     - 164, 98, 88, 74
+     - ``stage_valid[1]`` to ``stage_valid[4]`` (added)
+   * - ``u_result``
+     - header FIFO (``fifo``)
+     - 72
+     - ``seg_dump || seg_start``
+   * - ``u_result``
+     - drain (``drain_*``, ``slot_position``)
+     - 78
+     - ``seg_dump || drain_active``
+   * - ``u_result``
+     - slot j (``slot_data[j]``, ``slot_target[j]``), one gate each
+     - 3 × 42
+     - ``slot_live[j]`` (added)
+   * - ``u_result``
+     - write register of dump macro i (``dump_addr[i]``, ``dump_wdata[i]``)
+     - 3 × 40
+     - a live slot targets macro i
+   * - ``u_queue``
+     - entry e (``samples``, ``dropped``, ``first_seq``, ``last_seq``,
+       ``start_word``)
+     - 4 × 67
+     - a window update, a range join or an allocation of entry e
+   * - ``u_queue``
+     - ``record_seq``, ``record_length``
+     - 32
+     - ``gap_valid && gap_ready``
+   * - ``u_capture``
+     - ``win_seq``, ``win_start_word``
+     - 19
+     - ``open_now``
+   * - ``u_capture``
+     - ``pack``, ``pack_word``
+     - 75
+     - ``keep_sample``
+   * - ``u_capture``
+     - ``wbuf_word``, ``wbuf_data``
+     - 75
+     - ``word_done || pad_done``
+   * - ``u_capture``
+     - ``pair_word[p]``, one gate each
+     - 4 × 64
+     - ``read_pair[p]``
+   * - ``u_seq``
+     - ``state_read``
+     - 128
+     - ``read_q``
+   * - ``u_seq``
+     - ``ex_len_active``, ``ex_len_inactive``, ``ex_channels``
+     - 59
+     - ``extrap_go``
+   * - ``u_seq``
+     - ``wb_data``, ``wb_addr``
+     - 136
+     - ``wb_take``
+
+The gates hold 2,290 bits, and the lanes' eight gates 3,456. Of the 6,585
+registers, 839 stay on free-running clocks.
+
+The two added enables are these. The extrapolator's stages 2 to 5 loaded in
+every cycle from the stage before. Now a valid, ``stage_valid``, follows stage
+1's load through four flops with the core reset, and each stage loads in the
+cycle after the stage before it. Stage 5 takes stage 1's word four cycles after
+it, as before, and holds it until the next, so the state RAM write in slot 3
+(*State RAM frame*) writes the same data. ``wr_data`` differs from
+``gbb_metal``'s only before the first stage 1 load after a reset, when
+``wr_en`` is low. The result buffer's slot registers loaded in every cycle and
+were read only in the cycle after ``slot_live[j]``, through ``slot_write[j]``.
+They now load only under ``slot_live[j]``.
+
+Groups narrower than 16 bits stay ungated, because a gate and its tree buffer
+cost about as much as such a group's clock pins. So do the registers of
+``core_regs`` and the sequencer's control registers (its state, counters and
+masks), so that a later metal-only change there can still use the spare cells
+as in ``gbb_fix``. A new spare flop then hangs on a free-running leaf, and a
+changed enable needs no multiplexer on every other bit of a gated group. The
+capture unit's sample bus and repeater registers (``b_*``, ``c_*``, ``bus_*``,
+``smp_*``) stay ungated, because the lanes read ``smp_data`` in every cycle in
+which they run. The port side's registers run on ``reg_clk`` at 50 MHz and stay
+ungated.
+
+Synthesis was asked to infer the gates from the load enables, with the kit's
+gate and a floor of 4 bits. On the whole design it considered 351 of the 2,359
+bits with a load enable outside the lanes and gated 55 bits of the port side,
+while the extrapolator alone gated 438 bits, and the cause was not found. The
+power patch therefore writes the gates into the RTL (run record *Low-power
+stepping*).
+
+Clock tree and gates in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stepping uses the base's floorplan and power grid scripts as they are
+(``flow/floorplan.tcl``, ``flow/pdn.tcl``). ``flow/lp/settings.tcl`` sets the
+period and three steps. After global placement each gate is moved to the
+register nearest the middle of its registers, since the middle may lie on a
+macro. The gates are locked while the tree is built and repaired, because the
+tree builder moves a gate toward the root of its tree, up to 400 um from its
+registers. After the tree the spare clusters are placed as in ``gbb_fix``, with
+the same mix and grid. Every gated net gets at least one tree buffer after its
+gate, and ``make lp-gate-check`` checks that, the slew at each gate's output
+at the typical corner against the clock pins' 150 ps, its fanout against the
+kit's 8 and the enable slack at the slow corner, before routing.
+
+Power target
+~~~~~~~~~~~~
+
+``gbb_metal`` takes 32.25 mW at the typical corner over the whole workload run
+(run metal-2), 97% of it in registers' clock pins and the clock tree. An
+ungated register on ``core_clk`` takes 5.4 to 5.8 uW, its leaf buffer about
+2.2 uW more, so the 2,359 bits with a load enable outside the lanes and the
+766 that loaded in every cycle can save at most 18.3 and 6.1 mW. The goal of
+at most 25.8 mW (20% below ``gbb_metal``) needs 6.45 mW, which the 2,290 gated
+bits reach if their clocks stop in about half of the cycles (run record
+*Low-power stepping*).
