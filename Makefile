@@ -158,5 +158,6 @@ include mk/handoff.mk
 include mk/capture_tests.mk
 include mk/low_power.mk
 include mk/insertion.mk
+include mk/mutant_proofs.mk
 include mk/needs.mk
 include mk/compact.mk

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# usage: scripts/mutant_proofs.sh WORK JOBS proof|planted
+set -euo pipefail
+
+work=$1
+jobs=$2
+target=$3
+root=$(pwd)
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# the formal front end does not read gap_extrap's concurrent assertion, so it is dropped from every
+# copy; the proofs neither assume nor check it
+sed '/assert property/d' rtl/gap_extrap.sv > "$work/gap_extrap.sv"
+cp rtl/reg_port.sv rtl/sync_2ff.sv tests/mutants/*_miter.sv tests/mutants/*.sby "$work/"
+
+patched_copy() {
+  local module=$1 output=$2
+  shift 2
+  local scratch=$work/patching
+  rm -rf "$scratch"
+  mkdir -p "$scratch/rtl"
+  cp "rtl/$module.sv" "$scratch/rtl/"
+  for patch_file in "$@"; do
+    patch -s -p1 -d "$scratch" --no-backup-if-mismatch < "$root/$patch_file"
+  done
+  sed -e "s/^module $module (/module ${module}_mutant (/" -e '/assert property/d' \
+    "$scratch/rtl/$module.sv" > "$work/$output"
+  grep -q "^module ${module}_mutant (" "$work/$output"
+  rm -rf "$scratch"
+}
+
+patched_copy reg_port reg_port_m93.sv tests/mutants/m93.patch
+patched_copy gap_extrap gap_extrap_m103.sv tests/mutants/m103.patch tests/mutants/shared_len_read.patch
+patched_copy gap_extrap gap_extrap_planted.sv tests/faults/mutants/len_slot2.patch tests/mutants/shared_len_read.patch
+
+# each task runs one single-threaded engine; a failed proof is judged from its status file below
+cd "$work"
+case $target in
+  proof)
+    reg_port_tasks="proof reach"
+    gap_extrap_tasks="proof reach"
+    ;;
+  planted)
+    reg_port_tasks="unheld strict"
+    gap_extrap_tasks="planted"
+    ;;
+  *)
+    echo "mutant_proofs: unknown target '$target'" >&2
+    exit 1
+    ;;
+esac
+sby -j "$jobs" -f reg_port.sby $reg_port_tasks > reg_port.log 2>&1 || true
+sby -j "$jobs" -f gap_extrap.sby $gap_extrap_tasks > gap_extrap.log 2>&1 || true
+
+# a proof and a cover must pass; a run on a bad input must end in a counterexample with its trace
+failures=0
+rm -f summary.txt
+judge() {
+  local folder=$1 expected=$2
+  local status
+  status=$(cut -d' ' -f1 "$folder/status" 2>/dev/null || echo "no status")
+  local seen=$status
+  if [ "$expected" = FAIL ] && [ "$status" = FAIL ] && ! ls "$folder"/engine_0/trace*.vcd > /dev/null 2>&1; then
+    seen="FAIL without a trace"
+  fi
+  local time_s
+  time_s=$(cut -d' ' -f3 "$folder/status" 2>/dev/null || echo "-")
+  if [ "$seen" = "$expected" ]; then
+    printf '%-20s %-8s as expected (%s s)\n' "$folder" "$seen" "$time_s" | tee -a summary.txt
+  else
+    printf '%-20s %-8s expected %s\n' "$folder" "$seen" "$expected" | tee -a summary.txt
+    failures=$((failures + 1))
+  fi
+}
+
+if [ "$target" = proof ]; then
+  judge reg_port_proof PASS
+  judge reg_port_reach PASS
+  judge gap_extrap_proof PASS
+  judge gap_extrap_reach PASS
+else
+  judge reg_port_unheld FAIL
+  judge reg_port_strict FAIL
+  judge gap_extrap_planted FAIL
+fi
+
+if [ $failures -gt 0 ]; then
+  echo "mutant_proofs: $target failed ($failures of the runs above)" >&2
+  exit 1
+fi
+echo "mutant_proofs: $target passed"
