@@ -366,7 +366,8 @@ the cause and fix of each step.
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
-closure*, *First mutant run*, *Sign-off* (pnr-1, pnr-2), *Equivalence and
+closure*, *First mutant run*, *Mutant proofs* (mutant-proofs-1 and
+mutant-proofs-planted-1), *Sign-off* (pnr-1, pnr-2), *Equivalence and
 undefined values*, *Closure of the base* (pnr637 to base-2), *ECO rounds of
 the faster revision* (the rounds and eco-1), *Release 1.0.1*, *ECO rounds
 of the speed grade* (its rounds, fast-1, fast-2 and fast-3), *Release 1.1.1*,
