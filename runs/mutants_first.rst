@@ -39,9 +39,11 @@ differ by the reset synchronizer's bypass (mutant 12); and the boundary channels
 of the channel count after windows with samples.
 
 Two control mutants survive. Mutant 93 loads the port side's captured write
-data in every idle cycle instead of only at a request. The master must hold
+data in every cycle instead of only at a request. The master must hold
 ``reg_wdata`` until the acknowledge and the core takes the data before it, so
 only a master that breaks the protocol would tell the two apart. Mutant 103
 latches the extrapolator's length one slot earlier in the frame, where every
 input of that latch already holds the same value, so no input sequence can tell
-it apart. Both stay listed as survivors.
+it apart. Both stay listed as survivors. *Mutant proofs* proves each equal to
+the design at the outputs of its module, mutant 93 under the master's hold rule
+and with the write data compared while it crosses to the core.
