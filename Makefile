@@ -161,3 +161,4 @@ include mk/insertion.mk
 include mk/mutant_proofs.mk
 include mk/needs.mk
 include mk/compact.mk
+include mk/lp_checks.mk

@@ -28,6 +28,15 @@ UNITS = {
         "bench": "tests/capture/capture_ring_compact_tb.sv",
         "top": "capture_ring_compact_tb",
     },
+    # the low-power stepping's patched copy, made by make lp-sources, with its clock gates on the kit's cell model
+    "lp": {
+        "unit": "build/lp/src/rtl/capture.sv",
+        "sources": ["rtl/sram_sp_256x64.sv", "build/lp/src/rtl/clock_gate.sv"],
+        "kit_models": ["sg13g2_udp", "sg13g2_stdcell", "RM_IHPSG13_1P_core_behavioral_bm_bist",
+                       "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+        "bench": "tests/capture/capture_ring_lp_tb.sv",
+        "top": "capture_ring_lp_tb",
+    },
 }
 
 
@@ -58,7 +67,7 @@ def run_result(code, log, timeout_s):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--units", default="base,compact")
+    parser.add_argument("--units", default="base,compact", help="any of " + ",".join(UNITS))
     parser.add_argument("--patch", action="append", default=[], metavar="UNIT=FILE",
                         help="patch applied to a copy of that unit's capture RTL")
     parser.add_argument("--simulator", default=simulation.DEFAULT_SIMULATOR)
