@@ -35,6 +35,11 @@ Runs
        ``design_lp.json``'s bench as its testbench
      - 11 of 11 BENCH PASS
      - 63 s
+   * - The same 11 runs with every register of ``gbb`` starting
+       from random two-state values (seed 7)
+     - as above, with the simulator's random start on ``gbb``
+     - 11 of 11 BENCH PASS
+     - 3 min 47 s
    * - Directed tests of the stepping
      - ``scripts/directed_bench.py --config signoff/gbb_lp.toml``
      - cannot run (below)
@@ -171,9 +176,11 @@ Not covered
   them because ``gbb.sv`` only gains the ``scan_en`` connections and no other
   module changes except the ID value in ``core_regs``, but no proof was run on
   ``gbb`` as a whole.
-* Registers without a reset start at zero in the proof. A power-up value of a
-  gated register that an output reads before its first load is therefore not
-  covered.
+* Registers without a reset start at zero in the proof. With independent
+  start values the proof fails at once on registers that hold in both
+  revisions (``chan_seq``'s ``state_read``), so a power-up value of a gated
+  register that an output reads before its first load is covered only by the
+  random-start runs of the testbench.
 * ``scan_en`` is held at 0. With ``scan_en`` high every gate passes the clock,
   so the gated registers load in every cycle where ``gbb_metal``'s hold. That
   is shift mode, in which the netlist's scan chains take over, and it was not
