@@ -32,6 +32,9 @@ global_route -start_incremental
 repair_design -slew_margin $close_electrical_margin -cap_margin $close_electrical_margin
 repair_hold
 repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $close_margin
+if {[info exists after_close_repair]} {
+  source $after_close_repair
+}
 report_worst_slack -max -digits 3
 detailed_placement
 

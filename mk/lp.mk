@@ -3,12 +3,13 @@
 LP_DIR ?= build/lp
 # design_lp.json names the patched copies here, whichever folder the layout is built in
 LP_SRC := build/lp/src
-LP_PATCHES := eco/lp/power.patch eco/lp/core_regs.patch eco/lp/tb.patch eco/lp/model.patch
+LP_PATCHES := eco/lp/power.patch eco/lp/core_regs.patch eco/lp/tb.patch eco/lp/model.patch eco/lp/directed.patch
 LP_MAKE = $(MAKE) DESIGN_JSON=design_lp.json SYNTH_DIR=$(LP_DIR)/synth NETLIST=$(LP_DIR)/synth/gbb_synth.v \
   LAYOUT_DIR=$(LP_DIR) DERIVATIVE_SETTINGS=flow/lp/settings.tcl \
-  DERIVATIVE_SCRIPTS="flow/lp/pins.tcl flow/lp/gate_places.tcl flow/lp/before_clock_tree.tcl flow/lp/after_clock_tree.tcl eco/fix_spares.tcl" SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41
+  DERIVATIVE_SCRIPTS="flow/lp/pins.tcl flow/lp/gate_places.tcl flow/lp/before_clock_tree.tcl flow/lp/after_clock_tree.tcl \
+  eco/fix_spares.tcl flow/lp/after_close_repair.tcl" SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41
 
-.PHONY: lp-sources lp-model lp-synth lp-place lp-global-route lp lp-check-floorplan lp-pins
+.PHONY: lp-directed lp-sources lp-model lp-synth lp-place lp-global-route lp lp-check-floorplan lp-pins
 
 # gbb_metal's patched copies with the power patch on top
 lp-sources: $(LP_SRC)/applied
@@ -71,3 +72,7 @@ lp-signoff: lp lp-gate-check
 lp-pins: $(FIX_LAST)/gbb_routed.def
 	python3 scripts/pin_places.py $(FIX_LAST)/gbb_routed.def --source "gbb_fix's unfilled routed DEF (make lp-pins)" \
 	  --output flow/lp/pins.tcl
+
+# the directed testbench, written for the derivative's ports, on the stepping's RTL with its ID
+lp-directed: $(LP_SRC)/applied
+	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_lp.toml --work $(LP_DIR)/directed
