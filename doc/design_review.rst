@@ -491,3 +491,84 @@ Row 38 was found while the directed testbench was written.
      - low
      - Restated with row 31's rule.
      - directed run ``segment7``
+
+Low-power stepping ``gbb_lp``
+-----------------------------
+
+The plan of the stepping (*Specification*, Low-power stepping ``gbb_lp``) was
+read before design work by a reviewer with no part in it, against the
+requirements, the whole plan, its locked limits, the kit's cell and SRAM views
+and the built project. It found rows L1 to L5, which the plan fixed. Rows L6 to
+L8 were found while the stepping was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The goal needs 6.45 mW from registers that gating can reach. About 650
+       registers loaded in every cycle with no enable (the extrapolator's
+       stages 2 to 5 alone are 424), so with the RTL unchanged too few could
+       be gated, and downsizing recovers almost nothing.
+     - medium
+     - The power patch gives the stages 2 to 5 and the result buffer's slot
+       registers a load enable from their valid, with no port differing in any
+       cycle. The breakdown is measured first.
+     - record *Low-power stepping* (breakdown of ``gbb_metal`` and ``gbb_lp``
+       by kind and unit); locked bench, directed bench, ring tests, model
+       check and ``make lp-port-equivalence`` on the patched RTL; sign-off's
+       power goal
+   * - L2
+     - A gate on a small group gets no tree, and sg13g2_slgcp_1 driving 8 or
+       10 flops breaks the 150 ps clock slew limit or the fanout of 8.
+     - medium
+     - No group under 16 bits is gated, and every gate drives a tree buffer.
+     - ``make lp-gate-check`` after the tree; sign-off's slew and fanout items;
+       own clock-pin slew check
+   * - L3
+     - The rebuilt tree moves the insertion delay, against which the chip's
+       tree was balanced.
+     - medium
+     - The chip times the stepping again with its own views; insertion delay
+       and port-register skew are measured against ``gbb_fix``'s.
+     - ``make insertion`` on both layouts; *Integration*
+   * - L4
+     - A metal-only change that lets one bit of a gated group load on a new
+       event opens the shared gate for the whole group, and a new spare flop's
+       nearest leaf may be gated.
+     - low
+     - ``core_regs`` and the sequencer's control registers stay ungated.
+     - synthesis register record; *Specification* lists the ungated units
+   * - L5
+     - Stepping 0x03 would collide with the next metal-only stepping of
+       ``gbb_metal``.
+     - low
+     - Each set of base layers has its own range: ``gbb_lp`` reads 0x10.
+     - locked bench's ID check on the patched bench; *Interface*, ID
+   * - L6
+     - The tree builder moved clock gates toward the root of their trees, up
+       to 400 um from their registers.
+     - low
+     - The gates are moved beside their registers after global placement and
+       locked while the tree is built.
+     - ``make lp-gate-check`` (distance against the registers' spread)
+   * - L7
+     - The base's floorplan script places pins by the netlist, so 125 of 143
+       pins of the first trial moved against ``gbb_fix``, and sign-off's frozen
+       pins and pin order failed (run lp-1).
+     - high
+     - ``flow/lp/pins.tcl``, written from ``gbb_fix``'s routed DEF by
+       ``scripts/pin_places.py``, puts every pin back after the floorplan.
+     - sign-off's frozen ``pins``, ``pin_order``, ``ports`` and ``outline``
+   * - L8
+     - Buffers that the closing repair adds took hold buffers on their nets
+       and drove up to 313 fF against 300 fF at sign-off (runs lp-1, lp-2).
+     - low
+     - The closing repair keeps a 15% margin and runs a second time after
+       hold repair.
+     - sign-off's capacitance items
