@@ -2,9 +2,10 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views, in six revisions: three of the same RTL, ``gbb_fix``, which
+netlist views, in seven revisions: three of the same RTL, ``gbb_fix``, which
 adds a timeout on the wait for a gap record, ``gbb_metal``, its metal-only
-stepping, and the smaller derivative ``gbb_compact``. It needs two clocks, two
+stepping, the smaller derivative ``gbb_compact`` and the low-power stepping
+``gbb_lp``. It needs two clocks, two
 resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
@@ -108,6 +109,61 @@ follows.
 
 ``gbb_compact`` is signed off since release 1.5.
 
+``gbb_lp`` is the low-power stepping: ``gbb_metal``'s function and registers,
+with ID reading 0x6BB0_1004, on new base layers (*Specification*, Low-power
+stepping ``gbb_lp``). It drops into the place of ``gbb_fix`` and ``gbb_metal``
+unchanged: the same die and core, the same pin shapes, edges and order (its
+hand-off LEF is compared with ``gbb_fix``'s by ``scripts/compare_lef.py``), the
+same macros in the same places and orientations, the same power grid and
+supply pins and the same eight scan ports. Its cells, clock tree, routing,
+fill and scan chains are its own, so every view differs from ``gbb_fix``'s and
+must not be mixed with it. Firmware needs no change beyond telling it apart by
+ID.
+
+The chip must time ``gbb_lp`` again with its own Liberty and SDC. Its clock
+tree passes 31 more clock gates, which sit beside their registers, and the
+tree builder balances the ungated branches against them, so the insertion
+delay of ``core_clk`` is about 0.75 ns longer than in ``gbb_fix`` at the slow
+corner, while that of ``reg_clk`` is shorter. The port budgets hold the
+boundary as in every revision. Measured by ``make insertion-lp`` and ``make
+insertion-fix`` on sign-off's extraction of each layout, nominal late
+arrivals from the clock port (run record *Clock insertion delay*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 28 28 10 10
+
+   * - Corner
+     - Clock
+     - ``gbb_fix`` registers min / mean / max
+     - ``gbb_lp`` registers min / mean / max
+     - Port skew ``gbb_fix``
+     - Port skew ``gbb_lp``
+   * - slow
+     - ``core_clk``
+     - 2.815 / 2.881 / 2.946 ns
+     - 3.532 / 3.634 / 3.772 ns
+     - 74 ps
+     - 159 ps
+   * - slow
+     - ``port_clk``
+     - 1.487 / 1.511 / 1.532 ns
+     - 1.192 / 1.209 / 1.220 ns
+     - 45 ps
+     - 28 ps
+   * - fast
+     - ``core_clk``
+     - 1.224 / 1.256 / 1.288 ns
+     - 1.518 / 1.567 / 1.652 ns
+     - 30 ps
+     - 63 ps
+   * - fast
+     - ``port_clk``
+     - 0.657 / 0.668 / 0.676 ns
+     - 0.522 / 0.531 / 0.538 ns
+     - 18 ps
+     - 16 ps
+
 .. list-table::
    :header-rows: 1
    :widths: 16 18 16 22 28
@@ -147,6 +203,11 @@ follows.
      - 33
      - 33, written by firmware
      - ``build/handoff/gbb_compact/``
+   * - low-power stepping
+     - 135.04 MHz (7.41 ns)
+     - 33
+     - 33, written by firmware
+     - ``build/handoff/gbb_lp/``
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision

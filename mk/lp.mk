@@ -76,3 +76,21 @@ lp-pins: $(FIX_LAST)/gbb_routed.def
 # the directed testbench, written for the derivative's ports, on the stepping's RTL with its ID
 lp-directed: $(LP_SRC)/applied
 	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_lp.toml --work $(LP_DIR)/directed
+
+# placed and routed pictures of the stepping
+LP_PICTURE := doc/images/gbb_lp_placed.png
+LP_ROUTED_PICTURE := doc/images/gbb_lp_routed.png
+.PHONY: lp-pictures
+lp-pictures: $(LP_PICTURE) $(LP_ROUTED_PICTURE)
+
+$(LP_PICTURE): $(LP_DIR)/3_place.odb flow/picture.tcl scripts/png_palette.py
+	DERIVATIVE_SETTINGS=$(abspath flow/lp/settings.tcl) RESULTS=$(abspath $(LP_DIR)) \
+	  IMAGE=$(abspath $(LP_DIR))/placed.ppm QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | \
+	  tee $(LP_DIR)/picture.log
+	$(PALETTE) --colours 64 $(LP_DIR)/placed.ppm $@
+
+$(LP_ROUTED_PICTURE): $(LP_DIR)/7_close.odb flow/picture.tcl scripts/png_palette.py
+	DERIVATIVE_SETTINGS=$(abspath flow/lp/settings.tcl) RESULTS=$(abspath $(LP_DIR)) \
+	  LAYOUT=$(abspath $(LP_DIR))/gbb_routed.def IMAGE=$(abspath $(LP_DIR))/routed.ppm WIRES=1 IMAGE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LP_DIR)/routed_picture.log
+	$(PALETTE) --colours 32 $(LP_DIR)/routed.ppm $@

@@ -234,3 +234,70 @@ power is left out, which matters most for the logic in the replay window. All
 figures are at the typical corner. The leaf share is split by pin count, not
 by pin capacitance. The savings are bounds and not estimates of a patched
 layout, because the enables' duty in each window was not measured.
+
+Chosen groups
+-------------
+
+The groups were chosen from these tables before any layout. Every register
+group outside ``u_regs``, the sequencer's control and the port side that loads
+under one condition and is at least 16 bits wide gets a gate, and the two
+groups that loaded in every cycle although only a valid reads them get an
+enable first: the extrapolator's stages 2 to 5 (424 bits, by a valid chain
+that follows stage 1's load) and the result buffer's slot registers (126 bits,
+by ``slot_live``). *Specification*, Low-power stepping, lists the 31 groups.
+The bound per register is the group's bound divided by its registers.
+
+===========  =============  =========  ==========  ==================
+Unit         Gated bits     Of         Bound per   Expected at most,
+                                       bit, uW     whole run, mW
+===========  =============  =========  ==========  ==================
+u_extrap     846            867        7.9         6.71
+u_result     396            459        8.1         3.22
+u_queue      300            329        8.0         2.40
+u_capture    425            605        7.7         3.27
+u_seq        323            490        7.9         2.56
+all          2,290          2,750                  18.2
+===========  =============  =========  ==========  ==================
+
+Against the 6.45 mW that the goal needs, the chosen groups reach it if their
+clocks stop in 35% of the cycles of the whole run. The extrapolator alone
+(6.71 mW at most) runs only for the 1,027 cycles of each extrapolation, and the
+queue and the sequencer's datapath load only at window and group events. The
+capture unit's packing and write buffer load once a sample (one cycle in 33).
+
+Clock gates by synthesis
+------------------------
+
+The plan had synthesis infer the gates from the load enables. With the
+project's synthesis script and ``set_clock_gating`` with the kit's gate
+(sg13g2_slgcp_1) and a floor of 4 bits, on gbb_metal's RTL, the gates came out
+as follows (trial runs outside the project, not kept):
+
+===================================================  ==================  ===============================
+Variant                                              Gated bits          Bits considered
+===================================================  ==================  ===============================
+the project's settings (register policy ``keep``)    55 (port side)      351
+without kept registers or policy                     0 to 55             95 to 351
+a relaxed clock (9 and 30 ns)                        55                  351
+a weight on power (``-goal power``)                  0                   351
+the extrapolator alone, project settings             438 of 441          441
+===================================================  ==================  ===============================
+
+On the whole design synthesis considered no more than 351 of the 2,359 bits
+with a load enable outside the lanes, while the extrapolator alone was gated
+almost whole, and the cause was not found. The power patch therefore writes
+each gate into the RTL as an instance of the project's ``clock_gate`` wrapper
+with ``scan_en`` on its test enable, and synthesis keeps them. The patch also
+removes each group's hold arm, so synthesis builds no feedback multiplexer for
+it. The synthesized netlists compare as follows (``gbb.counts.txt`` of each
+synthesis; logic counts registers and gates too).
+
+===============  ========  ==========  ========  =========  =========  ======
+Netlist          Logic     Registers   Gates     Buffers    Total      Macros
+===============  ========  ==========  ========  =========  =========  ======
+``gbb_metal``    46,367    6,581       8         1,711      48,101     13
+``gbb_lp``       43,696    6,585       39        2,287      46,006     13
+===============  ========  ==========  ========  =========  =========  ======
+
+The 2,671 fewer logic cells are mostly the feedback multiplexers of the 2,290
+gated bits. The four added registers are the extrapolator's stage valids.

@@ -80,6 +80,22 @@ gbb_fix,setup_slack_ns,0.220074
 gbb_fix,synth_cells,48193
 gbb_fix,timed_endpoints,29250
 gbb_fix,wire_length_um,3.51968e+06
+gbb_lp,bench_ms_cycles,1033
+gbb_lp,bench_replay_end_ns,4.14292e+06
+gbb_lp,bench_replay_start_ns,4.02042e+06
+gbb_lp,cell_area_um2,961937
+gbb_lp,core_area_um2,3.46022e+06
+gbb_lp,die_area_um2,3.54296e+06
+gbb_lp,excepted_endpoints,2397
+gbb_lp,exceptions,14
+gbb_lp,hold_slack_ns,0.08552
+gbb_lp,max_delays_ns,7.41
+gbb_lp,period_ns,7.41
+gbb_lp,power_mw,16.575
+gbb_lp,setup_slack_ns,0.38372
+gbb_lp,synth_cells,45993
+gbb_lp,timed_endpoints,29304
+gbb_lp,wire_length_um,3.46339e+06
 gbb_metal,bench_ms_cycles,1033
 gbb_metal,bench_replay_end_ns,4.14292e+06
 gbb_metal,bench_replay_start_ns,4.02042e+06
