@@ -301,3 +301,152 @@ Netlist          Logic     Registers   Gates     Buffers    Total      Macros
 
 The 2,671 fewer logic cells are mostly the feedback multiplexers of the 2,290
 gated bits. The four added registers are the extrapolator's stage valids.
+
+Layout
+------
+
+``make lp`` builds the stepping on the base's floorplan and grid scripts in
+``build/lp``, with ``flow/lp/`` sourced after the base's settings. The runs in
+order, each a change read from the one before:
+
+========  ==========================================================  ==========================================
+Run       Layout                                                      Outcome
+========  ==========================================================  ==========================================
+trial-1   first layout, gates where the placer put them               sign-off's power check alone (``--only
+                                                                      power``): 16.02 mW; two gates 360 and
+                                                                      500 um from their registers
+lp-1      gates moved beside their registers after global             SIGNOFF FAIL, 28 passed: ``frozen`` pins
+          placement and locked through the tree                       and pin order (125 and 120 changes),
+                                                                      ``rtl`` (unpacked arrays read as
+                                                                      memories), ``electrical`` (2 pins over
+                                                                      300 fF); 15.32 mW, setup +0.201 ns
+lp-2a     ``build/lp2``: gbb_fix's pin places put back, packed        ``--only parasitics,slack,electrical``:
+          arrays                                                      one pin at 300.7 fF
+lp-2b     the closing repair's margin 15%                             one pin at 312.6 fF
+lp-3      a second load and hold repair after the first hold          SIGNOFF PASS, 31 passed, with
+          repair                                                      ``--record``
+========  ==========================================================  ==========================================
+
+Sign-off's power check would not estimate a placed layout (``extraction found
+no routed net``, run lp-est-1 on ``4_cts.def``), so the method was judged on
+trial-1, whose routing takes under a minute, before the layout of record was
+made. Its 16.02 mW against the goal of 25.8 mW is labelled an estimate, as the
+gates were not yet placed.
+
+The placer had pulled each gate toward the logic of its enable, and the tree
+builder then moved every gate toward the root of its tree, by up to 397 um
+(``u_capture.u_pack_gate``). After both fixes ``make lp-gate-check`` reads
+each gate against its registers: every gated net has one tree buffer after its
+gate and none drives a register directly, the slew at the gates' outputs is
+0.088 to 0.148 ns at the typical corner (limit 0.150 ns) and 0.129 to 0.222 ns
+at the slow one, the fanout is 1, the worst enable slack at the slow corner is
++0.947 ns (``u_capture.u_wbuf_gate``), and every gate stands nearer the middle
+of its registers than their own mean distance from it. The base's floorplan
+places pins by the netlist, so after lp-1 the floorplan puts back
+``gbb_fix``'s places from ``flow/lp/pins.tcl``. The closing repair's own
+buffers took hold buffers on their nets and went over their load limit, so it
+runs a second pass (*Design review*, rows L6 to L8).
+
+Sixty spare clusters stand on ``gbb_fix``'s grid (13 on the dense grid, 960
+cells, 13,390 um², farthest 63 um from its point), against 60 (14 dense, 960
+cells, 13,390 um²) in ``gbb_fix``.
+
+Sign-off of run lp-3
+--------------------
+
+``signoff run signoff/gbb_lp.toml -j 8 --record`` on the project's build of
+commit adf5321 with ``make lp``: SIGNOFF PASS, 31 passed (not applicable:
+rebuilt, levels, record, which was written). The own checks (``make
+own-checks-lp``) pass: scan shift through the eight chains (927, 927, 926 ×
+5 and 101 flops) with no mismatch, the four-state reset simulation of RTL and
+netlist, the floorplan and routed targets, timing with fill and the kit's
+density deck. The clock-pin slew item of the targets is skipped, as for every
+revision, because the constraints set no clock-path transition.
+
+======================  ==============  ==============  ==========================
+Figure                  ``gbb_metal``   ``gbb_lp``      Limit
+                        (metal-2)       (lp-3)
+======================  ==============  ==============  ==========================
+power, whole run        32.25 mW        16.58 mW        at most 25.8 mW
+power, replay window    69.13 mW        55.13 mW        none
+setup at sign-off       +0.220 ns       +0.384 ns       7.41 ns
+setup with fill         +0.122 ns       +0.247 ns       own check
+hold at sign-off        +0.033 ns       +0.086 ns       0 ns
+hold with fill          +0.016 ns       +0.082 ns       own check
+scan shift setup        +0.461 ns       +1.473 ns       40 ns
+synthesis cells         48,088          45,993          64,000
+cell area               941,062 um²     961,937 um²     none
+wire length             3.52 m          3.46 m          none
+bench_ms_cycles         1,033           1,033           at most 1,054
+die area                3,542,957 um²   3,542,957 um²   at most 3,543,000 um²
+======================  ==============  ==============  ==========================
+
+The worst setup path at sign-off is a state RAM read into
+``u_seq.state_read``, as in every revision on this floorplan. The own check
+with fill reads the extrapolator's ``e1_offset_high[27]`` worst, at +0.313 ns
+without fill and +0.247 ns with it.
+
+The placed and the final netlist are proved equal to the patched RTL (``make
+lp-equiv-place`` and ``build/lp/equiv_rtl.txt``, both EQUIVALENT, exit 0), and
+sign-off's own equivalence proves the gates as enables.
+
+Power after
+-----------
+
+``make power-breakdown-lp`` on the layout of lp-3 (runs breakdown-lp-whole and
+breakdown-lp-replay, ``build/power/lp``):
+
+=====================  =========  =========  ==========  ==========
+Kind                   metal-2,   lp-3,      metal-2,    lp-3,
+                       whole, mW  whole, mW  replay, mW  replay, mW
+=====================  =========  =========  ==========  ==========
+registers                 18.084      5.093      34.352      22.184
+clock tree                13.026     10.268      22.012      19.872
+clock gates                0.017      0.081       0.039       0.108
+logic                      0.318      0.325       9.778      10.011
+macros                     0.808      0.808       2.954       2.953
+all (power_mw)            32.253     16.575      69.134      55.129
+=====================  =========  =========  ==========  ==========
+
+===========  =========  =========  ==========  ==========
+Unit         metal-2,   lp-3,      metal-2,    lp-3,
+             whole, mW  whole, mW  replay, mW  replay, mW
+===========  =========  =========  ==========  ==========
+u_extrap         5.053      0.166       5.068       0.171
+u_result         2.641      0.385       2.412       0.428
+u_capture        3.312      1.077       4.262       2.248
+u_seq            2.827      0.976       2.661       1.162
+u_queue          1.886      0.182       1.920       0.188
+u_regs           1.577      1.582       1.595       1.587
+u_port           0.211      0.211       0.254       0.257
+lanes (4)        0.874      0.880      25.918      26.176
+clock tree      13.026     10.268      22.012      19.872
+===========  =========  =========  ==========  ==========
+
+The registers' clock pins gave 13.0 mW and the tree 2.8 mW. The tree has
+2,048 buffers against 1,403, because each gate's subtree is balanced against
+the free-running ones, and its upper levels run in every cycle, so it now takes
+62% of the whole run's power. ``u_regs`` and the port side are unchanged, as
+planned. The lanes' share in the replay window is unchanged, so the window
+saves less (14.0 mW) than the whole run (15.7 mW).
+
+Clock insertion
+---------------
+
+``make insertion-lp`` and ``make insertion-fix`` (runs insertion-lp-1 and
+insertion-fix-2, same method as run insertion-fix-1 of *Clock insertion
+delay*): the gates add their own delay to every gated branch, and the tree
+builder pads the free-running ones to match, so the insertion delay of
+``core_clk`` grows by 0.75 ns at the slow corner and 0.31 ns at the fast one,
+and the skew over the port registers from 74 to 159 ps (slow). ``port_clk``'s
+tree is shorter. *Integration* lists the figures; the chip times the stepping
+with its own views.
+
+Not covered
+-----------
+
+The power goal is met at the typical corner on the workload, with glitch power
+left out by sign-off. The estimate before routing was made on a routed trial,
+since sign-off's power check needs routed nets. The clock tree's upper levels
+were not restructured, which would save more. Synthesis did not infer the
+gates (*Clock gates by synthesis*), so the gates are written in the RTL.

@@ -187,3 +187,29 @@ Not covered
   compared.
 * The gated clock cell's timing, glitches on an enable, netlist simulation,
   coverage, mutants and the power figures were not run here.
+
+Runs on the sources of run lp-3
+-------------------------------
+
+The power patch was changed after these runs to keep the descriptor queue's
+and the capture unit's entry arrays packed (sign-off's RTL reader took the
+unpacked ones for memories), and the directed testbench became an extra bench
+of the stepping, with the ID patched (``eco/lp/directed.patch``). On the
+sources of run lp-3 (commit adf5321 and ``make lp-sources``):
+
+==========================================  ====================================================
+Check                                       Result
+==========================================  ====================================================
+``make lp-directed``                        6 of 6 directed runs pass
+``make lp-capture-tests``                   ``capture_ring_lp_tb: passed``
+``make lp-model``                           39 passed, 0 failed
+``make lp-port-equivalence``                all five proved: ``gap_extrap`` (``wr_data`` while
+                                            ``wr_en``) in 201 s, the others in 3 to 10 s
+sign-off of run lp-3                        bench 15 of 15, coverage 99.6% of lines and 98.8%
+                                            of branches, mutants 30 of 30 and 18 of 20,
+                                            faults 1 of 1, gatesim 22 of 22
+==========================================  ====================================================
+
+The two control mutants that survive in run lp-3 are 93, as in every
+revision, and 95, which inverts the allocation condition of the queue's entry
+1 in the logic of its start word, a mutant of the power patch.
