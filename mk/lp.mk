@@ -15,7 +15,7 @@ LP_MAKE = $(MAKE) DESIGN_JSON=design_lp.json SYNTH_DIR=$(LP_DIR)/synth NETLIST=$
 lp-sources: $(LP_SRC)/applied
 
 $(LP_SRC)/sources.inputs: FORCE
-	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) $(FIX_PATCHES) $(METAL_PATCHES) $(LP_PATCHES))
+	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/compact/*.sv) $(FIX_PATCHES) $(METAL_PATCHES) $(LP_PATCHES))
 
 $(LP_SRC)/applied: $(LP_SRC)/sources.inputs
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/tests
@@ -75,7 +75,9 @@ lp-pins: $(FIX_LAST)/gbb_routed.def
 
 # the directed testbench, written for the derivative's ports, on the stepping's RTL with its ID
 lp-directed: $(LP_SRC)/applied
-	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_lp.toml --work $(LP_DIR)/directed
+	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_lp.toml --work $(LP_DIR)/directed \
+	  $(if $(DIRECTED_PLUSARGS),--plusargs "$(DIRECTED_PLUSARGS)") \
+	  $(if $(LP_DIRECTED_PATCH),--patch $(LP_DIRECTED_PATCH) --patch-root $(LP_SRC))
 
 # placed and routed pictures of the stepping
 LP_PICTURE := doc/images/gbb_lp_placed.png
