@@ -60,4 +60,5 @@ $(COMPACT_ROUTED_PICTURE): $(COMPACT_DIR)/7_close.odb flow/picture.tcl scripts/p
 
 # the directed testbench of the derivative in the project's simulator
 compact-directed:
-	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_compact.toml --work $(COMPACT_DIR)/directed
+	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_compact.toml --work $(COMPACT_DIR)/directed \
+	  $(if $(DIRECTED_PLUSARGS),--plusargs "$(DIRECTED_PLUSARGS)")

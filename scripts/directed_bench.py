@@ -5,6 +5,8 @@ import argparse
 import json
 import os
 import re
+import shutil
+import subprocess
 import sys
 import tomllib
 
@@ -26,12 +28,35 @@ def run_result(code, log, timeout_s):
     return None
 
 
+def patched_files(files, patch, patch_root, work):
+    """Apply a patch to copies of the files under patch_root and return the file list with the copies."""
+    copy_root = os.path.join(work, "patched")
+    shutil.rmtree(copy_root, ignore_errors=True)
+    root = os.path.abspath(patch_root)
+    copies = []
+    for path in files:
+        relative = os.path.relpath(path, root)
+        if relative.startswith(".."):
+            copies.append(path)
+            continue
+        copy = os.path.join(copy_root, relative)
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        shutil.copyfile(path, copy)
+        copies.append(copy)
+    with open(patch) as handle:
+        subprocess.run(["patch", "-s", "-p1", "-d", copy_root], stdin=handle, check=True)
+    return copies
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="sign-off configuration with [[extra_bench]] and [[macro]]")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", default=simulation.DEFAULT_SIMULATOR)
     parser.add_argument("--timeout", type=float, default=900)
+    parser.add_argument("--plusargs", help="one run with these plusargs in place of the configuration's runs")
+    parser.add_argument("--patch", help="patch applied to copies of the design's files")
+    parser.add_argument("--patch-root", default=ROOT, help="folder that the patch's paths start from")
     args = parser.parse_args()
 
     try:
@@ -46,6 +71,11 @@ def main():
         return simulation.report([f"cannot read {args.config}: {error}"], [])
     if not benches:
         return simulation.report([f"{args.config} names no extra testbench"], [])
+    if args.patch:
+        try:
+            rtl = patched_files(rtl, args.patch, args.patch_root, args.work)
+        except (OSError, subprocess.CalledProcessError) as error:
+            return simulation.report([f"cannot apply {args.patch}: {error}"], [])
 
     # the configuration's own macro views replace the kit's models of the same macros
     views = [os.path.join(ROOT, macro["model"]) for macro in config.get("macro", []) if "model" in macro]
@@ -60,7 +90,7 @@ def main():
         if absent:
             failures += [f"missing input {path}" for path in absent]
             continue
-        for plusargs in bench["plusargs"]:
+        for plusargs in [args.plusargs] if args.plusargs else bench["plusargs"]:
             name = re.sub(r"[^\w=]+", "_", plusargs.replace("+", "")).strip("_")
             code, log, seconds = simulation.run(args.simulator, files, bench["top"],
                                                 plusargs.split() + [f"+period_ns={period}"], args.work, name,

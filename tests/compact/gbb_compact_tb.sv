@@ -718,6 +718,32 @@ module gbb_compact_tb;
       final_check();
     endtask
 
+    // Windows of one sample, one in each queue entry after a longer window in the same entry. Such a
+    // window writes its descriptor only in the cycle that allocates the entry, so a start word taken in
+    // any later cycle is missed. Its sample is the complement of the first sample of the entry's
+    // previous window, so a replay from that window's start word gives other records.
+    task automatic test_single_sample();
+      window_c earlier [4];
+      window_c window;
+      deadline_us = 2000;
+      power_on(lanes, lanes);
+      reader_on = 1;
+      for (int entry = 0; entry < 4; entry++) begin
+        earlier[entry] = new_window(16 * 2 + 1);
+        send_burst(earlier[entry]);
+        queue_gap(earlier[entry], $urandom_range(0, 40));
+        wait_idle();
+      end
+      for (int entry = 0; entry < 4; entry++) begin
+        window = new_window(1);
+        window.samples[0] = ~earlier[entry].samples[0];
+        send_burst(window);
+        queue_gap(window, $urandom_range(0, 40));
+        wait_idle();
+      end
+      final_check();
+    endtask
+
   endclass
 
   bench tb;
@@ -749,6 +775,7 @@ module gbb_compact_tb;
       "switch_odd": tb.test_switch(801);
       "segment7": tb.test_segment7();
       "restart": tb.test_restart();
+      "single_sample": tb.test_single_sample();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
