@@ -366,11 +366,12 @@ the cause and fix of each step.
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
-closure*, *First mutant run*, *Mutant proofs* (mutant-proofs-1 and
-mutant-proofs-planted-1), *Sign-off* (pnr-1, pnr-2), *Equivalence and
-undefined values*, *Closure of the base* (pnr637 to base-2), *ECO rounds of
-the faster revision* (the rounds and eco-1), *Release 1.0.1*, *ECO rounds
-of the speed grade* (its rounds, fast-1, fast-2 and fast-3), *Release 1.1.1*,
+closure*, *First mutant run*, *Mutant proofs* (mutant-proofs-1,
+mutant-proofs-planted-1, mutant-traces-1 and mutant-traces-bad-1), *Sign-off*
+(pnr-1, pnr-2), *Equivalence and undefined values*, *Closure of the base*
+(pnr637 to base-2), *ECO rounds of the faster revision* (the rounds and
+eco-1), *Release 1.0.1*, *ECO rounds of the speed grade* (its rounds, fast-1,
+fast-2 and fast-3), *Release 1.1.1*,
 *Reset race of the testbench* (the patched copies and renew-base, renew-eco,
 renew-fast), *Metal fill* (the trials, base-fill, eco-fill,
 fast-fill and the own checks), *Release 1.2*, *Release 1.2.1* and
