@@ -74,7 +74,7 @@ reason = "held by the core side from its acknowledge until the request falls; th
 [[extra_bench]]
 top = "gbb_compact_tb"
 files = ["tb/gbb_model_pkg.sv", "tests/compact/gbb_compact_tb.sv"]
-plusargs = ["+test=end_short +sample_cycles=33", "+test=end_long +sample_cycles=33", "+test=switch_even +sample_cycles=33", "+test=switch_odd +sample_cycles=33", "+test=segment7 +sample_cycles=33", "+test=restart +sample_cycles=33"]
+plusargs = ["+test=end_short +sample_cycles=33", "+test=end_long +sample_cycles=33", "+test=switch_even +sample_cycles=33", "+test=switch_odd +sample_cycles=33", "+test=segment7 +sample_cycles=33", "+test=restart +sample_cycles=33", "+test=single_sample +sample_cycles=33"]
 
 # planted faults of the two-cycle snapshot read; each must fail the bench (Design review, derivative rows)
 [[fault]]

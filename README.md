@@ -40,7 +40,7 @@ Open:
 
 - Sign-off's extraction ignores fill, so timing with fill is an own check, which models floating fill as ground capacitance.
 - Sign-off's `[decks] density` is not set (its TopMetal2 rule would fail a block that leaves TopMetal2 to the chip); the kit's deck runs as an own check.
-- 48,064 cells against the planned 32,000 (*Trial synthesis and the lane count*); two control mutants survive sign-off's draw in every revision, 93 and 103 proven equivalent by `make mutant-proofs` (93 only under the port protocol, with the write data compared while a request is up), and in `gbb_lp` the draw's second survivor is mutant 95 of the power patch (the queue's entry 1 start word), for which a test is being written; the TopMetal2 feed pitch of 100 um is assumed (*Integration*); the flow's cell views read up to 32 ps more pessimistic than sign-off's.
+- 48,064 cells against the planned 32,000 (*Trial synthesis and the lane count*); two control mutants survive sign-off's draw in every revision, 93 and 103 proven equivalent by `make mutant-proofs` (93 only under the port protocol, with the write data compared while a request is up), and in `gbb_lp` the draw's second survivor in run lp-3 was mutant 95 of the power patch (the queue's entry 1 start word), which the directed run `single_sample` now kills; the TopMetal2 feed pitch of 100 um is assumed (*Integration*); the flow's cell views read up to 32 ps more pessimistic than sign-off's.
 - The two capture-unit deviations (*Design review*, rows 32 and 36) are documented and tested, not fixed, in every revision. The ring tests run the capture units alone, so the stop's path from the CTRL write, the dump records and the error bound are read from the RTL, not simulated.
 - `gbb_fix`: three clock leaf buffers were added, where the change asked for no new tree cell, because every leaf near the register block is full and far leaves broke the clock slew limit; the 60 spare flops are named under its `[frozen]` exceptions, since sign-off's clock tree item counts every added flop though theirs are tied; sign-off's mutant draw put no mutant in the new logic, so ten planted faults stand in.
 - `gbb_compact`: the 2:1 bank select is no stage of its own under the pins, so up to 128 outputs leave the snapshot channel where the plan counted 64 (it routes with no overflow, at most 101 of 178 tracks); a step after global placement moves read registers that the placer leaves away from the channel (8 of 128); sign-off runs the directed testbench only under coverage and mutants, so its planted fault is judged by `make compact-directed`; the write-buffer sweep uses a model of the sequencer.
@@ -57,7 +57,7 @@ Open:
 | `make eco`, `make eco-fast`, `make eco-fix`, `make eco-metal` | the ECO rounds of `gbb_eco` and `gbb_fast`, the patch with spares, round, proofs and change report of `gbb_fix`, and the spare mapping, held-wire routing with branches, connectivity check, fill, proof and layer comparison of `gbb_metal` (`make metal-planted` shows its checks failing on planted faults); `signoff-eco`, `signoff-fast`, `signoff-fix`, `signoff-metal` sign them off |
 | `make compact`, `make compact-signoff` | the derivative `gbb_compact` from synthesis to filled GDS in `build/compact`, then its sign-off and own checks; `make compact-check-floorplan`, `make compact-directed`, `make compact-sweep` and `make own-checks-compact` run its floorplan check, directed testbench, write-buffer sweep and own checks; `make capture-tests` runs the ring tests of both capture units |
 | `make lp`, `make lp-signoff` | the low-power stepping `gbb_lp` from its patched sources (`make lp-sources`) to filled GDS in `build/lp`, then its sign-off and own checks; `make lp-check-floorplan`, `make lp-gate-check`, `make lp-equiv-place`, `make lp-directed`, `make lp-capture-tests`, `make lp-model`, `make lp-port-equivalence`, `make power-breakdown-lp`, `make insertion-lp` run its floorplan and scan checks, clock gate check, placed-netlist proof, directed bench, ring tests, model checks, port equivalence against `gbb_metal`, power breakdown and insertion measurement |
-| `make mutant-proofs`, `make mutant-proofs-planted` | the formal proofs of mutants 93 and 103, and the same proofs failing on planted inputs (`runs/mutant_proofs.rst`) |
+| `make mutant-proofs`, `make mutant-proofs-planted`, `make mutant-traces` | the formal proofs of mutants 93 and 103, the same proofs failing on planted inputs, and the trace that tells mutant 95 of `gbb_lp` from the design (`runs/mutant_proofs.rst`) |
 | `make power-breakdown-metal` | sign-off's power check on `gbb_metal` over the whole workload and the replay window, summed by unit and kind |
 | `make handoff` | views of each revision in `build/handoff/`, read back and checksummed |
 | `make checksums`, `make check-checksums` | record and compare the SHA-256 of each revision's DEF, netlist and GDS (`runs/views.sha256`) |
