@@ -301,6 +301,8 @@ Netlist          Logic     Registers   Gates     Buffers    Total      Macros
 
 The 2,671 fewer logic cells are mostly the feedback multiplexers of the 2,290
 gated bits. The four added registers are the extrapolator's stage valids.
+Sign-off counts 45,993 cells in ``gbb_lp``'s netlist against 48,193 in
+``gbb_fix``'s and 48,088 in ``gbb_metal``'s (runs lp-3, fix-3 and metal-2).
 
 Layout
 ------
@@ -450,3 +452,24 @@ left out by sign-off. The estimate before routing was made on a routed trial,
 since sign-off's power check needs routed nets. The clock tree's upper levels
 were not restructured, which would save more. Synthesis did not infer the
 gates (*Clock gates by synthesis*), so the gates are written in the RTL.
+
+Replay window of every revision
+-------------------------------
+
+Sign-off's power check over the replay window alone, on the project's builds
+of the released layouts (``signoff run signoff/replay/LEVEL.toml --only
+power``, runs replay-1; ``gbb_metal`` and ``gbb_lp`` from runs
+breakdown-metal-replay-2 and breakdown-lp-replay). The window is shorter at a
+faster clock.
+
+==================  =============  ==============  ================
+Level               Whole run, mW  Replay, mW      Window, ns
+==================  =============  ==============  ================
+``gbb``                    31.2           66.87         126,267
+``gbb_eco``                32.1           68.91         122,495
+``gbb_fast``               33.9           73.13         115,322
+``gbb_fix``                32.3           69.13         122,495
+``gbb_metal``              32.25          69.13         122,495
+``gbb_compact``            32.4           70.52         122,395
+``gbb_lp``                 16.58          55.13         122,495
+==================  =============  ==============  ================

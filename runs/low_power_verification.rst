@@ -213,3 +213,10 @@ sign-off of run lp-3                        bench 15 of 15, coverage 99.6% of li
 The two control mutants that survive in run lp-3 are 93, as in every
 revision, and 95, which inverts the allocation condition of the queue's entry
 1 in the logic of its start word, a mutant of the power patch.
+
+After the directed run ``single_sample`` was added to the stepping's extra
+bench (*Mutant proofs*, Mutant 95 of the low-power stepping), run lp-mut-1
+(``signoff run signoff/gbb_lp.toml --only bench,coverage,mutants,faults -j 4``
+on the project's build of commit d094176) passed all four: bench 15 of 15,
+coverage 99.6% of lines, mutants 30 of 30 and 19 of 20 control mutants, with 93
+the only survivor, and faults 1 of 1.

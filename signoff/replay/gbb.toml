@@ -1,0 +1,6 @@
+# gbb as signed off, with power taken over the replay window of the workload run alone (--only power)
+include = ["signoff/gbb.toml"]
+
+[power]
+from_ns = "replay_start_ns"
+to_ns = "replay_end_ns"

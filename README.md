@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Release 1.5, and `gbb_lp` of the coming release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3 and lp-3 (`runs/signoff.csv`, which run release-1.5 matched on the first six levels); "with fill" and density from the own checks of run release-1.5 and, for `gbb_lp`, of run lp-3; slow corner unless named.
+Release 1.5, and `gbb_lp` of the coming release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3 and lp-3 (`runs/signoff.csv`, which run release-1.5 matched on the first six levels); "with fill" and density from the own checks of run release-1.5 and, for `gbb_lp`, of run lp-3; the replay window's power from runs replay-1 of each level (`signoff/replay/`, `gbb_metal_replay.toml`, `gbb_lp_replay.toml`; *Low-power stepping*); slow corner unless named.
 
 | target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` | `gbb_metal` | `gbb_compact` | `gbb_lp` |
 |---|---|---|---|---|---|---|---|---|
@@ -22,7 +22,7 @@ Release 1.5, and `gbb_lp` of the coming release 1.6. Sign-off figures are from r
 | `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 | 1,032 | 1,033 |
 | bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same | same, with `gap_timeout` | same | 99.6% / 98.9%; 30, 18; directed testbench | 99.6% / 98.8%; 30, 18; directed testbench |
 | DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% | clean; Metal2 38.52% | clean; Metal2 38.51% | clean; Metal2 38.69% | clean; kit's density met |
-| power (typical, workload) | none; `gbb_lp` at most 25.8 mW | 31.2 mW | 32.1 mW | 33.9 mW | 32.3 mW | 32.3 mW | 32.4 mW | 16.6 mW (replay window 55.1 mW) |
+| power (typical, workload), whole run; replay window | none; `gbb_lp` at most 25.8 mW | 31.2; 66.9 mW | 32.1; 68.9 mW | 33.9; 73.1 mW | 32.3; 69.1 mW | 32.3; 69.1 mW | 32.4; 70.5 mW | 16.6; 55.1 mW |
 | size | about 32,000 cells planned | 48,064 cells | same | same | 48,193 cells, 960 spares | same cells | 48,333 cells | 45,993 cells, 960 spares |
 
 ## Status
