@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Release 1.5, and `gbb_lp` of the coming release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3 and lp-3 (`runs/signoff.csv`, which run release-1.5 matched on the first six levels); "with fill" and density from the own checks of run release-1.5 and, for `gbb_lp`, of run lp-3; the replay window's power from runs replay-1 of each level (`signoff/replay/`, `gbb_metal_replay.toml`, `gbb_lp_replay.toml`; *Low-power stepping*); slow corner unless named.
+Release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3 and lp-3 (`runs/signoff.csv`, which run release-1.6 matched on every level); "with fill" and density from the own checks of run release-1.6; the replay window's power from runs replay-1 of each level (`signoff/replay/`, `gbb_metal_replay.toml`, `gbb_lp_replay.toml`; *Low-power stepping*); slow corner unless named.
 
 | target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` | `gbb_metal` | `gbb_compact` | `gbb_lp` |
 |---|---|---|---|---|---|---|---|---|
@@ -21,16 +21,16 @@ Release 1.5, and `gbb_lp` of the coming release 1.6. Sign-off figures are from r
 | ECO rounds | at most 3% of instances a round | - | 0 changed | 34 resized (0.06%) | 82 changed (0.13%) | metal only, 3 spares, 4 masks | - (new layout) | - (new layout, 31 clock gates) |
 | `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 | 1,032 | 1,033 |
 | bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same | same, with `gap_timeout` | same | 99.6% / 98.9%; 30, 18; directed testbench | 99.6% / 98.8%; 30, 18; directed testbench |
-| DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% | clean; Metal2 38.52% | clean; Metal2 38.51% | clean; Metal2 38.69% | clean; kit's density met |
+| DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% | clean; Metal2 38.52% | clean; Metal2 38.51% | clean; Metal2 38.69% | clean; Metal2 38.62% |
 | power (typical, workload), whole run; replay window | none; `gbb_lp` at most 25.8 mW | 31.2; 66.9 mW | 32.1; 68.9 mW | 33.9; 73.1 mW | 32.3; 69.1 mW | 32.3; 69.1 mW | 32.4; 70.5 mW | 16.6; 55.1 mW |
 | size | about 32,000 cells planned | 48,064 cells | same | same | 48,193 cells, 960 spares | same cells | 48,333 cells | 45,993 cells, 960 spares |
 
 ## Status
 
-- Release 1.5: SIGNOFF PASS on all six levels in run release-1.5, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit c2c8a0d with an empty build folder and HOME (128 min): `gbb` 29 passed, `gbb_eco`, `gbb_fast`, `gbb_fix`, `gbb_metal` and `gbb_compact` 30 each, the record check passing on each; own checks pass on all six (*Release 1.5*).
+- Release 1.6: SIGNOFF PASS on all seven levels in run release-1.6, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 0e96718 with an empty build folder and HOME (119 min): `gbb` 29 passed, `gbb_eco`, `gbb_fast`, `gbb_fix`, `gbb_metal` and `gbb_compact` 30 each, `gbb_lp` 31, the record check passing on each; own checks pass on all seven (*Release 1.6*). Commits after 0e96718 add the mutant-95 trace, the directed run `single_sample` in the extra bench of `gbb_lp` and `gbb_compact` (runs lp-mut-1 and compact-mut-1: bench, coverage, mutants and faults pass) and records.
 - `gbb_lp` (run lp-3, `signoff run signoff/gbb_lp.toml --record` on the project's build): SIGNOFF PASS, 31 passed, with `gbb_fix`'s outline, pins, pin order and ports held by `frozen`. Power 16.58 mW on the whole workload (goal at most 25.8 mW; `gbb_metal` 32.25 mW), 55.13 mW in the replay window (69.13 mW); the registers' clock pins gave 13.0 mW and the clock tree 2.8 mW (*Low-power stepping*). 31 clock gates on 2,290 register bits of the extrapolator, result buffer, descriptor queue, capture unit and sequencer datapath, written into the RTL by the power patch with `scan_en` as test enable; `core_regs`, the sequencer's control and the port side stay ungated. The patched modules are proven port-equivalent to `gbb_metal`'s (`make lp-port-equivalence`), and the locked bench, the directed bench, the ring tests and the model checks pass on the patched RTL. Insertion delay of `core_clk` 3.53 to 3.77 ns at the slow corner against 2.82 to 2.95 ns in `gbb_fix` (*Integration*).
 - Mutants 93 and 103 (*First mutant run*) are proven equivalent to the design by `make mutant-proofs`: 103 with no assumption, 93 under the register port's hold rule with `xfer_wdata` compared while `xfer_req` is high (*Mutant proofs*).
-- `gbb`, `gbb_eco`, `gbb_fast`, `gbb_fix`: layouts as in release 1.4, byte for byte; their figures stand.
+- `gbb`, `gbb_eco`, `gbb_fast`, `gbb_fix`, `gbb_metal`, `gbb_compact`: layouts as in release 1.5, byte for byte; their figures stand.
 - `gbb_metal`: its changed nets keep `gbb_fix`'s wires and only the new connections are routed, as branches, so four masks change (Via1, Metal2, Via2, Metal3) where nine did in release 1.4; the router keeps the clock rule's spacing, and an own check measures every changed wire's distance to each clock wire (least 0.635 um on Metal3 against a rule of 0.44 um; 0.215 um in release 1.4). Run metal-2: SIGNOFF PASS (30 passed), `frozen` with no exception (*Metal-only revision*, Branch route and clock spacing).
 - `gbb_compact`: signed off at its locked outline. Its worst path in runs compact-1 and compact-2, a read of `state_ram0` into `u_seq.state_read[53]` (+0.095 ns), went round the state pair for 2.2 mm, because the pair stood against the east edge; the pair now stands 40 um off it and the path has +0.775 ns by the router's extraction. Run compact-3: SIGNOFF PASS (30 passed), die goal met, setup +0.531 ns (+0.465 ns with fill), hold +0.076 ns (+0.048 ns with fill) (*Derivative with two snapshot macros*, Closure at the locked outline). Hand-off views as for the other revisions, with the snapshot read's multicycle exception and its reason in the SDC.
 - Capture unit, all revisions: a CAPTURE_STOP that meets a window sample is an erratum (*Interface*, Known deviations), and a flush keeps the ring's head word (*Specification*, Ring addressing); `make capture-tests` checks both on both capture units in CI, and `make compact-sweep` runs the derivative's write-buffer sweep (16,376 runs, all passing in run capture-sweep-1).
