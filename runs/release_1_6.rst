@@ -105,3 +105,48 @@ shift, the reset simulation, the layout targets, timing with fill and density,
 with ``gbb_metal``'s clock spacing and layer comparison and ``gbb_lp``'s
 clock gate check besides. ``lock`` has nothing to compare in a clone outside
 the project's folder; it passes in the project (``signoff lock``).
+
+Checksums and hand-off
+----------------------
+
+``make -j 3 handoff`` then ran on the same clone, on the layouts that
+release-1.6 had built, in 19 min 5 s (exit 0), with views of all seven
+revisions in ``build/handoff/``. Every stand-alone SDC, read back at its own
+corner against the project's constraints, agreed to 0.00 ps on every endpoint,
+in both modes, at the three corners and for setup and hold (84 rows, 12 a
+revision), and the Liberty corner check passed on all seven (184 delay tables
+each, fast over slow 0.387 to 0.469, 0.404 to 0.477 for ``gbb_compact`` and
+0.398 to 0.470 for ``gbb_lp``). ``gbb_lp``'s abstract has ``gbb_fix``'s
+outline and pins (``scripts/compare_lef.py``)::
+
+   reference: build/handoff/gbb_fix/gbb.lef, 2297.28 x 1542.24 um, 145 pins, 296 pin shapes
+   pass  build/handoff/gbb_lp/gbb.lef: same outline and the same 145 pins, directions, uses and shapes
+
+The same comparison of ``gbb_compact``'s abstract against ``gbb_fix``'s fails
+with 146 differences (exit 1), as it must. For ``gbb_lp`` in ``func``:
+
+.. code-block:: text
+
+   pass func   slow  setup     0.2468    0.2468    0.0000    0.0000  14687  14687      0.00      0.00
+   pass func   slow  hold      0.3070    0.3070    0.0000    0.0000  14673  14673      0.00      0.00
+   pass func   fast  setup     2.7260    2.7260    0.0000    0.0000  14687  14687      0.00      0.00
+   pass func   fast  hold      0.0819    0.0819    0.0000    0.0000  14673  14673      0.00      0.00
+
+``make check-checksums`` on the clone then passed on all 24 lines of
+``runs/views.sha256``, ``gbb_lp``'s unfilled and filled DEF, netlist and GDS
+among them, all equal to the project's build.
+
+What failed or was not run
+--------------------------
+
+Nothing failed. ``make handoff`` ran on the release clone after the release
+run, not on a second clone of its own, so it did not build the layouts again
+itself; the checksums tie those layouts to the project's build. The directed
+run ``single_sample``, added after the release commit to the extra bench of
+``gbb_lp`` and ``gbb_compact``, was judged by runs lp-mut-1 and compact-mut-1
+(bench, coverage, mutants and faults alone on the project's build: 15 of 15
+bench items, 19 of 20 control mutants and 1 fault for ``gbb_lp``, 14 of 14
+bench items and 6 of 6 faults for ``gbb_compact``, all passing), not by a
+whole release run. CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+0e96718 in 9 min 26 s and on c1158d9 in 6 min 44 s. The open items of the
+README stand.

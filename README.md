@@ -34,7 +34,7 @@ Release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-
 - `gbb_metal`: its changed nets keep `gbb_fix`'s wires and only the new connections are routed, as branches, so four masks change (Via1, Metal2, Via2, Metal3) where nine did in release 1.4; the router keeps the clock rule's spacing, and an own check measures every changed wire's distance to each clock wire (least 0.635 um on Metal3 against a rule of 0.44 um; 0.215 um in release 1.4). Run metal-2: SIGNOFF PASS (30 passed), `frozen` with no exception (*Metal-only revision*, Branch route and clock spacing).
 - `gbb_compact`: signed off at its locked outline. Its worst path in runs compact-1 and compact-2, a read of `state_ram0` into `u_seq.state_read[53]` (+0.095 ns), went round the state pair for 2.2 mm, because the pair stood against the east edge; the pair now stands 40 um off it and the path has +0.775 ns by the router's extraction. Run compact-3: SIGNOFF PASS (30 passed), die goal met, setup +0.531 ns (+0.465 ns with fill), hold +0.076 ns (+0.048 ns with fill) (*Derivative with two snapshot macros*, Closure at the locked outline). Hand-off views as for the other revisions, with the snapshot read's multicycle exception and its reason in the SDC.
 - Capture unit, all revisions: a CAPTURE_STOP that meets a window sample is an erratum (*Interface*, Known deviations), and a flush keeps the ring's head word (*Specification*, Ring addressing); `make capture-tests` checks both on both capture units in CI, and `make compact-sweep` runs the derivative's write-buffer sweep (16,376 runs, all passing in run capture-sweep-1).
-- Hand-off (`make -j 3 handoff` on the release clone): views of all six with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint; `make check-checksums` 20 OK on `runs/views.sha256`, so the release rebuilt the project's views byte for byte.
+- Hand-off (`make -j 3 handoff` on the release clone, 19 min): views of all seven with the fill's load, and one SDC per mode and corner, each read back at its own corner to 0.00 ps on every endpoint (84 rows); `gbb_lp`'s LEF has `gbb_fix`'s outline and 145 pins; `make check-checksums` 24 OK on `runs/views.sha256`, so the release rebuilt the project's views byte for byte.
 
 Open:
 
