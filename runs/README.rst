@@ -363,6 +363,33 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.92 to 0.94 mm2 (62% to 63%)
+   * - lp-1
+     - ``gbb_lp``, power patch with unpacked arrays, 94fd954 and the gate steps
+     - route, sign-off: failed ``frozen`` pins, ``rtl`` and ``electrical``
+     - (+0.201)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 0.95 mm2 (63%)
+   * - lp-3
+     - ``gbb_lp``, power patch, adf5321
+     - route with gbb_fix's pins and a second closing repair, sign-off ``--record``
+     - (+0.384)
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 0.96 mm2 (63%)
+   * - release-1.6
+     - the seven revisions, 0e96718
+     - seven revisions filled, sign-off ``--release`` and own checks
+     - as release-1.5; ``gbb_lp`` (+0.384)
+     - 0
+     - as release-1.5; +0.086
+     - 0
+     - 0
+     - as release-1.5; 0.96 mm2
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
