@@ -20,7 +20,7 @@ Release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-
 | IR drop | 1.5% per rail | 0.056% | 0.058% | 0.061% | 0.058% | 0.058% | 0.057% | 0.059% |
 | ECO rounds | at most 3% of instances a round | - | 0 changed | 34 resized (0.06%) | 82 changed (0.13%) | metal only, 3 spares, 4 masks | - (new layout) | - (new layout, 31 clock gates) |
 | `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 | 1,032 | 1,033 |
-| bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same | same, with `gap_timeout` | same | 99.6% / 98.9%; 30, 18; directed testbench | 99.6% / 98.8%; 30, 18; directed testbench |
+| bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same | same, with `gap_timeout` | same | 99.6% / 98.9%; 30, 18; directed testbench | 99.6% / 98.8%; 30, 18 (19 with `single_sample`, run lp-mut-1); directed testbench |
 | DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% | clean; Metal2 38.52% | clean; Metal2 38.51% | clean; Metal2 38.69% | clean; Metal2 38.62% |
 | power (typical, workload), whole run; replay window | none; `gbb_lp` at most 25.8 mW | 31.2; 66.9 mW | 32.1; 68.9 mW | 33.9; 73.1 mW | 32.3; 69.1 mW | 32.3; 69.1 mW | 32.4; 70.5 mW | 16.6; 55.1 mW |
 | size | about 32,000 cells planned | 48,064 cells | same | same | 48,193 cells, 960 spares | same cells | 48,333 cells | 45,993 cells, 960 spares |
