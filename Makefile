@@ -151,6 +151,7 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/eco_fix.mk
 include mk/eco_metal.mk
+include mk/capture_fix.mk
 include mk/lp.mk
 include tools/eco.mk
 include mk/eco_fast.mk
