@@ -32,3 +32,11 @@ lp-equiv-place:
 
 $(LP_DIR)/equiv_rtl.txt: $(LP_DIR)/gbb.gds
 	DESIGN_JSON=design_lp.json $(EQUIV) $(LP_DIR)/gbb_routed.v $(LP_DIR)/synth/stages $(LP_DIR)/equiv_rtl scan 2>&1 | tee $@
+
+# the capture erratum fix: synthesis of its patched copies with the base's settings, and the final netlist
+# proved against that RTL
+$(CAPFIX_SYNTH_NETLIST): $(CAPFIX_SRC)/rtl.inputs design_capture_fix.json constraints/gbb_func.sdc constraints/gbb_common.sdc \
+  tools/synth.tcl
+	mkdir -p $(CAPFIX_SYNTH_DIR)
+	DESIGN_JSON=design_capture_fix.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_OUT=$(CAPFIX_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(CAPFIX_SYNTH_DIR)/synth.log 2>&1
