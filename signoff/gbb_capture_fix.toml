@@ -1,0 +1,81 @@
+name = "gbb_capture_fix"
+include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml"]
+design = "design_capture_fix.json"
+
+[vars]
+layout = "build/capture_fix/route"
+# the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
+final_def = "gbb_filled.def"
+# gbb_fix's last round, whose unfilled routed layout the frozen layers are held against
+start = "build/fix/round_1"
+# the faster revision's core period
+core_period = "7.41"
+
+[files]
+synth = "build/capture_fix/synth/gbb_synth.v"
+def = "$layout/$final_def"
+gds = "$layout/gbb.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbb_func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# crossings between core_clk and port_clk, and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+modes = ["func"]
+reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.xfer_addr", "u_port.xfer_wdata", "u_port.xfer_we"]
+reason = "held stable by the port side from the request until the acknowledge returns; the core samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+to = ["u_port.reg_rdata"]
+reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
+
+# the revision's clock, 135.04 MHz as gbb_fix
+[[goal]]
+figure = "period_ns"
+max = 7.41
+
+[frozen]
+# the fix starts from gbb_metal's unfilled routed DEF, itself a metal-only change of gbb_fix, and may change
+# metal and via layers alone against gbb_fix's unfilled routed DEF
+start = "$start/gbb_routed.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "a metal-only change of gbb_fix: the capture unit's window-sample term and the ID stepping are rewired through spare gates that gbb_fix placed, so the logic and the wires of the changed nets differ, while every cell, its place and the fill cells stay"
