@@ -511,7 +511,9 @@ number has come round (see `Sequence number wrap`_). A window is
 sealed when ``fe_window`` falls, at the first ``fe_valid`` sample with it at 0,
 or at once on
 CTRL.CAPTURE_STOP, which also disables capture. Capture never starts inside a
-window.
+window. A stop that meets a window sample still takes that sample into the
+window in every stepping but 0x03 (*Interface*, Known deviations). Stepping
+0x03 seals the window before it (`Capture erratum fix gbb_capture_fix`_).
 
 Arming
 ~~~~~~
@@ -1761,3 +1763,152 @@ ungated register on ``core_clk`` takes 5.4 to 5.8 uW, its leaf buffer about
 at most 25.8 mW (20% below ``gbb_metal``) needs 6.45 mW, which the 2,290 gated
 bits reach if their clocks stop in about half of the cycles (run record
 *Low-power stepping*).
+
+Capture erratum fix ``gbb_capture_fix``
+---------------------------------------
+
+``gbb_capture_fix`` is the next metal-only stepping of ``gbb_fix``. It has the
+function of ``gbb_metal`` with one change in the capture unit, which removes
+the deviation of *Interface*, Known deviations, Stop on a window sample. Its
+stepping field of ID reads 0x03 (ID 0x6BB0_0304 at four lanes), and it runs at
+7.41 ns with 33 cycles a sample. ``gbb_compact`` and ``gbb_lp`` stand on base
+layers of their own and keep the deviation.
+
+Fixed rule
+~~~~~~~~~~
+
+A CTRL.CAPTURE_STOP meets a window sample when its core access falls in the
+cycle of that sample (*Interface*, Stop on a window sample). In
+``gbb_capture_fix`` such a stop acts as a stop just before the sample. The
+sample is neither counted, stored nor dropped, and the window is sealed with
+the samples before it, kept or dropped as they were. Every register that counts
+or records the window then holds what a stop between the two samples would
+leave, a full ring at a word boundary included.
+
+Two cases are unchanged. A stop that meets a window's first sample keeps that
+window from being captured, so it has no descriptor, as in every revision. A
+CTRL write with FLUSH and CAPTURE_STOP under the hold discards the window in
+progress with every waiting window and disables capture (`Flush`_). Without the
+hold the FLUSH is refused and sets ACCESS, and the stop alone follows the fixed
+rule.
+
+Registers after a stop on a window sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table lists every register that counts or records a window's samples, for
+a window with start word b and gap length G whose sample k (k ≥ 1, counted
+from 0) meets the stop. Of samples 0 to k - 1, the first j were kept and the
+rest dropped. In keep mode j = k. Once a window drops, it drops from a word's
+first sample on (`Overrun`_), so j is a multiple of 16 in drop mode, and 0 for
+a window dropped whole.
+
+.. list-table:: Window registers after a stop that meets sample k (``gbb_capture_fix``)
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Register (RTL)
+     - Seen as
+     - Holds after the stop
+   * - ``capture.in_window_sample``, ``keep_sample``, ``drop_sample``
+     - ``win_keep``, ``win_drop`` to the descriptor queue
+     - low for sample k, so neither strobe counts it
+   * - ``capture.mode``
+     - STATUS.CAPTURING
+     - idle from the cycle after the stop
+   * - ``capture.capture_enabled``, ``next_seq``, ``window_starts``
+     - STATUS.CAPTURE_EN, ARM, WINDOW_STARTS
+     - capture disabled. NEXT_SEQ and WINDOW_STARTS keep their values, since
+       the window was counted and numbered at its start.
+   * - ``capture.nibble_index``, ``pack``
+     - none
+     - sample k is not packed, and the index returns to 0
+   * - ``capture.head_word``
+     - start word of the next window
+     - b + ceil(j / 16), modulo 2,048
+   * - ``capture.used_words``
+     - ring space
+     - ceil(j / 16) words taken by the window, none for sample k. The
+       window's release after its last group frees the same number.
+   * - ``capture.wbuf_valid``, ``wbuf_word``, ``wbuf_data``
+     - padded last word, ring word b + ceil(j / 16) - 1
+     - keep mode with j mod 16 ≠ 0: samples 16·floor(j / 16) to j - 1 in
+       nibbles 0 to (j - 1) mod 16 and code 0000 above, loaded in the
+       stop's cycle and written once its macro is free. With j mod 16 = 0 no
+       word is padded, because sample j - 1 completed the last word. Sample k
+       never reaches the buffer.
+   * - ``capture.overrun``, ``core_regs.errors[0]``
+     - ERRORS.OVERRUN
+     - not set by sample k, also with the ring full at a word boundary. The
+       flag keeps the value that earlier drops gave it.
+   * - ``core_regs.irq``
+     - ``irq`` with IRQ_ENABLE bit 8
+     - no rise caused by sample k
+   * - ``desc_queue.samples`` of the window's entry
+     - descriptor sample count
+     - j
+   * - ``desc_queue.dropped``
+     - descriptor dropped count
+     - k - j. Sample k adds nothing, so it sets no TIME_LOST either.
+   * - ``desc_queue.start_word``, ``first_seq``, ``last_seq``, ``sealed``
+     - descriptor
+     - start word b and the window's number as at its start. The entry is
+       sealed in the cycle after the stop, and its release frees
+       ceil(j / 16) words.
+   * - ``chan_seq.window_samples`` and the segment counters
+     - replay
+     - j samples in ceil(j / 4,092) segments, every one a captured sample.
+       A window with j = 0 has no replay and only its extrapolation runs.
+   * - ``result_buf`` segment header
+     - DUMP word 0 of the last segment's records
+     - millisecond index ceil(j / 4,092) - 1 and sample count
+       j - 4,092·(ceil(j / 4,092) - 1)
+   * - ``chan_seq.ex_len_active``, ``ex_len_inactive``
+     - extrapolation length L
+     - G + k - j for channels below C, G + k for those from C up
+   * - ``chan_seq.hold_info``
+     - HOLD_INFO
+     - as after any replay: groups below next_group refer to the period
+       after sample j - 1 until the extrapolation (`Time reference`_)
+
+As after every stop, the periods after it are counted nowhere, so firmware
+rewrites the channels before it arms again.
+
+Change in the RTL and the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL the change is one term. The capture unit's window-sample condition
+``in_window_sample`` is qualified by ``!capture_stop``. The window opening
+(``open_now``) already excludes a stop, so a first sample is unaffected, and
+the seal and the padding of a partial word act as for a stop between samples.
+The change is ``eco/capture_fix/capture.patch``, applied with the ID patch
+(stepping 0x03) and the model and testbench patches on top of ``gbb_fix``'s and
+``gbb_metal``'s patches to copies in ``build/capture_fix/src`` (``make
+capfix-sources``). The frozen RTL stays as it is.
+
+The layout is a metal-only change on ``gbb_metal``'s routed database, made with
+``gbb_fix``'s spare cells:
+
+* The qualification goes on a net that carries the window-sample term or its
+  early mode part, not on each register input, and never on a net that the
+  seal or the capturing flag shares. The term waits for the late window-open
+  decision (two 8-bit compares) and enables about 150 flops, so a gate in
+  series lengthens all those paths. The slack at every endpoint that the term
+  feeds is read at the slow and the fast corner before routing.
+* The spares are found by query from the netlist near the affected cones, not
+  by coordinates. No cell is added, moved or resized, and no layer below
+  Metal1 changes.
+* The load pins that move onto a spare's output leave their old net, whose
+  wiring to them is cut back as in ``gbb_metal``'s held-wire routing. The
+  spare's output net is routed whole, and its inputs join their nets as
+  branches, with the clock wires' spacing held.
+* STEPPING goes from 0x02 to 0x03 by putting ID bit 8 back on ``gbb_fix``'s
+  connection, which frees the spare that ``gbb_metal`` put on it and ties it
+  again. Bit 9 stays as in ``gbb_metal``.
+
+The netlist must be proved equal to the patched RTL, and the project's own
+checks must show no change below Metal1 against ``gbb_fix`` and list the masks
+that change against ``gbb_metal``. The sign-off configuration ``signoff/gbb_capture_fix.toml``
+includes the locked limits as ``gbb_metal``'s does, with ``period_ns`` at most
+7.41, and freezes ports, pins, pin order, outline, clock tree and base layers
+against ``gbb_fix``'s unfilled routed DEF, with no exception. Its build folder is
+``build/capture_fix``.
