@@ -315,7 +315,7 @@ ID
 
 Each set of base layers owns a range of STEPPING values. Its first layout
 takes the lowest value of the range and each later metal-only change of it the
-next free value, so that firmware tells every stepping apart by ID alone.
+next free value.
 
 .. list-table::
    :header-rows: 1
@@ -333,12 +333,42 @@ next free value, so that firmware tells every stepping apart by ID alone.
      - 0x02 to 0x0F
      - 0x02 (``gbb_metal``)
      - 0x6BB0_0204
+   * -
+     -
+     - 0x03 (``gbb_capture_fix``)
+     - 0x6BB0_0304
    * - ``gbb_lp`` and its metal-only steppings
      - 0x10 to 0x1F
      - 0x10 (``gbb_lp``)
      - 0x6BB0_1004
 
 A new set of base layers after ``gbb_lp`` starts at the next multiple of 0x10.
+
+ID does not tell every revision apart. Five revisions read 0x6BB0_0104:
+
+.. list-table:: Revisions that read ID 0x6BB0_0104
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revisions
+     - How firmware tells them apart
+   * - ``gbb``, ``gbb_eco``, ``gbb_fast``
+     - by no register. They have the same RTL, and ``gbb`` and ``gbb_eco``
+       are one layout and one GDS run at two clock rates (*Integration*,
+       Revisions). Firmware knows the rate from the chip's clock and writes
+       SAMPLE_CYCLES to match.
+   * - ``gbb_fix`` against the other four
+     - GAP_TIMEOUT (0x00E) or IRQ_ENABLE bit 14: a written non-zero value
+       reads back in ``gbb_fix`` and reads 0 in the others (`Gap wait timeout
+       (gbb_fix)`_)
+   * - ``gbb_compact`` against ``gbb_eco``
+     - by no register. Firmware needs no change, because the derivative
+       differs only inside, where its replay runs one core cycle later
+       (`Derivative gbb_compact`_).
+
+Every revision that reads 0x6BB0_0104 has the capture deviation of `Known
+deviations`_, so STEPPING alone decides whether firmware needs its
+workaround.
 
 CTRL
 ~~~~
@@ -850,8 +880,11 @@ Flush
    * - FLUSH written with HOLD_REQ at 0
      - judged by the grant before the write, so the flush takes effect and the
        hold is then released
-   * - FLUSH and CAPTURE_STOP in one write
+   * - FLUSH and CAPTURE_STOP in one write, under the hold
      - the window in progress is discarded and capture is disabled
+   * - FLUSH and CAPTURE_STOP in one write, without the hold
+     - the FLUSH is refused and sets ACCESS, and the stop acts alone. A stop
+       that meets a window sample then follows `Stop on a window sample`_.
 
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,13 +925,15 @@ Gap wait timeout (``gbb_fix``)
 
 The revision ``gbb_fix`` adds a timeout on the wait for a gap record. It is
 otherwise the 135.04 MHz revision, with the same ports, timing and
-SAMPLE_CYCLES of 33. ``gbb_metal`` has the timeout too and differs from
-``gbb_fix`` only in the stepping field of ID. In the other revisions 0x00E is
+SAMPLE_CYCLES of 33. ``gbb_metal``, ``gbb_capture_fix`` and ``gbb_lp`` have
+the timeout too. ``gbb_metal`` differs from ``gbb_fix`` only in the stepping
+field of ID. In ``gbb``, ``gbb_eco``, ``gbb_fast`` and ``gbb_compact`` 0x00E is
 an unused address, IRQ_ENABLE bit 14 and ERRORS bit 6 are unused bits, and all
 three read 0. Firmware finds the timeout by writing 1 to IRQ_ENABLE bit 14, or a
-non-zero value to GAP_TIMEOUT, and reading it back: ``gbb_fix`` and
-``gbb_metal`` return the value written and the others return 0. ID of
-``gbb_fix`` is that of the base.
+non-zero value to GAP_TIMEOUT, and reading it back: the revisions with the
+timeout return the value written and the others return 0. ID of ``gbb_fix`` is
+that of the base, so this read is how firmware tells ``gbb_fix`` from the
+others that read 0x6BB0_0104 (`ID`_).
 
 .. list-table::
    :header-rows: 1
@@ -1032,14 +1067,39 @@ Known deviations
 Stop on a window sample
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every revision (``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix``, ``gbb_metal``
-and ``gbb_compact``) seals a window on CTRL.CAPTURE_STOP in the same way and
-has this deviation. The stop acts in the core cycle after the write's core
-access, and a sample is acted on in the cycle after it is on ``fe_i`` and
-``fe_q`` with ``fe_valid``. When the write's core access falls in the cycle of a
-sample of the window under capture, the stop meets that sample. The sample is
+Every revision but ``gbb_capture_fix`` has this deviation, ``gbb_compact`` and
+``gbb_lp`` included, that is every STEPPING value but 0x03:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - STEPPING
+     - Revisions
+     - Stop on a window sample
+   * - 0x01
+     - ``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix``, ``gbb_compact``
+     - deviation
+   * - 0x02
+     - ``gbb_metal``
+     - deviation
+   * - 0x03
+     - ``gbb_capture_fix``
+     - fixed (*Specification*, Capture erratum fix ``gbb_capture_fix``)
+   * - 0x10
+     - ``gbb_lp``
+     - deviation
+
+Firmware reads STEPPING (ID bits 15:8) after every core reset and applies the
+workaround below unless it reads 0x03.
+
+The stop acts in the core cycle after the write's core access, and a sample is
+acted on in the cycle after it is on ``fe_i`` and ``fe_q`` with ``fe_valid``.
+When the write's core access falls in the cycle of a sample of the window under
+capture, the stop meets that sample. In keep mode with ring space the sample is
 then counted as the window's last, but it is stored only if it completes its
-ring word.
+ring word. With the ring full at a word boundary, or in a window that already
+drops its samples, it is counted as dropped.
 
 Sample k of a window, counted from 0, is nibble k mod 16 of ring word
 b + floor(k / 16), where b is the window's start word.
@@ -1048,7 +1108,7 @@ b + floor(k / 16), where b is the window's start word.
    :header-rows: 1
    :widths: 20 16 28 36
 
-   * - Sample k
+   * - Sample k, keep mode unless named
      - Sample count
      - Ring word of sample k
      - Replayed as sample k
@@ -1064,26 +1124,36 @@ b + floor(k / 16), where b is the window's start word.
      - k + 1
      - written padded, with code 0000 in nibble k mod 16
      - I = +1, Q = +1
-   * - k mod 16 = 0, k ≥ 16
+   * - k mod 16 = 0, k ≥ 16, a ring word free
      - k + 1
      - allocated and never written
      - nibble 0 of what the word last held: the sample at the same ring
        position of the last window that wrote the word (at least one lap of
        2,048 words earlier, or before a core reset, which leaves the macros as
        they are), undefined if the word has not been written since power-up
+   * - k mod 16 = 0, k ≥ 16, ring full
+     - k, and the window's dropped count rises by one
+     - not allocated
+     - not replayed. ERRORS.OVERRUN is set, and ``irq`` rises if IRQ_ENABLE
+       bit 8 is set.
+   * - any k ≥ 1 in a window that already drops its samples
+     - as before the stop, and the dropped count rises by one
+     - not allocated
+     - not replayed. OVERRUN is not set again by this sample.
 
-In every other respect the outcome is that of a stop between samples.
-WINDOW_STARTS counted the window at its start, the dropped count does not
-change, the window is sealed in that cycle, capture is disabled, and the later
-samples of the window are neither counted nor dropped. The window takes
+In keep mode with ring space the outcome is otherwise that of a stop between
+samples. WINDOW_STARTS counted the window at its start, the dropped count does
+not change, the window is sealed in that cycle, capture is disabled, and the
+later samples of the window are neither counted nor dropped. The window takes
 ceil((k + 1) / 16) ring words, and the next window starts after them. The
 replay, the sample counts of the dump records and the channels' time reference
 (*Specification*, Time reference) take sample k as the window's last captured
 sample, so the phases after the window and its gap are those of a window of
 k + 1 samples, and only the value of sample k is wrong.
 
-A window can therefore carry at most one wrong sample, its last, which falls in
-its last segment (millisecond index floor(k / 4,092)). Only that segment's
+In keep mode with ring space a window can therefore carry at most one wrong
+sample, its last, which falls in its last segment (millisecond index
+floor(k / 4,092)). Only that segment's
 records are affected, for every channel replayed. In each of a record's twelve
 sums the error is the wiped-off component of the sample that is read less that
 of the true sample, times the code value of ±1. A wiped-off component lies
@@ -1091,6 +1161,12 @@ between -9 and +9 (*Specification*, Carrier NCO and wipe-off), so a sum is off b
 at most 18 where the replay reads earlier content, and by at most 12 where it
 reads code 0000 (I = Q = +1 against I = Q = -3). Saturation of the dump word can
 only reduce the error.
+
+In the two rows where sample k is dropped, the samples kept and their ring
+words are those of a stop between samples, and the replay is right. The extra dropped period is added to
+the window's gap, so every channel is extrapolated over one sample period more
+than after a stop between samples. With the ring full, OVERRUN and its
+interrupt report a drop that a stop between samples would not have caused.
 
 A stop that falls between windows cannot meet a window sample. Firmware that
 knows when windows start and end (from the NTN schedule) starts the CTRL write
