@@ -432,10 +432,11 @@ Row 38 was found while the directed testbench was written.
        The base's capture unit has the same code, and *Specification* does not
        say on which side of the stop that sample falls.
      - medium
-     - Not fixed: the base's RTL is frozen and the derivative keeps its
-       function. Open for every revision. *Interface*, Stop on a window
-       sample, gives the outcome by sample position, its bound on a dump
-       record and how firmware avoids it.
+     - Not fixed in the released revisions: the base's RTL is frozen and the
+       derivative keeps its function. *Interface*, Stop on a window sample,
+       gives the outcome by sample position, its bound on a dump record and
+       how firmware avoids it. Fixed in stepping 0x03, ``gbb_capture_fix``
+       (rows C1 to C6).
      - ``make capture-tests`` (``tests/capture/``): a stop on each of samples
        0 to 47 of a window and after every fifth sample, on both capture
        units alone, passing in run capture-tests-1; a copy whose padded word
@@ -572,3 +573,100 @@ L8 were found while the stepping was laid out.
      - The closing repair keeps a 15% margin and runs a second time after
        hold repair.
      - sign-off's capacitance items
+
+Capture erratum fix ``gbb_capture_fix``
+---------------------------------------
+
+The plan of the fix (*Specification*, Capture erratum fix ``gbb_capture_fix``)
+was read before design work by a reviewer with no part in it, against the
+requirements, the whole plan, the RTL of the capture unit and the register
+block, *Interface*, *Specification* and the record *Metal-only revision*. The
+reading worked the one-term fix through every nibble position, keep and drop
+mode, a full ring, a window's first and last sample and FLUSH under the hold,
+and found that it gives the outcome of a stop between samples in each. It found
+rows C1 to C6, which the plan fixed. Their covering runs are planned for the
+stepping's verification and layout and have not been run unless the row says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A spare gate put between the window-sample term's driver and its loads
+       takes those load pins onto its output. Adding branches alone leaves the
+       old wires on them, so the old driver and the spare drive one net.
+     - high
+     - The moved pins leave their old net, and its wiring to them is cut back
+       as in ``gbb_metal``'s held-wire routing. The spare's output net is
+       routed whole and only its inputs are branches. The layers of removed
+       wire join the list of changed masks.
+     - planned: connectivity check of the changed nets in the layout stage;
+       LVS at sign-off; the layer comparison against ``gbb_metal``
+   * - C2
+     - A negative run on ``gbb_metal``'s RTL fails on the ID read (0x0204
+       against 0x0304) whatever the capture figures are, so it does not show
+       that the test finds the erratum. A wrong fix that gates the keep path
+       alone counts the sample as dropped and could pass a weak comparison.
+     - high
+     - The negative run is the fixed copy with only the capture term reverted
+       and ID left at 0x03. It must fail in each keep-mode case on a named
+       capture figure (a sample count, the next window's start word or a dump
+       record), not on ID.
+     - planned: ``make capfix-negative``, failing with the figure named;
+       ``make capfix-directed`` passing on the fixed RTL and the final
+       netlist
+   * - C3
+     - Keep mode, ring full, a stop meeting sample k with k mod 16 = 0:
+       ``gbb_metal`` drops the sample, raises the window's dropped count and
+       sets OVERRUN and its interrupt. *Interface* said the word is allocated
+       and never written, and no test compared ERRORS, so an unqualified
+       overrun term would pass.
+     - medium
+     - *Interface*, Stop on a window sample, gains the full-ring row. The
+       directed test covers a full ring and compares ERRORS and ``irq`` in
+       every case.
+     - the full-ring row in *Interface*; planned: ``make capfix-directed``
+       full-ring cases; ``make capture-tests`` with the fixed copy against
+       the fixed rule and ``gbb_metal``'s copy against the deviation
+   * - C4
+     - Without the hold, a CTRL write with FLUSH and CAPTURE_STOP has its
+       FLUSH refused, and its stop meets the sample, so "FLUSH with
+       CAPTURE_STOP is unchanged" is false there. In drop mode the samples
+       before the stop were dropped, not stored.
+     - medium
+     - The rule reads: under the hold FLUSH with CAPTURE_STOP is unchanged,
+       without it the FLUSH is refused and the stop follows the fixed rule.
+       The window is sealed with the samples before it, kept or dropped as
+       they were.
+     - *Specification*, Fixed rule, and *Interface*, Flush; planned: ``make
+       capfix-directed`` with FLUSH and CAPTURE_STOP in one write, with and
+       without the hold
+   * - C5
+     - Going from 0x02 to 0x03 returns ID bit 8 to ``gbb_fix``'s value.
+       ``gbb_metal``'s method would add a second XOR with the same
+       difference, costing a spare and a gate stage on a bit whose setup
+       slack the first change cut from +1.882 to +0.573 ns (run metal-1).
+     - low
+     - Bit 8 goes back on ``gbb_fix``'s connection, and its spare is freed
+       and tied again. Bit 9 stays as in ``gbb_metal``.
+     - planned: the ID read of the patched bench at sign-off; the change
+       report of spares used and freed; the slack of ``xfer_rdata[8]``
+   * - C6
+     - The window-sample term waits for the late window-open decision (two
+       8-bit compares) and enables about 150 flops, so a gate in series
+       lengthens all those paths. In ``gbb_metal`` two spares and their wire
+       cost about 1.3 ns (run metal-1). The plan checked only the wire of
+       ``capture_stop``.
+     - medium
+     - The qualification goes on the term's early mode part where a net
+       allows, never on a net that the seal or the capturing flag shares.
+       The slack at every endpoint of the term is read at both corners
+       before routing.
+     - planned: slack report of those endpoints before routing; sign-off's
+       timing; clock spacing check of the changed wires in the layout stage
