@@ -5,8 +5,9 @@ Integration
 netlist views, in seven revisions: three of the same RTL, ``gbb_fix``, which
 adds a timeout on the wait for a gap record, ``gbb_metal``, its metal-only
 stepping, the smaller derivative ``gbb_compact`` and the low-power stepping
-``gbb_lp``. It needs two clocks, two
-resets, a supply on TopMetal1 and the neighbours described below. Its ports and
+``gbb_lp``. A further metal-only stepping, ``gbb_capture_fix``, fixes the
+capture erratum. The block needs two clocks, two resets, a supply on TopMetal1
+and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
 Revisions
@@ -70,6 +71,19 @@ its wires and gets a branch), fill redrawn around the changed wires, the proof
 against the patched RTL and the layer comparison. A new register bit uses a
 spare flop, whose clock pin moves from its tie net to the nearest leaf of
 ``core_clk`` with room, and whose scan pins join a chain.
+
+``gbb_capture_fix`` is the next metal-only stepping of ``gbb_fix``:
+``gbb_metal``'s function with the capture erratum fixed (*Specification*,
+Capture erratum fix ``gbb_capture_fix``), and ID 0x6BB0_0304 at four lanes. It
+is made in metal and via layers on ``gbb_metal``'s database with ``gbb_fix``'s
+spare cells, so like ``gbb_metal`` it drops into ``gbb_fix``'s place with the
+same die, pins, macros, power grid, clock tree, scan ports and chains. Its
+netlist, database, GDS, parasitics and timing views are its own and must not be
+mixed with ``gbb_metal``'s. ``make handoff`` is to write them into
+``build/handoff/gbb_capture_fix/`` with the same file names as the other
+revisions. Firmware tells it apart by ID, and with STEPPING 0x03 it needs no
+workaround for a stop inside a window (*Interface*, Known deviations). The
+rest of the firmware sequence is ``gbb_metal``'s.
 
 ``gbb_compact`` is a derivative with the ECO revision's function, ports,
 registers, ID and clock (135.04 MHz, 33 cycles a sample), but its own layout:
@@ -208,6 +222,11 @@ arrivals from the clock port (run record *Clock insertion delay*):
      - 33
      - 33, written by firmware
      - ``build/handoff/gbb_lp/``
+   * - capture erratum fix
+     - 135.04 MHz (7.41 ns)
+     - 33
+     - 33, written by firmware
+     - ``build/handoff/gbb_capture_fix/``
 
 SAMPLE_CYCLES sets the epoch timer, so ``epoch`` pulses every 4,092 sample
 periods of the revision. Its reset value is 32, so on the ECO revision
@@ -678,7 +697,8 @@ Repository
        speed grade (``fast_round_N.tcl``); for ``gbb_fix`` the patches of RTL,
        model and testbench (``fix/``), the patch stage with its spare cells
        and its round; for ``gbb_metal`` its patches (``metal/``), the
-       rewiring and the loading of the spliced layout
+       rewiring and the loading of the spliced layout; for
+       ``gbb_capture_fix`` its patches (``capture_fix/``)
    * - ``scripts/``
      - floorplan, target, ECO round and hand-off checks, the hand-off SDC
        writer, scan shift and reset simulations, GDS merge and Activ fill,
@@ -687,7 +707,7 @@ Repository
        mapping, held-wire DEF and splice, and GDS layer comparison of
        ``gbb_metal``
    * - ``signoff/``
-     - sign-off configurations of the five revisions and of the derivative,
+     - sign-off configurations of every revision and of the replay window,
        the locked limits and the open items
    * - ``tests/``
      - the derivative's directed testbench (``compact/``), its planted faults
