@@ -425,10 +425,11 @@ lanes (4)        0.874      0.880      25.918      26.176
 clock tree      13.026     10.268      22.012      19.872
 ===========  =========  =========  ==========  ==========
 
-The registers' clock pins gave 13.0 mW and the tree 2.8 mW. The tree has
-2,048 buffers against 1,403, because each gate's subtree is balanced against
-the free-running ones, and its upper levels run in every cycle, so it now takes
-62% of the whole run's power. ``u_regs`` and the port side are unchanged, as
+Over the whole run, gating saved 13.0 mW in the registers, at their clock pins
+(18.084 to 5.093 mW), and 2.8 mW in the clock tree (13.026 to 10.268 mW). The
+tree has 2,048 buffers against 1,403, because each gate's subtree is balanced
+against the free-running ones, and its upper levels run in every cycle, so it
+now takes 62% of the whole run's power. ``u_regs`` and the port side are unchanged, as
 planned. The lanes' share in the replay window is unchanged, so the window
 saves less (14.0 mW) than the whole run (15.7 mW).
 
