@@ -411,7 +411,9 @@ breakdown-metal-replay-1, breakdown-metal-replay-2, breakdown-metal-2, trial-1,
 lp-est-1, lp-1, lp-2a, lp-2b, lp-3, breakdown-lp-whole, breakdown-lp-replay,
 insertion-lp-1, insertion-fix-2 and replay-1 of each level), *Low-power stepping:
 verification of the power patch* (lp-mut-1 and the checks of the patch),
-*Clock insertion delay* (insertion-fix-1) and *Release 1.6* (release-1.6). Runs base-1,
+*Clock insertion delay* (insertion-fix-1), *Release 1.6* (release-1.6) and
+*Revisions and release status*, which gathers each revision's state after
+release 1.6 and the open items. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions

@@ -1,0 +1,177 @@
+Revisions and release status
+============================
+
+The block is flat, with 48,064 cells and 13 SRAM macros, and is delivered in
+seven revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - What it is
+   * - ``gbb``
+     - the base at 130.94 MHz (7.637 ns, 32 cycles a sample)
+   * - ``gbb_eco``
+     - the ECO revision at 135.04 MHz (7.41 ns, 33 cycles a sample), reached
+       by timing ECO rounds on the frozen routed base
+   * - ``gbb_fast``
+     - the speed grade at 143.27 MHz (6.98 ns, 35 cycles a sample), reached by
+       timing ECO rounds of its own on the frozen routed base
+   * - ``gbb_fix``
+     - the ECO revision with a timeout on the wait for a gap record, added to
+       the register block by a functional ECO on the same base, with 960
+       spare cells
+   * - ``gbb_metal``
+     - a metal-only stepping of ``gbb_fix`` whose ID reads stepping 0x02
+   * - ``gbb_compact``
+     - a cost-down derivative at 135.04 MHz that holds the snapshot ring in
+       two 1P 1024x64 macros on a die 10.9% smaller
+   * - ``gbb_lp``
+     - a low-power stepping with ``gbb_metal``'s function on new base layers
+       that drop into ``gbb_fix``'s place, with 31 more clock gates (ID
+       stepping 0x10, 16.6 mW against 32.3 mW on the workload)
+
+The metal-only stepping ``gbb_capture_fix`` (stepping 0x03) fixes the capture
+erratum (*Specification*, Capture erratum fix ``gbb_capture_fix``). Its layout
+and sign-off are under way, and its figures are not yet recorded.
+
+Release 1.6
+-----------
+
+Run release-1.6 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 0e96718 with an empty build folder and HOME (119 min). It gave SIGNOFF
+PASS on all seven levels: ``gbb`` with 29 passed, ``gbb_eco``, ``gbb_fast``,
+``gbb_fix``, ``gbb_metal`` and ``gbb_compact`` with 30 each and ``gbb_lp`` with
+31, the record check passing on each. The own checks pass on all seven
+(*Release 1.6*). The layouts of ``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix``,
+``gbb_metal`` and ``gbb_compact`` are those of release 1.5, byte for byte, so
+their figures stand. Commits after 0e96718 add the mutant-95 trace, the
+directed run ``single_sample`` in the extra bench of ``gbb_lp`` and
+``gbb_compact`` (runs lp-mut-1 and compact-mut-1, in which bench, coverage,
+mutants and faults pass) and records.
+
+The hand-off (``make -j 3 handoff`` on the release clone, 19 min) wrote the
+views of all seven with the fill's load, and one SDC per mode and corner, each
+read back at its own corner to 0.00 ps on every endpoint (84 rows).
+``gbb_lp``'s LEF has ``gbb_fix``'s outline and 145 pins. ``make
+check-checksums`` gave 24 OK on ``runs/views.sha256``, so the release rebuilt
+the project's views byte for byte.
+
+``gbb_lp``
+~~~~~~~~~~
+
+Run lp-3 (``signoff run signoff/gbb_lp.toml --record`` on the project's build)
+gave SIGNOFF PASS with 31 passed, with ``gbb_fix``'s outline, pins, pin order
+and ports held by ``frozen``. The stepping takes 16.58 mW on the whole workload
+(goal at most 25.8 mW, ``gbb_metal`` 32.25 mW) and 55.13 mW in the replay window
+(``gbb_metal`` 69.13 mW). Against ``gbb_metal``, gating saved 13.0 mW at the
+registers' clock pins and 2.8 mW in the clock tree. These are savings, not what
+the registers and the tree take (*Low-power stepping*, Power after).
+
+The 31 clock gates sit on 2,290 register bits of the extrapolator, result
+buffer, descriptor queue, capture unit and sequencer datapath. The power patch
+writes them into the RTL with ``scan_en`` as test enable. ``core_regs``, the
+sequencer's control and the port side stay ungated. The patched modules are
+proven port-equivalent to ``gbb_metal``'s (``make lp-port-equivalence``), and
+the locked bench, the directed bench, the ring tests and the model checks pass
+on the patched RTL. The insertion delay of ``core_clk`` is 3.53 to 3.77 ns at
+the slow corner against 2.82 to 2.95 ns in ``gbb_fix`` (*Integration*).
+
+``gbb_metal``
+~~~~~~~~~~~~~
+
+The changed nets keep ``gbb_fix``'s wires and only the new connections are
+routed, as branches, so four masks change (Via1, Metal2, Via2, Metal3) where
+nine did in release 1.4. The router keeps the clock rule's spacing, and an own
+check measures every changed wire's distance to each clock wire: at least
+0.635 um on Metal3 against a rule of 0.44 um, where release 1.4 had 0.215 um.
+Run metal-2 gave SIGNOFF PASS (30 passed), with ``frozen`` and no exception
+(*Metal-only revision*, Branch route and clock spacing).
+
+``gbb_compact``
+~~~~~~~~~~~~~~~
+
+The derivative is signed off at its locked outline. Its worst path in runs
+compact-1 and compact-2, a read of ``state_ram0`` into
+``u_seq.state_read[53]`` (+0.095 ns), went round the state pair for 2.2 mm,
+because the pair stood against the east edge. The pair now stands 40 um off it,
+and the path has +0.775 ns by the router's extraction. Run compact-3 gave SIGNOFF
+PASS (30 passed) with the die goal met, setup +0.531 ns (+0.465 ns with fill)
+and hold +0.076 ns (+0.048 ns with fill) (*Derivative with two snapshot
+macros*, Closure at the locked outline). Its hand-off views are made as for the
+other revisions, with the snapshot read's multicycle exception and its reason in
+the SDC.
+
+Mutants and the capture unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 93 and 103 (*First mutant run*) are proven equivalent to the design by
+``make mutant-proofs``, 103 with no assumption and 93 under the register port's
+hold rule with ``xfer_wdata`` compared while ``xfer_req`` is high (*Mutant
+proofs*).
+
+In every released revision a CAPTURE_STOP that meets a window sample is an
+erratum (*Interface*, Known deviations), and a flush keeps the ring's head word
+(*Specification*, Ring addressing). ``make capture-tests`` checks both on both
+capture units in CI, and ``make compact-sweep`` runs the derivative's
+write-buffer sweep (16,376 runs, all passing in run capture-sweep-1).
+
+Open items
+----------
+
+Every revision:
+
+- Sign-off's extraction ignores fill, so timing with fill is an own check, which
+  models floating fill as ground capacitance (*Metal fill*).
+- Sign-off's ``[decks] density`` is not set, because its TopMetal2 rule would
+  fail a block that leaves TopMetal2 to the chip. The kit's deck runs as an own
+  check.
+- The design has 48,064 cells against the planned 32,000 (*Trial synthesis and
+  the lane count*).
+- Two control mutants survive sign-off's draw in every revision. Mutants 93 and
+  103 are proven equivalent by ``make mutant-proofs``, 93 only under the port
+  protocol, with the write data compared while a request is up. In ``gbb_lp``
+  the draw's second survivor in run lp-3 was mutant 95 of the power patch (the
+  queue's entry 1 start word), which the directed run ``single_sample`` now
+  kills (*Mutant proofs*).
+- The TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power).
+- The flow's cell views read up to 32 ps more pessimistic than sign-off's
+  (*Metal fill*).
+- The two capture-unit deviations (*Design review*, rows 32 and 36) are
+  documented and tested, not fixed, in every released revision. The ring tests
+  run the capture units alone, so the stop's path from the CTRL write, the dump
+  records and the error bound are read from the RTL, not simulated. Stepping
+  0x03 fixes the first (*Design review*, rows C1 to C6).
+
+By revision:
+
+- ``gbb_fix``: three clock leaf buffers were added, where the change asked for
+  no new tree cell, because every leaf near the register block is full and far
+  leaves broke the clock slew limit. The 60 spare flops are named under its
+  ``[frozen]`` exceptions, since sign-off's clock tree item counts every added
+  flop though theirs are tied. Sign-off's mutant draw put no mutant in the new
+  logic, so ten planted faults stand in (*Functional ECO of the register
+  block*).
+- ``gbb_compact``: the 2:1 bank select is no stage of its own under the pins,
+  so up to 128 outputs leave the snapshot channel where the plan counted 64. It
+  routes with no overflow, at most 101 of 178 tracks. A step after global
+  placement moves read registers that the placer leaves away from the channel
+  (8 of 128). Sign-off runs the directed testbench only under coverage and
+  mutants, so its planted fault is judged by ``make compact-directed``. The
+  write-buffer sweep uses a model of the sequencer (*Derivative with two
+  snapshot macros*).
+- ``gbb_lp``: synthesis inferred clock gates on only 55 of 2,359 enable bits of
+  the whole design, so the gates are written into the RTL by the power patch.
+  The clock tree grew to 2,048 buffers and takes 62% of the stepping's power,
+  with its upper levels running in every cycle. The power estimate before
+  routing was made on a routed trial, since sign-off's power check needs routed
+  nets. The port equivalence proofs start unreset registers at zero in both
+  copies, and the random-start bench stands in for other start values. The own
+  checks' clock-pin slew item is skipped, as in every revision, since the
+  constraints set no clock-path transition (*Low-power stepping*).
+- ``gbb_metal``: the clock tree's leaf nets carry no spacing rule, so the
+  changed wires are held to the rule from every clock wire, which is stricter
+  than ``gbb_fix``'s own routing. Clock wires are widened for the router only
+  within 100 um of a changed pin. The search for spare mappings rests on random
+  vectors, so the mapping is chosen by hand (*Metal-only revision*).
