@@ -724,3 +724,79 @@ Repository
    * - ``mk/``
      - the make includes of CI, sign-off, the ECO rounds, the derivative,
        hand-off, own checks and the needs check
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``.ci/run``
+     - the landing check: installs what it uses and runs ``make ci``
+   * - ``make ci``
+     - lock, bench, coverage and mutants; model checks; the ring tests of both
+       capture units; synthesis to placement with the floorplan and scan
+       checks; equivalence; early sign-off; the same placement, checks and
+       early sign-off for ``gbb_compact``, and for ``gbb_lp`` with its placed
+       netlist proved against its patched RTL
+   * - ``make signoff``
+     - from a clean checkout, all seven revisions to filled GDS, with sign-off
+       and own checks (``SIGNOFF_FLAGS=--release`` or ``--record``). The
+       derivative's chain runs beside the others, and ``gbb_lp`` beside
+       ``gbb_metal`` once ``gbb_fix`` is built.
+   * - ``make eco``, ``make eco-fast``, ``make eco-fix``, ``make eco-metal``
+     - the ECO rounds of ``gbb_eco`` and ``gbb_fast``; the patch with spares,
+       round, proofs and change report of ``gbb_fix``; the spare mapping,
+       held-wire routing with branches, connectivity check, fill, proof and
+       layer comparison of ``gbb_metal`` (``make metal-planted`` shows its
+       checks failing on planted faults). ``signoff-eco``, ``signoff-fast``,
+       ``signoff-fix`` and ``signoff-metal`` sign them off.
+   * - ``make compact``, ``make compact-signoff``
+     - the derivative ``gbb_compact`` from synthesis to filled GDS in
+       ``build/compact``, then its sign-off and own checks. ``make
+       compact-check-floorplan``, ``make compact-directed``, ``make
+       compact-sweep`` and ``make own-checks-compact`` run its floorplan check,
+       directed testbench, write-buffer sweep and own checks. ``make
+       capture-tests`` runs the ring tests of both capture units.
+   * - ``make lp``, ``make lp-signoff``
+     - the low-power stepping ``gbb_lp`` from its patched sources (``make
+       lp-sources``) to filled GDS in ``build/lp``, then its sign-off and own
+       checks. ``make lp-check-floorplan``, ``make lp-gate-check``, ``make
+       lp-equiv-place``, ``make lp-directed``, ``make lp-capture-tests``,
+       ``make lp-model``, ``make lp-port-equivalence``, ``make
+       power-breakdown-lp`` and ``make insertion-lp`` run its floorplan and
+       scan checks, clock gate check, placed-netlist proof, directed bench,
+       ring tests, model checks, port equivalence against ``gbb_metal``, power
+       breakdown and insertion measurement.
+   * - ``make capfix-sources``, ``make capfix-model``
+     - the patched copies of ``gbb_capture_fix`` in
+       ``build/capture_fix/src``, and the model checks on them
+   * - ``make mutant-proofs``, ``make mutant-proofs-planted``, ``make
+       mutant-traces``
+     - the formal proofs of mutants 93 and 103, the same proofs failing on
+       planted inputs, and the trace that tells mutant 95 of ``gbb_lp`` from
+       the design (run record *Mutant proofs*)
+   * - ``make power-breakdown-metal``
+     - sign-off's power check on ``gbb_metal`` over the whole workload and the
+       replay window, summed by unit and kind
+   * - ``make handoff``
+     - views of each revision in ``build/handoff/``, read back and
+       checksummed
+   * - ``make checksums``, ``make check-checksums``
+     - record and compare the SHA-256 of each revision's DEF, netlist and GDS
+       (``runs/views.sha256``)
+   * - ``make own-checks``, ``make density``, ``make antenna-strict``
+     - own checks of a layout, outside sign-off
+   * - ``make insertion-fix``, ``make insertion``
+     - clock insertion delay at the slow and fast corners and the skew at the
+       port registers, of ``gbb_fix`` or of the layout that
+       ``INSERTION_DEF``, ``INSERTION_NETLIST``, ``INSERTION_PARASITICS`` and
+       ``INSERTION_PERIOD`` name (run record *Clock insertion delay*)
+   * - ``make synth`` to ``make gds``
+     - single stages into ``build/pnr``, each rerun when its inputs' content
+       changes
+   * - ``make model``, ``make setup``
+     - the Murphi protocol models, and the packages they need
