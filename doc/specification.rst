@@ -1782,8 +1782,8 @@ cycle of that sample (*Interface*, Stop on a window sample). In
 ``gbb_capture_fix`` such a stop acts as a stop just before the sample. The
 sample is neither counted, stored nor dropped, and the window is sealed with
 the samples before it, kept or dropped as they were. Every register that counts
-or records the window then holds what a stop between the two samples would
-leave, a full ring at a word boundary included.
+or records the window then holds what a stop between that sample and the one
+before it would leave, a full ring at a word boundary included.
 
 Two cases are unchanged. A stop that meets a window's first sample keeps that
 window from being captured, so it has no descriptor, as in every revision. A
