@@ -1852,8 +1852,7 @@ a window dropped whole.
    * - ``desc_queue.start_word``, ``first_seq``, ``last_seq``, ``sealed``
      - descriptor
      - start word b and the window's number as at its start. The entry is
-       sealed in the cycle after the stop, and its release frees
-       ceil(j / 16) words.
+       sealed in the cycle after the stop.
    * - ``chan_seq.window_samples`` and the segment counters
      - replay
      - j samples in ceil(j / 4,092) segments, every one a captured sample.
