@@ -279,13 +279,15 @@ def unrouted_entry(tokens):
     return ['    ' + ' '.join(header) + ' ;']
 
 
-def prune(name, layout, tech, shapes, components):
-    """The net's wiring lines that still serve its pins, and the pins that they reach."""
+def prune(name, layout, tech, shapes, components, released=()):
+    """The net's wiring lines that still serve its pins, and the pins that they reach; a released pin's old wire
+    is eaten back as if the pin had left the net, so that it is joined again as a branch."""
     lines = layout.net_text(name)
     connections, rule, _ = geometry.net_header(lines)
     wiring = geometry.wiring_lines(lines)
     elements = shapes.regular(name, wiring, rule)
-    pins = {connection: components.pin_shapes(*connection) for connection in connections}
+    pins = {connection: components.pin_shapes(*connection) for connection in connections
+            if connection not in released}
 
     def touches_pin(element, pin):
         return any(layer == pin_layer and geometry.overlap(rect, pin_rect)
@@ -311,6 +313,9 @@ def prune(name, layout, tech, shapes, components):
         for pin, pin_shapes in components.all_pins(instance).items():
             if (instance, pin) not in pins:
                 foreign += pin_shapes
+    missing = [pin for pin in released if pin not in connections]
+    if missing:
+        raise DefError('net %s has no pin %s' % (name, ' '.join('/'.join(pin) for pin in missing)))
     frontier = [number for number, element in elements
                 if any(layer == pin_layer and geometry.overlap(rect, pin_rect)
                        for layer, rect in element for pin_layer, pin_rect in foreign)]
@@ -438,6 +443,10 @@ def main():
                         'and its branch')
     parser.add_argument('--layers', default='Metal2-Metal3', help='layers of the route, BOTTOM-TOP')
     parser.add_argument('--tech-lef', default=default_tech_lef())
+    parser.add_argument('--whole', nargs='*', default=[], help='listed nets whose old wiring all goes, so that the '
+                        'router draws them anew')
+    parser.add_argument('--release', nargs='*', default=[], metavar='NET:INSTANCE:PIN',
+                        help='pins of listed nets whose old wire is eaten back and which are joined as a branch')
     args = parser.parse_args()
 
     lines = open(args.def_in).read().split('\n')
@@ -457,7 +466,8 @@ def main():
     listed = [line.strip() for line in open(args.net_list) if line.strip()]
     entries = net_entries(lines, sections['NETS'] + 1, sections['END NETS'])
     names = {name for name, _, _ in entries}
-    missing = [name for name in listed if name not in names]
+    missing = [name for name in listed if name not in names] + [name for name in args.whole if name not in listed] + \
+        [word for word in args.release if word.split(':')[0] not in listed or len(word.split(':')) != 3]
     if missing:
         raise DefError('listed nets not in %s: %s' % (args.def_in, ' '.join(missing)))
 
@@ -479,11 +489,12 @@ def main():
     terminals = []
     regions = []
     for name in listed:
-        wiring, elements, kept, pieces, connections, reached = prune(name, layout, tech, shapes, components)
+        released = {tuple(word.split(':')[1:]) for word in args.release if word.split(':')[0] == name}
+        wiring, elements, kept, pieces, connections, reached = prune(name, layout, tech, shapes, components, released)
         for connection in connections:
             regions += [geometry.grow(rect, 100000) for _, rect in components.pin_shapes(*connection)]
         entry = {'kept': [wiring[number] for number in kept], 'dropped': len(wiring) - len(kept)}
-        if not kept or len(pieces) != 1 or len(reached) < 2:
+        if name in args.whole or not kept or len(pieces) != 1 or len(reached) < 2:
             entry.update(mode='whole', kept=[])
         elif len(reached) == len(connections):
             entry['mode'] = 'kept'

@@ -44,13 +44,16 @@ def net_entries(lines):
 
 
 def header(entry, name):
-    # the first line holds the name, the connections and the options, the wiring follows it
-    first = entry[0].rstrip()
-    if WIRING.search(first):
+    # the name, the connections and the options, on one line or wrapped over several, and the wiring after them
+    if WIRING.search(entry[0]):
         raise SpliceError('net %s: wiring on the line of its connections' % name)
-    if len(entry) == 1:
-        return first[:-1].rstrip()
-    return first
+    count = 1
+    while count < len(entry) and not WIRING.search(entry[count]):
+        count += 1
+    lines = [line.rstrip() for line in entry[:count]]
+    if count == len(entry):
+        lines[-1] = lines[-1][:-1].rstrip()
+    return '\n'.join(lines)
 
 
 def via_names(wiring):
@@ -110,7 +113,7 @@ def main():
             scratch = routed_entries[name]
             if sorted(CONNECTION.findall(kept)) != sorted(CONNECTION.findall(header(scratch, name))):
                 raise SpliceError('net %s connects other pins in %s' % (name, args.routed_def))
-            wiring = scratch[1:]
+            wiring = scratch[len(header(scratch, name).split('\n')):]
             if not wiring or not WIRING.search(wiring[0]):
                 raise SpliceError('net %s is not routed in %s' % (name, args.routed_def))
             spliced[name] = [kept] + wiring
