@@ -40,3 +40,12 @@ $(CAPFIX_SYNTH_NETLIST): $(CAPFIX_SRC)/rtl.inputs design_capture_fix.json constr
 	mkdir -p $(CAPFIX_SYNTH_DIR)
 	DESIGN_JSON=design_capture_fix.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_OUT=$(CAPFIX_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(CAPFIX_SYNTH_DIR)/synth.log 2>&1
+
+# the rewired netlist before routing, and the final one
+$(CAPFIX_DIR)/equiv_map.txt: $(CAPFIX_DIR)/patch/gbb_patched.def $(CAPFIX_SYNTH_NETLIST)
+	DESIGN_JSON=design_capture_fix.json $(EQUIV) $(CAPFIX_DIR)/patch/gbb_patched.v $(CAPFIX_SYNTH_DIR)/stages \
+	  $(CAPFIX_DIR)/equiv_map scan 2>&1 | tee $@
+
+$(CAPFIX_DIR)/equiv_rtl.txt: $(CAPFIX_LAYOUT)/gbb_routed.def $(CAPFIX_SYNTH_NETLIST)
+	DESIGN_JSON=design_capture_fix.json $(EQUIV) $(CAPFIX_LAYOUT)/gbb_routed.v $(CAPFIX_SYNTH_DIR)/stages \
+	  $(CAPFIX_DIR)/equiv_rtl scan 2>&1 | tee $@
