@@ -175,3 +175,40 @@ own-checks-capfix: eco-capfix
 	  OWN_DESIGN=design_capture_fix.json || status=1; \
 	cat $(CAPFIX_DIR)/gds_xor.txt $(CAPFIX_DIR)/masks.txt; \
 	if [ $$status -ne 0 ]; then echo "own checks of gbb_capture_fix failed"; fi; exit $$status
+
+# each check of the fix on a planted fault, which it must find: a branch without its last segment, a wrapped
+# connection list cut to its first line, a wire 0.3 um beside a clock wire, a term slack below zero, a report
+# line that does not parse, a mapping that reaches the seal and an ID pin sent back to the wrong net
+CAPFIX_PLANTED := $(CAPFIX_DIR)/planted
+.PHONY: capfix-planted
+capfix-planted: $(CAPFIX_LAYOUT)/gbb_filled.def $(CAPFIX_TIMING)/slack.txt
+	mkdir -p $(CAPFIX_PLANTED)
+	python3 scripts/plant_metal_faults.py open $(CAPFIX_LAYOUT)/gbb_routed.def spare_35_low_2 $(CAPFIX_PLANTED)/open_branch.def
+	python3 scripts/net_connectivity.py $(CAPFIX_PLANTED)/open_branch.def $(CAPFIX_DIR)/patch/changed_nets.txt; \
+	  test $$? -eq 1
+	awk '/^    - spare_35_low_2 /{print; getline; if ($$0 !~ /ROUTED/) next} {print}' $(CAPFIX_LAYOUT)/gbb_routed.def \
+	  > $(CAPFIX_PLANTED)/cut_header.def
+	! cmp -s $(CAPFIX_PLANTED)/cut_header.def $(CAPFIX_LAYOUT)/gbb_routed.def
+	python3 scripts/net_connectivity.py $(CAPFIX_PLANTED)/cut_header.def $(CAPFIX_DIR)/patch/changed_nets.txt; \
+	  test $$? -eq 1
+	python3 scripts/plant_metal_faults.py clock $(CAPFIX_LAYOUT)/gbb_filled.def capture_fix_gated $(CAPFIX_PLANTED)/close_clock.def
+	$(PYTHON_EXE) scripts/clock_spacing.py --layout $(CAPFIX_PLANTED)/close_clock.def --reference $(FIX_LAST)/gbb_routed.def \
+	  --nets $(CAPFIX_DIR)/patch/changed_nets.txt --report $(CAPFIX_PLANTED)/close_clock.txt > /dev/null; \
+	  status=$$?; grep FAIL $(CAPFIX_PLANTED)/close_clock.txt; test $$status -eq 1
+	sed 's/^term \(\S*\) \S* /term \1 -0.100 /' $(CAPFIX_TIMING)/after_slow_1p08V_125C.txt > $(CAPFIX_PLANTED)/negative.txt
+	python3 scripts/capture_fix_slack.py --corner slow $(CAPFIX_TIMING)/before_slow_1p08V_125C.txt \
+	  $(CAPFIX_PLANTED)/negative.txt; test $$? -eq 1
+	{ cat $(CAPFIX_TIMING)/after_slow_1p08V_125C.txt; echo "slack unknown"; } > $(CAPFIX_PLANTED)/unparsed.txt
+	python3 scripts/capture_fix_slack.py --corner slow $(CAPFIX_TIMING)/before_slow_1p08V_125C.txt \
+	  $(CAPFIX_PLANTED)/unparsed.txt; test $$? -eq 1
+	python3 scripts/capture_fix_map.py --layout $(METAL_LAYOUT)/gbb_routed.v --patched $(CAPFIX_SYNTH_NETLIST) \
+	  --liberty $(FIX_LIBERTY) --spares $(FIX_DIR)/round_0/spares.tsv --qualifier $(CAPFIX_QUALIFIER) \
+	  --scope u_capture. --drive '$(CAPFIX_BACK)' --free $(CAPFIX_FREE) --avoid u_capture.win_seal u_capture.mode[1] \
+	  --net _039042_ --output $(CAPFIX_PLANTED)/edits.tcl --report $(CAPFIX_PLANTED)/map.txt \
+	  --endpoints $(CAPFIX_PLANTED)/endpoints.txt --term $(CAPFIX_PLANTED)/term.txt; test $$? -eq 1
+	python3 scripts/capture_fix_map.py --layout $(METAL_LAYOUT)/gbb_routed.v --patched $(CAPFIX_SYNTH_NETLIST) \
+	  --liberty $(FIX_LIBERTY) --spares $(FIX_DIR)/round_0/spares.tsv --qualifier $(CAPFIX_QUALIFIER) \
+	  --scope u_capture. --drive 'u_regs.xfer_rdata[8]$$_DFFE_PP_:D:_002939_' --free $(CAPFIX_FREE) \
+	  --avoid u_capture.win_seal --output $(CAPFIX_PLANTED)/edits.tcl --report $(CAPFIX_PLANTED)/map.txt \
+	  --endpoints $(CAPFIX_PLANTED)/endpoints.txt --term $(CAPFIX_PLANTED)/term.txt; test $$? -eq 1
+	@echo "planted faults: each check failed as it must"
