@@ -1,10 +1,11 @@
-# ring tests of both capture units (Design review, rows 32 and 36), short enough for every landing
+# ring tests of the frozen and the derivative's capture units against the deviation, and of stepping 0x03's
+# copy against the fixed stop (Design review, rows 32 and 36), short enough for every landing
 CAPTURE_TESTS_DIR ?= build/capture_tests
 CAPTURE_TESTS_PATCH ?=
 
 .PHONY: capture-tests
 
-capture-tests:
+capture-tests: $(CAPFIX_SRC)/applied
 	$(PYTHON_EXE) scripts/capture_tests.py --work $(CAPTURE_TESTS_DIR) $(addprefix --patch ,$(CAPTURE_TESTS_PATCH))
 
 NEEDS_capture-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref

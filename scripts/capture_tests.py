@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the ring tests of both capture units: a stop on a window sample, and the ring after a flush."""
+"""Run the ring tests of the capture units: a stop on a window sample, and the ring after a flush."""
 
 import argparse
 import os
@@ -37,6 +37,14 @@ UNITS = {
         "bench": "tests/capture/capture_ring_lp_tb.sv",
         "top": "capture_ring_lp_tb",
     },
+    # stepping 0x03's patched copy, made by make capfix-sources, checked against the fixed stop
+    "capfix": {
+        "unit": "build/capture_fix/src/rtl/capture.sv",
+        "sources": ["rtl/sram_sp_256x64.sv"],
+        "kit_models": ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+        "bench": "tests/capture/capture_ring_capfix_tb.sv",
+        "top": "capture_ring_capfix_tb",
+    },
 }
 
 
@@ -67,7 +75,7 @@ def run_result(code, log, timeout_s):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--units", default="base,compact", help="any of " + ",".join(UNITS))
+    parser.add_argument("--units", default="base,compact,capfix", help="any of " + ",".join(UNITS))
     parser.add_argument("--patch", action="append", default=[], metavar="UNIT=FILE",
                         help="patch applied to a copy of that unit's capture RTL")
     parser.add_argument("--simulator", default=simulation.DEFAULT_SIMULATOR)

@@ -1,4 +1,7 @@
-module capture_ring_checks (
+module capture_ring_checks #(
+  // stepping 0x03 and later: a stop that meets a window sample acts as a stop just before it
+  parameter bit STOP_BEFORE_SAMPLE = 0
+) (
   output logic        clk,
   output logic        rst_n,
   output logic [1:0]  fe_i,
@@ -21,6 +24,7 @@ module capture_ring_checks (
   input  logic        win_keep,
   input  logic        win_drop,
   input  logic        win_seal,
+  input  logic        overrun,
   input  logic        seg_ready,
   input  logic        smp_valid,
   input  logic [15:0] smp_data,
@@ -79,9 +83,11 @@ module capture_ring_checks (
   int samples_at_seal = 0;
   bit keep_with_seal = 0;
   int start_word = -1;
+  int overruns = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      overruns <= overruns + overrun;
       if (win_open) begin
         opens <= opens + 1;
         start_word <= win_start_word;
@@ -107,6 +113,7 @@ module capture_ring_checks (
     samples_at_seal = 0;
     keep_with_seal = 0;
     start_word = -1;
+    overruns = 0;
   endtask
 
   task automatic core_reset();
@@ -206,9 +213,11 @@ module capture_ring_checks (
   task automatic stop_case(input int stop_at, input bit on_sample);
     int length;
     int samples;
+    bit stop_ahead;
     logic [3:0] want;
     logic [7:0] starts_before;
     length = 48;
+    stop_ahead = on_sample && STOP_BEFORE_SAMPLE;
     case_name = $sformatf("stop %s sample %0d", on_sample ? "on" : "after", stop_at);
 
     // an earlier window fills words 0 to 2, and the core reset leaves the macros as they are
@@ -230,6 +239,8 @@ module capture_ring_checks (
       fail("capture still enabled after the stop");
     if (dropped != 0)
       fail($sformatf("%0d samples dropped", dropped));
+    if (overruns != 0)
+      fail($sformatf("%0d overrun pulses, expected none", overruns));
 
     if (on_sample && stop_at == 0) begin
       if (opens != 0 || seals != 0 || kept != 0)
@@ -237,19 +248,19 @@ module capture_ring_checks (
       return;
     end
 
-    samples = stop_at + 1;
+    samples = stop_ahead ? stop_at : stop_at + 1;
     if (opens != 1 || seals != 1)
       fail($sformatf("%0d opens and %0d seals, expected one of each", opens, seals));
     if (start_word != 0)
       fail($sformatf("window started at word %0d after the core reset", start_word));
     if (samples_at_seal != samples || kept != samples)
       fail($sformatf("sample count %0d at the seal, %0d in all, expected %0d", samples_at_seal, kept, samples));
-    if (keep_with_seal != on_sample)
+    if (keep_with_seal != (on_sample && !stop_ahead))
       fail($sformatf("sample counted in the seal's cycle: %0d", keep_with_seal));
 
     replay(0, samples);
     for (int k = 0; k < samples && k < replayed.size(); k++) begin
-      want = on_sample && k == stop_at ? stopped_sample_value(k) : window_sample(k);
+      want = on_sample && !stop_ahead && k == stop_at ? stopped_sample_value(k) : window_sample(k);
       if (replayed[k] !== want)
         fail($sformatf("replayed sample %0d is %h, expected %h", k, replayed[k], want));
     end
@@ -261,6 +272,54 @@ module capture_ring_checks (
     window_end();
     if (start_word != (samples + 15) / 16)
       fail($sformatf("next window at word %0d, expected %0d", start_word, (samples + 15) / 16));
+  endtask
+
+  // A window fills the ring's last free word, and the stop meets sample 16, which needs a new word. The
+  // frozen unit drops that sample and pulses overrun. The window after it starts on the full ring and
+  // drops every sample, so a stop on its sample 5 meets a sample in drop mode.
+  task automatic full_ring_case();
+    int filler;
+    filler = 16 * 2047;
+    case_name = "stop on sample 16 with the ring full";
+    core_reset();
+    arm();
+    for (int k = 0; k < filler; k++)
+      sample(1, earlier_sample(k));
+    window_end();
+    clear_counts();
+
+    stopped_window(17, 16, 1);
+    window_end();
+    if (opens != 1 || seals != 1)
+      fail($sformatf("%0d opens and %0d seals, expected one of each", opens, seals));
+    if (start_word != 2047)
+      fail($sformatf("window started at word %0d, expected 2047", start_word));
+    if (samples_at_seal != 16 || kept != 16)
+      fail($sformatf("sample count %0d at the seal, %0d in all, expected 16", samples_at_seal, kept));
+    if (dropped != (STOP_BEFORE_SAMPLE ? 0 : 1))
+      fail($sformatf("dropped count %0d, expected %0d", dropped, STOP_BEFORE_SAMPLE ? 0 : 1));
+    if (overruns != (STOP_BEFORE_SAMPLE ? 0 : 1))
+      fail($sformatf("%0d overrun pulses, expected %0d", overruns, STOP_BEFORE_SAMPLE ? 0 : 1));
+    if (capture_enabled !== 1'b0)
+      fail("capture still enabled after the stop");
+    replay(2047, 16);
+    for (int k = 0; k < 16 && k < replayed.size(); k++)
+      if (replayed[k] !== window_sample(k))
+        fail($sformatf("replayed sample %0d is %h, expected %h", k, replayed[k], window_sample(k)));
+
+    case_name = "stop on sample 5 of a window dropped at a full ring";
+    clear_counts();
+    arm();
+    stopped_window(8, 5, 1);
+    window_end();
+    if (opens != 1 || seals != 1)
+      fail($sformatf("%0d opens and %0d seals, expected one of each", opens, seals));
+    if (start_word != 0)
+      fail($sformatf("window started at word %0d, expected 0", start_word));
+    if (kept != 0)
+      fail($sformatf("sample count %0d, expected 0", kept));
+    if (dropped != (STOP_BEFORE_SAMPLE ? 5 : 6))
+      fail($sformatf("dropped count %0d, expected %0d", dropped, STOP_BEFORE_SAMPLE ? 5 : 6));
   endtask
 
   // flush: the head word is kept, so the next window starts after the words allocated before it
@@ -332,6 +391,8 @@ module capture_ring_checks (
     flush_case(20, 1);
     flush_case(33, 1);
     cases += 5;
+    full_ring_case();
+    cases += 2;
 
     $display("%0d cases", cases);
     if (failures == 0)

@@ -125,6 +125,7 @@ module capture_ring_lp_tb;
     .win_keep(win_keep),
     .win_drop(win_drop),
     .win_seal(win_seal),
+    .overrun(overrun),
     .seg_ready(seg_ready),
     .smp_valid(smp_valid[0]),
     .smp_data(smp_data[0]),
