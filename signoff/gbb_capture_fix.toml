@@ -68,6 +68,18 @@ from = ["u_regs.xfer_rdata"]
 to = ["u_port.reg_rdata"]
 reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
 
+# a stop written over the register port at every core-cycle offset of one sample period, for a stop on
+# sample 0, on a sample opening a ring word, inside one and closing one, in keep and drop mode, at a full
+# ring and with FLUSH in the same write
+[[extra_bench]]
+top = "capture_stop_tb"
+files = ["build/capture_fix/src/tb/gbb_model_pkg.sv", "tests/capture_fix/capture_stop_tb.sv"]
+plusargs = [
+  "+test=keep +k=0", "+test=keep +k=7", "+test=keep +k=15", "+test=keep +k=16",
+  "+test=drop +k=0", "+test=drop +k=7", "+test=drop +k=15", "+test=drop +k=16",
+  "+test=full +k=16", "+test=flush_hold +k=7", "+test=flush_free +k=7",
+]
+
 # the revision's clock, 135.04 MHz as gbb_fix
 [[goal]]
 figure = "period_ns"
