@@ -5,7 +5,7 @@ CAPFIX_SRC := $(CAPFIX_DIR)/src
 CAPFIX_SYNTH_DIR := $(CAPFIX_DIR)/synth
 CAPFIX_SYNTH_NETLIST := $(CAPFIX_SYNTH_DIR)/gbb_synth.v
 CAPFIX_PATCHES := eco/capture_fix/capture.patch eco/capture_fix/core_regs.patch eco/capture_fix/tb.patch \
-  eco/capture_fix/model.patch
+  eco/capture_fix/model.patch eco/capture_fix/directed.patch
 
 .PHONY: capfix-sources capfix-model
 
@@ -13,8 +13,8 @@ CAPFIX_PATCHES := eco/capture_fix/capture.patch eco/capture_fix/core_regs.patch 
 capfix-sources: $(CAPFIX_SRC)/applied
 
 $(CAPFIX_SRC)/sources.inputs: FORCE
-	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) $(FIX_PATCHES) $(METAL_PATCHES) \
-	  $(CAPFIX_PATCHES))
+	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/compact/*.sv) $(FIX_PATCHES) \
+	  $(METAL_PATCHES) $(CAPFIX_PATCHES))
 
 $(CAPFIX_SRC)/rtl.inputs: $(CAPFIX_SRC)/applied FORCE
 	@$(call content_stamp,$(CAPFIX_SRC)/rtl/*.sv)

@@ -68,6 +68,12 @@ from = ["u_regs.xfer_rdata"]
 to = ["u_port.reg_rdata"]
 reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
 
+# the directed testbench of the derivative, whose ports are the same, with the stepping's ID
+[[extra_bench]]
+top = "gbb_compact_tb"
+files = ["build/capture_fix/src/tb/gbb_model_pkg.sv", "build/capture_fix/src/tests/compact/gbb_compact_tb.sv"]
+plusargs = ["+test=end_short +sample_cycles=33", "+test=end_long +sample_cycles=33", "+test=switch_even +sample_cycles=33", "+test=switch_odd +sample_cycles=33", "+test=segment7 +sample_cycles=33", "+test=restart +sample_cycles=33", "+test=single_sample +sample_cycles=33"]
+
 # a stop written over the register port at every core-cycle offset of one sample period, for a stop on
 # sample 0, on a sample opening a ring word, inside one and closing one, in keep and drop mode, at a full
 # ring and with FLUSH in the same write
