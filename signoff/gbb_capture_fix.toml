@@ -86,6 +86,14 @@ plusargs = [
   "+test=full +k=16", "+test=flush_hold +k=7", "+test=flush_free +k=7",
 ]
 
+# the capture term reverted with ID left at stepping 0x03; the locked bench passes with it, so the
+# directed bench is the test that must fail with it
+[[fault]]
+name = "stop_term_revert"
+patch = "tests/faults/capture_fix/stop_term_revert.patch"
+command = "make capfix-directed"
+says = "keep k=16 offset 0: samples 17 expected 16"
+
 # the revision's clock, 135.04 MHz as gbb_fix
 [[goal]]
 figure = "period_ns"
