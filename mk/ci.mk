@@ -1,19 +1,25 @@
-# landing checks: the bench and its mutants, the model, the ring tests of both capture units, the flow
+# landing checks: the bench and its mutants, the model, the ring tests of the capture units, the erratum fix's
+# benches on its patched copy, the flow
 # through placement, equivalence of the placed netlist, the early sign-off and the floorplan targets, and the
 # derivative's and the low-power stepping's placement, floorplan targets and early sign-off, with the stepping's
 # placed netlist proved against its patched RTL
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-compact ci-lp
+.PHONY: ci ci-function ci-model ci-capfix ci-flow ci-early ci-compact ci-lp
 
-ci: ci-function ci-model capture-tests ci-flow ci-early ci-compact ci-lp
+ci: ci-function ci-model capture-tests ci-capfix ci-flow ci-early ci-compact ci-lp
 
 ci-function:
 	signoff run signoff/gbb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
 
 ci-model:
 	python3 model/test_model.py
+
+# gbb_capture_fix: model checks, the locked bench and the directed benches on the fixed copy, and the
+# directed benches failing with the capture term reverted
+ci-capfix: capfix-model capfix-directed capfix-negative
+	signoff run signoff/gbb_capture_fix.toml --only design,bench -j 4 --out $(CI_DIR)/capfix_function
 
 ci-flow:
 	$(MAKE) synth
