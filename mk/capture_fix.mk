@@ -231,3 +231,13 @@ capfix-negative: $(CAPFIX_SRC)/applied
 
 NEEDS_capfix-directed := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
 NEEDS_capfix-negative := $(NEEDS_capfix-directed)
+
+# the same benches on a netlist of the stepping, by default its final routed one
+CAPFIX_NETLIST ?= $(CAPFIX_DIR)/route/gbb_routed.v
+.PHONY: capfix-directed-netlist
+
+capfix-directed-netlist: $(CAPFIX_SRC)/applied
+	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_capture_fix.toml --work $(CAPFIX_DIR)/directed_netlist \
+	  --netlist $(CAPFIX_NETLIST) --timeout 1800
+
+NEEDS_capfix-directed-netlist := $(NEEDS_capfix-directed)

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--plusargs", help="one run with these plusargs in place of the configuration's runs")
     parser.add_argument("--patch", help="patch applied to copies of the design's files")
     parser.add_argument("--patch-root", default=ROOT, help="folder that the patch's paths start from")
+    parser.add_argument("--netlist", help="gate netlist of the top, simulated in place of the design's RTL")
     args = parser.parse_args()
 
     try:
@@ -71,6 +72,8 @@ def main():
         return simulation.report([f"cannot read {args.config}: {error}"], [])
     if not benches:
         return simulation.report([f"{args.config} names no extra testbench"], [])
+    if args.netlist:
+        rtl = [os.path.abspath(args.netlist)]
     if args.patch:
         try:
             rtl = patched_files(rtl, args.patch, args.patch_root, args.work)
