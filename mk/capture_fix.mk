@@ -213,20 +213,22 @@ capfix-planted: $(CAPFIX_LAYOUT)/gbb_filled.def $(CAPFIX_TIMING)/slack.txt
 	  --endpoints $(CAPFIX_PLANTED)/endpoints.txt --term $(CAPFIX_PLANTED)/term.txt; test $$? -eq 1
 	@echo "planted faults: each check failed as it must"
 # the level's extra benches on the fixed copy; DIRECTED_PLUSARGS picks one run
+# the level's extra benches on the fixed copy; DIRECTED_TOP picks one bench and DIRECTED_PLUSARGS one run of it
 .PHONY: capfix-directed capfix-negative
 CAPFIX_FAULT := tests/faults/capture_fix/stop_term_revert.patch
 
 capfix-directed: $(CAPFIX_SRC)/applied
 	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_capture_fix.toml --work $(CAPFIX_DIR)/directed \
-	  $(if $(DIRECTED_PLUSARGS),--plusargs "$(DIRECTED_PLUSARGS)") $(if $(CAPFIX_DIRECTED_PATCH),--patch $(CAPFIX_DIRECTED_PATCH))
+	  $(if $(DIRECTED_TOP),--top $(DIRECTED_TOP)) $(if $(DIRECTED_PLUSARGS),--plusargs "$(DIRECTED_PLUSARGS)") \
+	  $(if $(CAPFIX_DIRECTED_PATCH),--patch $(CAPFIX_DIRECTED_PATCH))
 
-# The same benches on a copy with only the capture term reverted, whose ID still reads stepping 0x03. The
-# bench run is expected to fail, so its exit code is not used, and the judge passes only if each keep-mode
-# stop on a sample fails on a capture figure and no run fails on ID.
+# The stop-on-sample bench on a copy with only the capture term reverted, whose ID still reads stepping 0x03.
+# The bench run is expected to fail, so its exit code is not used, and the judge passes only if each
+# keep-mode stop on a sample fails on a capture figure and no run fails on ID.
 capfix-negative: $(CAPFIX_SRC)/applied
 	rm -rf $(CAPFIX_DIR)/negative
 	$(PYTHON_EXE) scripts/directed_bench.py --config signoff/gbb_capture_fix.toml --work $(CAPFIX_DIR)/negative \
-	  --patch $(CAPFIX_FAULT) || true
+	  --top capture_stop_tb --patch $(CAPFIX_FAULT) || true
 	$(PYTHON_EXE) scripts/capfix_negative.py $(CAPFIX_DIR)/negative
 
 NEEDS_capfix-directed := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -47,10 +47,14 @@ def main():
                     problems.append(f"{match['case']}: fails where the stop falls between samples: {match['what']}")
         if test in KEEP_RUNS and k.isdigit() and int(k) > 0:
             case = f"{test} k={k} offset 0"
-            figures = [what for what in failed.get(case, []) if CAPTURE_FIGURE.match(what)]
-            if figures:
-                print(f"{case}: fails on {figures[0]}")
-            else:
+            figures = {}
+            for what in failed.get(case, []):
+                match = CAPTURE_FIGURE.match(what)
+                if match:
+                    figures.setdefault(match[0], what)
+            for what in figures.values():
+                print(f"{case}: fails on {what}")
+            if not figures:
                 problems.append(f"{case}: fails on no capture figure")
 
     for case in sorted(failed):

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--plusargs", help="one run with these plusargs in place of the configuration's runs")
     parser.add_argument("--patch", help="patch applied to copies of the design's files")
     parser.add_argument("--patch-root", default=ROOT, help="folder that the patch's paths start from")
+    parser.add_argument("--top", help="only the extra testbench of this top")
     parser.add_argument("--netlist", help="gate netlist of the top, simulated in place of the design's RTL")
     args = parser.parse_args()
 
@@ -70,8 +71,10 @@ def main():
         period = design["clocks"][0]["period_ns"]
     except (OSError, ValueError, KeyError) as error:
         return simulation.report([f"cannot read {args.config}: {error}"], [])
+    if args.top:
+        benches = [bench for bench in benches if bench["top"] == args.top]
     if not benches:
-        return simulation.report([f"{args.config} names no extra testbench"], [])
+        return simulation.report([f"{args.config} names no extra testbench{' ' + args.top if args.top else ''}"], [])
     if args.netlist:
         rtl = [os.path.abspath(args.netlist)]
     if args.patch:
