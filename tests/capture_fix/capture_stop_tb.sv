@@ -715,6 +715,7 @@ module capture_stop_tb;
     // outcome of a stop under the fixed rule: samples before the stop's cycle are the window's
     int window_samples;
     bit window_captured;
+    bit [7:0] starts_before;
 
     // The stopped window's samples are spaced SAMPLE_PERIOD cycles, with sample k placed offset cycles
     // before the stop's core access, and it goes on past the stop.
@@ -722,6 +723,9 @@ module capture_stop_tb;
       longint start;
       longint stop_cycle;
       longint first;
+      bit [31:0] starts;
+      reg_read(WINDOW_STARTS, starts);
+      starts_before = starts[7:0];
       start = next_slot(now_ps() + (longint'(SAMPLE_PERIOD) * (k + 4) + 20) * period_ps);
       stop_cycle = cycles_at(start) + access_delay;
       first = stop_cycle - offset - longint'(SAMPLE_PERIOD) * k;
@@ -744,6 +748,9 @@ module capture_stop_tb;
       reg_read(ARM, data);
       if (data[7:0] !== 8'(next_seq))
         fail($sformatf("next sequence number %0d expected %0d", data[7:0], next_seq));
+      reg_read(WINDOW_STARTS, data);
+      if (data[7:0] !== starts_before + 8'd1)
+        fail($sformatf("WINDOW_STARTS %0d expected %0d", data[7:0], starts_before + 8'd1));
     endtask
 
     // After the stopped window's replay its gap is held back, so that the hold falls between its
