@@ -612,8 +612,19 @@ module capture_stop_tb;
         s[32 * k +: 32] = data;
       end
       if (s !== want)
-        fail($sformatf("channel %0d state %h expected %h %s", ch, s, want, when));
+        fail($sformatf("channel %0d state %h expected %h%s %s", ch, s, want, periods_apart(s, want), when));
     endtask
+
+    // a state off by a few NCO steps tells by how many sample periods a count differs
+    function automatic string periods_apart(chan_t got, chan_t want);
+      for (int steps = 1; steps <= 4; steps++) begin
+        if (advance(want, steps) === got)
+          return $sformatf(", %0d sample period%s ahead", steps, steps > 1 ? "s" : "");
+        if (advance(got, steps) === want)
+          return $sformatf(", %0d sample period%s behind", steps, steps > 1 ? "s" : "");
+      end
+      return "";
+    endfunction
 
     // one group of channels, two of them with a PRN, loaded under the hold, which stays requested
     task automatic power_on();
