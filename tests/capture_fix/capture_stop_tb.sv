@@ -285,7 +285,7 @@ module capture_stop_tb;
       end while (data[bit_index] != value);
     endtask
 
-    // ERRORS and irq, which only error bits drive here; the bits read are cleared
+    // ERRORS and irq, then clear
     task automatic errors_expect(bit [5:0] expected, string when);
       bit [31:0] data;
       logic irq_level;
@@ -403,7 +403,7 @@ module capture_stop_tb;
       return samples;
     endfunction
 
-    // a captured window with its kept and dropped counts, which gap_length takes in
+    // captured window and its counts
     function automatic window_c add_window(string name, bit [3:0] samples[], int kept, int dropped);
       window_c w = new();
       w.total = kept + dropped;
@@ -429,7 +429,7 @@ module capture_stop_tb;
     int expected_group = 0;
     int records_checked = 0;
 
-    // the ring word at which the window after the stopped one starts, from its kept count
+    // next window's start word
     int next_start_base = 0;
     int next_free_words = 0;
 
@@ -615,7 +615,7 @@ module capture_stop_tb;
         fail($sformatf("channel %0d state %h expected %h%s %s", ch, s, want, periods_apart(s, want), when));
     endtask
 
-    // a state off by a few NCO steps tells by how many sample periods a count differs
+    // count error from a state
     function automatic string periods_apart(chan_t got, chan_t want);
       for (int steps = 1; steps <= 4; steps++) begin
         if (advance(want, steps) === got)
@@ -723,7 +723,7 @@ module capture_stop_tb;
       case_name = "";
     endtask
 
-    // outcome of a stop under the fixed rule: samples before the stop's cycle are the window's
+    // outcome under the fixed rule
     int window_samples;
     bit window_captured;
     bit [7:0] starts_before;
