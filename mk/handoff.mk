@@ -57,9 +57,9 @@ define handoff_views
 	if [ $$status -ne 0 ]; then echo "handoff $(1): a check of the views failed (see above)"; fi; exit $$status
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-compact handoff-lp density \
-  checksums check-checksums
-handoff: handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-compact handoff-lp
+.PHONY: handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-compact handoff-lp \
+  handoff-capfix density checksums check-checksums
+handoff: handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-compact handoff-lp handoff-capfix
 
 handoff-base: $(LAYOUT_DIR)/gbb.gds
 	$(call handoff_views,gbb,$(LAYOUT_DIR),$(BASE_DATABASE),$(BASE_PERIOD),signoff/gbb.toml,)
@@ -95,6 +95,12 @@ handoff-lp: lp handoff-fix
 	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_ROOT)/gbb_fix/gbb.lef $(HANDOFF_ROOT)/gbb_lp/gbb.lef | \
 	  tee $(HANDOFF_ROOT)/work/gbb_lp/lef_check.txt
 
+# the capture erratum fix, a metal-only change of gbb_metal at gbb_fix's period, whose abstract must be gbb_fix's
+handoff-capfix: $(CAPFIX_LAYOUT)/gbb.gds handoff-fix
+	$(call handoff_views,gbb_capture_fix,$(CAPFIX_LAYOUT),$(CAPFIX_LAYOUT)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_capture_fix.toml,-D start=$(FIX_LAST))
+	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_ROOT)/gbb_fix/gbb.lef $(HANDOFF_ROOT)/gbb_capture_fix/gbb.lef | \
+	  tee $(HANDOFF_ROOT)/work/gbb_capture_fix/lef_check.txt
+
 # metal density of the block by the kit's own deck, outside CI
 # The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill
 # is. The summary fails instead when the deck's table or marker database is incomplete.
@@ -114,12 +120,13 @@ VIEW_SUMS ?= runs/views.sha256
 VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
   $(foreach dir,$(LAYOUT_DIR) $(ECO_LAYOUT_DIR) $(FAST_LAST) $(FIX_LAST) $(METAL_LAYOUT),$(dir)/gbb_filled.def $(dir)/gbb_routed.v $(dir)/gbb.gds) \
   $(COMPACT_DIR)/gbb_routed.def $(COMPACT_DIR)/gbb_filled.def $(COMPACT_DIR)/gbb_routed.v $(COMPACT_DIR)/gbb.gds \
-  $(LP_DIR)/gbb_routed.def $(LP_DIR)/gbb_filled.def $(LP_DIR)/gbb_routed.v $(LP_DIR)/gbb.gds
+  $(LP_DIR)/gbb_routed.def $(LP_DIR)/gbb_filled.def $(LP_DIR)/gbb_routed.v $(LP_DIR)/gbb.gds \
+  $(CAPFIX_LAYOUT)/gbb_routed.def $(CAPFIX_LAYOUT)/gbb_filled.def $(CAPFIX_LAYOUT)/gbb_routed.v $(CAPFIX_LAYOUT)/gbb.gds
 
 checksums:
 	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco,"; \
 	  echo "# gbb_fast, gbb_fix and gbb_metal, and of the unfilled and filled DEF, netlist and GDS of gbb_compact"; \
-	  echo "# and gbb_lp, written by make checksums"; \
+	  echo "# gbb_lp and gbb_capture_fix, written by make checksums"; \
 	  echo "# from a release build; make check-checksums compares a build with these lines"; \
 	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
 

@@ -20,11 +20,12 @@ NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
 $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-fast,\
   $(eval NEEDS_$(goal) := $(ECO_NEEDS)))
 $(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model eco-metal signoff-metal own-checks-metal \
-  metal-sources metal-model,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
+  metal-sources metal-model eco-capfix signoff-capfix own-checks-capfix capfix-sources capfix-model capfix-map \
+  capfix-timing capfix-planted,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
 NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS) patch
 $(foreach goal,lp lp-sources lp-model lp-synth lp-place lp-global-route lp-check-floorplan lp-gate-check lp-power-sources \
   lp-equiv-place own-checks-lp lp-signoff,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
-$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-lp,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
+$(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-lp handoff-capfix,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout

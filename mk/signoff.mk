@@ -1,7 +1,7 @@
 # the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
 # the base, the 135.04 MHz revision, the 143.27 MHz speed grade, the gap timeout revision and its metal-only
-# stepping, each run even when one before it fails, and beside them the derivative gbb_compact, which
-# shares no built file with them. The low-power stepping gbb_lp is held to gbb_fix's outline and pins, so it
+# stepping with its capture erratum fix, each run even when one before it fails, and beside them the
+# derivative gbb_compact, which shares no built file with them. The low-power stepping gbb_lp is held to gbb_fix's outline and pins, so it
 # starts once gbb_fix is built and runs beside gbb_metal.
 .PHONY: signoff signoff-released signoff-compact signoff-released-steps signoff-compact-steps signoff-lp-steps power-sources
 
@@ -38,6 +38,8 @@ signoff-released-steps:
 	$(MAKE) signoff-lp-steps > $(LP_DIR)/signoff_steps.log 2>&1 & lp=$$!; \
 	$(MAKE) signoff-metal || status=1; \
 	$(MAKE) own-checks-metal || status=1; \
+	$(MAKE) signoff-capfix || status=1; \
+	$(MAKE) own-checks-capfix || status=1; \
 	wait $$lp || { status=1; echo "gbb_lp: sign-off steps failed"; }; \
 	grep -E '^(SIGNOFF|own checks)' $(LP_DIR)/signoff_steps.log; \
 	exit $$status
