@@ -80,6 +80,7 @@ def main():
                         help="patch applied to a copy of that unit's capture RTL")
     parser.add_argument("--simulator", default=simulation.DEFAULT_SIMULATOR)
     parser.add_argument("--timeout", type=float, default=300)
+    parser.add_argument("--plusarg", action="append", default=[], help="plusarg given to every unit's bench")
     args = parser.parse_args()
 
     patches = dict(item.split("=", 1) for item in args.patch)
@@ -97,7 +98,7 @@ def main():
         if absent:
             failures += [f"missing input {path}" for path in absent]
             continue
-        code, log, seconds = simulation.run(args.simulator, files, unit["top"], [], work, "ring", args.timeout)
+        code, log, seconds = simulation.run(args.simulator, files, unit["top"], args.plusarg, work, "ring", args.timeout)
         problem = run_result(code, log, args.timeout)
         summary.append(f"{unit['top']}: {'failed' if problem else 'passed'}, {seconds:.1f} s")
         if problem:

@@ -320,6 +320,10 @@ module capture_ring_checks #(
       fail($sformatf("sample count %0d, expected 0", kept));
     if (dropped != (STOP_BEFORE_SAMPLE ? 5 : 6))
       fail($sformatf("dropped count %0d, expected %0d", dropped, STOP_BEFORE_SAMPLE ? 5 : 6));
+
+    // a known miss of every capture unit, run apart by make capture-known-misses
+    if ($test$plusargs("known_misses") && overruns != 1)
+      fail($sformatf("%0d overrun pulses for a window opened on the full ring, expected 1", overruns));
   endtask
 
   // flush: the head word is kept, so the next window starts after the words allocated before it
