@@ -99,6 +99,24 @@ $(CAPFIX_TIMING)/slack.txt: $(foreach corner,$(CAPFIX_CORNERS),$(CAPFIX_TIMING)/
 	python3 scripts/capture_fix_slack.py $(foreach corner,$(CAPFIX_CORNERS),--corner $(corner) \
 	  $(CAPFIX_TIMING)/before_$(corner).txt $(CAPFIX_TIMING)/after_$(corner).txt) > $@.new && mv $@.new $@; cat $@
 
+# the same slacks on the routed fix with sign-off's parasitics for every net
+$(CAPFIX_TIMING)/routed_%.txt: $(CAPFIX_SPEF) eco/capture_fix_timing.tcl
+	export CAPFIX_TIMING_DATABASE=$(abspath $(CAPFIX_LAYOUT))/gbb_routed.odb CAPFIX_CORNER=$(firstword $(subst _, ,$*)) \
+	  CAPFIX_TIMING_SPEF=$(abspath $(CAPFIX_LAYOUT))/parasitics_run/parasitics/$*.spef CAPFIX_TERM=capture_fix_gated \
+	  CAPFIX_ENDPOINTS=$(abspath $(CAPFIX_DIR))/map/endpoints.txt CAPFIX_TIMING_REPORT=$(abspath $@) THREADS=4 && \
+	{ $(LAYOUT) eco/capture_fix_timing.tcl > $(@D)/routed_$*.log 2>&1 || { tail -n 20 $(@D)/routed_$*.log; exit 1; }; }
+
+$(CAPFIX_TIMING)/routed.txt: $(foreach corner,$(CAPFIX_CORNERS),$(CAPFIX_TIMING)/before_$(corner).txt \
+  $(CAPFIX_TIMING)/routed_$(corner).txt) scripts/capture_fix_slack.py
+	python3 scripts/capture_fix_slack.py $(foreach corner,$(CAPFIX_CORNERS),--corner $(corner) \
+	  $(CAPFIX_TIMING)/before_$(corner).txt $(CAPFIX_TIMING)/routed_$(corner).txt) > $@.new && mv $@.new $@; cat $@
+
+# the change report, after both revisions' own checks
+.PHONY: capfix-report
+capfix-report: $(CAPFIX_TIMING)/routed.txt
+	python3 scripts/capture_fix_report.py --dir $(CAPFIX_DIR) --before $(METAL_LAYOUT)/own_checks/fill_timing.txt \
+	  > $(CAPFIX_DIR)/report.txt.new && mv $(CAPFIX_DIR)/report.txt.new $(CAPFIX_DIR)/report.txt; cat $(CAPFIX_DIR)/report.txt
+
 # the changed nets routed as in gbb_metal: moved pins leave their old net, whose wiring to them is cut back, the
 # mux's output net is routed whole, and its inputs and the tie net join their nets as branches
 $(CAPFIX_LAYOUT)/route.inputs: $(CAPFIX_DIR)/patch/gbb_patched.def scripts/held_def.py scripts/splice_def.py \
