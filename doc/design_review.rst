@@ -421,7 +421,7 @@ Row 38 was found while the directed testbench was written.
        its macro for three cycles; the buffer is four words deep and its
        bound is restated.
      - ``make compact-sweep`` (``tests/compact/capture_sweep_tb.sv``): the
-       reviewer's burst with windows of 1, 17, 33 and 49 samples at every
+       row's burst with windows of 1, 17, 33 and 49 samples at every
        cycle of the two replays (4,094 cycles), 16,376 runs, all passing in
        run capture-sweep-1; the planted one-word buffer fails 7,120 of them;
        buffer assertion in every run
@@ -497,8 +497,7 @@ Low-power stepping ``gbb_lp``
 -----------------------------
 
 The plan of the stepping (*Specification*, Low-power stepping ``gbb_lp``) was
-read before design work by a reviewer with no part in it, against the
-requirements, the whole plan, its locked limits, the kit's cell and SRAM views
+checked before design work against the requirements, the whole plan, its locked limits, the kit's cell and SRAM views
 and the built project. It found rows L1 to L5, which the plan fixed. Rows L6 to
 L8 were found while the stepping was laid out.
 
@@ -578,15 +577,11 @@ Capture erratum fix ``gbb_capture_fix``
 ---------------------------------------
 
 The plan of the fix (*Specification*, Capture erratum fix ``gbb_capture_fix``)
-was read before design work by a reviewer with no part in it, against the
-requirements, the whole plan, the RTL of the capture unit and the register
-block, *Interface*, *Specification* and the record *Metal-only revision*. The
-reading worked the one-term fix through every nibble position, keep and drop
-mode, a full ring, a window's first and last sample and FLUSH under the hold,
-and found that it gives the outcome of a stop between samples in each. It found
-rows C1 to C6, which the plan fixed. Their covering runs are planned for the
-stepping's verification and layout and have not been run unless the row says
-so.
+was checked before design work against the requirements, the RTL of the
+capture unit and the register block, *Interface* and the record *Metal-only
+revision*. Rows C1 to C6 were found there and fixed in the plan. Row C7 was
+found by a probe of the stop-on-sample testbench and is not fixed. The covers
+name the runs of record *Metal-only erratum fix*.
 
 .. list-table::
    :header-rows: 1
@@ -606,8 +601,11 @@ so.
        as in ``gbb_metal``'s held-wire routing. The spare's output net is
        routed whole and only its inputs are branches. The layers of removed
        wire join the list of changed masks.
-     - planned: connectivity check of the changed nets in the layout stage;
-       LVS at sign-off; the layer comparison against ``gbb_metal``
+     - ``scripts/net_connectivity.py`` in the layout stage (7 nets joined,
+       no short; it found the splice's cut connection list and fails on a
+       planted open, ``make capfix-planted``); LVS at sign-off (run
+       capfix-1); ``make eco-capfix``'s layer comparison against
+       ``gbb_metal``
    * - C2
      - A negative run on ``gbb_metal``'s RTL fails on the ID read (0x0204
        against 0x0304) whatever the capture figures are, so it does not show
@@ -618,8 +616,10 @@ so.
        and ID left at 0x03. It must fail in each keep-mode case on a named
        capture figure (a sample count, the next window's start word or a dump
        record), not on ID.
-     - planned: ``make capfix-negative``, failing with the figure named;
-       ``make capfix-directed`` passing on the fixed RTL and the final
+     - ``make capfix-negative``: keep k = 7, 15, 16 and FLUSH without the
+       hold fail at offset 0 on sample counts, dump records and the next
+       window's start word, nothing on ID; ``make capfix-directed`` passes
+       on the fixed RTL, ``make capfix-directed-netlist`` on the final
        netlist
    * - C3
      - Keep mode, ring full, a stop meeting sample k with k mod 16 = 0:
@@ -631,9 +631,10 @@ so.
      - *Interface*, Stop on a window sample, gains the full-ring row. The
        directed test covers a full ring and compares ERRORS and ``irq`` in
        every case.
-     - the full-ring row in *Interface*; planned: ``make capfix-directed``
-       full-ring cases; ``make capture-tests`` with the fixed copy against
-       the fixed rule and ``gbb_metal``'s copy against the deviation
+     - the full-ring row in *Interface*; ``make capfix-directed`` run
+       ``full`` (ERRORS and ``irq`` compared in every run); ``make
+       capture-tests`` with the fixed copy against the fixed rule and the
+       frozen unit against the deviation, full ring included
    * - C4
      - Without the hold, a CTRL write with FLUSH and CAPTURE_STOP has its
        FLUSH refused, and its stop meets the sample, so "FLUSH with
@@ -644,9 +645,8 @@ so.
        without it the FLUSH is refused and the stop follows the fixed rule.
        The window is sealed with the samples before it, kept or dropped as
        they were.
-     - *Specification*, Fixed rule, and *Interface*, Flush; planned: ``make
-       capfix-directed`` with FLUSH and CAPTURE_STOP in one write, with and
-       without the hold
+     - *Specification*, Fixed rule, and *Interface*, Flush; ``make
+       capfix-directed`` runs ``flush_hold`` and ``flush_free``
    * - C5
      - Going from 0x02 to 0x03 returns ID bit 8 to ``gbb_fix``'s value.
        ``gbb_metal``'s method would add a second XOR with the same
@@ -655,8 +655,10 @@ so.
      - low
      - Bit 8 goes back on ``gbb_fix``'s connection, and its spare is freed
        and tied again. Bit 9 stays as in ``gbb_metal``.
-     - planned: the ID read of the patched bench at sign-off; the change
-       report of spares used and freed; the slack of ``xfer_rdata[8]``
+     - the ID read of the locked bench at sign-off (run capfix-1); the
+       change report (``spare_35_xor2_1_0`` freed, ``spare_22_mux2_2_0``
+       used); the slack of ``xfer_rdata[8]`` in record *Metal-only erratum
+       fix*
    * - C6
      - The window-sample term waits for the late window-open decision (two
        8-bit compares) and enables about 150 flops, so a gate in series
@@ -668,5 +670,20 @@ so.
        allows, never on a net that the seal or the capturing flag shares.
        The slack at every endpoint of the term is read at both corners
        before routing.
-     - planned: slack report of those endpoints before routing; sign-off's
-       timing; clock spacing check of the changed wires in the layout stage
+     - ``make capfix-timing``: 183 endpoints unchanged at both corners,
+       the path through the term +2.687 to +2.324 ns (slow); sign-off's
+       timing (run capfix-1); ``scripts/clock_spacing.py`` on the final
+       layout
+   * - C7
+     - A window that opens with free descriptor entries and no free ring word
+       is dropped whole, but the overrun term at a window's first sample
+       looks only at the range decision, so ERRORS.OVERRUN is not set and
+       ``irq`` does not rise. Every revision has it, ``gbb_capture_fix``
+       included.
+     - low
+     - not fixed; *Interface*, Known deviations, Full ring at a window's
+       first sample
+     - ``make capture-known-misses`` (outside CI), a listed miss: the ring
+       tests with ``+known_misses`` fail on the frozen, the derivative's
+       and the fixed capture unit with "0 overrun pulses for a window
+       opened on the full ring, expected 1"

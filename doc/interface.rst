@@ -1180,3 +1180,19 @@ CAPTURE_STOP in one write discard the window in progress without this
 deviation, together with every waiting window (`Flush`_). Where a stop inside a
 window cannot be avoided, firmware can drop the records of that window's last
 segment, which are the only ones affected.
+
+Full ring at a window's first sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every revision has this deviation, ``gbb_capture_fix`` included. When a window
+opens with two or more free descriptor entries and no free ring word, the window
+is dropped whole as *Specification*, Allocation at a window start, says (sample
+count 0, its periods counted as dropped), but ERRORS.OVERRUN is not set and
+``irq`` does not rise for it. The capture unit sets the overrun flag at a
+window's first sample only when the window opens as a range entry. The counts,
+the descriptor, the extrapolation and every later window are as specified.
+
+Firmware that relies on OVERRUN to see lost windows releases enough ring words
+before each window opens. A sample inside a kept window that finds the ring
+full sets OVERRUN as specified. ``make capture-known-misses`` shows the
+deviation on every capture unit (*Design review*, row C7).

@@ -408,7 +408,7 @@ Write-buffer sweep and ring tests
 
 The write-buffer sweep behind row 31 of *Design review* now runs in the project
 (``make compact-sweep``, ``tests/compact/capture_sweep_tb.sv``). It places the
-reviewer's burst, a window of 1, 17, 33 or 49 samples and then a one-sample
+row's burst, a window of 1, 17, 33 or 49 samples and then a one-sample
 window, at every cycle of the two 4,094-cycle replays of a held window of
 8,184 samples, and checks every replayed quarter and the burst's ring words,
 with the ring cleared to unknown values before each run. The earlier sweep's
