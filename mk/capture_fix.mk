@@ -261,3 +261,12 @@ capfix-directed-netlist: $(CAPFIX_SRC)/applied
 	  --netlist $(CAPFIX_NETLIST) --timeout 1800
 
 NEEDS_capfix-directed-netlist := $(NEEDS_capfix-directed)
+
+# the change for the record: around the mux (left) and the freed XOR of ID bit 8 (right); clock wires blue,
+# old wires of the changed nets red, their final wires green (Metal2) and yellow (Metal3)
+CAPFIX_PICTURE := doc/images/gbb_capture_fix_change.png
+.PHONY: capfix-picture
+capfix-picture: $(CAPFIX_LAYOUT)/gbb_filled.def scripts/change_picture.py
+	$(PYTHON_EXE) scripts/change_picture.py --def $(CAPFIX_LAYOUT)/gbb_filled.def --nets $(CAPFIX_DIR)/patch/changed_nets.txt \
+	  --old-wires $(CAPFIX_DIR)/patch/old_wires.tsv --window 1110 1140 1230 1240 --window 1650 600 1770 700 \
+	  --output $(CAPFIX_PICTURE)

@@ -21,7 +21,7 @@ $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-f
   $(eval NEEDS_$(goal) := $(ECO_NEEDS)))
 $(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model eco-metal signoff-metal own-checks-metal \
   metal-sources metal-model eco-capfix signoff-capfix own-checks-capfix capfix-sources capfix-model capfix-map \
-  capfix-timing capfix-planted capfix-report,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
+  capfix-timing capfix-planted capfix-report capfix-picture,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
 NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS) patch
 $(foreach goal,lp lp-sources lp-model lp-synth lp-place lp-global-route lp-check-floorplan lp-gate-check lp-power-sources \
   lp-equiv-place own-checks-lp lp-signoff,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))

@@ -40,7 +40,7 @@ signoff-released-steps:
 	$(MAKE) own-checks-metal || status=1; \
 	$(MAKE) signoff-capfix || status=1; \
 	$(MAKE) own-checks-capfix || status=1; \
-	$(MAKE) capfix-report || status=1; \
+	$(MAKE) capfix-report capfix-picture || status=1; \
 	wait $$lp || { status=1; echo "gbb_lp: sign-off steps failed"; }; \
 	grep -E '^(SIGNOFF|own checks)' $(LP_DIR)/signoff_steps.log; \
 	exit $$status
