@@ -390,6 +390,15 @@ the cause and fix of each step.
      - 0
      - 0
      - as release-1.5; 0.96 mm2
+   * - capfix-1
+     - patched three times, b848be1
+     - ``gbb_capture_fix``, held route of 7 nets, sign-off ``--record``
+     - (+0.220)
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 0.94 mm2 (62%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -411,7 +420,9 @@ breakdown-metal-replay-1, breakdown-metal-replay-2, breakdown-metal-2, trial-1,
 lp-est-1, lp-1, lp-2a, lp-2b, lp-3, breakdown-lp-whole, breakdown-lp-replay,
 insertion-lp-1, insertion-fix-2 and replay-1 of each level), *Low-power stepping:
 verification of the power patch* (lp-mut-1 and the checks of the patch),
-*Clock insertion delay* (insertion-fix-1), *Release 1.6* (release-1.6) and
+*Clock insertion delay* (insertion-fix-1), *Release 1.6* (release-1.6),
+*Metal-only erratum fix* (capfix-1, replay-capfix-1 and the tests of the fix)
+and
 *Revisions and release status*, which gathers each revision's state after
 release 1.6 and the open items. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the

@@ -15,6 +15,22 @@ gbb,setup_slack_ns,0.507302
 gbb,synth_cells,48064
 gbb,timed_endpoints,29136
 gbb,wire_length_um,3.45415e+06
+gbb_capture_fix,bench_ms_cycles,1033
+gbb_capture_fix,bench_replay_end_ns,4.14292e+06
+gbb_capture_fix,bench_replay_start_ns,4.02042e+06
+gbb_capture_fix,cell_area_um2,941062
+gbb_capture_fix,core_area_um2,3.46022e+06
+gbb_capture_fix,die_area_um2,3.54296e+06
+gbb_capture_fix,excepted_endpoints,2388
+gbb_capture_fix,exceptions,14
+gbb_capture_fix,hold_slack_ns,0.033443
+gbb_capture_fix,max_delays_ns,7.41
+gbb_capture_fix,period_ns,7.41
+gbb_capture_fix,power_mw,32.2528
+gbb_capture_fix,setup_slack_ns,0.220074
+gbb_capture_fix,synth_cells,48205
+gbb_capture_fix,timed_endpoints,29250
+gbb_capture_fix,wire_length_um,3.52066e+06
 gbb_compact,bench_ms_cycles,1032
 gbb_compact,bench_replay_end_ns,4.14282e+06
 gbb_compact,bench_replay_start_ns,4.02042e+06
