@@ -125,7 +125,7 @@ VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
 
 checksums:
 	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco,"; \
-	  echo "# gbb_fast, gbb_fix and gbb_metal, and of the unfilled and filled DEF, netlist and GDS of gbb_compact"; \
+	  echo "# gbb_fast, gbb_fix and gbb_metal, and of the unfilled and filled DEF, netlist and GDS of gbb_compact,"; \
 	  echo "# gbb_lp and gbb_capture_fix, written by make checksums"; \
 	  echo "# from a release build; make check-checksums compares a build with these lines"; \
 	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
