@@ -79,7 +79,7 @@ is made in metal and via layers on ``gbb_metal``'s database with ``gbb_fix``'s
 spare cells, so like ``gbb_metal`` it drops into ``gbb_fix``'s place with the
 same die, pins, macros, power grid, clock tree, scan ports and chains. Its
 netlist, database, GDS, parasitics and timing views are its own and must not be
-mixed with ``gbb_metal``'s. ``make handoff`` is to write them into
+mixed with ``gbb_metal``'s. ``make handoff`` writes them into
 ``build/handoff/gbb_capture_fix/`` with the same file names as the other
 revisions. Firmware tells it apart by ID, and with STEPPING 0x03 it needs no
 workaround for a stop inside a window (*Interface*, Known deviations). The

@@ -1904,6 +1904,13 @@ The layout is a metal-only change on ``gbb_metal``'s routed database, made with
   connection, which frees the spare that ``gbb_metal`` put on it and ties it
   again. Bit 9 stays as in ``gbb_metal``.
 
+In the layout of record the term is the net ``_003597_`` (the valid, window,
+mode and flush terms, 183 endpoints), gated by the spare mux
+``spare_22_mux2_2_0`` with the stop on its select and its other input tied low.
+The stop's net and the mux's input net are drawn anew rather than branched, and
+one pin of the mux's tie net is joined again as a branch (*Metal-only erratum
+fix*).
+
 The netlist must be proved equal to the patched RTL, and the project's own
 checks must show no change below Metal1 against ``gbb_fix`` and list the masks
 that change against ``gbb_metal``. The sign-off configuration ``signoff/gbb_capture_fix.toml``
