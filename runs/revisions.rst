@@ -2,7 +2,7 @@ Revisions and release status
 ============================
 
 The block is flat, with 48,064 cells and 13 SRAM macros, and is delivered in
-seven revisions:
+eight revisions:
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +31,11 @@ seven revisions:
      - a low-power stepping with ``gbb_metal``'s function on new base layers
        that drop into ``gbb_fix``'s place, with 31 more clock gates (ID
        stepping 0x10, 16.6 mW against 32.3 mW on the workload)
+   * - ``gbb_capture_fix``
+     - a metal-only stepping of ``gbb_metal`` with the capture erratum fixed
+       (*Specification*, Capture erratum fix ``gbb_capture_fix``), ID
+       stepping 0x03
 
-The metal-only stepping ``gbb_capture_fix`` (stepping 0x03) fixes the capture
-erratum (*Specification*, Capture erratum fix ``gbb_capture_fix``). Its layout
-and sign-off are under way, and its figures are not yet recorded.
 
 Release 1.6
 -----------
@@ -77,6 +78,21 @@ proven port-equivalent to ``gbb_metal``'s (``make lp-port-equivalence``), and
 the locked bench, the directed bench, the ring tests and the model checks pass
 on the patched RTL. The insertion delay of ``core_clk`` is 3.53 to 3.77 ns at
 the slow corner against 2.82 to 2.95 ns in ``gbb_fix`` (*Integration*).
+
+``gbb_capture_fix``
+~~~~~~~~~~~~~~~~~~~
+
+A CTRL.CAPTURE_STOP that meets a window sample acts as a stop just before it.
+The change is one term of the capture unit, mapped on ``gbb_metal``'s routed
+database onto one spare mux that gates the window-sample term's early net
+``_003597_`` with the stop, while ID bit 8 goes back on ``gbb_fix``'s net and
+``gbb_metal``'s XOR there is tied again. No cell is added, moved or resized,
+nothing below Metal1 changes against ``gbb_fix``, and four masks change
+against ``gbb_metal`` (Via1, Metal2, Via2, Metal3). Run capfix-1 gave SIGNOFF
+PASS (31 passed), frozen against ``gbb_fix`` with no exception, setup +0.220 ns
+and hold +0.033 ns as ``gbb_metal``. The stop-on-sample testbench passes on the
+fixed RTL and the final netlist and fails with the term reverted on named
+capture figures (*Metal-only erratum fix*).
 
 ``gbb_metal``
 ~~~~~~~~~~~~~
@@ -142,7 +158,15 @@ Every revision:
   documented and tested, not fixed, in every released revision. The ring tests
   run the capture units alone, so the stop's path from the CTRL write, the dump
   records and the error bound are read from the RTL, not simulated. Stepping
-  0x03 fixes the first (*Design review*, rows C1 to C6).
+  0x03 fixes the first (*Design review*, rows C1 to C6), and its
+  stop-on-sample testbench simulates that path at the block's ports.
+- A window that opens on a full ring with free descriptor entries is dropped
+  without setting OVERRUN, in every revision ``gbb_capture_fix`` included
+  (*Design review*, row C7). ``make capture-known-misses`` fails on it, a
+  listed miss.
+- The Python reference model resets the ring's head word on a flush, where the
+  RTL and *Specification*, Ring addressing, keep it (read from the code). The
+  model's 39 checks pass with it.
 
 By revision:
 
@@ -170,6 +194,15 @@ By revision:
   copies, and the random-start bench stands in for other start values. The own
   checks' clock-pin slew item is skipped, as in every revision, since the
   constraints set no clock-path transition (*Low-power stepping*).
+- ``gbb_capture_fix``: sign-off counts extra testbenches for coverage and
+  mutants only, so the directed benches reach the final netlist through ``make
+  capfix-directed-netlist``, and their planted fault is a command fault of
+  sign-off that runs ``make capfix-directed``. The stop-on-sample testbench
+  uses one phase of the port clock against the core clock, four core cycles a
+  sample and a full ring at sample 16 only. The net of the term was found on
+  random vectors and then proved with the whole netlist. The mux's tie net and
+  the stop's net needed a released pin and a whole route beyond
+  ``gbb_metal``'s rules (*Metal-only erratum fix*).
 - ``gbb_metal``: the clock tree's leaf nets carry no spacing rule, so the
   changed wires are held to the rule from every clock wire, which is stricter
   than ``gbb_fix``'s own routing. Clock wires are widened for the router only
