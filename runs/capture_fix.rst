@@ -243,6 +243,19 @@ and redrawn beside them. Metal1, Metal4, Metal5 and their vias are as in
 ``gbb_metal``. ``gbb_metal`` itself changed nine masks against ``gbb_fix`` at
 first and four after its branch route; the fix changes the same four.
 
+The change report (``make capfix-report``, ``build/capture_fix/report.txt``)
+gathers these figures:
+
+.. code-block:: text
+
+   spares used: spare_22_mux2_2_0
+   spares freed and tied again: spare_35_xor2_1_0
+   nets changed: 7 (_002926_ _003597_ capture_fix_gated metal_and_0 spare_22_low_2 spare_35_low_2 u_regs.capture_stop), 1 removed (the freed spare's output)
+   instances whose connections change: 5 of 61140 (0.008%, limit 3%); round: 0 resized, 0 added, 0 moved, 0 removed, 0 changed (0.00%)
+   sign-off's slack items: setup +0.220 ns, hold +0.033 ns
+   against gbb_fix: Metal2.drawing (10/0), Metal2.filler (10/22), Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Metal3.filler (30/22); below Metal1: none
+   against gbb_metal: Metal2.drawing (10/0), Metal2.filler (10/22), Via1.drawing (19/0), Via2.drawing (29/0), Metal3.drawing (30/0), Metal3.filler (30/22)
+
 .. figure:: ../doc/images/gbb_capture_fix_change.png
 
    The change (``make capfix-picture``): left the mux, right the freed XOR of

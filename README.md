@@ -37,8 +37,9 @@ Open items (details in `runs/revisions.rst`):
 - 48,064 cells against the planned 32,000 (*Trial synthesis and the lane count*)
 - control mutants 93 and 103 survive sign-off's draw and are proven equivalent (*Mutant proofs*)
 - the TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power)
-- the capture-unit deviations of the released revisions (*Interface*, Known deviations, and *Design review*, rows 32, 36 and C1 to C6)
-- limits of `gbb_fix`, `gbb_metal`, `gbb_compact` and `gbb_lp`, listed by revision
+- the stop on a window sample stays a deviation in every revision but `gbb_capture_fix`, and a window opened on a full ring sets no OVERRUN in every revision, a listed miss of `make capture-known-misses` (*Interface*, Known deviations; *Design review*, rows 32, 36, C1 to C7)
+- the Python model resets the ring's head word on a flush, where the RTL keeps it
+- limits of `gbb_fix`, `gbb_metal`, `gbb_compact`, `gbb_lp` and `gbb_capture_fix`, listed by revision
 
 ## Building and checking
 
