@@ -2,11 +2,11 @@ Integration
 ===========
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
-netlist views, in seven revisions: three of the same RTL, ``gbb_fix``, which
+netlist views, in eight revisions: three of the same RTL, ``gbb_fix``, which
 adds a timeout on the wait for a gap record, ``gbb_metal``, its metal-only
-stepping, the smaller derivative ``gbb_compact`` and the low-power stepping
-``gbb_lp``. A further metal-only stepping, ``gbb_capture_fix``, fixes the
-capture erratum. The block needs two clocks, two resets, a supply on TopMetal1
+stepping, the smaller derivative ``gbb_compact``, the low-power stepping
+``gbb_lp`` and a further metal-only stepping, ``gbb_capture_fix``, which fixes
+the capture erratum. The block needs two clocks, two resets, a supply on TopMetal1
 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
@@ -737,16 +737,28 @@ Make targets
    * - ``.ci/run``
      - the landing check: installs what it uses and runs ``make ci``
    * - ``make ci``
-     - lock, bench, coverage and mutants; model checks; the ring tests of both
-       capture units; synthesis to placement with the floorplan and scan
+     - lock, bench, coverage and mutants; model checks; the ring tests of the
+       capture units; the erratum fix's model checks, locked bench, directed
+       benches and negative run (``ci-capfix``); synthesis to placement with the floorplan and scan
        checks; equivalence; early sign-off; the same placement, checks and
        early sign-off for ``gbb_compact``, and for ``gbb_lp`` with its placed
        netlist proved against its patched RTL
    * - ``make signoff``
-     - from a clean checkout, all seven revisions to filled GDS, with sign-off
+     - from a clean checkout, all eight revisions to filled GDS, with sign-off
        and own checks (``SIGNOFF_FLAGS=--release`` or ``--record``). The
        derivative's chain runs beside the others, and ``gbb_lp`` beside
-       ``gbb_metal`` once ``gbb_fix`` is built.
+       ``gbb_metal`` once ``gbb_fix`` is built. ``gbb_capture_fix`` follows
+       ``gbb_metal``, with its change report and picture.
+   * - ``make eco-capfix``, ``make signoff-capfix``, ``make
+       own-checks-capfix``
+     - the erratum fix on ``gbb_metal``'s routed database: the search for the
+       term's net, rewiring, proof before routing, slack of the term's
+       endpoints before routing (``capfix-timing``), held routing, fill, GDS,
+       proof, layer comparisons; its sign-off and own checks. ``make
+       capfix-report``, ``make capfix-picture`` and ``make capfix-planted``
+       give the change report, the picture and the checks failing on planted
+       faults. ``make capfix-directed``, ``capfix-directed-netlist``,
+       ``capfix-negative`` and ``capture-known-misses`` run its tests.
    * - ``make eco``, ``make eco-fast``, ``make eco-fix``, ``make eco-metal``
      - the ECO rounds of ``gbb_eco`` and ``gbb_fast``; the patch with spares,
        round, proofs and change report of ``gbb_fix``; the spare mapping,
