@@ -399,6 +399,15 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.94 mm2 (62%)
+   * - release-1.7
+     - the eight revisions, 311d4fa
+     - eight revisions filled, sign-off ``--release`` and own checks
+     - as release-1.6; ``gbb_capture_fix`` (+0.220)
+     - 0
+     - as release-1.6; +0.033
+     - 0
+     - 0
+     - as release-1.6; 0.94 mm2
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -421,10 +430,10 @@ lp-est-1, lp-1, lp-2a, lp-2b, lp-3, breakdown-lp-whole, breakdown-lp-replay,
 insertion-lp-1, insertion-fix-2 and replay-1 of each level), *Low-power stepping:
 verification of the power patch* (lp-mut-1 and the checks of the patch),
 *Clock insertion delay* (insertion-fix-1), *Release 1.6* (release-1.6),
-*Metal-only erratum fix* (capfix-1, replay-capfix-1 and the tests of the fix)
-and
+*Metal-only erratum fix* (capfix-1, replay-capfix-1 and the tests of the fix),
+*Release 1.7* (release-1.7) and
 *Revisions and release status*, which gathers each revision's state after
-release 1.6 and the open items. Runs base-1,
+release 1.7 and the open items. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions
@@ -437,15 +446,18 @@ machine (86 min), release-1.3 all four on a clean clone of 71b7f44 (117
 min), release-1.4 all five on a clean clone of 88ecce5 (144 min), with
 ``gbb_fix`` and ``gbb_metal`` signed off again after a pull of cdacc37, which
 adds their recorded rows, and release-1.5 all six on a clean clone of c2c8a0d
-(128 min, the derivative's chain beside the others), and release-1.6 all seven
-on a clean clone of 0e96718 (119 min, ``gbb_lp`` beside ``gbb_metal``). Base-2,
+(128 min, the derivative's chain beside the others), release-1.6 all seven
+on a clean clone of 0e96718 (119 min, ``gbb_lp`` beside ``gbb_metal``), and
+release-1.7 all eight on a clean clone of 311d4fa (153 min, ``gbb_capture_fix``
+after ``gbb_metal``). Base-2,
 release-base, release-1.0.1, release-1.1, release-1.1.1, release-1.2, release-1.2.1, release-1.3, release-1.4 and release-1.5 built the same
 routed DEF byte for byte, and release-1.1 the speed grade's round 2 DEF equal
 to fast-2's, and release-1.3 ``gbb_fix``'s round 1 DEF, netlist and GDS equal to
 those of fix-1, release-1.4 those of ``gbb_fix`` and ``gbb_metal`` equal to
 fix-3's and metal-1's, release-1.5 ``gbb_metal``'s and ``gbb_compact``'s equal
-to metal-2's and compact-3's, and release-1.6 ``gbb_lp``'s equal to lp-3's and
-every other view equal to release-1.5's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
-base's, ``gbb_compact``'s and ``gbb_lp``'s unfilled routed DEF, from release-1.6 stand in ``views.sha256``, which ``make checksums`` writes and
+to metal-2's and compact-3's, release-1.6 ``gbb_lp``'s equal to lp-3's and
+every other view equal to release-1.5's, and release-1.7 ``gbb_capture_fix``'s
+equal to capfix-1's and every other view equal to release-1.6's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
+base's, ``gbb_compact``'s, ``gbb_lp``'s and ``gbb_capture_fix``'s unfilled routed DEF, from release-1.7 stand in ``views.sha256``, which ``make checksums`` writes and
 ``make check-checksums`` compares a build with. The figures of the last recorded sign-off run stand in ``signoff.csv``,
 which the sign-off command writes.

@@ -37,6 +37,17 @@ eight revisions:
        stepping 0x03
 
 
+Release 1.7
+-----------
+
+Run release-1.7 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 311d4fa with an empty build folder and HOME (153 min). It gave
+SIGNOFF PASS on all eight levels, ``gbb_capture_fix`` with 31 passed and the
+others as in release 1.6, the record check passing on each, and the own checks
+passed on all eight. ``make check-checksums`` gave 28 OK, so the seven earlier
+revisions are those of release 1.6 byte for byte and ``gbb_capture_fix`` is
+that of run capfix-1 (*Release 1.7*).
+
 Release 1.6
 -----------
 

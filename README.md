@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3, lp-3 and capfix-1 (`runs/signoff.csv`, which run release-1.6 matched on every level); "with fill" and density from the own checks of run release-1.6; the replay window's power from runs replay-1 of each level (`signoff/replay/`, `gbb_metal_replay.toml`, `gbb_lp_replay.toml`; *Low-power stepping*); slow corner unless named.
+Release 1.7. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3, lp-3 and capfix-1 (`runs/signoff.csv`, which run release-1.7 matched on every level); "with fill" and density from the own checks of run release-1.7; replay-window power from runs replay-1 and replay-capfix-1 (`signoff/replay/`; *Low-power stepping*); slow corner unless named.
 
 | target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` | `gbb_metal` | `gbb_compact` | `gbb_lp` | `gbb_capture_fix` |
 |---|---|---|---|---|---|---|---|---|---|
@@ -27,9 +27,9 @@ Release 1.6. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-
 
 ## Status
 
-- Release 1.6: SIGNOFF PASS on all seven levels and own checks passing in run release-1.6, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 0e96718, with views matching `runs/views.sha256` (*Release 1.6*).
-- `gbb_lp`: 16.58 mW on the whole workload against its goal of 25.8 mW (`gbb_metal` 32.25 mW). Its clock gates saved 13.0 mW at the registers' clock pins and 2.8 mW in the clock tree, which are savings against `gbb_metal`, not what the registers and the tree take (*Low-power stepping*).
-- `gbb_capture_fix` (stepping 0x03) fixes the capture erratum of the released revisions. Its layout and sign-off are under way.
+- Release 1.7: SIGNOFF PASS on all eight levels and own checks passing in run release-1.7, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 311d4fa (153 min), with views matching `runs/views.sha256` (*Release 1.7*).
+- `gbb_lp`: 16.58 mW on the whole workload against its goal of 25.8 mW (`gbb_metal` 32.25 mW). Its gates saved 13.0 mW at the registers' clock pins and 2.8 mW in the clock tree against `gbb_metal`; these are savings, not what the registers and the tree take (*Low-power stepping*).
+- `gbb_capture_fix` (stepping 0x03): a stop that meets a window sample acts as a stop before it, by one spare mux in four masks on `gbb_metal` (*Metal-only erratum fix*).
 
 Open items (details in `runs/revisions.rst`):
 
@@ -37,8 +37,8 @@ Open items (details in `runs/revisions.rst`):
 - 48,064 cells against the planned 32,000 (*Trial synthesis and the lane count*)
 - control mutants 93 and 103 survive sign-off's draw and are proven equivalent (*Mutant proofs*)
 - the TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power)
-- the stop on a window sample stays a deviation in every revision but `gbb_capture_fix`, and a window opened on a full ring sets no OVERRUN in every revision, a listed miss of `make capture-known-misses` (*Interface*, Known deviations; *Design review*, rows 32, 36, C1 to C7)
-- the Python model resets the ring's head word on a flush, where the RTL keeps it
+- capture deviations: the stop on a window sample in every revision but `gbb_capture_fix`; no OVERRUN for a window opened on a full ring in all, a listed miss (*Interface*, Known deviations; *Design review*, C7)
+- the Python model resets the ring's head word on a flush; the RTL keeps it
 - limits of `gbb_fix`, `gbb_metal`, `gbb_compact`, `gbb_lp` and `gbb_capture_fix`, listed by revision
 
 ## Building and checking
