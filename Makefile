@@ -40,7 +40,7 @@ content_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ 
 run_stage = start=$$(date +%s) && $(LAYOUT) $(1) 2>&1 | tee $(LAYOUT_DIR)/$(2).log && \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtime.txt
 
-FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl $(FLOORPLAN_SCRIPT) $(DERIVATIVE_SETTINGS) $(DERIVATIVE_SCRIPTS)
+FLOORPLAN_INPUTS := $(NETLIST) flow/settings.tcl flow/pins.tcl $(FLOORPLAN_SCRIPT) $(DERIVATIVE_SETTINGS) $(DERIVATIVE_SCRIPTS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(DERIVATIVE_SETTINGS)
 PLACE_INPUTS := flow/settings.tcl flow/timing.tcl flow/place.tcl $(SDC_FUNC) constraints/gbb_common.sdc \
   $(wildcard flow/scan_*.tcl) $(DERIVATIVE_SETTINGS) $(DERIVATIVE_SCRIPTS) $(SDC_SOURCES)

@@ -66,7 +66,9 @@ set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 # the resets carry a zero delay only so that every input has one; the bound below replaces its clocked check
 set_input_delay 0.0 -clock core_clk [get_ports rst_n]
 set_input_delay 0.0 -clock port_clk [get_ports reg_rst_n]
-# both resets assert asynchronously and are released through reset synchronizers, so only their delay to every reset pin is bounded
+# Each reset asserts its own domain asynchronously and is released through a reset synchronizer there; its copy in the
+# other domain is a two-flop synchronizer that asserts and releases on that domain's clock. So only the delay from
+# each reset port to every reset pin and synchronizer input is bounded.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

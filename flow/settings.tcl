@@ -38,6 +38,9 @@ set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 source $flow_dir/timing.tcl
 
 # floorplan
+# Every revision on this outline keeps one set of pin places, those of gbb_fix (flow/pins.tcl), which the
+# floorplan's pin placement would otherwise choose anew from each netlist.
+set after_floorplan $flow_dir/pins.tcl
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

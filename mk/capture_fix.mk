@@ -4,7 +4,7 @@ CAPFIX_DIR ?= build/capture_fix
 CAPFIX_SRC := $(CAPFIX_DIR)/src
 CAPFIX_SYNTH_DIR := $(CAPFIX_DIR)/synth
 CAPFIX_SYNTH_NETLIST := $(CAPFIX_SYNTH_DIR)/gbb_synth.v
-CAPFIX_PATCHES := eco/capture_fix/capture.patch eco/capture_fix/core_regs.patch eco/capture_fix/tb.patch \
+CAPFIX_PATCHES := eco/capture_fix/core_regs.patch eco/capture_fix/tb.patch \
   eco/capture_fix/model.patch eco/capture_fix/directed.patch
 
 .PHONY: capfix-sources capfix-model

@@ -6,7 +6,7 @@ LP_SRC := build/lp/src
 LP_PATCHES := eco/lp/power.patch eco/lp/core_regs.patch eco/lp/tb.patch eco/lp/model.patch eco/lp/directed.patch
 LP_MAKE = $(MAKE) DESIGN_JSON=design_lp.json SYNTH_DIR=$(LP_DIR)/synth NETLIST=$(LP_DIR)/synth/gbb_synth.v \
   LAYOUT_DIR=$(LP_DIR) DERIVATIVE_SETTINGS=flow/lp/settings.tcl \
-  DERIVATIVE_SCRIPTS="flow/lp/pins.tcl flow/lp/gate_places.tcl flow/lp/before_clock_tree.tcl flow/lp/after_clock_tree.tcl \
+  DERIVATIVE_SCRIPTS="flow/lp/gate_places.tcl flow/lp/before_clock_tree.tcl flow/lp/after_clock_tree.tcl \
   eco/fix_spares.tcl flow/lp/after_close_repair.tcl" SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41
 
 .PHONY: lp-directed lp-sources lp-model lp-synth lp-place lp-global-route lp lp-check-floorplan lp-pins
@@ -71,7 +71,7 @@ lp-signoff: lp lp-gate-check
 # gbb_fix's pin places for the stepping's floorplan; the written file is committed
 lp-pins: $(FIX_LAST)/gbb_routed.def
 	python3 scripts/pin_places.py $(FIX_LAST)/gbb_routed.def --source "gbb_fix's unfilled routed DEF (make lp-pins)" \
-	  --output flow/lp/pins.tcl
+	  --output flow/pins.tcl
 
 # the directed testbench, written for the derivative's ports, on the stepping's RTL with its ID
 lp-directed: $(LP_SRC)/applied

@@ -103,6 +103,7 @@ module capture #(
   logic       arm_accept;
   logic       enabled_now;
   logic       wrap_now;
+  logic       number_now;
   logic       open_now;
   logic [7:0] open_seq;
 
@@ -112,7 +113,9 @@ module capture #(
 
   // a window numbered like the oldest waiting descriptor would take its gap record, so capture stops instead
   assign wrap_now = window_rise && enabled_now && !flush && head_waiting && open_seq == head_seq;
-  assign open_now = window_rise && enabled_now && !flush && !wrap_now;
+  // a window that starts in the flush cycle uses up its number and is not captured
+  assign number_now = window_rise && enabled_now && !wrap_now;
+  assign open_now = number_now && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +131,7 @@ module capture #(
       end else if (arm_accept) begin
         capture_enabled <= 1'b1;
       end
-      if (open_now) begin
+      if (number_now) begin
         next_seq <= open_seq + 8'd1;
       end else if (arm_accept) begin
         next_seq <= arm_seq;
@@ -152,7 +155,9 @@ module capture #(
   logic        word_done;
   logic        pad_done;
 
-  assign in_window_sample = in_valid && in_window && (mode != MODE_IDLE || open_now) && !flush;
+  // a stop in the cycle of a window sample acts as a stop just before it, so the sample is neither counted,
+  // stored nor dropped (open_now already excludes a stop, so a first sample is unchanged)
+  assign in_window_sample = in_valid && in_window && (mode != MODE_IDLE || open_now) && !flush && !capture_stop;
   assign take_sample = open_now ? !range_next : (mode == MODE_KEEP);
   assign need_word = open_now || nibble_index == 4'd0;
   assign ring_full = used_words[11];
@@ -170,7 +175,9 @@ module capture #(
       used_words <= 12'd0;
       overrun <= 1'b0;
     end else begin
-      overrun <= in_window_sample && (open_now ? range_next : mode == MODE_KEEP) && !keep_sample;
+      // a window dropped at its first sample (range entry or no free word) and a kept window that runs out of
+      // words both set OVERRUN
+      overrun <= in_window_sample && (open_now || mode == MODE_KEEP) && !keep_sample;
       if (flush || seal_now) begin
         mode <= MODE_IDLE;
       end else if (keep_sample) begin

@@ -97,11 +97,13 @@ module chan_seq #(
   logic [3:0]           used_count;
   logic [N_LANES-1:0]   used_mask;
   logic [N_LANES-1:0]   record_mask;
+  logic [8:0]           window_channels;
   logic [8:0]           channels_left;
   logic [3:0]           group_size;
   logic [N_LANES-1:0]   group_mask;
 
-  assign channels_left = channels - group_base;
+  // the channel count C, taken from CHANNELS at the window's replay start, holds for its groups and extrapolation
+  assign channels_left = window_channels - group_base;
   assign group_size = channels_left >= LANES ? 4'(N_LANES) : channels_left[3:0];
 
   always_comb begin
@@ -234,12 +236,16 @@ module chan_seq #(
   logic window_end;
   logic extrap_last;
 
-  assign window_end = state == S_IDLE && !hold_req && window_active && group_base >= channels;
-  assign group_go = state == S_IDLE && !hold_req && window_active && group_base < channels;
-  assign window_go = state == S_IDLE && !hold_req && !window_active && head_valid && !head_replayed && !extrap_start && !replay_done;
+  // Nothing starts or ends on the queue in the flush cycle, which CTRL.FLUSH with HOLD_REQ at 0 reaches with
+  // the hold request already low. A window's end is no start, so it comes under a hold too.
+  assign window_end = state == S_IDLE && !flush && window_active && group_base >= window_channels;
+  assign group_go = state == S_IDLE && !flush && !hold_req && window_active && group_base < window_channels;
+  assign window_go = state == S_IDLE && !flush && !hold_req && !window_active && head_valid && !head_replayed &&
+    !extrap_start && !replay_done;
   assign window_skip = window_go && (head_samples == 16'd0 || channels == 9'd0);
   assign replay_go = window_go && head_samples != 16'd0;
-  assign extrap_go = state == S_IDLE && !hold_req && !window_active && head_replayed && gap_match && !ex_busy && !extrap_start;
+  assign extrap_go = state == S_IDLE && !flush && !hold_req && !window_active && head_replayed && gap_match && !ex_busy &&
+    !extrap_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,6 +414,7 @@ module chan_seq #(
     if (window_go) begin
       window_samples <= head_samples;
       window_start <= head_start_word;
+      window_channels <= channels;
     end
     for (int l = 0; l < N_LANES; l++) begin
       if (group_go) begin

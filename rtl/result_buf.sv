@@ -281,14 +281,15 @@ module result_buf #(
   end
 
   logic [7:0] read_distance;
-  logic [7:0] reserve_distance;
+  logic [7:0] pending_distance;
   logic [7:0] next_write;
   logic [7:0] next_reserve;
 
   assign next_write = write_pointer + {4'd0, finish_records};
   assign next_reserve = reserve_pointer + {4'd0, count_ones(seg_records)};
-  assign read_distance = ring_distance(write_pointer, read_value);
-  assign reserve_distance = ring_distance(reserve_pointer, read_value);
+  // a new read pointer R' moves R forward by at most the pending records: (R' - R) mod 192 <= (W - R) mod 192
+  assign read_distance = ring_distance(read_value, read_pointer);
+  assign pending_distance = ring_distance(write_pointer, read_pointer);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,7 +308,7 @@ module result_buf #(
       end
       access_error <= 1'b0;
       if (read_write) begin
-        if (read_value < 8'd192 && {1'b0, read_distance} <= RECORDS && {1'b0, reserve_distance} <= RECORDS) begin
+        if (read_value < 8'd192 && read_distance <= pending_distance) begin
           read_pointer <= read_value;
         end else begin
           access_error <= 1'b1;

@@ -8,7 +8,7 @@
  
    input  logic [1:0]                   fe_i,
    input  logic [1:0]                   fe_q,
-@@ -196,11 +197,13 @@
+@@ -203,11 +204,13 @@
  
    assign capturing = mode != MODE_IDLE;
  
@@ -27,7 +27,7 @@
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -221,17 +224,19 @@
+@@ -228,17 +231,19 @@
    logic [63:0] pack;
    logic [10:0] pack_word;
  
@@ -58,7 +58,7 @@
          end
        end
      end
-@@ -259,11 +264,15 @@
+@@ -266,11 +271,15 @@
      end
    end
  
@@ -76,7 +76,7 @@
        wbuf_word <= pack_word;
        wbuf_data <= pack;
      end
-@@ -353,12 +362,13 @@
+@@ -360,12 +369,13 @@
    end
  
    logic [3:0][63:0] pair_word;
@@ -105,7 +105,7 @@
  
    input  logic                       head_valid,
    input  logic                       head_replayed,
-@@ -187,11 +188,16 @@
+@@ -189,11 +190,16 @@
      end
    end
  
@@ -125,7 +125,7 @@
    end
  
    // segments
-@@ -281,12 +287,14 @@
+@@ -287,12 +293,14 @@
  
    assign inactive_sum = {1'b0, gap_length} + {10'd0, window_samples};
  
@@ -146,7 +146,7 @@
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -428,10 +436,16 @@
+@@ -435,10 +443,16 @@
      if (state == S_RUN && !params_valid) begin
        segment_length <= remaining > 16'd4092 ? 13'd4092 : remaining[12:0];
      end

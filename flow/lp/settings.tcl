@@ -1,9 +1,5 @@
 # low-power stepping gbb_lp, sourced after the base's settings
 
-# floorplan
-# The base's floorplan places the pins by the netlist, so gbb_fix's pin places are put back after it.
-set after_floorplan $flow_dir/lp/pins.tcl
-
 # placement and timing repair at the stepping's own period
 set periods {7.41}
 set repair_period [env_or REPAIR_PERIOD 7.41]

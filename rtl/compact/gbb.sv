@@ -51,14 +51,14 @@ module gbb #(
     .rst_n_sync (port_rst_n)
   );
 
-  reset_sync u_core_reset_port (
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_core_reset_port (
     .clk        (reg_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_rst_port_n)
   );
 
-  reset_sync u_port_reset_core (
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_port_reset_core (
     .clk        (clk),
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
