@@ -4,26 +4,6 @@ ECO_EQUIV := EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tclsh t
 $(ECO_DIR)/%/equiv.txt: $(ECO_DIR)/%/gbb_routed.def $(ECO_BASE)/gbb_routed.v tools/equiv_netlists.tcl
 	$(ECO_EQUIV) $(ECO_BASE)/gbb_routed.v $(@D)/gbb_routed.v $(@D)/equiv 2>&1 | tee $@
 
-# the functional ECO revision: synthesis of the patched RTL copies with the base's settings, and the
-# final netlist proved against that RTL
-$(FIX_SYNTH_NETLIST): $(FIX_SRC)/rtl.inputs design_fix.json constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
-	mkdir -p $(FIX_SYNTH_DIR)
-	DESIGN_JSON=design_fix.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_OUT=$(FIX_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(FIX_SYNTH_DIR)/synth.log 2>&1
-
-$(FIX_DIR)/equiv_rtl.txt: $(FIX_LAST)/gbb_routed.def $(FIX_SYNTH_NETLIST)
-	DESIGN_JSON=design_fix.json $(EQUIV) $(FIX_LAST)/gbb_routed.v $(FIX_SYNTH_DIR)/stages $(FIX_DIR)/equiv_rtl scan 2>&1 | tee $@
-
-# the metal-only revision: synthesis of its patched copies with the base's settings, and the final netlist
-# proved against that RTL
-$(METAL_SYNTH_NETLIST): $(METAL_SRC)/rtl.inputs design_metal.json constraints/gbb_func.sdc constraints/gbb_common.sdc tools/synth.tcl
-	mkdir -p $(METAL_SYNTH_DIR)
-	DESIGN_JSON=design_metal.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_OUT=$(METAL_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(METAL_SYNTH_DIR)/synth.log 2>&1
-
-$(METAL_DIR)/equiv_rtl.txt: $(METAL_LAYOUT)/gbb_routed.def $(METAL_SYNTH_NETLIST)
-	DESIGN_JSON=design_metal.json $(EQUIV) $(METAL_LAYOUT)/gbb_routed.v $(METAL_SYNTH_DIR)/stages $(METAL_DIR)/equiv_rtl scan 2>&1 | tee $@
-
 # the low-power stepping: its placed and its final netlist, each proved against the patched RTL
 .PHONY: lp-equiv-place
 lp-equiv-place:
@@ -33,19 +13,14 @@ lp-equiv-place:
 $(LP_DIR)/equiv_rtl.txt: $(LP_DIR)/gbb.gds
 	DESIGN_JSON=design_lp.json $(EQUIV) $(LP_DIR)/gbb_routed.v $(LP_DIR)/synth/stages $(LP_DIR)/equiv_rtl scan 2>&1 | tee $@
 
-# the capture erratum fix: synthesis of its patched copies with the base's settings, and the final netlist
-# proved against that RTL
-$(CAPFIX_SYNTH_NETLIST): $(CAPFIX_SRC)/rtl.inputs design_capture_fix.json constraints/gbb_func.sdc constraints/gbb_common.sdc \
-  tools/synth.tcl
-	mkdir -p $(CAPFIX_SYNTH_DIR)
-	DESIGN_JSON=design_capture_fix.json N_LANES=$(N_LANES) CORE_PERIOD=$(SYNTH_PERIOD) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_OUT=$(CAPFIX_SYNTH_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(CAPFIX_SYNTH_DIR)/synth.log 2>&1
 
-# the rewired netlist before routing, and the final one
-$(CAPFIX_DIR)/equiv_map.txt: $(CAPFIX_DIR)/patch/gbb_patched.def $(CAPFIX_SYNTH_NETLIST)
-	DESIGN_JSON=design_capture_fix.json $(EQUIV) $(CAPFIX_DIR)/patch/gbb_patched.v $(CAPFIX_SYNTH_DIR)/stages \
-	  $(CAPFIX_DIR)/equiv_map scan 2>&1 | tee $@
+# the steppings on the base's floorplan: each final netlist proved against its patched RTL
+# $(call stepping_equiv,design name,folder)
+define stepping_equiv
+$(2)/equiv_rtl.txt: $(2)/gbb.gds
+	DESIGN_JSON=design_$(1).json $$(EQUIV) $(2)/gbb_routed.v $(2)/synth/stages $(2)/equiv_rtl scan 2>&1 | tee $$@
+endef
 
-$(CAPFIX_DIR)/equiv_rtl.txt: $(CAPFIX_LAYOUT)/gbb_routed.def $(CAPFIX_SYNTH_NETLIST)
-	DESIGN_JSON=design_capture_fix.json $(EQUIV) $(CAPFIX_LAYOUT)/gbb_routed.v $(CAPFIX_SYNTH_DIR)/stages \
-	  $(CAPFIX_DIR)/equiv_rtl scan 2>&1 | tee $@
+$(eval $(call stepping_equiv,fix,$(FIX_DIR)))
+$(eval $(call stepping_equiv,metal,$(METAL_DIR)))
+$(eval $(call stepping_equiv,capture_fix,$(CAPFIX_DIR)))
