@@ -149,9 +149,7 @@ include mk/ci.mk
 include mk/own_checks.mk
 include mk/signoff.mk
 include mk/eco.mk
-include mk/eco_fix.mk
-include mk/eco_metal.mk
-include mk/capture_fix.mk
+include mk/steppings.mk
 include mk/lp.mk
 include tools/eco.mk
 include mk/eco_fast.mk

@@ -11,7 +11,7 @@ POWER_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 power-breakdown-metal:
 	signoff run signoff/gbb_metal.toml --only power -j $(POWER_THREADS) --out $(POWER_BREAKDOWN_DIR)/whole
 	signoff run signoff/gbb_metal_replay.toml --only power -j $(POWER_THREADS) --out $(POWER_BREAKDOWN_DIR)/replay
-	$(PYTHON_EXE) scripts/power_breakdown.py --layout $(METAL_DIR)/route/gbb_filled.def --lef $(POWER_LEFS) \
+	$(PYTHON_EXE) scripts/power_breakdown.py --layout $(METAL_DIR)/gbb_filled.def --lef $(POWER_LEFS) \
 	  --registers $(METAL_DIR)/synth/gbb.registers.tsv \
 	  --window whole=$(POWER_BREAKDOWN_DIR)/whole --window replay=$(POWER_BREAKDOWN_DIR)/replay \
 	  --tsv $(POWER_BREAKDOWN_DIR)/breakdown.tsv --rst $(POWER_BREAKDOWN_DIR)/breakdown.rst

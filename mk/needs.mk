@@ -19,9 +19,9 @@ NEEDS_fill-picture := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
 $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-fast,\
   $(eval NEEDS_$(goal) := $(ECO_NEEDS)))
-$(foreach goal,eco-fix signoff-fix own-checks-fix fix-sources fix-model eco-metal signoff-metal own-checks-metal \
-  metal-sources metal-model eco-capfix signoff-capfix own-checks-capfix capfix-sources capfix-model capfix-map \
-  capfix-timing capfix-planted capfix-report capfix-picture,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
+$(foreach goal,fix metal capfix signoff-fix own-checks-fix signoff-metal own-checks-metal signoff-capfix \
+  own-checks-capfix fix-sources fix-model metal-sources metal-model capfix-sources capfix-model,\
+  $(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
 NEEDS_signoff := $(ECO_NEEDS) $(PICTURE_NEEDS) patch
 $(foreach goal,lp lp-sources lp-model lp-synth lp-place lp-global-route lp-check-floorplan lp-gate-check lp-power-sources \
   lp-equiv-place own-checks-lp lp-signoff,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))

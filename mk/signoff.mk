@@ -1,9 +1,10 @@
-# the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of
-# the base, the 135.04 MHz revision, the 143.27 MHz speed grade, the gap timeout revision and its metal-only
-# stepping with its capture erratum fix, each run even when one before it fails, and beside them the
-# derivative gbb_compact, which shares no built file with them. The low-power stepping gbb_lp is held to gbb_fix's outline and pins, so it
-# starts once gbb_fix is built and runs beside gbb_metal.
-.PHONY: signoff signoff-released signoff-compact signoff-released-steps signoff-compact-steps signoff-lp-steps power-sources
+# the whole sign-off from a clean checkout: synthesis to GDS, the sign-off command and the own checks of every
+# revision, each run even when one before it fails. The base, the 135.04 MHz revision and the 143.27 MHz speed
+# grade form one chain, since the ECO rounds start from the base's closed layout. Once the base is built, the
+# steppings on its floorplan (gap timeout, its ID stepping, stepping 0x03 and the low-power stepping) follow
+# in a second chain, gbb_fix first, and the derivative gbb_compact, which shares no built file, runs beside both.
+.PHONY: signoff signoff-released signoff-compact signoff-released-steps signoff-steppings-steps signoff-compact-steps \
+  signoff-lp-steps power-sources
 
 # --record renews runs/signoff.csv, --release holds the release bars
 SIGNOFF_FLAGS ?=
@@ -25,6 +26,8 @@ signoff-released-steps:
 	$(MAKE) synth
 	$(MAKE) gds pictures
 	$(MAKE) power-sources
+	mkdir -p $(FIX_DIR); \
+	$(MAKE) signoff-steppings-steps > $(FIX_DIR)/signoff_steps.log 2>&1 & steppings=$$!; \
 	status=0; \
 	signoff run signoff/gbb.toml -j 8 -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -32,6 +35,13 @@ signoff-released-steps:
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) own-checks-fast || status=1; \
+	wait $$steppings || { status=1; echo "steppings: sign-off steps failed"; }; \
+	grep -E '^(SIGNOFF|own checks)' $(FIX_DIR)/signoff_steps.log; \
+	exit $$status
+
+# gbb_fix first, since the others keep its outline and pins, then gbb_lp beside gbb_metal and gbb_capture_fix
+signoff-steppings-steps:
+	status=0; \
 	$(MAKE) signoff-fix || status=1; \
 	$(MAKE) own-checks-fix || status=1; \
 	mkdir -p $(LP_DIR); \
@@ -40,7 +50,6 @@ signoff-released-steps:
 	$(MAKE) own-checks-metal || status=1; \
 	$(MAKE) signoff-capfix || status=1; \
 	$(MAKE) own-checks-capfix || status=1; \
-	$(MAKE) capfix-report capfix-picture || status=1; \
 	wait $$lp || { status=1; echo "gbb_lp: sign-off steps failed"; }; \
 	grep -E '^(SIGNOFF|own checks)' $(LP_DIR)/signoff_steps.log; \
 	exit $$status

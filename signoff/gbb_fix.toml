@@ -1,11 +1,12 @@
 name = "gbb_fix"
-include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml", "signoff/gbb_fix_frozen.toml"]
+include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml"]
 design = "design_fix.json"
 
 [vars]
-layout = "build/fix/round_1"
+layout = "build/fix"
 # the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
 final_def = "gbb_filled.def"
+# the base, whose outline and pins the stepping keeps
 base = "build/pnr"
 # the faster revision's core period
 core_period = "7.41"
@@ -40,16 +41,16 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the core reset is asserted at once in the core domain and released through a two-flop synchronizer there; its copy in the port domain is a two-flop synchronizer of port_clk, which the raw reset enters at the first stage"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta"]
 modes = ["func"]
-reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the port reset is asserted at once in the port domain and released through a two-flop synchronizer there; its copy in the core domain is a two-flop synchronizer of core_clk, which the raw reset enters at the first stage"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,3 +72,10 @@ reason = "held by the core side from its acknowledge until the request falls; th
 [[goal]]
 figure = "period_ns"
 max = 7.41
+
+[frozen]
+# the stepping is a new layout on the base's floorplan, so only the outline and the pins are held against the
+# base's unfilled routed DEF
+start = "$base/gbb_routed.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new set of base layers on the base's floorplan and pins: the standard cells, the clock tree and the routing differ, while the die, the pin shapes, edges and order stay, so that the chip's floorplan takes every revision on this outline unchanged"

@@ -6,8 +6,8 @@ design = "design_lp.json"
 layout = "build/lp"
 # the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
 final_def = "gbb_filled.def"
-# gbb_fix's last round, whose outline and pins the stepping keeps
-start = "build/fix/round_1"
+# gbb_fix, whose outline and pins the stepping keeps
+start = "build/fix"
 core_period = "7.41"
 
 [files]
@@ -40,16 +40,16 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the core reset is asserted at once in the core domain and released through a two-flop synchronizer there; its copy in the port domain is a two-flop synchronizer of port_clk, which the raw reset enters at the first stage"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta"]
 modes = ["func"]
-reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the port reset is asserted at once in the port domain and released through a two-flop synchronizer there; its copy in the core domain is a two-flop synchronizer of core_clk, which the raw reset enters at the first stage"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,11 +3,11 @@ include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml"]
 design = "design_metal.json"
 
 [vars]
-layout = "build/metal/route"
+layout = "build/metal"
 # the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
 final_def = "gbb_filled.def"
-# gbb_fix's last round, whose unfilled routed layout the change starts from
-start = "build/fix/round_1"
+# gbb_fix, whose outline and pins the stepping keeps
+start = "build/fix"
 # the faster revision's core period
 core_period = "7.41"
 
@@ -41,16 +41,16 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta", "u_core_reset_port.released"]
+to = ["u_core_reset.meta", "u_core_reset.released", "u_core_reset_port.meta"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the core reset is asserted at once in the core domain and released through a two-flop synchronizer there; its copy in the port domain is a two-flop synchronizer of port_clk, which the raw reset enters at the first stage"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta", "u_port_reset_core.released"]
+to = ["u_port_reset.meta", "u_port_reset.released", "u_port_reset_core.meta"]
 modes = ["func"]
-reason = "the port reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the port reset is asserted at once in the port domain and released through a two-flop synchronizer there; its copy in the core domain is a two-flop synchronizer of core_clk, which the raw reset enters at the first stage"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -74,7 +74,8 @@ figure = "period_ns"
 max = 7.41
 
 [frozen]
-# the change starts from gbb_fix's unfilled routed DEF and may change metal and via layers alone
+# the stepping is a new layout on gbb_fix's floorplan and pins, so only the outline and the pins are held
+# against gbb_fix's unfilled routed DEF
 start = "$start/gbb_routed.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "a metal-only change of gbb_fix: the ID stepping is rewired through spare gates that gbb_fix placed, so the logic and the wires of the changed nets differ, while every cell, its place and the fill cells stay"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new set of base layers on gbb_fix's floorplan: the standard cells, the clock tree and the routing differ, while the die, the pin shapes, edges and order stay, so that the chip's floorplan takes it unchanged"

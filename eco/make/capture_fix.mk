@@ -1,3 +1,5 @@
+# Outside the build: the ECO of this stepping up to release 1.7, which ran last at commit 74da299, where it was
+# included from the Makefile. The stepping is now a new layout (mk/steppings.mk).
 # metal-only erratum fix gbb_capture_fix (stepping 0x03): gbb_metal's function with the capture unit's
 # window-sample term qualified by the stop, mapped onto spare cells of gbb_metal's unfilled routed database
 CAPFIX_DIR ?= build/capture_fix

@@ -1,3 +1,5 @@
+# Outside the build: the ECO of this stepping up to release 1.7, which ran last at commit 74da299, where it was
+# included from the Makefile. The stepping is now a new layout (mk/steppings.mk).
 # functional ECO revision gbb_fix: the gap wait timeout patched into the closed base, then timing rounds
 # at 7.41 ns and fill, each stage in a folder of its own
 FIX_DIR ?= build/fix

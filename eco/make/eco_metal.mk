@@ -1,3 +1,5 @@
+# Outside the build: the ECO of this stepping up to release 1.7, which ran last at commit 74da299, where it was
+# included from the Makefile. The stepping is now a new layout (mk/steppings.mk).
 # metal-only revision gbb_metal: the ID stepping change mapped by hand onto gbb_fix's spare cells, routed
 # with every other wire held, and fill redrawn where wires changed, each stage in a folder of its own
 # A changed net keeps the wires that still serve it, and only its new pin is routed, as a branch to that wiring.

@@ -1,3 +1,5 @@
+# Outside the build: the ECO of this stepping up to release 1.7, which ran last at commit 74da299, where it was
+# included from the Makefile. The stepping is now a new layout (mk/steppings.mk).
 # written by scripts/fix_except.py from the patch's and the rounds' records; make fix-except renews it
 
 [frozen]
