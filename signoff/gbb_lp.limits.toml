@@ -6,7 +6,8 @@ kit = "ihp-sg13g2"
 cells = 64000
 
 [limits]
-ir_drop_pct = 3.0
+# the specification's 3% per rail runs from the chip's supply to the cells, so the block keeps half
+ir_drop_pct = 1.5
 
 [timing]
 # longest bound on a crossing or an asynchronous input: one core period after the ECO
