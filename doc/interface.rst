@@ -224,9 +224,11 @@ Register map
 ------------
 
 Addresses are 32-bit word addresses. Other addresses read 0 and ignore writes
-without an error. Unused bits read 0. Access types: RO read only, RW read and
-write, W1 a write of 1 acts and the bit reads 0, W1C a write of 1 clears, W a
-write acts and the register reads 0. "Hold" marks a write that needs the hold
+without an error. Unused bits read 0 and are ignored on writes, so a written
+value is judged by its field alone (CHANNELS written 0x205 is 5, DUMP_READ
+written 0x100 is 0). Access types: RO read only, RW read and write, W1 a write
+of 1 acts and the bit reads 0, W1C a write of 1 clears, W a write acts and the
+register reads 0. "Hold" marks a write that needs the hold
 granted and otherwise is ignored and sets ERRORS.ACCESS.
 
 .. list-table::
@@ -425,7 +427,8 @@ STATUS
      - GAP_WAIT
      - RO
      - 0
-     - the oldest window is replayed and waits for its gap record
+     - the oldest window has been replayed, or, with no samples, reached by
+       the sequencer, and waits for its gap record
    * - 3
      - CAPTURE_EN
      - RO
@@ -441,7 +444,8 @@ STATUS
      - REPLAY_BUSY
      - RO
      - 0
-     - a group is loaded in the lanes
+     - a window's replay is in progress, from its replay start to its last
+       group's write-back, a hold between its groups included
    * - 6
      - EXTRAP_BUSY
      - RO
@@ -483,8 +487,8 @@ as the clearing write leaves the bit set.
      - ACCESS
      - W1C
      - 0
-     - a state command, CHANNELS write or FLUSH without the hold, a CHANNELS
-       value above 256, or a refused DUMP_READ value
+     - a state command 1 or 2, CHANNELS write or FLUSH without the hold, a
+       CHANNELS value above 256, or a refused DUMP_READ value
    * - 4
      - ARM_LATE
      - W1C
@@ -757,7 +761,7 @@ Channel state RAM
        extrapolated state
    * - any read of channel k between the extrapolator's read and write of it
      - does not occur
-   * - firmware STATE_COMMAND or CHANNELS write without the hold
+   * - firmware STATE_COMMAND 1 or 2, or a CHANNELS write, without the hold
      - completes at once without effect and sets ACCESS
    * - firmware STATE_COMMAND under the hold
      - firmware is the only user, since a hold excludes every group and
@@ -807,7 +811,7 @@ Gap register
        capture being disabled, discarded before any ARM write can reach the
        core.
    * - a record taken in the cycle of a FLUSH
-     - discarded with the rest
+     - discarded with the rest, so ``gap_ready`` stays high
 
 The pairing outcomes for older, matching and newer records are given in
 *Specification*, section Gap records and pairing.
@@ -872,7 +876,7 @@ Flush
    * - FLUSH under the hold
      - discards every descriptor, the gap register and the ring contents, and
        ends a capture in progress without sealing it. Capture stays enabled or
-       disabled. HOLD_INFO.started returns to 0. The dump ring, WINDOW_STARTS
+       disabled. HOLD_INFO returns to 0. The dump ring, WINDOW_STARTS
        and ERRORS are kept.
    * - a window start, sample or record in the flush cycle
      - discarded with the rest. A window that started in that cycle uses up
@@ -889,8 +893,13 @@ Flush
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset's minimum length and what it clears are given in *Specification*,
-section Clocks and resets.
+Each reset asserts its own domain at once and is released there through two
+flops of that domain's clock. Its copy in the other domain, which clears that
+side of the handshake, is asserted and released through two flops of the other
+clock, so it follows the reset by up to two cycles of that clock (40 ns for
+the core reset's copy on the 20 ns ``reg_clk``). Each reset must last at least
+80 ns, and what it clears is given in *Specification*, section Clocks and
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -899,17 +908,23 @@ section Clocks and resets.
    * - Event
      - Outcome
    * - core reset during a core-register transfer
-     - no ``reg_ack`` while the core is in reset. The crossing starts again
-       from the beginning once the port side sees the core out of reset, and
-       the master gets one ``reg_ack``. A write then takes effect on the reset
-       state, even if it had reached the core before the reset.
+     - the master gets one ``reg_ack``. An access that took effect before the
+       reset can still be acknowledged at the first or second ``reg_clk`` edge
+       after ``rst_n`` falls (the third, where the fall meets the first edge),
+       while the reset's copy passes its two flops. A write acknowledged there
+       took effect before the reset, which clears it. No ``reg_ack`` rises
+       later while the core is in reset. A transfer not acknowledged by then
+       starts its crossing again once the port side sees the core out of
+       reset, and a write then takes effect on the reset state, even if it had
+       reached the core before the reset.
    * - core reset during a DUMP read
      - completes as usual and returns the macro contents
    * - port reset during any transfer
      - ``reg_ack`` stays low and the transfer is dropped. The core's half of
-       the handshake is cleared through the synchronized port reset. A write
-       that had reached the core has taken effect once, otherwise not at all,
-       and the master repeats the transfer after the reset.
+       the handshake is cleared by the port reset's copy at the second core
+       edge after ``reg_rst_n`` falls. A write that had reached the core has
+       taken effect once, otherwise not at all, and the master repeats the
+       transfer after the reset.
    * - both resets together
      - as a port reset. No transfer is in progress once both are released.
    * - a request in the first cycle after a reset ends
@@ -1030,8 +1045,9 @@ before capture stops, or sooner than the next record would.
    * - core reset during a GAP_TIMEOUT write
      - the master gets one ``reg_ack``. If it comes after the release, the
        write has taken effect on the reset state and LIMIT holds the value
-       written. If it comes earlier, the write took effect before the reset,
-       which cleared LIMIT to 0.
+       written. If it comes during the reset, at one of the first ``reg_clk``
+       edges after ``rst_n`` falls (`Resets during transfers`_), the write
+       took effect before the reset, which cleared LIMIT to 0.
    * - port reset alone
      - no effect on LIMIT, the count, GAP_LATE or IRQ_ENABLE. A GAP_TIMEOUT
        write in progress has taken effect once or not at all, as for every
