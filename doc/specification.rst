@@ -598,9 +598,12 @@ with the register full, with d = (record number - REF) mod 256:
      - older than every waiting window, discarded, GAP_STALE
    * - d = 0
      - matches, held until its window's extrapolation starts. A range entry's
-       first number below its last is taken at once (see `Descriptors`_).
+       first number below its last is applied in the first cycle in which
+       capture counts no sample, that is at once at the front end's rate
+       (see `Descriptors`_).
    * - 0 < d < 128, REF window being captured
-     - held until that window is sealed
+     - held until that window is sealed. A range entry that a later window
+       has joined counts as sealed.
    * - 0 < d < 128, REF window sealed or not yet started
      - out of order, discarded, GAP_ORDER
 
@@ -705,7 +708,7 @@ ring contents, and ends a capture in progress without sealing it. Every ring wor
 is freed and a word waiting in the write buffer is dropped, but the head word is
 kept, so the next window starts where the ring stood (`Ring addressing`_).
 Capture stays enabled or disabled as it was, and the next window start under
-capture gets the next number. HOLD_INFO.started returns to 0. The dump ring,
+capture gets the next number. HOLD_INFO returns to 0. The dump ring,
 WINDOW_STARTS and ERRORS are kept.
 
 Sequence number wrap
@@ -727,9 +730,10 @@ An epoch timer counts SAMPLE_CYCLES core cycles per sample period (values below
 2 act as 2) and 4,092 sample periods per epoch. ``epoch`` is high for one cycle
 at each epoch's end, so pulses are 4,092 × SAMPLE_CYCLES cycles apart. The timer
 runs freely from the release of the core reset, counted from the first cycle
-after the reset synchronizer, so the first pulse comes 4,092 × SAMPLE_CYCLES
-cycles after it. It is unrelated to ``fe_valid``. ``irq`` is high while
-DUMP_READY or an error bit is pending and enabled in IRQ_ENABLE.
+after the reset synchronizer (the second cycle after the one in which ``rst_n``
+rises), so the first pulse comes 4,092 × SAMPLE_CYCLES cycles after it. It is
+unrelated to ``fe_valid``. ``irq`` is high while DUMP_READY or an error bit is
+pending and enabled in IRQ_ENABLE.
 
 Clocks and resets
 -----------------
