@@ -507,13 +507,21 @@ the first sample with ``fe_window`` at 1 after a sample with it at 0, or after a
 core reset. The 8-bit count WINDOW_STARTS counts every start, whether capture is
 enabled or not. While capture is enabled, each window start takes the next
 sequence number (+1 modulo 256), windows dropped whole included, unless the
-number has come round (see `Sequence number wrap`_). A window is
-sealed when ``fe_window`` falls, at the first ``fe_valid`` sample with it at 0,
-or at once on
-CTRL.CAPTURE_STOP, which also disables capture. Capture never starts inside a
-window. A stop that meets a window sample still takes that sample into the
-window in every stepping but 0x03 (*Interface*, Known deviations). Stepping
-0x03 seals the window before it (`Capture erratum fix gbb_capture_fix`_).
+number has come round (see `Sequence number wrap`_). A window is sealed when
+``fe_window`` falls, at the first ``fe_valid`` sample with it at 0, or at once
+on CTRL.CAPTURE_STOP, which also disables capture. Capture never starts inside
+a window.
+
+A stop meets a sample when the core access of its CTRL write falls in the
+cycle in which the sample is on ``fe_i`` and ``fe_q`` with ``fe_valid``, because
+both act in the next cycle. A stop that meets a sample of the window under
+capture acts as a stop just before that sample. The sample is neither counted,
+stored nor dropped, and the window is sealed with the samples before it, kept
+or dropped as they were. Every register that counts or records the window
+then holds what a stop between that sample and the one before it would leave,
+a full ring at a word boundary included (`Registers after a stop on a window
+sample`_). A stop that meets a window's first sample keeps the window from
+being captured and from taking a number. WINDOW_STARTS counts it.
 
 Arming
 ~~~~~~
@@ -642,9 +650,13 @@ is set, no new replay, group or extrapolation starts. The hold is granted
 done and the extrapolator's pipeline is empty. That is at a group boundary, after
 an extrapolation's last write, or at once if the block is idle. A group already
 loaded runs to the end of its window first, so the grant can wait for free dump
-records, and firmware must keep freeing records while it waits. Capture goes on
-during a hold. Clearing HOLD_REQ drops the grant, and work resumes where it
-stopped.
+records, and firmware must keep freeing records while it waits. The end of a
+window's replay is not a start, so a window whose last group has been written
+back ends under the hold too. Its ring words are freed and it waits for its
+record (STATUS.GAP_WAIT). A CHANNELS write under the hold between a window's
+groups takes effect from the next window, because the window keeps the count
+that it took at its replay start. Capture goes on during a hold. Clearing
+HOLD_REQ drops the grant, and work resumes where it stopped.
 
 Under the hold, firmware selects a channel in STATE_CHANNEL and writes
 STATE_COMMAND. Command 1 loads the channel into STATE_WORD0 to STATE_WORD3, and
@@ -708,8 +720,11 @@ ring contents, and ends a capture in progress without sealing it. Every ring wor
 is freed and a word waiting in the write buffer is dropped, but the head word is
 kept, so the next window starts where the ring stood (`Ring addressing`_).
 Capture stays enabled or disabled as it was, and the next window start under
-capture gets the next number. HOLD_INFO returns to 0. The dump ring,
-WINDOW_STARTS and ERRORS are kept.
+capture gets the next number. A window that starts in the flush cycle uses up
+its number and is not captured (*Interface*, Flush). HOLD_INFO returns to 0. The
+dump ring, WINDOW_STARTS and ERRORS are kept. No replay, group, window end or
+extrapolation starts in the flush cycle, also when the write releases the hold,
+so nothing acts on the flushed queue.
 
 Sequence number wrap
 ~~~~~~~~~~~~~~~~~~~~
@@ -722,6 +737,86 @@ set. This takes 256 outstanding windows, for example a lost record left without
 a flush for about 5 s at one window every 20 ms. Firmware must flush, rewrite
 the channels and arm again, in that order, because channels rewritten before
 the flush would be carried through windows that were never captured.
+
+Registers after a stop on a window sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table lists every register that counts or records a window's samples, by
+its name in the base's RTL, for a window with start word b and gap length G
+whose sample k (k ≥ 1, counted from 0) meets the stop. Of samples 0 to k - 1,
+the first j were kept and the rest dropped. In keep mode j = k. Once a window
+drops, it drops from a word's first sample on (`Overrun`_), so j is a multiple
+of 16 in drop mode, and 0 for a window dropped whole.
+
+.. list-table:: Window registers after a stop that meets sample k
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Register (RTL)
+     - Seen as
+     - Holds after the stop
+   * - ``capture.in_window_sample``, ``keep_sample``, ``drop_sample``
+     - ``win_keep``, ``win_drop`` to the descriptor queue
+     - low for sample k, so neither strobe counts it
+   * - ``capture.mode``
+     - STATUS.CAPTURING
+     - idle from the cycle after the stop
+   * - ``capture.capture_enabled``, ``next_seq``, ``window_starts``
+     - STATUS.CAPTURE_EN, ARM, WINDOW_STARTS
+     - capture disabled. NEXT_SEQ and WINDOW_STARTS keep their values, since
+       the window was counted and numbered at its start.
+   * - ``capture.nibble_index``, ``pack``
+     - none
+     - sample k is not packed, and the index returns to 0
+   * - ``capture.head_word``
+     - start word of the next window
+     - b + ceil(j / 16), modulo 2,048
+   * - ``capture.used_words``
+     - ring space
+     - ceil(j / 16) words taken by the window, none for sample k. The
+       window's release after its last group frees the same number.
+   * - ``capture.wbuf_valid``, ``wbuf_word``, ``wbuf_data``
+     - padded last word, ring word b + ceil(j / 16) - 1
+     - keep mode with j mod 16 ≠ 0: samples 16·floor(j / 16) to j - 1 in
+       nibbles 0 to (j - 1) mod 16 and code 0000 above, loaded in the
+       stop's cycle and written once its macro is free. With j mod 16 = 0 no
+       word is padded, because sample j - 1 completed the last word. Sample k
+       never reaches the buffer.
+   * - ``capture.overrun``, ``core_regs.errors[0]``
+     - ERRORS.OVERRUN
+     - not set by sample k, also with the ring full at a word boundary. The
+       flag keeps the value that earlier drops gave it.
+   * - ``core_regs.irq``
+     - ``irq`` with IRQ_ENABLE bit 8
+     - no rise caused by sample k
+   * - ``desc_queue.samples`` of the window's entry
+     - descriptor sample count
+     - j
+   * - ``desc_queue.dropped``
+     - descriptor dropped count
+     - k - j. Sample k adds nothing, so it sets no TIME_LOST either.
+   * - ``desc_queue.start_word``, ``first_seq``, ``last_seq``, ``sealed``
+     - descriptor
+     - start word b and the window's number as at its start. The entry is
+       sealed in the cycle after the stop.
+   * - ``chan_seq.window_samples`` and the segment counters
+     - replay
+     - j samples in ceil(j / 4,092) segments, every one a captured sample.
+       A window with j = 0 has no replay and only its extrapolation runs.
+   * - ``result_buf`` segment header
+     - DUMP word 0 of the last segment's records
+     - millisecond index ceil(j / 4,092) - 1 and sample count
+       j - 4,092·(ceil(j / 4,092) - 1)
+   * - ``chan_seq.ex_len_active``, ``ex_len_inactive``
+     - extrapolation length L
+     - G + k - j for channels below C, G + k for those from C up
+   * - ``chan_seq.hold_info``
+     - HOLD_INFO
+     - as after any replay: groups below next_group refer to the period
+       after sample j - 1 until the extrapolation (`Time reference`_)
+
+As after every stop, the periods after it are counted nowhere, so firmware
+rewrites the channels before it arms again.
 
 Epoch and interrupt
 ~~~~~~~~~~~~~~~~~~~
@@ -787,11 +882,13 @@ such bound is 7.41 ns, which 6.98 ns keeps. The bound is ``crossing_bound`` in
 the constraints, 7.41 ns unless the revision's sign-off configuration gives
 ``CROSSING_BOUND``.
 
-Each reset is asserted asynchronously and released through a two-flop
-``reset_sync`` in its own domain, which ``test_mode`` bypasses. Each is also
-synchronized into the other domain, where it clears that side of the handshake,
-so a reset of one domain alone leaves no half-finished transfer. No interface
-accepts a transfer while the logic behind it is in reset.
+Each reset asserts its own domain at once and is released there through a
+two-flop ``reset_sync``. Its copy in the other domain, which clears that side of
+the handshake, is a ``reset_sync`` that asserts and releases through two flops
+of that domain's clock, so every register that the copy clears changes on an
+edge of the clock that samples it, and a reset of one domain alone leaves no
+half-finished transfer. ``test_mode`` bypasses all four. No interface accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -803,16 +900,20 @@ accepts a transfer while the logic behind it is in reset.
    * - ``rst_n``
      - 80 ns
      - capture, WINDOW_STARTS, descriptors, gap register, sequencer, lanes,
-       extrapolator, dump pointers, epoch timer, and every core register to
-       its reset value
+       extrapolator, dump pointers, epoch timer, every core register to its
+       reset value, and through its copy the port's half of the handshake
    * - ``reg_rst_n``
      - 80 ns
      - the port side: ``reg_ack``, the request in progress, the port's half
-       of the handshake, and through its synchronized copy the core's half
+       of the handshake, and through its copy the core's half
 
-80 ns is four ``reg_clk`` periods and more than ten ``core_clk`` periods, long
-enough for the release in each domain and for each reset's copy in the other
-domain to clear both halves of the handshake. Macro contents are not cleared.
+80 ns is four ``reg_clk`` periods and more than ten ``core_clk`` periods. The
+core reset's copy in the port domain is asserted at the second ``reg_clk`` edge
+after the fall, at most 40 ns later, and released at the second edge after the
+rise, so an 80 ns reset holds it for at least three ``reg_clk`` cycles. The port
+reset's copy in the core domain follows within two core cycles in the same way.
+Each copy thus clears its half of the handshake, and each release passes its
+two flops. Macro contents are not cleared.
 The channel states survive a core reset in the state RAM, but firmware must
 treat them as unknown and write them before it arms.
 
@@ -1772,121 +1873,22 @@ Capture erratum fix ``gbb_capture_fix``
 ---------------------------------------
 
 ``gbb_capture_fix`` is the next metal-only stepping of ``gbb_fix``. It has the
-function of ``gbb_metal`` with one change in the capture unit, which removes
-the deviation of *Interface*, Known deviations, Stop on a window sample. Its
-stepping field of ID reads 0x03 (ID 0x6BB0_0304 at four lanes), and it runs at
-7.41 ns with 33 cycles a sample. ``gbb_compact`` and ``gbb_lp`` stand on base
-layers of their own and keep the deviation.
-
-Fixed rule
-~~~~~~~~~~
-
-A CTRL.CAPTURE_STOP meets a window sample when its core access falls in the
-cycle of that sample (*Interface*, Stop on a window sample). In
-``gbb_capture_fix`` such a stop acts as a stop just before the sample. The
-sample is neither counted, stored nor dropped, and the window is sealed with
-the samples before it, kept or dropped as they were. Every register that counts
-or records the window then holds what a stop between that sample and the one
-before it would leave, a full ring at a word boundary included.
-
-Two cases are unchanged. A stop that meets a window's first sample keeps that
-window from being captured, so it has no descriptor, as in every revision. A
-CTRL write with FLUSH and CAPTURE_STOP under the hold discards the window in
-progress with every waiting window and disables capture (`Flush`_). Without the
-hold the FLUSH is refused and sets ACCESS, and the stop alone follows the fixed
-rule.
-
-Registers after a stop on a window sample
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The table lists every register that counts or records a window's samples, for
-a window with start word b and gap length G whose sample k (k ≥ 1, counted
-from 0) meets the stop. Of samples 0 to k - 1, the first j were kept and the
-rest dropped. In keep mode j = k. Once a window drops, it drops from a word's
-first sample on (`Overrun`_), so j is a multiple of 16 in drop mode, and 0 for
-a window dropped whole.
-
-.. list-table:: Window registers after a stop that meets sample k (``gbb_capture_fix``)
-   :header-rows: 1
-   :widths: 28 24 48
-
-   * - Register (RTL)
-     - Seen as
-     - Holds after the stop
-   * - ``capture.in_window_sample``, ``keep_sample``, ``drop_sample``
-     - ``win_keep``, ``win_drop`` to the descriptor queue
-     - low for sample k, so neither strobe counts it
-   * - ``capture.mode``
-     - STATUS.CAPTURING
-     - idle from the cycle after the stop
-   * - ``capture.capture_enabled``, ``next_seq``, ``window_starts``
-     - STATUS.CAPTURE_EN, ARM, WINDOW_STARTS
-     - capture disabled. NEXT_SEQ and WINDOW_STARTS keep their values, since
-       the window was counted and numbered at its start.
-   * - ``capture.nibble_index``, ``pack``
-     - none
-     - sample k is not packed, and the index returns to 0
-   * - ``capture.head_word``
-     - start word of the next window
-     - b + ceil(j / 16), modulo 2,048
-   * - ``capture.used_words``
-     - ring space
-     - ceil(j / 16) words taken by the window, none for sample k. The
-       window's release after its last group frees the same number.
-   * - ``capture.wbuf_valid``, ``wbuf_word``, ``wbuf_data``
-     - padded last word, ring word b + ceil(j / 16) - 1
-     - keep mode with j mod 16 ≠ 0: samples 16·floor(j / 16) to j - 1 in
-       nibbles 0 to (j - 1) mod 16 and code 0000 above, loaded in the
-       stop's cycle and written once its macro is free. With j mod 16 = 0 no
-       word is padded, because sample j - 1 completed the last word. Sample k
-       never reaches the buffer.
-   * - ``capture.overrun``, ``core_regs.errors[0]``
-     - ERRORS.OVERRUN
-     - not set by sample k, also with the ring full at a word boundary. The
-       flag keeps the value that earlier drops gave it.
-   * - ``core_regs.irq``
-     - ``irq`` with IRQ_ENABLE bit 8
-     - no rise caused by sample k
-   * - ``desc_queue.samples`` of the window's entry
-     - descriptor sample count
-     - j
-   * - ``desc_queue.dropped``
-     - descriptor dropped count
-     - k - j. Sample k adds nothing, so it sets no TIME_LOST either.
-   * - ``desc_queue.start_word``, ``first_seq``, ``last_seq``, ``sealed``
-     - descriptor
-     - start word b and the window's number as at its start. The entry is
-       sealed in the cycle after the stop.
-   * - ``chan_seq.window_samples`` and the segment counters
-     - replay
-     - j samples in ceil(j / 4,092) segments, every one a captured sample.
-       A window with j = 0 has no replay and only its extrapolation runs.
-   * - ``result_buf`` segment header
-     - DUMP word 0 of the last segment's records
-     - millisecond index ceil(j / 4,092) - 1 and sample count
-       j - 4,092·(ceil(j / 4,092) - 1)
-   * - ``chan_seq.ex_len_active``, ``ex_len_inactive``
-     - extrapolation length L
-     - G + k - j for channels below C, G + k for those from C up
-   * - ``chan_seq.hold_info``
-     - HOLD_INFO
-     - as after any replay: groups below next_group refer to the period
-       after sample j - 1 until the extrapolation (`Time reference`_)
-
-As after every stop, the periods after it are counted nowhere, so firmware
-rewrites the channels before it arms again.
+function of ``gbb_metal`` and differs from it only in the stepping field of ID,
+which reads 0x03 (ID 0x6BB0_0304 at four lanes). It runs at 7.41 ns with 33
+cycles a sample. Its rule for a stop on a window sample is the base's, the same
+in every stepping (`Capture and window starts`_).
 
 Change in the RTL and the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the RTL the change is one term. The capture unit's window-sample condition
-``in_window_sample`` is qualified by ``!capture_stop``. The window opening
-(``open_now``) already excludes a stop, so a first sample is unaffected, and
-the seal and the padding of a partial word act as for a stop between samples.
-The change is ``eco/capture_fix/capture.patch``, applied with the ID patch
-(stepping 0x03) and the model and testbench patches on top of ``gbb_fix``'s and
-``gbb_metal``'s patches to copies in ``build/capture_fix/src`` (``make
-capfix-sources``). The frozen RTL stays as it is.
+In the RTL of every revision the stop rule is one term. The capture unit's
+window-sample condition ``in_window_sample`` is qualified by ``!capture_stop``.
+The window opening (``open_now``) already excludes a stop, so a first sample is
+unaffected, and the seal and the padding of a partial word act as for a stop
+between samples. The patches of stepping 0x03 set its ID alone, in the RTL
+(``eco/capture_fix/core_regs.patch``), the model and the testbenches, and are
+applied on top of ``gbb_fix``'s and ``gbb_metal``'s patches to copies in
+``build/capture_fix/src`` (``make capfix-sources``).
 
 The layout is a metal-only change on ``gbb_metal``'s routed database, made with
 ``gbb_fix``'s spare cells:
