@@ -368,10 +368,6 @@ ID does not tell every revision apart. Five revisions read 0x6BB0_0104:
        differs only inside, where its replay runs one core cycle later
        (`Derivative gbb_compact`_).
 
-Every revision that reads 0x6BB0_0104 has the capture deviation of `Known
-deviations`_, so STEPPING alone decides whether firmware needs its
-workaround.
-
 CTRL
 ~~~~
 
@@ -388,8 +384,8 @@ CTRL
      - CAPTURE_STOP
      - W1
      - 0
-     - disables capture and seals a window being captured (see `Stop on a
-       window sample`_)
+     - disables capture and seals a window being captured, before the sample
+       that the stop meets (*Specification*, Capture and window starts)
    * - 1
      - HOLD_REQ
      - RW
@@ -645,8 +641,8 @@ DUMP_WRITE and DUMP_READ
 Both pointers carry a lap bit, so the record index is the pointer modulo 96 and
 the number of pending records is (W - R) mod 192. A write of R' is accepted only
 if R' ≤ 191 and (R' - R) mod 192 ≤ (W - R) mod 192, that is, if it moves R
-forward by at most the pending records. Any other value is ignored and sets
-ACCESS.
+forward by at most the pending records. Any other value, one that would move R
+backwards or past W included, is ignored and sets ACCESS.
 
 HOLD_INFO
 ~~~~~~~~~
@@ -830,6 +826,13 @@ Hold
    * - HOLD_REQ set during a group
      - the group runs to the end of its window, its last records are written
        and its states written back. The hold is granted before the next load.
+   * - HOLD_REQ set during a window's last group
+     - the window's replay ends under the hold. REPLAY_BUSY falls, its ring
+       words are freed, and GAP_WAIT rises unless its record is already held.
+   * - CHANNELS written under a hold inside a window (HOLD_INFO started 1,
+       gap_applied 0)
+     - the window's later groups and its extrapolation keep the count taken
+       at its replay start, and the new value applies from the next window
    * - HOLD_REQ set during an extrapolation
      - granted after its last write. If a group of the next window was loaded
        during the extrapolation, granted after that group's write-back.
@@ -865,6 +868,10 @@ Arming
 Flush
 ~~~~~
 
+The flush acts in the core cycle after the write's core access, the flush
+cycle. A sample on ``fe_i`` and ``fe_q`` in the cycle of the access, and a
+record taken on the gap link in the flush cycle, act in the flush cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -879,16 +886,19 @@ Flush
        disabled. HOLD_INFO returns to 0. The dump ring, WINDOW_STARTS
        and ERRORS are kept.
    * - a window start, sample or record in the flush cycle
-     - discarded with the rest. A window that started in that cycle uses up
-       its sequence number and is not captured.
+     - discarded with the rest. A window that starts in that cycle under
+       capture uses up its sequence number, so NEXT_SEQ reads the number after
+       it, and is not captured. WINDOW_STARTS counts it.
    * - FLUSH written with HOLD_REQ at 0
      - judged by the grant before the write, so the flush takes effect and the
-       hold is then released
+       hold is then released. No replay, group, window end or extrapolation
+       starts in the flush cycle, so nothing flushed is replayed or
+       extrapolated, and the queue is empty for the next window.
    * - FLUSH and CAPTURE_STOP in one write, under the hold
-     - the window in progress is discarded and capture is disabled
+     - the window in progress is discarded and capture is disabled. A window
+       that starts in the flush cycle takes no number.
    * - FLUSH and CAPTURE_STOP in one write, without the hold
-     - the FLUSH is refused and sets ACCESS, and the stop acts alone. A stop
-       that meets a window sample then follows `Stop on a window sample`_.
+     - the FLUSH is refused and sets ACCESS, and the stop acts alone
 
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -941,10 +951,10 @@ Gap wait timeout (``gbb_fix``)
 The revision ``gbb_fix`` adds a timeout on the wait for a gap record. It is
 otherwise the 135.04 MHz revision, with the same ports, timing and
 SAMPLE_CYCLES of 33. ``gbb_metal``, ``gbb_capture_fix`` and ``gbb_lp`` have
-the timeout too. ``gbb_metal`` differs from ``gbb_fix`` only in the stepping
-field of ID. In ``gbb``, ``gbb_eco``, ``gbb_fast`` and ``gbb_compact`` 0x00E is
-an unused address, IRQ_ENABLE bit 14 and ERRORS bit 6 are unused bits, and all
-three read 0. Firmware finds the timeout by writing 1 to IRQ_ENABLE bit 14, or a
+the timeout too, and differ from ``gbb_fix`` only in the stepping field of ID.
+In ``gbb``, ``gbb_eco``, ``gbb_fast`` and ``gbb_compact`` 0x00E is an unused
+address, IRQ_ENABLE bit 14 and ERRORS bit 6 are unused bits, and all three read
+0. Firmware finds the timeout by writing 1 to IRQ_ENABLE bit 14, or a
 non-zero value to GAP_TIMEOUT, and reading it back: the revisions with the
 timeout return the value written and the others return 0. ID of ``gbb_fix`` is
 that of the base, so this read is how firmware tells ``gbb_fix`` from the
@@ -1030,8 +1040,9 @@ before capture stops, or sooner than the next record would.
    * - GAP_LATE cleared in the cycle in which the wait becomes late
      - GAP_LATE stays set
    * - the hold
-     - the count goes on, since the hold changes neither GAP_WAIT nor
-       ``epoch``, so GAP_LATE can be set under the hold
+     - the count goes on, since the hold ends no wait and stops no ``epoch``
+       pulse, so GAP_LATE can be set under the hold. A window whose replay
+       ends under the hold starts its wait there.
    * - CHANNELS written
      - no effect on the count
    * - CTRL.FLUSH under the hold
@@ -1076,139 +1087,3 @@ one cycle later. The register port's handshake, the gap link, ``irq`` and
 replayed millisecond against 1,033 in ``gbb_eco`` (``bench_ms_cycles``), and
 the locked testbench passes on the derivative as it stands. The pins stay on their edges, at positions that follow
 the derivative's own outline.
-
-Known deviations
-----------------
-
-Stop on a window sample
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Every revision but ``gbb_capture_fix`` has this deviation, ``gbb_compact`` and
-``gbb_lp`` included, that is every STEPPING value but 0x03:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - STEPPING
-     - Revisions
-     - Stop on a window sample
-   * - 0x01
-     - ``gbb``, ``gbb_eco``, ``gbb_fast``, ``gbb_fix``, ``gbb_compact``
-     - deviation
-   * - 0x02
-     - ``gbb_metal``
-     - deviation
-   * - 0x03
-     - ``gbb_capture_fix``
-     - fixed (*Specification*, Capture erratum fix ``gbb_capture_fix``)
-   * - 0x10
-     - ``gbb_lp``
-     - deviation
-
-Firmware reads STEPPING (ID bits 15:8) after every core reset and applies the
-workaround below unless it reads 0x03.
-
-The stop acts in the core cycle after the write's core access, and a sample is
-acted on in the cycle after it is on ``fe_i`` and ``fe_q`` with ``fe_valid``.
-When the write's core access falls in the cycle of a sample of the window under
-capture, the stop meets that sample. In keep mode with ring space the sample is
-then counted as the window's last, but it is stored only if it completes its
-ring word. With the ring full at a word boundary, or in a window that already
-drops its samples, it is counted as dropped.
-
-Sample k of a window, counted from 0, is nibble k mod 16 of ring word
-b + floor(k / 16), where b is the window's start word.
-
-.. list-table:: CAPTURE_STOP meeting sample k
-   :header-rows: 1
-   :widths: 20 16 28 36
-
-   * - Sample k, keep mode unless named
-     - Sample count
-     - Ring word of sample k
-     - Replayed as sample k
-   * - 0, the window's first
-     - no descriptor, the window is not captured
-     - not allocated
-     - not replayed
-   * - k mod 16 = 15
-     - k + 1
-     - written complete
-     - the captured sample
-   * - k mod 16 from 1 to 14
-     - k + 1
-     - written padded, with code 0000 in nibble k mod 16
-     - I = +1, Q = +1
-   * - k mod 16 = 0, k ≥ 16, a ring word free
-     - k + 1
-     - allocated and never written
-     - nibble 0 of what the word last held: the sample at the same ring
-       position of the last window that wrote the word (at least one lap of
-       2,048 words earlier, or before a core reset, which leaves the macros as
-       they are), undefined if the word has not been written since power-up
-   * - k mod 16 = 0, k ≥ 16, ring full
-     - k, and the window's dropped count rises by one
-     - not allocated
-     - not replayed. ERRORS.OVERRUN is set, and ``irq`` rises if IRQ_ENABLE
-       bit 8 is set.
-   * - any k ≥ 1 in a window that already drops its samples
-     - as before the stop, and the dropped count rises by one
-     - not allocated
-     - not replayed. OVERRUN is not set again by this sample.
-
-In keep mode with ring space the outcome is otherwise that of a stop between
-samples. WINDOW_STARTS counted the window at its start, the dropped count does
-not change, the window is sealed in that cycle, capture is disabled, and the
-later samples of the window are neither counted nor dropped. The window takes
-ceil((k + 1) / 16) ring words, and the next window starts after them. The
-replay, the sample counts of the dump records and the channels' time reference
-(*Specification*, Time reference) take sample k as the window's last captured
-sample, so the phases after the window and its gap are those of a window of
-k + 1 samples, and only the value of sample k is wrong.
-
-In keep mode with ring space a window can therefore carry at most one wrong
-sample, its last, which falls in its last segment (millisecond index
-floor(k / 4,092)). Only that segment's
-records are affected, for every channel replayed. In each of a record's twelve
-sums the error is the wiped-off component of the sample that is read less that
-of the true sample, times the code value of ±1. A wiped-off component lies
-between -9 and +9 (*Specification*, Carrier NCO and wipe-off), so a sum is off by
-at most 18 where the replay reads earlier content, and by at most 12 where it
-reads code 0000 (I = Q = +1 against I = Q = -3). Saturation of the dump word can
-only reduce the error.
-
-In the two rows where sample k is dropped, the samples kept and their ring
-words are those of a stop between samples, and the replay is right. The extra dropped period is added to
-the window's gap, so every channel is extrapolated over one sample period more
-than after a stop between samples. With the ring full, OVERRUN and its
-interrupt report a drop that a stop between samples would not have caused.
-
-A stop that falls between windows cannot meet a window sample. Firmware that
-knows when windows start and end (from the NTN schedule) starts the CTRL write
-after a window's last sample and has its ``reg_ack`` before the next window's
-first sample, because the core access lies between ``reg_req`` and ``reg_ack``
-(at most 16 ``reg_clk`` cycles, `Register port protocol`_). Reading
-STATUS.CAPTURING as 0 before the write is not enough, since a window can start
-between the read and the write. A stop that meets a window's first sample is
-harmless, because that window is not captured at all. Under the hold, FLUSH and
-CAPTURE_STOP in one write discard the window in progress without this
-deviation, together with every waiting window (`Flush`_). Where a stop inside a
-window cannot be avoided, firmware can drop the records of that window's last
-segment, which are the only ones affected.
-
-Full ring at a window's first sample
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every revision has this deviation, ``gbb_capture_fix`` included. When a window
-opens with two or more free descriptor entries and no free ring word, the window
-is dropped whole as *Specification*, Allocation at a window start, says (sample
-count 0, its periods counted as dropped), but ERRORS.OVERRUN is not set and
-``irq`` does not rise for it. The capture unit sets the overrun flag at a
-window's first sample only when the window opens as a range entry. The counts,
-the descriptor, the extrapolation and every later window are as specified.
-
-Firmware that relies on OVERRUN to see lost windows releases enough ring words
-before each window opens. A sample inside a kept window that finds the ring
-full sets OVERRUN as specified. ``make capture-known-misses`` shows the
-deviation on every capture unit (*Design review*, row C7).
