@@ -5,9 +5,9 @@ Integration
 netlist views, in eight revisions: three of the same RTL, ``gbb_fix``, which
 adds a timeout on the wait for a gap record, ``gbb_metal``, its metal-only
 stepping, the smaller derivative ``gbb_compact``, the low-power stepping
-``gbb_lp`` and a further metal-only stepping, ``gbb_capture_fix``, which fixes
-the capture erratum. The block needs two clocks, two resets, a supply on TopMetal1
-and the neighbours described below. Its ports and
+``gbb_lp`` and a further metal-only stepping, ``gbb_capture_fix``, which has
+``gbb_metal``'s function with its own ID. The block needs two clocks, two
+resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
 
 Revisions
@@ -73,17 +73,16 @@ spare flop, whose clock pin moves from its tie net to the nearest leaf of
 ``core_clk`` with room, and whose scan pins join a chain.
 
 ``gbb_capture_fix`` is the next metal-only stepping of ``gbb_fix``:
-``gbb_metal``'s function with the capture erratum fixed (*Specification*,
-Capture erratum fix ``gbb_capture_fix``), and ID 0x6BB0_0304 at four lanes. It
+``gbb_metal``'s function with its own ID, 0x6BB0_0304 at four lanes
+(*Specification*, Capture erratum fix ``gbb_capture_fix``). It
 is made in metal and via layers on ``gbb_metal``'s database with ``gbb_fix``'s
 spare cells, so like ``gbb_metal`` it drops into ``gbb_fix``'s place with the
 same die, pins, macros, power grid, clock tree, scan ports and chains. Its
 netlist, database, GDS, parasitics and timing views are its own and must not be
 mixed with ``gbb_metal``'s. ``make handoff`` writes them into
 ``build/handoff/gbb_capture_fix/`` with the same file names as the other
-revisions. Firmware tells it apart by ID, and with STEPPING 0x03 it needs no
-workaround for a stop inside a window (*Interface*, Known deviations). The
-rest of the firmware sequence is ``gbb_metal``'s.
+revisions. Firmware tells it apart by ID, and its firmware sequence is
+``gbb_metal``'s.
 
 ``gbb_compact`` is a derivative with the ECO revision's function, ports,
 registers, ID and clock (135.04 MHz, 33 cycles a sample), but its own layout:
@@ -464,8 +463,12 @@ Resets
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the port domain. Both are
 active low and may be asserted asynchronously, independently and in any order.
-Each must stay low for at least 80 ns with both clocks running, and may be
-released at any time, since the block synchronizes each release.
+Each asserts its own domain at once and is released there through two flops of
+that domain's clock. Its copy in the other domain, which clears that side of
+the register handshake, is asserted and released through two flops of the
+other clock, so it follows the reset by up to two cycles of that clock (40 ns
+on the 20 ns ``reg_clk``). Each reset must stay low for at least 80 ns with
+both clocks running, and may be released at any time.
 After a core reset, firmware writes SAMPLE_CYCLES on the ECO revision, writes
 the channel states and CHANNELS under a hold, and arms capture. After a port
 reset alone, the master repeats any transfer that was not acknowledged. In scan
