@@ -646,8 +646,9 @@ The reasons are these.
        so it is bounded to one core period of the ECO revision
    * - both
      - the same bound and hold cut from ``rst_n`` and ``reg_rst_n``
-     - both resets are asserted asynchronously and released through reset
-       synchronizers
+     - each reset asserts its own domain asynchronously and is released
+       through a reset synchronizer there, and its copy in the other domain
+       enters through a two-flop synchronizer of that clock
    * - ``func``
      - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - scan is off and the reset synchronizers are in use
