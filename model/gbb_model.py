@@ -417,7 +417,7 @@ class Gbb:
         self.queue = []
         self.current = None
         self.gap_register = None
-        self.ring_head = 0
+        # every word is freed but the head word is kept, so the next window starts after the last one allocated
         self.ring_used = 0
         self._clear_sequencer()
         self._log("flush")

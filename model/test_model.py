@@ -562,6 +562,67 @@ def scenario_gap_errors():
     check_final_states(gbb, initial, 100)
 
 
+def scenario_flush():
+    rng = random.Random(27)
+    gbb = model.Gbb(lanes=6)
+    gbb.states = random_states(10)
+    gbb.set_hold(True)
+    gbb.set_channels(4)
+    gbb.set_hold(False)
+    gbb.arm(0, 0x40)
+
+    # a replayed window waits under the hold with its record matched, then FLUSH with HOLD_REQ 0
+    gbb.fe(True, 100)
+    gbb.fe(False, 1)
+    gbb.gap(0x40, 50)
+    gbb.advance()
+    gbb.fe(True, 300)
+    gbb.fe(False, 1)
+    gbb.advance()
+    gbb.drain()
+    expect(gbb.status() & model.STATUS_GAP_WAIT, "window waits on its record")
+    gbb.set_hold(True)
+    gbb.gap(0x41, 40000)
+    expect(not gbb.gap_ready(), "matched record waits under the hold")
+    events = len(gbb.events)
+    gbb.flush()
+    gbb.set_hold(False)
+    gbb.advance()
+    expect_equal(gbb.events[events:], [("flush",)], "events after FLUSH with HOLD_REQ 0")
+    expect_equal((gbb.queue, gbb.gap_ready(), gbb.status(), gbb.hold_info(), gbb.errors),
+                 ([], True, model.STATUS_CAPTURE_EN, 0, 0), "state after FLUSH with HOLD_REQ 0")
+
+    # words 0 to 25 were allocated before the flush
+    gbb.fe(True, 40)
+    expect_equal(gbb.queue[0].start_word, 26, "start word after a flush")
+
+    # a window in progress at the flush keeps its number and is not captured
+    gbb.set_hold(True)
+    gbb.flush()
+    fresh = random_states(11)
+    for channel, word in enumerate(fresh):
+        gbb.write_state(channel, word)
+    gbb.set_hold(False)
+    gbb.fe(True, 60)
+    gbb.fe(False, 1)
+    expect_equal((gbb.queue, gbb.window_starts, gbb.next_seq), ([], 3, 0x43), "window flushed while captured")
+    gbb.gap(0x42, 40000)
+    expect_equal((gbb.errors, gbb.gap_ready()), (model.GAP_STALE, True), "record of the flushed window")
+    gbb.clear_errors(model.GAP_STALE)
+
+    nibbles = [rng.getrandbits(4) for _ in range(200)]
+    gbb.fe(True, nibbles)
+    gbb.fe(False, 1)
+    expect_equal((gbb.queue[0].first_seq, gbb.queue[0].start_word), (0x43, 29), "next window")
+    wanted = expected_window_records(fresh, 0x43, 4, 6, nibbles)
+    records = len(gbb.records)
+    gbb.gap(0x43, 77)
+    gbb.advance()
+    expect_equal(gbb.records[records:], wanted, "records after the flushes")
+    expect_equal((gbb.queue, gbb.errors), ([], 0), "queue and errors")
+    check_final_states(gbb, fresh, 200 + 77)
+
+
 def scenario_dump_stall():
     gbb = model.Gbb(lanes=6)
     initial = random_states(5)
@@ -691,7 +752,7 @@ def scenario_dump_pointer():
 CHECKS = (
     check_ca_codes, check_tables, check_lane, check_memories, check_extrapolation_short,
     check_vector_files, scenario_basic, scenario_overrun, scenario_range, scenario_wrap, scenario_arm,
-    scenario_gap_errors, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
+    scenario_gap_errors, scenario_flush, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
     scenario_dump_pointer,
 )
 

@@ -158,7 +158,7 @@
 +        self.cycle += cycles
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -688,11 +688,389 @@
+@@ -749,11 +749,389 @@
      expect_equal((gbb.channels, gbb.errors), (0, model.ACCESS), "CHANNELS above 256")
  
  
@@ -537,7 +537,7 @@
  CHECKS = (
      check_ca_codes, check_tables, check_lane, check_memories, check_extrapolation_short,
      check_vector_files, scenario_basic, scenario_overrun, scenario_range, scenario_wrap, scenario_arm,
-     scenario_gap_errors, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
+     scenario_gap_errors, scenario_flush, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
 -    scenario_dump_pointer,
 +    scenario_dump_pointer, check_timeout_idle, check_timeout_first_setting, check_timeout_short_wait,
 +    check_timeout_irq, check_timeout_limit_one, check_timeout_saturation, check_timeout_rise_within_epoch,
