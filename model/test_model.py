@@ -356,11 +356,14 @@ def scenario_overrun():
     gbb.gap(201, 5)
     gbb.advance()
     gbb.drain()
+    gbb.clear_errors(model.OVERRUN)
     gbb.fe(True, third)
     gbb.fe(False, 1)
+    expect_equal((gbb.ring_used, gbb.errors), (model.RING_WORDS, 0), "window that fills the ring")
     gbb.fe(True, 100)
     gbb.fe(False, 1)
     expect_equal([(d.samples, d.dropped) for d in gbb.queue], [(32768, 0), (0, 100)], "full ring")
+    expect_equal(gbb.errors, model.OVERRUN, "window dropped whole on a full ring")
     gbb.gap(202, 1000)
     gbb.gap(203, 4)
     gbb.advance()
@@ -695,6 +698,48 @@ def scenario_hold_write():
     check_final_states(gbb, initial, total, written)
 
 
+def scenario_end_under_hold():
+    rng = random.Random(28)
+    gbb = model.Gbb(lanes=6)
+    initial = random_states(12)
+    gbb.states = list(initial)
+    gbb.set_hold(True)
+    gbb.set_channels(4)
+    gbb.set_hold(False)
+    gbb.arm(0, 0x10)
+
+    # the hold is granted at the write-back of the window's only group, and its record is not sent yet
+    first = [rng.getrandbits(4) for _ in range(16000)]
+    gbb.fe(True, first)
+    gbb.fe(False, 1)
+    gbb.advance(until=lambda g: g.group is not None and g.segment == 2)
+    gbb.set_hold(True)
+    expect(not gbb.hold_granted, "hold with the group loaded")
+    gbb.advance()
+    expect_equal(gbb.hold_info(), 1 << 17 | 1 << 8 | 0x10, "HOLD_INFO at the grant")
+    wanted_status = model.STATUS_HOLD_GRANT | model.STATUS_GAP_WAIT | model.STATUS_CAPTURE_EN
+    expect_equal((gbb.status() & ~model.STATUS_DUMP_READY, gbb.ring_used), (wanted_status, 0),
+                 "window ended under the hold")
+
+    # 1,100 more words fit only once the first window's 1,000 are free
+    second = [rng.getrandbits(4) for _ in range(17600)]
+    gbb.fe(True, second)
+    gbb.fe(False, 1)
+    expect_equal(([(d.samples, d.dropped) for d in gbb.queue], gbb.ring_used, gbb.errors),
+                 ([(16000, 0), (17600, 0)], 1100, 0), "window captured under the hold")
+
+    gbb.set_hold(False)
+    gbb.gap(0x10, 500)
+    gbb.gap(0x11, 30)
+    gbb.advance()
+    wanted = expected_window_records(initial, 0x10, 4, 6, first)
+    starts = [reference_advance(s, 16500) for s in initial]
+    wanted += expected_window_records(starts, 0x11, 4, 6, second)
+    expect_equal(gbb.records, wanted, "records of both windows")
+    expect_equal((gbb.queue, gbb.errors), ([], 0), "queue and errors")
+    check_final_states(gbb, initial, 16000 + 500 + 17600 + 30)
+
+
 def scenario_stop_and_limits():
     gbb = model.Gbb()
     initial = random_states(7)
@@ -752,8 +797,8 @@ def scenario_dump_pointer():
 CHECKS = (
     check_ca_codes, check_tables, check_lane, check_memories, check_extrapolation_short,
     check_vector_files, scenario_basic, scenario_overrun, scenario_range, scenario_wrap, scenario_arm,
-    scenario_gap_errors, scenario_flush, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
-    scenario_dump_pointer,
+    scenario_gap_errors, scenario_flush, scenario_dump_stall, scenario_hold_write, scenario_end_under_hold,
+    scenario_stop_and_limits, scenario_dump_pointer,
 )
 
 

@@ -158,7 +158,7 @@
 +        self.cycle += cycles
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -749,11 +749,389 @@
+@@ -794,11 +794,389 @@
      expect_equal((gbb.channels, gbb.errors), (0, model.ACCESS), "CHANNELS above 256")
  
  
@@ -537,15 +537,15 @@
  CHECKS = (
      check_ca_codes, check_tables, check_lane, check_memories, check_extrapolation_short,
      check_vector_files, scenario_basic, scenario_overrun, scenario_range, scenario_wrap, scenario_arm,
-     scenario_gap_errors, scenario_flush, scenario_dump_stall, scenario_hold_write, scenario_stop_and_limits,
--    scenario_dump_pointer,
-+    scenario_dump_pointer, check_timeout_idle, check_timeout_first_setting, check_timeout_short_wait,
-+    check_timeout_irq, check_timeout_limit_one, check_timeout_saturation, check_timeout_rise_within_epoch,
-+    check_timeout_limit_at_or_below, check_timeout_limit_above, check_timeout_limit_zero,
-+    check_timeout_limit_while_late, check_timeout_limit_on_pulse, check_timeout_limit_as_wait_falls,
-+    check_timeout_cleared_during_wait, check_timeout_cleared_as_late, check_timeout_hold,
-+    check_timeout_channels, check_timeout_flush, check_timeout_core_reset, check_timeout_port_reset,
-+    check_timeout_first_transfer, check_timeout_read_values,
+     scenario_gap_errors, scenario_flush, scenario_dump_stall, scenario_hold_write, scenario_end_under_hold,
+-    scenario_stop_and_limits, scenario_dump_pointer,
++    scenario_stop_and_limits, scenario_dump_pointer, check_timeout_idle, check_timeout_first_setting,
++    check_timeout_short_wait, check_timeout_irq, check_timeout_limit_one, check_timeout_saturation,
++    check_timeout_rise_within_epoch, check_timeout_limit_at_or_below, check_timeout_limit_above,
++    check_timeout_limit_zero, check_timeout_limit_while_late, check_timeout_limit_on_pulse,
++    check_timeout_limit_as_wait_falls, check_timeout_cleared_during_wait, check_timeout_cleared_as_late,
++    check_timeout_hold, check_timeout_channels, check_timeout_flush, check_timeout_core_reset,
++    check_timeout_port_reset, check_timeout_first_transfer, check_timeout_read_values,
  )
  
  

@@ -11,7 +11,7 @@
          if address == A_ERRORS:
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -1107,7 +1107,7 @@
+@@ -1152,7 +1152,7 @@
  def check_timeout_read_values():
      regs = model.CoreRegisters()
      expect_equal([regs.read(a) for a in (model.A_ID, model.A_ERRORS, model.A_IRQ_ENABLE, model.A_GAP_TIMEOUT)],
