@@ -175,9 +175,6 @@ Every revision:
   without setting OVERRUN, in every revision ``gbb_capture_fix`` included
   (*Design review*, row C7). ``make capture-known-misses`` fails on it, a
   listed miss.
-- The Python reference model resets the ring's head word on a flush, where the
-  RTL and *Specification*, Ring addressing, keep it (read from the code). The
-  model's 39 checks pass with it.
 
 By revision:
 

@@ -38,7 +38,6 @@ Open items (details in `runs/revisions.rst`):
 - control mutants 93 and 103 survive sign-off's draw and are proven equivalent (*Mutant proofs*)
 - the TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power)
 - capture deviations: the stop on a window sample in every revision but `gbb_capture_fix`; no OVERRUN for a window opened on a full ring in all, a listed miss (*Interface*, Known deviations; *Design review*, C7)
-- the Python model resets the ring's head word on a flush; the RTL keeps it
 - limits of `gbb_fix`, `gbb_metal`, `gbb_compact`, `gbb_lp` and `gbb_capture_fix`, listed by revision
 
 ## Building and checking
