@@ -158,6 +158,7 @@ include mk/capture_tests.mk
 include mk/low_power.mk
 include mk/insertion.mk
 include mk/mutant_proofs.mk
+include mk/rdc.mk
 include mk/needs.mk
 include mk/compact.mk
 include mk/lp_checks.mk
