@@ -431,7 +431,7 @@ insertion-lp-1, insertion-fix-2 and replay-1 of each level), *Low-power stepping
 verification of the power patch* (lp-mut-1 and the checks of the patch),
 *Clock insertion delay* (insertion-fix-1), *Release 1.6* (release-1.6),
 *Metal-only erratum fix* (capfix-1, replay-capfix-1 and the tests of the fix),
-*Release 1.7* (release-1.7), *Reset-domain crossings* (rdc-1 to rdc-5) and
+*Release 1.7* (release-1.7), *Reset-domain crossings* (rdc-1 to rdc-7) and
 *Revisions and release status*, which gathers each revision's state after
 release 1.7 and the open items. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the

@@ -69,9 +69,22 @@ Runs
      - 6,470 and 101
      - 72 (36)
      - 1
+   * - rdc-6
+     - ``gbb_lp``, its patched copies of 5fcf93f synthesized (``make
+       lp-synth``)
+     - 6,493 and 101
+     - 0
+     - 0
+   * - rdc-7
+     - ``gbb_fix`` and ``gbb_capture_fix``, their patched copies of 5fcf93f
+       synthesized
+     - 6,489 and 101 each
+     - 0
+     - 0
 
-Each domain also holds its clock gates, eight of ``core_clk`` in every
-netlist. The check took 6 s on a synthesized netlist and 9 s on the routed
+Each domain also holds its clock gates, 39 of ``core_clk`` in ``gbb_lp`` and
+eight in every other netlist. The routed netlists of the ECO revisions were
+not checked. The check took 6 s on a synthesized netlist and 9 s on the routed
 one. In rdc-5 the same target also fed the check a netlist cut in half, one
 with an unknown cell, one with a statement that is not structural Verilog, one
 with a flip-flop clocked from ``fe_valid`` and a missing Liberty file, and
