@@ -23,6 +23,7 @@ ci-capfix: capfix-model capfix-directed capfix-negative
 
 ci-flow:
 	$(MAKE) synth
+	$(MAKE) rdc-check
 	$(MAKE) place check-floorplan LAYOUT_DIR=$(CI_DIR)/layout
 	$(MAKE) equiv-place LAYOUT_DIR=$(CI_DIR)/layout
 

@@ -18,7 +18,7 @@ DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 # each check runs even when one before it fails, and the summary lists every result
 own_check = start=$$(date +%s); $(2) > $(OWN_CHECKS_DIR)/$(1).txt 2>&1; code=$$?; \
   echo "== $(1): exit $$code, $$(( $$(date +%s) - start )) s" >> $(OWN_CHECKS_DIR)/summary.txt; \
-  grep -E '^(pass|FAIL|skip|info|chain|rtl|netlist|scan|[0-9]+ failures|passed|targets met)' \
+  grep -E '^(pass|FAIL|skip|info|chain|rtl|netlist|scan|[0-9]+ failures|passed|targets met|RDC)' \
     $(OWN_CHECKS_DIR)/$(1).txt >> $(OWN_CHECKS_DIR)/summary.txt; \
   [ $$code -eq 0 ] || failed="$$failed $(1)"
 
@@ -27,6 +27,8 @@ own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR) && rm -f $(OWN_CHECKS_DIR)/summary.txt && failed= && \
 	$(call own_check,scan_shift,$(PYTHON_EXE) scripts/scan_shift.py --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --chains $(OWN_CHAINS) --work $(OWN_CHECKS_DIR)/scan --simulator $(OWN_SIMULATOR)) && \
+	$(call own_check,reset_crossings,$(RDC_CHECK) --netlist $(LAYOUT_DIR)/gbb_routed.v \
+	  --report $(OWN_CHECKS_DIR)/reset_crossings.rpt) && \
 	$(call own_check,reset_sim,$(PYTHON_EXE) scripts/reset_sim.py --design $(OWN_DESIGN) --netlist $(LAYOUT_DIR)/gbb_routed.v \
 	  --work $(OWN_CHECKS_DIR)/reset --simulator $(OWN_SIMULATOR)) && \
 	$(call own_check,targets,$(PYTHON_EXE) scripts/check_targets.py --layout $(LAYOUT_DIR)/gbb_routed.def \
