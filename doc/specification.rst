@@ -967,8 +967,8 @@ Firmware writes the revision's SAMPLE_CYCLES after every core reset. The port
 budgets at 6.98 ns are 2.83 ns for the samples and 3.39 ns for the gap link,
 the interrupt and the epoch; the register port keeps its 9 ns of 20 ns.
 
-Functional ECO revision ``gbb_fix``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Gap wait timeout revision ``gbb_fix``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``gbb_fix`` is the 135.04 MHz revision with a timeout on the wait for a gap
 record in ``core_regs`` (*Interface*, Gap wait timeout). A lost record otherwise
@@ -977,54 +977,36 @@ record arrives and sets GAP_ORDER, and GAP_WAIT alone cannot raise an
 interrupt because it is high between every replay's end and its record. It
 runs at 7.41 ns with 33 cycles a sample.
 
-The frozen RTL, scripts and testbench stay as they are, so the three released
-revisions rebuild byte for byte. The change is kept as patches of the RTL of
-``core_regs``, of the reference model and of the testbench, which the build
-applies to copies. The layout starts from the base's unfilled, closed and
-routed database:
+The change is kept as patches of the RTL of ``core_regs``, of the reference
+model and of the testbench, which the build applies to copies in
+``build/fix/src`` (``make fix-sources``), so the base's files never see it. The
+patched RTL adds 19 registers: GAP_TIMEOUT (8), the wait count (8), the late
+condition of the previous cycle (1), ERRORS bit 6 and IRQ_ENABLE bit 14.
 
-* The patched RTL is synthesized with the base's settings. The fan-in cones of
-  the registers that are new or whose logic changed are copied into the
-  database, with registers matched by name, and the cells that then drive
-  nothing are removed. The new registers are the 19 flops of GAP_TIMEOUT (8),
-  the wait count (8), the late condition of the previous cycle (1), ERRORS bit 6
-  and IRQ_ENABLE bit 14. The changed registers are ``irq`` and the read data
-  bits 7:0 and 14.
-* New cells are placed in free sites beside the ``core_regs`` cells that they
-  connect to. Each new flop is a scan flop with an asynchronous reset
-  (sg13g2_sdfrbpq_1), inserted into the ``core_clk`` chain nearest it in that
-  chain's order, with ``scan_en`` as its enable. The chains then differ in
-  length by up to the 19 flops added, so shift takes up to 19 more cycles than
-  in the base. *Integration* lists the lengths.
-* Each new clock pin joins a leaf net of the ``core_clk`` tree. The enables go
-  through feedback multiplexers, so no clock gate is added. The cell library
-  allows 8 loads a net and almost every leaf near ``core_regs`` already drives 8
-  flops. A leaf more than 300 um away breaks the clock slew limit of 150 ps at
-  the typical corner, so where no leaf within 300 um has room a leaf buffer of
-  the tree's own type is added beside the flop, on a parent net that has room. Sign-off's frozen clock tree names each such
-  buffer and its sinks as exceptions.
-* Incremental routing, timing ECO rounds under the ECO revision's rules (at most
-  3% of instances a round) and metal fill follow, each a stage with its own
-  database. A round may change only the change's scope: the cone, the cells on
-  its nets, and the patch's electrical misses at sign-off, each with the buffer
-  chains through it.
-* Three proofs hold the change to its cone: the patched layout's netlist
-  against the synthesized patched RTL, each timing round against the step
-  before, and the patched netlist against the frozen base netlist with the 19
-  new flops held at 0, which must leave every old register and output as in
-  the base.
+``gbb_fix`` is a new layout of the patched RTL on the base's floorplan, closed
+at 7.41 ns directly: the same die and core, macros, power grid and pins
+(``flow/pins.tcl``, which every revision on this outline sources after its
+floorplan). Only the standard cells, the clock tree and the routing differ from
+the base. Spare clusters are placed after the clock tree (`Spare cells`_). Its
+settings, ``flow/stepping/settings.tcl``, serve ``gbb_metal`` and
+``gbb_capture_fix`` too: placement, repair and closing at 7.41 ns, with the
+closing repair's wider electrical margin and second pass of ``gbb_lp``. The
+final netlist is proved equal to the synthesized patched RTL before sign-off.
+The sign-off configuration keeps the locked limits, ``period_ns`` at most 7.41
+and 33 cycles a sample, and holds ports, pins, pin order and outline against
+the base's unfilled routed DEF.
 
-The sign-off configuration keeps the locked limits, ``period_ns`` at most
-7.41 and 33 cycles a sample, and freezes ports, pins, pin order, outline, clock
-tree and placement against the base's unfilled routed DEF, with the added
-flops, the removed cells and any cell that a timing round moves named as
-exceptions.
+The functional ECO that made ``gbb_fix`` on the base's closed database in
+releases 1.4 to 1.7 (the patched registers' cones copied in, timing rounds
+within their scope, three proofs) is kept in ``eco/`` and ``eco/make/``,
+outside the build (run record *Functional ECO of the register block*).
 
 Spare cells
 ~~~~~~~~~~~
 
-``gbb_fix`` is the stepping whose base layers come next, so its patch stage
-also places spare cells, which let a later change be made in metal and via
+Every stepping on the base's floorplan (``gbb_fix``, ``gbb_metal``,
+``gbb_capture_fix`` and ``gbb_lp``) places spare cells once its clock tree and
+the tree's repairs are in, so that a later change can be made in metal and via
 layers alone. Each spare cluster holds the gates that a late change in this
 block is most likely to need:
 
@@ -1076,41 +1058,41 @@ of it, so no spare lies in a pin channel and the channels keep three quarters of
 their tracks free. The spares are placed in free sites with every other cell
 locked, so no existing cell moves, and a cluster that finds no room within 80
 um of its point is left out. The spares must come to 1 to 2% of the instances.
-On the layout of run fix-2 this gives 60 clusters (14 on the dense grid), 960
-cells and 13,390 um2, 1.57% of the instances. Five crowded points of the dense
-grid found no room.
+The layouts of record carry 59 clusters in ``gbb_fix`` (12 on the dense grid,
+944 cells, 13,167 um2, 1.60% of the instances), 68 in ``gbb_metal`` (1.83%),
+51 in ``gbb_capture_fix`` (1.37%) and 63 in ``gbb_lp`` (1.75%). The points
+left out are crowded points of the dense grid, which differ with each
+placement.
 
-Metal-only revision ``gbb_metal``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ID stepping ``gbb_metal``
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``gbb_metal`` is ``gbb_fix`` with the stepping field of ID (bits 15:8) reading
 0x02 (*Interface*, ID), so that firmware can tell the stepping apart by reading
-ID. It is made in metal and via layers alone, starting from ``gbb_fix``'s
-unfilled routed database, and runs at 7.41 ns with 33 cycles a sample.
+ID. It runs at 7.41 ns with 33 cycles a sample. The change is a patch of
+``core_regs`` on top of ``gbb_fix``'s patches (``make metal-sources``), and the
+layout is a new one of the patched RTL with ``gbb_fix``'s settings, floorplan
+and pins. The sign-off configuration keeps the locked limits, ``period_ns`` at
+most 7.41 and 33 cycles a sample, and holds ports, pins, pin order and outline
+against ``gbb_fix``'s unfilled routed DEF.
 
-* The change is a patch of ``core_regs`` on top of ``gbb_fix``'s patches. The
-  patched RTL is synthesized with the base's settings. Both netlists are
-  simulated from the same random register, port and macro values, a third of
-  them sparse and a third dense so that wide decodes are hit, and the registers
-  whose next state differs are the changed ones (read data bits 8 and 9).
-* Each changed register's new input is its old input XOR the difference. Where
-  a net of the layout gives the difference on every vector, a spare XOR2 takes
-  the old input and that net and drives the register, and the spare nearest the
-  register and both drivers is chosen. No cell is added, removed, moved or
-  resized.
-* Only the changed nets are routed, on Metal1 to Metal3, in a scratch layout in
-  which every other net is a special net with its wires as they are. Their
-  wires are then spliced into the patched DEF, so every other net keeps its
-  wiring exactly. Fill is removed and redrawn only in windows 2 um around the
-  old and new wires of the changed nets, with the fill outside cleared 3 um
-  further, which is the widest fill spacing.
-* A timing miss that the change leaves is fixed by another choice of spares,
-  by a spare buffer or by routing, never by a base layer change.
+A change of this size can also be made in metal and via layers alone on a
+stepping's routed database with its spare cells. The scripts that did so for
+``gbb_metal`` and ``gbb_capture_fix`` in releases 1.5 to 1.7 are kept in
+``eco/`` and ``eco/make/``, outside the build (run records *Metal-only
+revision* and *Metal-only erratum fix*):
 
-The sign-off configuration keeps the locked limits, ``period_ns`` at most
-7.41 and 33 cycles a sample, and freezes ports, pins, pin order, outline, clock
-tree and base layers against ``gbb_fix``'s unfilled routed DEF, with no
-exception.
+* Both netlists are simulated from the same random register, port and macro
+  values, and the registers whose next state differs are the changed ones.
+  Each changed register's new input is its old input XOR the difference, taken
+  by a spare XOR2 from a net of the layout that gives the difference on every
+  vector. No cell is added, removed, moved or resized.
+* Only the changed nets are routed, from Metal2 up, in a scratch layout in
+  which every other net is a special net with its wires as they are, and their
+  wires are spliced into the patched DEF. Fill is redrawn only in windows
+  around the old and new wires of the changed nets.
+* The rewired netlist is proved equal to the patched RTL, and the layers below
+  Metal1 are compared with the start's GDS.
 
 Test
 ----
@@ -1413,11 +1395,15 @@ wide. The core size is set in the flow's settings from here on, and the
 floorplan stops if a netlist fills it by more than a point above or below 56%.
 A later RTL change needs a reason from a report, a review or a failing test.
 
-One change was made after the freeze. Synthesis warned (SV-276) that the
+Two changes were made after the freeze. Synthesis warned (SV-276) that the
 register port's dump read could pass the end of its three-entry array, which
 leaves a value that the netlist may choose. The read now selects from four
 entries, the fourth zero, as the guard before it did (commit c0d7b83, run record
-*Equivalence and undefined values*). The netlist then held 48,077 cells.
+*Equivalence and undefined values*). The netlist then held 48,077 cells. Tests
+at the ports then failed on seven rules of *Specification* and *Interface*,
+and the resets' copies were found to clear the other domain's half of the
+register handshake at any time (commit 5fcf93f, run record *RTL repair*). The
+netlist now holds 48,028 cells.
 
 Derivative ``gbb_compact``
 --------------------------
@@ -1430,7 +1416,7 @@ macros, and a snapshot ring held in two 1P 1024x64 macros instead of eight
 directly, not an ECO. Its sign-off configuration is ``signoff/gbb_compact.toml``
 (level ``gbb_compact``, locked limits in ``signoff/gbb_compact.limits.toml``),
 its file list ``design_compact.json`` and its build folder ``build/compact``.
-The frozen RTL files stay as they are: the derivative's top, capture unit and
+The base's RTL files stay as they are: the derivative's top, capture unit and
 macro wrapper are in ``rtl/compact/`` and take the place of ``rtl/gbb.sv`` and
 ``rtl/capture.sv`` in its file list. ``N_LANES`` stays 4.
 
@@ -1692,7 +1678,9 @@ core is 2,148.96 × 1,432.62 um and the die 2,169.12 × 1,455.30 um, or
 3,156,720 um². The core size is set in ``flow/compact/settings.tcl`` from here
 on, and the floorplan stops if a netlist fills it by more than a point above or
 below 56%. A later change to ``rtl/compact/`` needs a reason from a report, a
-review or a failing test.
+review or a failing test. The repair of the base's RTL changed its capture unit
+and top as well (commit 5fcf93f, run record *RTL repair*), after which its
+netlist holds 47,990 cells.
 
 Low-power stepping ``gbb_lp``
 -----------------------------
@@ -1709,7 +1697,7 @@ its own Liberty and SDC, while the port budgets hold the boundary as in every
 revision. ID reads 0x6BB0_1004 (*Interface*, ID). Its sign-off configuration
 is ``signoff/gbb_lp.toml`` (level ``gbb_lp``, locked limits in
 ``signoff/gbb_lp.limits.toml``), its file list ``design_lp.json`` and its
-build folder ``build/lp``. The frozen RTL files stay as they are: the power
+build folder ``build/lp``. The base's RTL files stay as they are: the power
 patch ``eco/lp/power.patch`` and the ID patch ``eco/lp/core_regs.patch`` are
 applied on top of ``gbb_fix``'s and ``gbb_metal``'s patches to copies in
 ``build/lp/src`` (``make lp-sources``).
@@ -1872,7 +1860,7 @@ bits reach if their clocks stop in about half of the cycles (run record
 Capture erratum fix ``gbb_capture_fix``
 ---------------------------------------
 
-``gbb_capture_fix`` is the next metal-only stepping of ``gbb_fix``. It has the
+``gbb_capture_fix`` is the next stepping of ``gbb_fix``. It has the
 function of ``gbb_metal`` and differs from it only in the stepping field of ID,
 which reads 0x03 (ID 0x6BB0_0304 at four lanes). It runs at 7.41 ns with 33
 cycles a sample. Its rule for a stop on a window sample is the base's, the same
@@ -1890,37 +1878,14 @@ between samples. The patches of stepping 0x03 set its ID alone, in the RTL
 applied on top of ``gbb_fix``'s and ``gbb_metal``'s patches to copies in
 ``build/capture_fix/src`` (``make capfix-sources``).
 
-The layout is a metal-only change on ``gbb_metal``'s routed database, made with
-``gbb_fix``'s spare cells:
-
-* The qualification goes on a net that carries the window-sample term or its
-  early mode part, not on each register input, and never on a net that the
-  seal or the capturing flag shares. The term waits for the late window-open
-  decision (two 8-bit compares) and enables about 150 flops, so a gate in
-  series lengthens all those paths. The slack at every endpoint that the term
-  feeds is read at the slow and the fast corner before routing.
-* The spares are found by query from the netlist near the affected cones, not
-  by coordinates. No cell is added, moved or resized, and no layer below
-  Metal1 changes.
-* The load pins that move onto a spare's output leave their old net, whose
-  wiring to them is cut back as in ``gbb_metal``'s held-wire routing. The
-  spare's output net is routed whole, and its inputs join their nets as
-  branches, with the clock wires' spacing held.
-* STEPPING goes from 0x02 to 0x03 by putting ID bit 8 back on ``gbb_fix``'s
-  connection, which frees the spare that ``gbb_metal`` put on it and ties it
-  again. Bit 9 stays as in ``gbb_metal``.
-
-In the layout of record the term is the net ``_003597_`` (the valid, window,
-mode and flush terms, 183 endpoints), gated by the spare mux
-``spare_22_mux2_2_0`` with the stop on its select and its other input tied low.
-The stop's net and the mux's input net are drawn anew rather than branched, and
-one pin of the mux's tie net is joined again as a branch (*Metal-only erratum
+The layout is a new one of the patched RTL with ``gbb_fix``'s settings,
+floorplan and pins (`Gap wait timeout revision gbb_fix`_), and its final netlist
+is proved equal to the patched RTL before sign-off. The sign-off configuration
+``signoff/gbb_capture_fix.toml`` includes the locked limits as ``gbb_metal``'s
+does, with ``period_ns`` at most 7.41, and holds ports, pins, pin order and
+outline against ``gbb_fix``'s unfilled routed DEF. Its build folder is
+``build/capture_fix``. The metal-only change that made the stepping on
+``gbb_metal``'s routed database in release 1.7 (a spare mux on the
+window-sample term, ID bit 8 back on ``gbb_fix``'s connection) is kept in
+``eco/`` and ``eco/make/``, outside the build (run record *Metal-only erratum
 fix*).
-
-The netlist must be proved equal to the patched RTL, and the project's own
-checks must show no change below Metal1 against ``gbb_fix`` and list the masks
-that change against ``gbb_metal``. The sign-off configuration ``signoff/gbb_capture_fix.toml``
-includes the locked limits as ``gbb_metal``'s does, with ``period_ns`` at most
-7.41, and freezes ports, pins, pin order, outline, clock tree and base layers
-against ``gbb_fix``'s unfilled routed DEF, with no exception. Its build folder is
-``build/capture_fix``.
