@@ -64,3 +64,14 @@ scheme = "qualified"
 from = ["u_regs.xfer_rdata"]
 to = ["u_port.reg_rdata"]
 reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
+
+# port-level tests of the flush cycle, the hold at a window's end, the channel count of a window, the
+# DUMP_READ accept rule, the full-ring drop and a stop that meets a window sample
+[[extra_bench]]
+top = "gbb_repair_tb"
+files = ["tb/gbb_model_pkg.sv", "tests/repair/gbb_repair_tb.sv"]
+plusargs = [
+  "+test=flush_number", "+test=flush_release", "+test=flush_release_end", "+test=hold_end",
+  "+test=channels_hold", "+test=dump_read", "+test=full_ring",
+  "+test=stop_sample +k=1", "+test=stop_sample +k=14", "+test=stop_sample +k=25",
+]

@@ -76,6 +76,17 @@ top = "gbb_compact_tb"
 files = ["tb/gbb_model_pkg.sv", "tests/compact/gbb_compact_tb.sv"]
 plusargs = ["+test=end_short +sample_cycles=33", "+test=end_long +sample_cycles=33", "+test=switch_even +sample_cycles=33", "+test=switch_odd +sample_cycles=33", "+test=segment7 +sample_cycles=33", "+test=restart +sample_cycles=33", "+test=single_sample +sample_cycles=33"]
 
+# port-level tests of the flush cycle, the hold at a window's end, the channel count of a window, the
+# DUMP_READ accept rule, the full-ring drop and a stop that meets a window sample
+[[extra_bench]]
+top = "gbb_repair_tb"
+files = ["tb/gbb_model_pkg.sv", "tests/repair/gbb_repair_tb.sv"]
+plusargs = [
+  "+test=flush_number", "+test=flush_release", "+test=flush_release_end", "+test=hold_end",
+  "+test=channels_hold", "+test=dump_read", "+test=full_ring",
+  "+test=stop_sample +k=1", "+test=stop_sample +k=14", "+test=stop_sample +k=25",
+]
+
 # planted faults of the two-cycle snapshot read; each must fail the bench (Design review, derivative rows)
 [[fault]]
 patch = "tests/faults/compact/early_load.patch"
