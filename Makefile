@@ -162,3 +162,4 @@ include mk/rdc.mk
 include mk/needs.mk
 include mk/compact.mk
 include mk/lp_checks.mk
+include mk/repair_tests.mk

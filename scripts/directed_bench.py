@@ -59,12 +59,14 @@ def main():
     parser.add_argument("--patch-root", default=ROOT, help="folder that the patch's paths start from")
     parser.add_argument("--top", help="only the extra testbench of this top")
     parser.add_argument("--netlist", help="gate netlist of the top, simulated in place of the design's RTL")
+    parser.add_argument("--design", help="file list of another revision with the same macros, in place of the "
+                        "configuration's own")
     args = parser.parse_args()
 
     try:
         with open(args.config, "rb") as handle:
             config = tomllib.load(handle)
-        with open(os.path.join(ROOT, config["design"])) as handle:
+        with open(os.path.join(ROOT, args.design or config["design"])) as handle:
             design = json.load(handle)
         rtl = [os.path.join(ROOT, path) for path in design["files"]]
         benches = config["extra_bench"]
