@@ -37,7 +37,7 @@ UNITS = {
         "bench": "tests/capture/capture_ring_lp_tb.sv",
         "top": "capture_ring_lp_tb",
     },
-    # stepping 0x03's patched copy, made by make capfix-sources, checked against the fixed stop
+    # stepping 0x03's patched copy, made by make capfix-sources
     "capfix": {
         "unit": "build/capture_fix/src/rtl/capture.sv",
         "sources": ["rtl/sram_sp_256x64.sv"],

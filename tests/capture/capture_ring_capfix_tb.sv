@@ -101,7 +101,7 @@ module capture_ring_capfix_tb;
     );
   end
 
-  capture_ring_checks #(.STOP_BEFORE_SAMPLE(1)) checks (
+  capture_ring_checks checks (
     .clk(clk),
     .rst_n(rst_n),
     .fe_i(fe_i),

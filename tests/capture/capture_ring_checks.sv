@@ -1,7 +1,4 @@
-module capture_ring_checks #(
-  // stepping 0x03 and later: a stop that meets a window sample acts as a stop just before it
-  parameter bit STOP_BEFORE_SAMPLE = 0
-) (
+module capture_ring_checks (
   output logic        clk,
   output logic        rst_n,
   output logic [1:0]  fe_i,
@@ -201,23 +198,11 @@ module capture_ring_checks #(
       fail($sformatf("%0d samples replayed from word %0d, expected %0d", replayed.size(), word, samples));
   endtask
 
-  // the stopped sample k lies in nibble k mod 16 of its word
-  function automatic logic [3:0] stopped_sample_value(input int k);
-    if (k % 16 == 15)
-      return window_sample(k);
-    if (k % 16 == 0)
-      return earlier_sample(k);
-    return 4'h0;
-  endfunction
-
   task automatic stop_case(input int stop_at, input bit on_sample);
     int length;
     int samples;
-    bit stop_ahead;
-    logic [3:0] want;
     logic [7:0] starts_before;
     length = 48;
-    stop_ahead = on_sample && STOP_BEFORE_SAMPLE;
     case_name = $sformatf("stop %s sample %0d", on_sample ? "on" : "after", stop_at);
 
     // an earlier window fills words 0 to 2, and the core reset leaves the macros as they are
@@ -248,22 +233,21 @@ module capture_ring_checks #(
       return;
     end
 
-    samples = stop_ahead ? stop_at : stop_at + 1;
+    // a stop that meets sample k seals the window with samples 0 to k - 1
+    samples = on_sample ? stop_at : stop_at + 1;
     if (opens != 1 || seals != 1)
       fail($sformatf("%0d opens and %0d seals, expected one of each", opens, seals));
     if (start_word != 0)
       fail($sformatf("window started at word %0d after the core reset", start_word));
     if (samples_at_seal != samples || kept != samples)
       fail($sformatf("sample count %0d at the seal, %0d in all, expected %0d", samples_at_seal, kept, samples));
-    if (keep_with_seal != (on_sample && !stop_ahead))
+    if (keep_with_seal)
       fail($sformatf("sample counted in the seal's cycle: %0d", keep_with_seal));
 
     replay(0, samples);
-    for (int k = 0; k < samples && k < replayed.size(); k++) begin
-      want = on_sample && !stop_ahead && k == stop_at ? stopped_sample_value(k) : window_sample(k);
-      if (replayed[k] !== want)
-        fail($sformatf("replayed sample %0d is %h, expected %h", k, replayed[k], want));
-    end
+    for (int k = 0; k < samples && k < replayed.size(); k++)
+      if (replayed[k] !== window_sample(k))
+        fail($sformatf("replayed sample %0d is %h, expected %h", k, replayed[k], window_sample(k)));
 
     // the next window starts after every word that the stopped window allocated
     arm();
@@ -274,9 +258,9 @@ module capture_ring_checks #(
       fail($sformatf("next window at word %0d, expected %0d", start_word, (samples + 15) / 16));
   endtask
 
-  // A window fills the ring's last free word, and the stop meets sample 16, which needs a new word. The
-  // frozen unit drops that sample and pulses overrun. The window after it starts on the full ring and
-  // drops every sample, so a stop on its sample 5 meets a sample in drop mode.
+  // A window fills the ring's last free word, and the stop meets sample 16, which would need a new word,
+  // so nothing is dropped and there is no overrun. The window after it opens on the full ring, which drops
+  // it whole with an overrun, and a stop on its sample 5 meets a sample in drop mode.
   task automatic full_ring_case();
     int filler;
     filler = 16 * 2047;
@@ -296,10 +280,10 @@ module capture_ring_checks #(
       fail($sformatf("window started at word %0d, expected 2047", start_word));
     if (samples_at_seal != 16 || kept != 16)
       fail($sformatf("sample count %0d at the seal, %0d in all, expected 16", samples_at_seal, kept));
-    if (dropped != (STOP_BEFORE_SAMPLE ? 0 : 1))
-      fail($sformatf("dropped count %0d, expected %0d", dropped, STOP_BEFORE_SAMPLE ? 0 : 1));
-    if (overruns != (STOP_BEFORE_SAMPLE ? 0 : 1))
-      fail($sformatf("%0d overrun pulses, expected %0d", overruns, STOP_BEFORE_SAMPLE ? 0 : 1));
+    if (dropped != 0)
+      fail($sformatf("dropped count %0d, expected 0", dropped));
+    if (overruns != 0)
+      fail($sformatf("%0d overrun pulses, expected none", overruns));
     if (capture_enabled !== 1'b0)
       fail("capture still enabled after the stop");
     replay(2047, 16);
@@ -318,11 +302,9 @@ module capture_ring_checks #(
       fail($sformatf("window started at word %0d, expected 0", start_word));
     if (kept != 0)
       fail($sformatf("sample count %0d, expected 0", kept));
-    if (dropped != (STOP_BEFORE_SAMPLE ? 5 : 6))
-      fail($sformatf("dropped count %0d, expected %0d", dropped, STOP_BEFORE_SAMPLE ? 5 : 6));
-
-    // a known miss of every capture unit, run apart by make capture-known-misses
-    if ($test$plusargs("known_misses") && overruns != 1)
+    if (dropped != 5)
+      fail($sformatf("dropped count %0d, expected 5", dropped));
+    if (overruns != 1)
       fail($sformatf("%0d overrun pulses for a window opened on the full ring, expected 1", overruns));
   endtask
 
