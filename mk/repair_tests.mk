@@ -17,7 +17,7 @@ REPAIR_SOURCES_lp := $(LP_SRC)/applied
 
 repair_bench = $(PYTHON_EXE) scripts/directed_bench.py $(REPAIR_ARGS_$(1)) --top gbb_repair_tb --work $(REPAIR_DIR)/$(1)
 
-.PHONY: repair-tests repair-directed
+.PHONY: repair-tests repair-directed repair-faults
 
 repair-tests: $(foreach revision,$(REPAIR_REVISIONS),$(REPAIR_SOURCES_$(revision)))
 	status=0; \
@@ -31,5 +31,10 @@ REPAIR_PLUSARGS ?=
 repair-directed: $(REPAIR_SOURCES_$(REPAIR_REVISION))
 	$(call repair_bench,$(REPAIR_REVISION)) $(if $(REPAIR_PLUSARGS),--plusargs "$(REPAIR_PLUSARGS)")
 
+# each item's mend reverted in a copy of every revision's RTL, where the item's run must fail on its figure
+repair-faults: $(foreach revision,$(REPAIR_REVISIONS),$(REPAIR_SOURCES_$(revision)))
+	$(PYTHON_EXE) scripts/repair_faults.py --work $(REPAIR_DIR)/faults
+
 NEEDS_repair-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
 NEEDS_repair-directed := $(NEEDS_repair-tests)
+NEEDS_repair-faults := $(NEEDS_repair-tests)
