@@ -1,8 +1,10 @@
-# the port-level bench of the RTL repair on every revision's RTL: the base, the derivative and the patched
-# copies of gbb_fix, gbb_metal, gbb_capture_fix and gbb_lp
+# the port-level bench of the RTL repair on every revision's RTL: the base (at the periods of gbb, gbb_eco and
+# gbb_fast), the derivative and the patched copies of gbb_fix, gbb_metal, gbb_capture_fix and gbb_lp
 REPAIR_DIR ?= build/repair
-REPAIR_REVISIONS := base compact fix metal capfix lp
+REPAIR_REVISIONS := base eco fast compact fix metal capfix lp
 REPAIR_ARGS_base := --config signoff/gbb.toml
+REPAIR_ARGS_eco := --config signoff/gbb_eco.toml
+REPAIR_ARGS_fast := --config signoff/gbb_fast.toml
 REPAIR_ARGS_compact := --config signoff/gbb_compact.toml
 REPAIR_ARGS_lp := --config signoff/gbb_lp.toml
 # the metal and patch steppings of gbb_fix have the base's macros, so their copies run under the base's entry

@@ -33,6 +33,8 @@ COMPACT_OWN = {"flush_number", "full_ring_overrun", "stop_sample"}
 # configuration, file list and the folder that the patches' paths start from
 REVISIONS = {
     "base": ("signoff/gbb.toml", None, "."),
+    "eco": ("signoff/gbb_eco.toml", None, "."),
+    "fast": ("signoff/gbb_fast.toml", None, "."),
     "compact": ("signoff/gbb_compact.toml", None, "."),
     "fix": ("signoff/gbb.toml", "design_fix.json", "build/fix/src"),
     "metal": ("signoff/gbb.toml", "design_metal.json", "build/metal/src"),
