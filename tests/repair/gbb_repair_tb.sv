@@ -634,16 +634,6 @@ module gbb_repair_tb;
         fail($sformatf("channel %0d state %h expected %h%s %s", ch, s, state[ch], periods_apart(s, state[ch]), when));
     endtask
 
-    // every written channel against the model, under a hold that is released again
-    task automatic states_check(string when);
-      reg_write(CTRL, CTRL_HOLD);
-      status_wait(ST_HOLD_GRANT, 1);
-      for (int ch = 0; ch < 256; ch++)
-        if (known[ch])
-          state_check(ch, when);
-      reg_write(CTRL, 0);
-    endtask
-
     function automatic bit [31:0] hold_info(bit started, bit applied, int next_group, int seq);
       return {14'd0, started, applied, 8'(next_group), 8'(seq)};
     endfunction
@@ -731,7 +721,7 @@ module gbb_repair_tb;
       join
       core_cycles(8);
       reg_read(ERRORS, data);
-      accepted = !data[4];
+      accepted = (data[6:0] & ERR_ARM_LATE) == 0;
       reg_write(ERRORS, data);
       reg_write(CTRL, CTRL_STOP);
     endtask
@@ -886,7 +876,6 @@ module gbb_repair_tb;
     // the hold granted at the window's last write-back, before its record
     task automatic test_flush_release_end();
       bit [3:0] samples [];
-      bit [31:0] data;
       window_c first;
       power_on(lanes, 4);
       arm($urandom_range(0, 255));
@@ -952,7 +941,14 @@ module gbb_repair_tb;
       window_c first;
       window_c next;
       int groups;
+      // three groups, twelve channels at four lanes
       power_on(14, 12);
+      if (lanes != 4) begin
+        for (int ch = 14; ch < 3 * lanes + 2; ch++)
+          state_write(ch, random_state($urandom_range(1, 63)));
+        reg_write(CHANNELS, 3 * lanes);
+        channels_value = 3 * lanes;
+      end
       arm($urandom_range(0, 255));
       reg_write(CTRL, 0);
       reader_on = 1;
