@@ -7,11 +7,9 @@ REPAIR_ARGS_eco := --config signoff/gbb_eco.toml
 REPAIR_ARGS_fast := --config signoff/gbb_fast.toml
 REPAIR_ARGS_compact := --config signoff/gbb_compact.toml
 REPAIR_ARGS_lp := --config signoff/gbb_lp.toml
-# the metal and patch steppings of gbb_fix have the base's macros, so their copies run under the base's entry
-# with their own file lists
-REPAIR_ARGS_fix := --config signoff/gbb.toml --design design_fix.json
-REPAIR_ARGS_metal := --config signoff/gbb.toml --design design_metal.json
-REPAIR_ARGS_capfix := --config signoff/gbb.toml --design design_capture_fix.json
+REPAIR_ARGS_fix := --config signoff/gbb_fix.toml
+REPAIR_ARGS_metal := --config signoff/gbb_metal.toml
+REPAIR_ARGS_capfix := --config signoff/gbb_capture_fix.toml
 REPAIR_SOURCES_fix := $(FIX_SRC)/applied
 REPAIR_SOURCES_metal := $(METAL_SRC)/applied
 REPAIR_SOURCES_capfix := $(CAPFIX_SRC)/applied

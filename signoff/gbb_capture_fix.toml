@@ -94,6 +94,60 @@ patch = "tests/faults/capture_fix/stop_term_revert.patch"
 command = "make capfix-directed"
 says = "keep k=16 offset 0: samples 17 expected 16"
 
+# port-level tests of the flush cycle, the hold at a window's end, the channel count of a window, the
+# DUMP_READ accept rule, the full-ring drop and a stop that meets a window sample
+[[extra_bench]]
+top = "gbb_repair_tb"
+files = ["build/capture_fix/src/tb/gbb_model_pkg.sv", "tests/repair/gbb_repair_tb.sv"]
+plusargs = [
+  "+test=flush_number", "+test=flush_release", "+test=flush_release_end", "+test=hold_end",
+  "+test=channels_hold", "+test=dump_read", "+test=full_ring",
+  "+test=stop_sample +k=1", "+test=stop_sample +k=14", "+test=stop_sample +k=25",
+]
+
+# each mend of the RTL repair reverted in turn; the repair bench must fail on the reverted item
+[[fault]]
+name = "repair_flush_number"
+patch = "tests/faults/repair/flush_number.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=flush_number"
+says = "NEXT_SEQ 43 expected 44"
+
+[[fault]]
+name = "repair_flush_release"
+patch = "tests/faults/repair/flush_release.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=flush_release"
+says = "STATUS.EXTRAP_BUSY 1 expected 0 after FLUSH with HOLD_REQ 0"
+
+[[fault]]
+name = "repair_hold_end"
+patch = "tests/faults/repair/hold_end.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=hold_end"
+says = "STATUS.GAP_WAIT 0 expected 1 under the hold"
+
+[[fault]]
+name = "repair_window_channels"
+patch = "tests/faults/repair/window_channels.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=channels_hold"
+says = "window A wrote 24 dump records expected 36"
+
+[[fault]]
+name = "repair_dump_read"
+patch = "tests/faults/repair/dump_read.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=dump_read"
+says = "ERRORS 00 expected 08 after DUMP_READ 3"
+
+[[fault]]
+name = "repair_full_ring_overrun"
+patch = "tests/faults/repair/full_ring_overrun.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=full_ring"
+says = "ERRORS 00 expected 01 after a window of"
+
+[[fault]]
+name = "repair_stop_sample"
+patch = "tests/faults/repair/stop_sample.patch"
+command = "make repair-directed REPAIR_REVISION=capfix REPAIR_PLUSARGS=+test=stop_sample"
+says = "samples 26 expected 25"
+
 # the revision's clock, 135.04 MHz as gbb_fix
 [[goal]]
 figure = "period_ns"

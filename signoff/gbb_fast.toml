@@ -78,6 +78,49 @@ from = ["u_regs.xfer_rdata"]
 to = ["u_port.reg_rdata"]
 reason = "held by the core side from its acknowledge until the request falls; the port side takes it only after its synchronized acknowledge"
 
+# each mend of the RTL repair reverted in turn; the repair bench must fail on the reverted item
+[[fault]]
+name = "repair_flush_number"
+patch = "tests/faults/repair/flush_number.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=flush_number"
+says = "NEXT_SEQ 43 expected 44"
+
+[[fault]]
+name = "repair_flush_release"
+patch = "tests/faults/repair/flush_release.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=flush_release"
+says = "STATUS.EXTRAP_BUSY 1 expected 0 after FLUSH with HOLD_REQ 0"
+
+[[fault]]
+name = "repair_hold_end"
+patch = "tests/faults/repair/hold_end.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=hold_end"
+says = "STATUS.GAP_WAIT 0 expected 1 under the hold"
+
+[[fault]]
+name = "repair_window_channels"
+patch = "tests/faults/repair/window_channels.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=channels_hold"
+says = "window A wrote 24 dump records expected 36"
+
+[[fault]]
+name = "repair_dump_read"
+patch = "tests/faults/repair/dump_read.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=dump_read"
+says = "ERRORS 00 expected 08 after DUMP_READ 3"
+
+[[fault]]
+name = "repair_full_ring_overrun"
+patch = "tests/faults/repair/full_ring_overrun.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=full_ring"
+says = "ERRORS 00 expected 01 after a window of"
+
+[[fault]]
+name = "repair_stop_sample"
+patch = "tests/faults/repair/stop_sample.patch"
+command = "make repair-directed REPAIR_REVISION=fast REPAIR_PLUSARGS=+test=stop_sample"
+says = "samples 26 expected 25"
+
 # the speed grade's clock, 143.27 MHz
 [[goal]]
 figure = "period_ns"
