@@ -562,7 +562,7 @@ L8 were found while the stepping was laid out.
        pins of the first trial moved against ``gbb_fix``, and sign-off's frozen
        pins and pin order failed (run lp-1).
      - high
-     - ``flow/lp/pins.tcl``, written from ``gbb_fix``'s routed DEF by
+     - ``flow/pins.tcl``, written from ``gbb_fix``'s routed DEF by
        ``scripts/pin_places.py``, puts every pin back after the floorplan.
      - sign-off's frozen ``pins``, ``pin_order``, ``ports`` and ``outline``
    * - L8
@@ -645,8 +645,8 @@ name the runs of record *Metal-only erratum fix*.
        without it the FLUSH is refused and the stop follows the fixed rule.
        The window is sealed with the samples before it, kept or dropped as
        they were.
-     - *Specification*, Fixed rule, and *Interface*, Flush; ``make
-       capfix-directed`` runs ``flush_hold`` and ``flush_free``
+     - *Specification*, Capture and window starts, and *Interface*, Flush;
+       ``make capfix-directed`` runs ``flush_hold`` and ``flush_free``
    * - C5
      - Going from 0x02 to 0x03 returns ID bit 8 to ``gbb_fix``'s value.
        ``gbb_metal``'s method would add a second XOR with the same
@@ -678,12 +678,95 @@ name the runs of record *Metal-only erratum fix*.
      - A window that opens with free descriptor entries and no free ring word
        is dropped whole, but the overrun term at a window's first sample
        looks only at the range decision, so ERRORS.OVERRUN is not set and
-       ``irq`` does not rise. Every revision has it, ``gbb_capture_fix``
+       ``irq`` does not rise. Every revision had it, ``gbb_capture_fix``
        included.
      - low
-     - not fixed; *Interface*, Known deviations, Full ring at a window's
-       first sample
-     - ``make capture-known-misses`` (outside CI), a listed miss: the ring
-       tests with ``+known_misses`` fail on the frozen, the derivative's
-       and the fixed capture unit with "0 overrun pulses for a window
-       opened on the full ring, expected 1"
+     - fixed by the RTL repair, row R6
+     - as row R6
+
+RTL repair
+----------
+
+Tests at the ports of ``gbb_capture_fix``, ``gbb_compact`` and ``gbb_lp``
+against *Specification* and *Interface* found rows R1 to R7, and a reading of
+the reset synchronizers found row R8. All eight are in RTL that every revision
+shares and are fixed there, so every revision carries the fix (run record *RTL
+repair*). Bench runs are those of the repair testbench
+(``tests/repair/gbb_repair_tb.sv``), an extra bench of every revision's
+sign-off, and each row's planted fault reverts its fix (``make
+repair-faults``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A window that starts in the cycle of a FLUSH under capture did not use
+       up its sequence number, so the next window took it and was paired with
+       the flushed window's record, extrapolated by the wrong gap with no
+       error.
+     - high
+     - The number advances on every window start under capture, the flush
+       cycle included, and only the capture itself is left out there.
+     - run ``flush_number``; fault ``flush_number``
+   * - R2
+     - FLUSH written with HOLD_REQ 0 lowers the hold request in the flush
+       cycle, so the sequencer started an extrapolation or a replay, or ended a
+       window, on the queue being flushed, and the queue's count wrapped.
+     - high
+     - No window end, group, window start or extrapolation is decided in the
+       flush cycle.
+     - runs ``flush_release`` and ``flush_release_end``; fault
+       ``flush_release``; model check ``scenario_flush``
+   * - R3
+     - A window whose last group is written back when a hold is granted did
+       not end until the hold was released, so its words stayed in use and
+       its gap wait did not start.
+     - medium
+     - A window's end is not a start, so it comes under a hold too.
+     - run ``hold_end``; fault ``hold_end``; model check
+       ``scenario_end_under_hold``
+   * - R4
+     - CHANNELS written under a hold between a window's groups changed the
+       groups left in that window.
+     - medium
+     - The sequencer takes the channel count at the window's replay start and
+       holds it for the window's groups.
+     - run ``channels_hold``; fault ``window_channels``
+   * - R5
+     - DUMP_READ accepted a value behind R, or past W, within half the ring,
+       which presented freed records as pending.
+     - medium
+     - A value R' is accepted only if (R' - R) mod 192 ≤ (W - R) mod 192.
+     - run ``dump_read``; fault ``dump_read``
+   * - R6
+     - Row C7.
+     - low
+     - OVERRUN is set for a window dropped at its first sample whether by a
+       range entry or by a full ring.
+     - run ``full_ring``; fault ``full_ring_overrun``; ``make
+       capture-tests`` (the full-ring check on every capture unit)
+   * - R7
+     - A stop that met a window sample took that sample into the window in
+       every stepping but 0x03.
+     - medium
+     - The window-sample term is qualified by the stop in the base's capture
+       unit and the derivative's, so every stepping has stepping 0x03's rule.
+     - runs ``stop_sample`` (k = 1, 14 and 25); fault ``stop_sample``;
+       ``make capture-tests``; ``make capfix-directed``
+   * - R8
+     - Each reset's copy in the other clock domain asserted at once, so it
+       cleared that domain's half of the register handshake at any time, and
+       registers that it does not reset (the port's state, acknowledge and read
+       data; the register block's writes) could load in part.
+     - high
+     - The copy in the other domain asserts and releases through its two
+       flops, on that domain's clock.
+     - ``make rdc-check`` (in CI and in every revision's own checks) and
+       ``make rdc-planted``; sign-off's crossing check with the copies'
+       first stages listed
