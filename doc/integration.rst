@@ -3,9 +3,9 @@ Integration
 
 ``gbb`` is delivered as one hard block with its layout, abstract, timing and
 netlist views, in eight revisions: three of the same RTL, ``gbb_fix``, which
-adds a timeout on the wait for a gap record, ``gbb_metal``, its metal-only
-stepping, the smaller derivative ``gbb_compact``, the low-power stepping
-``gbb_lp`` and a further metal-only stepping, ``gbb_capture_fix``, which has
+adds a timeout on the wait for a gap record, ``gbb_metal``, its stepping with
+its own ID, the smaller derivative ``gbb_compact``, the low-power stepping
+``gbb_lp`` and a further stepping, ``gbb_capture_fix``, which has
 ``gbb_metal``'s function with its own ID. The block needs two clocks, two
 resets, a supply on TopMetal1 and the neighbours described below. Its ports and
 registers are specified in *Interface*.
@@ -30,59 +30,41 @@ so its fill differs from the others' too. Since release 1.2.1, whose
 testbench reads its checks 1 ps after each falling clock edge (*Reset race of
 the testbench*), all three are signed off.
 
-``gbb_fix`` is the ECO revision with the gap wait timeout of *Interface* added
-to the register block by a functional ECO on the same closed base (run record
-*Functional ECO of the register block*). Its ports, pins, outline and macros
-are the base's, and so is its clock tree but for three leaf buffers added
-beside the register block. It differs in 19 new registers, which are scan
-flops on chains 5 and 6, in 447 cells of the register block's read and
-interrupt logic that replace 147 of the base, and in 60 cells that its timing
-round sized or added, so its netlist, database, GDS, parasitics and timing
-views are its own and must not be mixed with the ECO revision's. Its registers read as in the ECO revision except
-GAP_TIMEOUT, ERRORS bit 6 and IRQ_ENABLE bit 14, which read 0 in the other
-revisions. After every core reset firmware writes SAMPLE_CYCLES (33), and
-GAP_TIMEOUT and IRQ_ENABLE bit 14 where it uses the timeout.
-
-Since release 1.4 ``gbb_fix`` also holds 960 spare cells in 60 clusters
-(*Specification*, Spare cells), which changes its database, netlist, GDS and
-parasitics against release 1.3 but not its function or ports. The spares'
-inputs are tied low, their outputs float, and the spare flops are on no clock
-net and no scan chain.
+``gbb_fix`` is the ECO revision with the gap wait timeout of *Interface*
+added to the register block: 19 new registers. It is a new layout of its
+patched RTL at 7.41 ns on the base's floorplan, so its die, core, macros, power
+grid and pins (shapes, edges and order) are the base's, while its cells, clock
+tree, routing, fill and scan chains are its own (*Specification*, Gap wait
+timeout revision ``gbb_fix``). Its netlist, database, GDS, parasitics and
+timing views must not be mixed with the ECO revision's. Its registers read as in
+the ECO revision except GAP_TIMEOUT, ERRORS bit 6 and IRQ_ENABLE bit 14, which
+read 0 in the other revisions. After every core reset firmware writes
+SAMPLE_CYCLES (33), and GAP_TIMEOUT and IRQ_ENABLE bit 14 where it uses the
+timeout. It holds spare cells (*Specification*, Spare cells), whose inputs are
+tied low and whose outputs float; the spare flops are on no clock net and no
+scan chain.
 
 ``gbb_metal`` is ``gbb_fix`` with ID's stepping field reading 0x02 (ID
 0x6BB0_0204 at four lanes), so firmware tells the two apart by reading ID.
-It was made on ``gbb_fix``'s database in metal and via layers alone: its cells,
-their places, the fill cells and every front-end layer equal ``gbb_fix``'s.
-Since release 1.5 the changed nets keep ``gbb_fix``'s wires and only the new
-connections are routed, as branches on Metal2 and Metal3, so it differs in four
-masks, Via1, Metal2, Via2 and Metal3, where release 1.4 changed nine (run
-record *Metal-only revision*). Its netlist rewires three spare gates into the
-read data of bits 8 and 9, so its netlist, database, GDS, parasitics and timing
-views are its own. Everything else, the clock, the chains and the firmware
-sequence, is ``gbb_fix``'s.
+``gbb_capture_fix`` is the same function with stepping 0x03 (ID 0x6BB0_0304).
+Each is a new layout of its patched RTL with ``gbb_fix``'s settings, floorplan
+and pins, so both drop into ``gbb_fix``'s place with the same die, pins,
+macros, power grid and scan ports. Their cells, clock trees, routing, fill and
+scan chains are their own, and so are their netlists, databases, GDS,
+parasitics and timing views. ``make handoff`` writes them into
+``build/handoff/gbb_metal/`` and ``build/handoff/gbb_capture_fix/`` with the
+same file names as the other revisions. Their firmware sequence is
+``gbb_fix``'s.
 
-A later metal-only change of ``gbb_fix`` or ``gbb_metal`` follows the same path
-(``make eco-metal``): a patch in ``eco/metal/``, synthesis of the patched
-copies, ``scripts/metal_map.py`` to find the changed registers and a difference
-of existing nets, spare gates chosen near the changed registers (``spares.tsv``
-in the patch stage's folder lists all of them with their places), routing of
-the changed nets alone with every other wire held (a net that gains a pin keeps
-its wires and gets a branch), fill redrawn around the changed wires, the proof
-against the patched RTL and the layer comparison. A new register bit uses a
-spare flop, whose clock pin moves from its tie net to the nearest leaf of
-``core_clk`` with room, and whose scan pins join a chain.
-
-``gbb_capture_fix`` is the next metal-only stepping of ``gbb_fix``:
-``gbb_metal``'s function with its own ID, 0x6BB0_0304 at four lanes
-(*Specification*, Capture erratum fix ``gbb_capture_fix``). It
-is made in metal and via layers on ``gbb_metal``'s database with ``gbb_fix``'s
-spare cells, so like ``gbb_metal`` it drops into ``gbb_fix``'s place with the
-same die, pins, macros, power grid, clock tree, scan ports and chains. Its
-netlist, database, GDS, parasitics and timing views are its own and must not be
-mixed with ``gbb_metal``'s. ``make handoff`` writes them into
-``build/handoff/gbb_capture_fix/`` with the same file names as the other
-revisions. Firmware tells it apart by ID, and its firmware sequence is
-``gbb_metal``'s.
+A metal-only change of one of these steppings can use its spare cells. The
+scripts that made ``gbb_metal`` and ``gbb_capture_fix`` that way on
+``gbb_fix``'s routed database in releases 1.5 to 1.7 (``eco/make/``, last run
+at commit 74da299) show the path: synthesis of the patched copies, a search
+for the changed registers and a difference of existing nets, spare gates near
+them, routing of the changed nets alone with every other wire held, fill
+redrawn around the changed wires, the proof against the patched RTL and the
+layer comparison (run records *Metal-only revision* and *Metal-only erratum
+fix*).
 
 ``gbb_compact`` is a derivative with the ECO revision's function, ports,
 registers, ID and clock (135.04 MHz, 33 cycles a sample), but its own layout:
@@ -488,7 +470,9 @@ Scan
      - Ports
    * - 0 to 6
      - ``clk``
-     - 923 each; in ``gbb_fix`` chain 5 has 935 and chain 6 930
+     - 924 or 925 in the base, ``gbb_eco`` and ``gbb_fast``; 927 in
+       ``gbb_fix``, ``gbb_metal`` and ``gbb_capture_fix``; 927 or 928 in
+       ``gbb_lp``; 939 or 940 in ``gbb_compact``
      - ``scan_in[6:0]`` to ``scan_out[6:0]``
    * - 7
      - ``reg_clk``
@@ -499,12 +483,12 @@ In shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins carry the
 25 MHz shift clock. In capture ``scan_en`` is 0 and ``test_mode`` stays 1. In
 function both are tied to 0. The chip's test controller drives ``scan_in`` with
 40% of the 40 ns period and reads ``scan_out`` with 40% of it. The lengths are
-those of the stitched netlist of run base-2, which the scan step of the layout
-flow reports. The timing ECO rounds add no flop, so the base, the ECO revision and
-the speed grade have the same chains. ``gbb_fix`` inserts each of its 19 new
-registers behind the nearest flop of a ``core_clk`` chain, which lengthens
-chains 5 and 6 (its ``scan_chains.tsv`` in ``build/fix/round_0`` gives the
-order), and the test program must shift the longest chain, 935 flops. ``scan_en`` also enables every clock gate, so it must reach the block
+those of the stitched netlists of the layouts of record (run record *RTL
+repair*), which the scan step of the layout flow reports in each layout's
+``scan_chains.tsv``. The timing ECO rounds add no flop, so the base, the ECO
+revision and the speed grade have the same chains. Every other revision
+stitches its own, and the test program must shift the longest chain of the
+revision, at most 940 flops. ``scan_en`` also enables every clock gate, so it must reach the block
 as a static level in each mode.
 
 Hand-off views
@@ -750,26 +734,30 @@ Make targets
    * - ``make signoff``
      - from a clean checkout, all eight revisions to filled GDS, with sign-off
        and own checks (``SIGNOFF_FLAGS=--release`` or ``--record``). The
-       derivative's chain runs beside the others, and ``gbb_lp`` beside
-       ``gbb_metal`` once ``gbb_fix`` is built. ``gbb_capture_fix`` follows
-       ``gbb_metal``, with its change report and picture.
-   * - ``make eco-capfix``, ``make signoff-capfix``, ``make
-       own-checks-capfix``
-     - the erratum fix on ``gbb_metal``'s routed database: the search for the
-       term's net, rewiring, proof before routing, slack of the term's
-       endpoints before routing (``capfix-timing``), held routing, fill, GDS,
-       proof, layer comparisons; its sign-off and own checks. ``make
-       capfix-report``, ``make capfix-picture`` and ``make capfix-planted``
-       give the change report, the picture and the checks failing on planted
-       faults. ``make capfix-directed``, ``capfix-directed-netlist``,
-       ``capfix-negative`` and ``capture-known-misses`` run its tests.
-   * - ``make eco``, ``make eco-fast``, ``make eco-fix``, ``make eco-metal``
-     - the ECO rounds of ``gbb_eco`` and ``gbb_fast``; the patch with spares,
-       round, proofs and change report of ``gbb_fix``; the spare mapping,
-       held-wire routing with branches, connectivity check, fill, proof and
-       layer comparison of ``gbb_metal`` (``make metal-planted`` shows its
-       checks failing on planted faults). ``signoff-eco``, ``signoff-fast``,
-       ``signoff-fix`` and ``signoff-metal`` sign them off.
+       base, ``gbb_eco`` and ``gbb_fast`` form one chain; once the base is
+       built ``gbb_fix``, then ``gbb_metal``, ``gbb_capture_fix`` and
+       ``gbb_lp`` follow in a second, and the derivative's chain runs beside
+       both.
+   * - ``make fix``, ``make metal``, ``make capfix``, ``make signoff-fix``,
+       ``make signoff-metal``, ``make signoff-capfix``
+     - the steppings on the base's floorplan from their patched sources
+       (``make fix-sources`` and so on) to filled GDS in ``build/fix``,
+       ``build/metal`` and ``build/capture_fix``; sign-off proves the final
+       netlist against the patched RTL first. ``make own-checks-fix`` (and
+       ``-metal``, ``-capfix``), ``make fix-check-floorplan`` and the
+       ``-model`` targets run their own checks, floorplan and scan checks and
+       model checks. ``make capfix-directed``, ``capfix-directed-netlist`` and
+       ``capfix-negative`` run stepping 0x03's directed benches.
+   * - ``make eco``, ``make eco-fast``
+     - the ECO rounds of ``gbb_eco`` and ``gbb_fast`` on the base's closed
+       layout. ``signoff-eco`` and ``signoff-fast`` sign them off.
+   * - ``make repair-tests``, ``make repair-faults``, ``make repair-directed``
+     - the repair testbench on the RTL of all eight revisions, each planted
+       fault of the RTL repair on each of them, and one revision
+       (``REPAIR_REVISION``) or run (``REPAIR_PLUSARGS``)
+   * - ``make rdc-check``, ``make compact-rdc-check``, ``make rdc-planted``
+     - the reset-domain crossing check of a netlist (``NETLIST``, by default
+       the base's synthesized one), of the derivative's, and on planted faults
    * - ``make compact``, ``make compact-signoff``
      - the derivative ``gbb_compact`` from synthesis to filled GDS in
        ``build/compact``, then its sign-off and own checks. ``make
@@ -787,9 +775,6 @@ Make targets
        scan checks, clock gate check, placed-netlist proof, directed bench,
        ring tests, model checks, port equivalence against ``gbb_metal``, power
        breakdown and insertion measurement.
-   * - ``make capfix-sources``, ``make capfix-model``
-     - the patched copies of ``gbb_capture_fix`` in
-       ``build/capture_fix/src``, and the model checks on them
    * - ``make mutant-proofs``, ``make mutant-proofs-planted``, ``make
        mutant-traces``
      - the formal proofs of mutants 93 and 103, the same proofs failing on
