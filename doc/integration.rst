@@ -118,11 +118,12 @@ ID.
 The chip must time ``gbb_lp`` again with its own Liberty and SDC. Its clock
 tree passes 31 more clock gates, which sit beside their registers, and the
 tree builder balances the ungated branches against them, so the insertion
-delay of ``core_clk`` is about 0.75 ns longer than in ``gbb_fix`` at the slow
-corner, while that of ``reg_clk`` is shorter. The port budgets hold the
+delay of ``core_clk`` is about 0.8 ns longer than in ``gbb_fix`` at the slow
+corner, while that of ``reg_clk`` is slightly shorter. The port budgets hold the
 boundary as in every revision. Measured by ``make insertion-lp`` and ``make
 insertion-fix`` on sign-off's extraction of each layout, nominal late
-arrivals from the clock port (run record *Clock insertion delay*):
+arrivals from the clock port (run record *RTL repair*, on the layouts of
+record; the method is in run record *Clock insertion delay*):
 
 .. list-table::
    :header-rows: 1
@@ -136,28 +137,28 @@ arrivals from the clock port (run record *Clock insertion delay*):
      - Port skew ``gbb_lp``
    * - slow
      - ``core_clk``
-     - 2.815 / 2.881 / 2.946 ns
-     - 3.532 / 3.634 / 3.772 ns
-     - 74 ps
-     - 159 ps
+     - 2.699 / 2.777 / 2.833 ns
+     - 3.535 / 3.606 / 3.736 ns
+     - 100 ps
+     - 49 ps
    * - slow
      - ``port_clk``
-     - 1.487 / 1.511 / 1.532 ns
-     - 1.192 / 1.209 / 1.220 ns
-     - 45 ps
-     - 28 ps
+     - 1.340 / 1.351 / 1.364 ns
+     - 1.311 / 1.330 / 1.344 ns
+     - 23 ps
+     - 33 ps
    * - fast
      - ``core_clk``
-     - 1.224 / 1.256 / 1.288 ns
-     - 1.518 / 1.567 / 1.652 ns
-     - 30 ps
-     - 63 ps
+     - 1.150 / 1.191 / 1.220 ns
+     - 1.518 / 1.560 / 1.601 ns
+     - 43 ps
+     - 37 ps
    * - fast
      - ``port_clk``
-     - 0.657 / 0.668 / 0.676 ns
-     - 0.522 / 0.531 / 0.538 ns
-     - 18 ps
-     - 16 ps
+     - 0.591 / 0.596 / 0.600 ns
+     - 0.574 / 0.586 / 0.595 ns
+     - 9 ps
+     - 21 ps
 
 .. list-table::
    :header-rows: 1
