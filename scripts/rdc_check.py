@@ -724,6 +724,22 @@ class Design:
                              f"{' and '.join(sorted(domains))}")
         return domains.pop()
 
+    def never_clocked(self, index):
+        """a flop whose clock pins and asynchronous pins are all held, such as a spare cell, never changes"""
+        instance = self.netlist.instances[index]
+        cell = self.cells[instance.cell]
+        if cell.kind != "flop":
+            return False
+        held = self.held_pins(index)
+        if any(pin not in held for pin in self.sequential_function(index, "clock").pins):
+            return False
+        for function in self.sequential_function(index, "asynchronous"):
+            _, live = function.under(held)
+            if live:
+                raise InputError(f"{self.netlist.path}:{instance.line}: {instance.name} has a held clock but "
+                                 f"a live asynchronous pin ({function.text})")
+        return True
+
     # asynchronous set and reset
 
     def asynchronous_nets(self, index):
@@ -937,6 +953,9 @@ def main():
 
         registers = [index for index, instance in enumerate(netlist.instances)
                      if cells[instance.cell].kind in ("flop", "latch", "clock_gate")]
+        # flops with every clock and asynchronous pin tied, such as spare cells, hold one value
+        held_flops = {index for index in registers if design.never_clocked(index)}
+        registers = [index for index in registers if index not in held_flops]
         domain_of = {index: design.domain(index) for index in registers}
         for port, (clock, _) in domains.items():
             if port not in domain_of.values():
@@ -963,6 +982,9 @@ def main():
 
         say(f"netlist {args.netlist}: module {netlist.module}, {len(netlist.instances)} instances")
         say(f"held inputs: {' '.join(f'{port}={value}' for port, value in held.items()) or 'none'}")
+        if held_flops:
+            say(f"{len(held_flops)} flip-flops with every clock and asynchronous pin tied (spare cells) hold "
+                f"one value and are not judged")
         say()
         say("registers by clock domain and reset")
         for port, (clock, reset) in domains.items():
@@ -996,7 +1018,7 @@ def main():
                     first_stage = None
             sources = frozenset().union(*[design.cone(net) for net in nets]) if nets else frozenset()
             for source in sources:
-                if source == first_stage:
+                if source == first_stage or source in held_flops:
                     continue
                 for port in sorted(asynchronous_of[source]):
                     if port != own and port not in asynchronous_of[destination]:
