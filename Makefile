@@ -103,9 +103,26 @@ $(LAYOUT_DIR)/close_parasitics/parasitics/slow_1p08V_125C.spef: $(LAYOUT_DIR)/7_
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -D final_def=gbb_routed.def --only parasitics \
 	  -j $(THREADS) --out $(LAYOUT_DIR)/close_parasitics
 
-$(LAYOUT_DIR)/8_fill.odb: $(LAYOUT_DIR)/7_close.odb $(LAYOUT_DIR)/close_parasitics/parasitics/slow_1p08V_125C.spef \
+# a derivative may size for setup and repair hold once more on the closed layout, against sign-off's
+# parasitics of it (FINAL_ROUND names the script), and fill then starts from that stage
+FINAL_ROUND ?=
+FILL_FROM := $(if $(FINAL_ROUND),7_round,7_close)
+FILL_PARASITICS := $(if $(FINAL_ROUND),round_parasitics,close_parasitics)
+
+ifneq ($(FINAL_ROUND),)
+$(LAYOUT_DIR)/7_round.odb: $(LAYOUT_DIR)/7_close.odb $(LAYOUT_DIR)/close_parasitics/parasitics/slow_1p08V_125C.spef \
+  $(FINAL_ROUND) $(STAGE_INPUTS)
+	export CLOSE_SPEF_DIR=$(abspath $(LAYOUT_DIR))/close_parasitics/parasitics && $(call run_stage,$(FINAL_ROUND),7_round)
+
+$(LAYOUT_DIR)/round_parasitics/parasitics/slow_1p08V_125C.spef: $(LAYOUT_DIR)/7_round.odb
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -D final_def=gbb_routed.def --only parasitics \
+	  -j $(THREADS) --out $(LAYOUT_DIR)/round_parasitics
+endif
+
+$(LAYOUT_DIR)/8_fill.odb: $(LAYOUT_DIR)/$(FILL_FROM).odb $(LAYOUT_DIR)/$(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef \
   flow/fill.tcl flow/fill_rules.json $(STAGE_INPUTS)
-	export FILL_PERIOD=$(FILL_PERIOD) FILL_SPEF=$(abspath $(LAYOUT_DIR))/close_parasitics/parasitics/slow_1p08V_125C.spef && \
+	export FILL_DATABASE=$(abspath $(LAYOUT_DIR))/$(FILL_FROM).odb FILL_PERIOD=$(FILL_PERIOD) \
+	  FILL_SPEF=$(abspath $(LAYOUT_DIR))/$(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef && \
 	  $(call run_stage,flow/fill.tcl,8_fill)
 
 $(LAYOUT_DIR)/gbb.gds: $(LAYOUT_DIR)/8_fill.odb scripts/merge_gds.py scripts/activ_fill.py

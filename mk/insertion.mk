@@ -21,7 +21,7 @@ insertion:
 
 insertion-fix:
 	$(MAKE) insertion INSERTION_DEF=$(FIX_LAST)/gbb_routed.def INSERTION_NETLIST=$(FIX_LAST)/gbb_routed.v \
-	  INSERTION_PARASITICS=$(FIX_LAST)/close_parasitics/parasitics INSERTION_PERIOD=7.41 INSERTION_RUN=build/insertion/fix
+	  INSERTION_PARASITICS=$(FIX_LAST)/round_parasitics/parasitics INSERTION_PERIOD=7.41 INSERTION_RUN=build/insertion/fix
 
 # the low-power stepping, on sign-off's extraction of its closed layout
 insertion-lp:

@@ -19,7 +19,7 @@ STEPPING_SCRIPTS := flow/stepping/after_clock_tree.tcl eco/fix_spares.tcl flow/l
 # $(call stepping_make,design name,folder,sign-off name)
 stepping_make = $(MAKE) DESIGN_JSON=design_$(1).json SYNTH_DIR=$(2)/synth NETLIST=$(2)/synth/gbb_synth.v \
   LAYOUT_DIR=$(2) DERIVATIVE_SETTINGS=flow/stepping/settings.tcl DERIVATIVE_SCRIPTS="$(STEPPING_SCRIPTS)" \
-  SIGNOFF_CONFIG=signoff/gbb_$(3).toml FILL_PERIOD=7.41
+  SIGNOFF_CONFIG=signoff/gbb_$(3).toml FILL_PERIOD=7.41 FINAL_ROUND=flow/stepping/final_round.tcl
 
 # patched copies of the RTL, testbench, model and tests, which the base's files never see
 # $(call stepping_sources,folder,patches)
@@ -75,7 +75,8 @@ $(1)-check-floorplan: $(1)-place
 
 own-checks-$(1): $(1)
 	DERIVATIVE_SETTINGS=$$(abspath flow/stepping/settings.tcl) $$(MAKE) own-checks LAYOUT_DIR=$(3) OWN_PERIOD=7.41 \
-	  OWN_DESIGN=design_$(2).json OWN_TARGET_ARGS="--settings flow/settings.tcl --settings flow/stepping/settings.tcl"
+	  OWN_SPEF=$(3)/7_round.spef OWN_PARASITICS=$(3)/round_parasitics/parasitics OWN_DESIGN=design_$(2).json \
+	  OWN_TARGET_ARGS="--settings flow/settings.tcl --settings flow/stepping/settings.tcl"
 
 NEEDS_$(1) := $$(ECO_NEEDS) patch
 NEEDS_$(1)-synth := $$(SYNTH_NEEDS) patch
