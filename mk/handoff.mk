@@ -75,11 +75,11 @@ handoff-fast: export CROSSING_BOUND := $(FAST_PERIOD)
 handoff-fast: $(FAST_LAST)/gbb.gds
 	$(call handoff_views,gbb_fast,$(FAST_LAST),$(FAST_LAST)/8_fill.odb,$(FAST_PERIOD),signoff/gbb_fast.toml,-D base=$(LAYOUT_DIR))
 
-# the gap timeout revision from its last round, at the ECO revision's period
+# the gap timeout revision, at the ECO revision's period
 handoff-fix: $(FIX_LAST)/gbb.gds
 	$(call handoff_views,gbb_fix,$(FIX_LAST),$(FIX_LAST)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_fix.toml,-D base=$(LAYOUT_DIR))
 
-# the metal-only revision, at gbb_fix's period
+# its ID stepping, at gbb_fix's period
 handoff-metal: $(METAL_LAYOUT)/gbb.gds
 	$(call handoff_views,gbb_metal,$(METAL_LAYOUT),$(METAL_LAYOUT)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_metal.toml,-D start=$(FIX_LAST))
 
@@ -95,7 +95,7 @@ handoff-lp: lp handoff-fix
 	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_ROOT)/gbb_fix/gbb.lef $(HANDOFF_ROOT)/gbb_lp/gbb.lef | \
 	  tee $(HANDOFF_ROOT)/work/gbb_lp/lef_check.txt
 
-# the capture erratum fix, a metal-only change of gbb_metal at gbb_fix's period, whose abstract must be gbb_fix's
+# stepping 0x03, at gbb_fix's period, whose abstract must be gbb_fix's
 handoff-capfix: $(CAPFIX_LAYOUT)/gbb.gds handoff-fix
 	$(call handoff_views,gbb_capture_fix,$(CAPFIX_LAYOUT),$(CAPFIX_LAYOUT)/8_fill.odb,$(ECO_PERIOD),signoff/gbb_capture_fix.toml,-D start=$(FIX_LAST))
 	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_ROOT)/gbb_fix/gbb.lef $(HANDOFF_ROOT)/gbb_capture_fix/gbb.lef | \

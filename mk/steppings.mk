@@ -67,7 +67,7 @@ $(1)-global-route: $(1)-synth
 	$$(call stepping_make,$(2),$(3),$(5)) global-route
 
 $(1): $(1)-synth
-	$$(call stepping_make,$(2),$(3),$(5)) gds
+	$$(call stepping_make,$(2),$(3),$(5)) $$($(1)_LAYOUT_ARGS) gds
 
 $(1)-check-floorplan: $(1)-place
 	python3 scripts/check_floorplan.py --floorplan $(3)/1_floorplan.def --placed $(3)/3_place.def \
@@ -85,6 +85,10 @@ NEEDS_$(1)-check-floorplan := $$(LAYOUT_NEEDS) patch
 NEEDS_signoff-$(1) := $$(ECO_NEEDS) patch
 NEEDS_own-checks-$(1) := $$(ECO_NEEDS) patch
 endef
+
+# stepping 0x03's closing stage left one buffer 4 fF over its load limit at sign-off, so its final round
+# repairs loads first
+capfix_LAYOUT_ARGS := FINAL_LOAD_REPAIR=1
 
 $(eval $(call stepping_targets,fix,fix,$(FIX_DIR),$(FIX_SRC),fix))
 $(eval $(call stepping_targets,metal,metal,$(METAL_DIR),$(METAL_SRC),metal))

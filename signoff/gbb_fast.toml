@@ -3,7 +3,7 @@ include = ["signoff/gbb.limits.toml", "signoff/gbb_power.toml"]
 design = "design_fast.json"
 
 [vars]
-layout = "build/eco_fast/round_2"
+layout = "build/eco_fast/round_3"
 # the final layout is filled; -D final_def=gbb_routed.def names the unfilled routed layout
 final_def = "gbb_filled.def"
 base = "build/pnr"

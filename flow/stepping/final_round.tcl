@@ -4,7 +4,8 @@ set_thread_count $threads
 # The closing repair times the wires as they were before it routed its own changes again. That rerouting
 # left an SRAM input 42 ps short of hold at sign-off's fast corner (run metal-3) and another layout 28 ps
 # short of setup, so setup sizing and hold repair run once more against sign-off's parasitics of the closed
-# layout, and only their changes are routed.
+# layout, and only their changes are routed. FINAL_LOAD_REPAIR adds a load repair before them for a layout in
+# which a buffer of the closing stage drove 304 fF against 300 fF at sign-off (gbb_capture_fix, run capfix-2).
 read_db $results/7_close.odb
 read_libraries {slow fast}
 set ::clock_tree_built 1
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {[env_or FINAL_LOAD_REPAIR 0]} {
+  repair_design -slew_margin $close_electrical_margin -cap_margin $close_electrical_margin
+}
 repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $close_margin
 repair_hold
 report_worst_slack -max -digits 3
