@@ -1,8 +1,8 @@
 Revisions and release status
 ============================
 
-The block is flat, with 48,064 cells and 13 SRAM macros, and is delivered in
-eight revisions:
+The block is flat, with 48,015 cells and 13 SRAM macros in the base, and is
+delivered in eight revisions:
 
 .. list-table::
    :header-rows: 1
@@ -19,11 +19,11 @@ eight revisions:
      - the speed grade at 143.27 MHz (6.98 ns, 35 cycles a sample), reached by
        timing ECO rounds of its own on the frozen routed base
    * - ``gbb_fix``
-     - the ECO revision with a timeout on the wait for a gap record, added to
-       the register block by a functional ECO on the same base, with 960
-       spare cells
+     - the ECO revision with a timeout on the wait for a gap record, a new
+       layout on the base's floorplan and pins, with spare cells
    * - ``gbb_metal``
-     - a metal-only stepping of ``gbb_fix`` whose ID reads stepping 0x02
+     - ``gbb_fix`` with ID stepping 0x02, a new layout on ``gbb_fix``'s
+       floorplan and pins
    * - ``gbb_compact``
      - a cost-down derivative at 135.04 MHz that holds the snapshot ring in
        two 1P 1024x64 macros on a die 10.9% smaller
@@ -32,10 +32,21 @@ eight revisions:
        that drop into ``gbb_fix``'s place, with 31 more clock gates (ID
        stepping 0x10, 16.6 mW against 32.3 mW on the workload)
    * - ``gbb_capture_fix``
-     - a metal-only stepping of ``gbb_metal`` with the capture erratum fixed
-       (*Specification*, Capture erratum fix ``gbb_capture_fix``), ID
-       stepping 0x03
+     - ``gbb_metal``'s function with ID stepping 0x03, a new layout on
+       ``gbb_fix``'s floorplan and pins
 
+
+RTL repair
+----------
+
+Eight faults in RTL that every revision shares were repaired in commit
+5fcf93f (*Design review*, rows R1 to R8), and every revision was laid out
+again from the repaired RTL and signed off with ``--record`` on the project's
+build: runs base-3, eco-2, fast-4, fix-6, metal-4, compact-4, lp-6 and
+capfix-3 (record *RTL repair*). No release run on a clean clone has been made
+since; the releases below describe layouts that the repair replaces, and
+``runs/views.sha256`` holds the views of the project's build of the runs
+above.
 
 Release 1.7
 -----------
@@ -154,7 +165,7 @@ Every revision:
 - Sign-off's ``[decks] density`` is not set, because its TopMetal2 rule would
   fail a block that leaves TopMetal2 to the chip. The kit's deck runs as an own
   check.
-- The design has 48,064 cells against the planned 32,000 (*Trial synthesis and
+- The design has 48,015 cells against the planned 32,000 (*Trial synthesis and
   the lane count*).
 - Two control mutants survive sign-off's draw in every revision. Mutants 93 and
   103 are proven equivalent by ``make mutant-proofs``, 93 only under the port
@@ -165,29 +176,27 @@ Every revision:
 - The TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power).
 - The flow's cell views read up to 32 ps more pessimistic than sign-off's
   (*Metal fill*).
-- The two capture-unit deviations (*Design review*, rows 32 and 36) are
-  documented and tested, not fixed, in every released revision. The ring tests
-  run the capture units alone, so the stop's path from the CTRL write, the dump
-  records and the error bound are read from the RTL, not simulated. Stepping
-  0x03 fixes the first (*Design review*, rows C1 to C6), and its
-  stop-on-sample testbench simulates that path at the block's ports.
-- A window that opens on a full ring with free descriptor entries is dropped
-  without setting OVERRUN, in every revision ``gbb_capture_fix`` included
-  (*Design review*, row C7). ``make capture-known-misses`` fails on it, a
-  listed miss.
+- No release run on a clean clone has been made since the RTL repair, so the
+  layouts of record are the project's build of the runs under *RTL repair*.
+- A glitch on the register block's ``access`` while the core reset clears both
+  halves of its handshake at once is judged by no check (*RTL repair*).
+- The repair testbench's runs of rows R1 and R7 depend on one phase of the
+  port clock against the core clock and were run on the RTL, not on a
+  netlist.
 
 By revision:
 
-- ``gbb_fix``: three clock leaf buffers were added, where the change asked for
-  no new tree cell, because every leaf near the register block is full and far
-  leaves broke the clock slew limit. The 60 spare flops are named under its
-  ``[frozen]`` exceptions, since sign-off's clock tree item counts every added
-  flop though theirs are tied. Sign-off's mutant draw put no mutant in the new
-  logic, so ten planted faults stand in (*Functional ECO of the register
-  block*).
+- ``gbb_fix``, ``gbb_metal``, ``gbb_capture_fix``: new layouts since the RTL
+  repair; their functional and metal-only ECOs of releases 1.4 to 1.7 are kept
+  outside the build and ran last at commit 74da299. Sign-off's mutant draw puts
+  no mutant in the gap wait timeout's logic, so ten planted faults of record
+  *Functional ECO of the register block* stand in; they were not rerun on the
+  new layouts.
 - ``gbb_compact``: the 2:1 bank select is no stage of its own under the pins,
   so up to 128 outputs leave the snapshot channel where the plan counted 64. It
-  routes with no overflow, at most 101 of 178 tracks. A step after global
+  routes with no overflow, at most 155 of 178 tracks in run compact-4. Its
+  pins are placed by the netlist, and whether the repaired netlist moved them
+  against release 1.7 was not checked, since that layout was not at hand. A step after global
   placement moves read registers that the placer leaves away from the channel
   (8 of 128). Sign-off runs the directed testbench only under coverage and
   mutants, so its planted fault is judged by ``make compact-directed``. The
@@ -203,16 +212,6 @@ By revision:
   checks' clock-pin slew item is skipped, as in every revision, since the
   constraints set no clock-path transition (*Low-power stepping*).
 - ``gbb_capture_fix``: sign-off counts extra testbenches for coverage and
-  mutants only, so the directed benches reach the final netlist through ``make
-  capfix-directed-netlist``, and their planted fault is a command fault of
-  sign-off that runs ``make capfix-directed``. The stop-on-sample testbench
-  uses one phase of the port clock against the core clock, four core cycles a
-  sample and a full ring at sample 16 only. The net of the term was found on
-  random vectors and then proved with the whole netlist. The mux's tie net and
-  the stop's net needed a released pin and a whole route beyond
-  ``gbb_metal``'s rules (*Metal-only erratum fix*).
-- ``gbb_metal``: the clock tree's leaf nets carry no spacing rule, so the
-  changed wires are held to the rule from every clock wire, which is stricter
-  than ``gbb_fix``'s own routing. Clock wires are widened for the router only
-  within 100 um of a changed pin. The search for spare mappings rests on random
-  vectors, so the mapping is chosen by hand (*Metal-only revision*).
+  mutants only, so the directed benches reach a netlist through ``make
+  capfix-directed-netlist``, which was not rerun on the new layout, and their
+  planted faults are command faults of sign-off.

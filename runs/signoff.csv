@@ -2,19 +2,19 @@ name,figure,value
 gbb,bench_ms_cycles,1033
 gbb,bench_replay_end_ns,4.14612e+06
 gbb,bench_replay_start_ns,4.01985e+06
-gbb,cell_area_um2,923461
+gbb,cell_area_um2,927465
 gbb,core_area_um2,3.46022e+06
 gbb,die_area_um2,3.54296e+06
-gbb,excepted_endpoints,2310
+gbb,excepted_endpoints,2294
 gbb,exceptions,14
-gbb,hold_slack_ns,0.028002
+gbb,hold_slack_ns,0.012964
 gbb,max_delays_ns,7.41
 gbb,period_ns,7.637
-gbb,power_mw,31.154
-gbb,setup_slack_ns,0.507302
-gbb,synth_cells,48064
-gbb,timed_endpoints,29136
-gbb,wire_length_um,3.45415e+06
+gbb,power_mw,31.7947
+gbb,setup_slack_ns,0.376734
+gbb,synth_cells,48015
+gbb,timed_endpoints,29168
+gbb,wire_length_um,3.45199e+06
 gbb_capture_fix,bench_ms_cycles,1033
 gbb_capture_fix,bench_replay_end_ns,4.14292e+06
 gbb_capture_fix,bench_replay_start_ns,4.02042e+06
@@ -34,68 +34,68 @@ gbb_capture_fix,wire_length_um,3.52066e+06
 gbb_compact,bench_ms_cycles,1032
 gbb_compact,bench_replay_end_ns,4.14282e+06
 gbb_compact,bench_replay_start_ns,4.02042e+06
-gbb_compact,cell_area_um2,922826
+gbb_compact,cell_area_um2,919262
 gbb_compact,core_area_um2,3.07864e+06
 gbb_compact,die_area_um2,3.15672e+06
-gbb_compact,excepted_endpoints,2578
+gbb_compact,excepted_endpoints,2562
 gbb_compact,exceptions,16
-gbb_compact,hold_slack_ns,0.076293
+gbb_compact,hold_slack_ns,0.103568
 gbb_compact,max_delays_ns,7.41
 gbb_compact,multicycles,3
 gbb_compact,period_ns,7.41
-gbb_compact,power_mw,32.4449
-gbb_compact,setup_slack_ns,0.530683
-gbb_compact,synth_cells,48333
-gbb_compact,timed_endpoints,28688
-gbb_compact,wire_length_um,3.17114e+06
+gbb_compact,power_mw,32.5483
+gbb_compact,setup_slack_ns,0.299753
+gbb_compact,synth_cells,47983
+gbb_compact,timed_endpoints,28720
+gbb_compact,wire_length_um,3.27421e+06
 gbb_eco,bench_ms_cycles,1033
 gbb_eco,bench_replay_end_ns,4.14292e+06
 gbb_eco,bench_replay_start_ns,4.02042e+06
-gbb_eco,cell_area_um2,923461
+gbb_eco,cell_area_um2,927465
 gbb_eco,core_area_um2,3.46022e+06
 gbb_eco,die_area_um2,3.54296e+06
-gbb_eco,excepted_endpoints,2310
+gbb_eco,excepted_endpoints,2294
 gbb_eco,exceptions,14
-gbb_eco,hold_slack_ns,0.028002
+gbb_eco,hold_slack_ns,0.012964
 gbb_eco,max_delays_ns,7.41
 gbb_eco,period_ns,7.41
-gbb_eco,power_mw,32.0529
-gbb_eco,setup_slack_ns,0.280302
-gbb_eco,synth_cells,48064
-gbb_eco,timed_endpoints,29136
-gbb_eco,wire_length_um,3.45415e+06
+gbb_eco,power_mw,32.7164
+gbb_eco,setup_slack_ns,0.149734
+gbb_eco,synth_cells,48015
+gbb_eco,timed_endpoints,29168
+gbb_eco,wire_length_um,3.45199e+06
 gbb_fast,bench_ms_cycles,1032
 gbb_fast,bench_replay_end_ns,4.13256e+06
 gbb_fast,bench_replay_start_ns,4.01724e+06
-gbb_fast,cell_area_um2,923675
+gbb_fast,cell_area_um2,927757
 gbb_fast,core_area_um2,3.46022e+06
 gbb_fast,die_area_um2,3.54296e+06
-gbb_fast,excepted_endpoints,2310
+gbb_fast,excepted_endpoints,2294
 gbb_fast,exceptions,14
-gbb_fast,hold_slack_ns,0.0585
+gbb_fast,hold_slack_ns,0.029211
 gbb_fast,max_delays_ns,6.98
 gbb_fast,period_ns,6.98
-gbb_fast,power_mw,33.912
-gbb_fast,setup_slack_ns,0.064036
-gbb_fast,synth_cells,48064
-gbb_fast,timed_endpoints,29136
-gbb_fast,wire_length_um,3.44453e+06
+gbb_fast,power_mw,34.6248
+gbb_fast,setup_slack_ns,0.023104
+gbb_fast,synth_cells,48015
+gbb_fast,timed_endpoints,29168
+gbb_fast,wire_length_um,3.4413e+06
 gbb_fix,bench_ms_cycles,1033
 gbb_fix,bench_replay_end_ns,4.14292e+06
 gbb_fix,bench_replay_start_ns,4.02042e+06
-gbb_fix,cell_area_um2,941062
+gbb_fix,cell_area_um2,950675
 gbb_fix,core_area_um2,3.46022e+06
 gbb_fix,die_area_um2,3.54296e+06
-gbb_fix,excepted_endpoints,2388
+gbb_fix,excepted_endpoints,2372
 gbb_fix,exceptions,14
-gbb_fix,hold_slack_ns,0.033443
+gbb_fix,hold_slack_ns,0.099735
 gbb_fix,max_delays_ns,7.41
 gbb_fix,period_ns,7.41
-gbb_fix,power_mw,32.2525
-gbb_fix,setup_slack_ns,0.220074
-gbb_fix,synth_cells,48193
-gbb_fix,timed_endpoints,29250
-gbb_fix,wire_length_um,3.51968e+06
+gbb_fix,power_mw,32.0513
+gbb_fix,setup_slack_ns,0.135717
+gbb_fix,synth_cells,48045
+gbb_fix,timed_endpoints,29282
+gbb_fix,wire_length_um,3.4775e+06
 gbb_lp,bench_ms_cycles,1033
 gbb_lp,bench_replay_end_ns,4.14292e+06
 gbb_lp,bench_replay_start_ns,4.02042e+06
@@ -115,16 +115,16 @@ gbb_lp,wire_length_um,3.46339e+06
 gbb_metal,bench_ms_cycles,1033
 gbb_metal,bench_replay_end_ns,4.14292e+06
 gbb_metal,bench_replay_start_ns,4.02042e+06
-gbb_metal,cell_area_um2,941062
+gbb_metal,cell_area_um2,947042
 gbb_metal,core_area_um2,3.46022e+06
 gbb_metal,die_area_um2,3.54296e+06
-gbb_metal,excepted_endpoints,2388
+gbb_metal,excepted_endpoints,2372
 gbb_metal,exceptions,14
-gbb_metal,hold_slack_ns,0.033443
+gbb_metal,hold_slack_ns,0.113127
 gbb_metal,max_delays_ns,7.41
 gbb_metal,period_ns,7.41
-gbb_metal,power_mw,32.2526
-gbb_metal,setup_slack_ns,0.220074
-gbb_metal,synth_cells,48088
-gbb_metal,timed_endpoints,29250
-gbb_metal,wire_length_um,3.52075e+06
+gbb_metal,power_mw,32.3794
+gbb_metal,setup_slack_ns,0.079846
+gbb_metal,synth_cells,48127
+gbb_metal,timed_endpoints,29282
+gbb_metal,wire_length_um,3.53929e+06
