@@ -23,10 +23,15 @@ file delete -force $work/in
 file mkdir $work/in
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+# the revision's macros, as synthesis took them (the derivative adds the 1024x64 macro)
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+if {[info exists env(SYNTH_MACROS)] && [string trim $env(SYNTH_MACROS)] ne ""} {
+  set macros $env(SYNTH_MACROS)
+}
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macros {
+  lappend libraries $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 set lib_words {}
 foreach library $libraries {
   lappend lib_words --lib $library

@@ -46,3 +46,8 @@ equiv-layout = $(EQUIV) $(1) $(SYNTH_STAGES) $(2) scan
 .PHONY: equiv-place
 equiv-place:
 	$(call equiv-layout,$(LAYOUT_DIR)/3_place.v,$(LAYOUT_DIR)/equiv)
+
+# the routed netlist of a new layout, scan chains stitched, against the rtl (after make gds)
+.PHONY: equiv-routed
+equiv-routed:
+	$(call equiv-layout,$(LAYOUT_DIR)/gbb_routed.v,$(LAYOUT_DIR)/equiv_routed) 2>&1 | tee $(LAYOUT_DIR)/equiv_routed.txt
