@@ -21,6 +21,11 @@ compact-global-route: compact-synth
 compact: compact-synth
 	$(COMPACT_MAKE) gds
 
+# the routed netlist against the derivative's rtl
+.PHONY: compact-equiv-routed
+compact-equiv-routed: compact
+	$(COMPACT_MAKE) equiv-routed
+
 compact-check-floorplan: compact-place
 	python3 scripts/check_floorplan.py --variant compact --floorplan $(COMPACT_DIR)/1_floorplan.def \
 	  --placed $(COMPACT_DIR)/3_place.def --chains $(COMPACT_DIR)/scan_chains.tsv \

@@ -13,7 +13,8 @@ HANDOFF_NEEDS := $(ECO_NEEDS) sta find xargs sort
 
 NEEDS_synth := $(SYNTH_NEEDS)
 $(foreach goal,floorplan pdn place congestion cts global-route route close fill gds check-floorplan power-sources \
-  equiv-place,$(eval NEEDS_$(goal) := $(LAYOUT_NEEDS) $(if $(filter equiv-place,$(goal)),$(EQUIV_TOOL) tclsh)))
+  equiv-place equiv-routed compact-equiv-routed,$(eval NEEDS_$(goal) := $(LAYOUT_NEEDS) \
+  $(if $(filter equiv-place equiv-routed compact-equiv-routed,$(goal)),$(EQUIV_TOOL) tclsh)))
 NEEDS_pictures := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_fill-picture := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
