@@ -18,19 +18,19 @@ gbb,wire_length_um,3.45199e+06
 gbb_capture_fix,bench_ms_cycles,1033
 gbb_capture_fix,bench_replay_end_ns,4.14292e+06
 gbb_capture_fix,bench_replay_start_ns,4.02042e+06
-gbb_capture_fix,cell_area_um2,941062
+gbb_capture_fix,cell_area_um2,943942
 gbb_capture_fix,core_area_um2,3.46022e+06
 gbb_capture_fix,die_area_um2,3.54296e+06
-gbb_capture_fix,excepted_endpoints,2388
+gbb_capture_fix,excepted_endpoints,2372
 gbb_capture_fix,exceptions,14
-gbb_capture_fix,hold_slack_ns,0.033443
+gbb_capture_fix,hold_slack_ns,0.016323
 gbb_capture_fix,max_delays_ns,7.41
 gbb_capture_fix,period_ns,7.41
-gbb_capture_fix,power_mw,32.2528
-gbb_capture_fix,setup_slack_ns,0.220074
-gbb_capture_fix,synth_cells,48205
-gbb_capture_fix,timed_endpoints,29250
-gbb_capture_fix,wire_length_um,3.52066e+06
+gbb_capture_fix,power_mw,32.5215
+gbb_capture_fix,setup_slack_ns,0.102204
+gbb_capture_fix,synth_cells,48272
+gbb_capture_fix,timed_endpoints,29282
+gbb_capture_fix,wire_length_um,3.43702e+06
 gbb_compact,bench_ms_cycles,1032
 gbb_compact,bench_replay_end_ns,4.14282e+06
 gbb_compact,bench_replay_start_ns,4.02042e+06
@@ -67,19 +67,19 @@ gbb_eco,wire_length_um,3.45199e+06
 gbb_fast,bench_ms_cycles,1032
 gbb_fast,bench_replay_end_ns,4.13256e+06
 gbb_fast,bench_replay_start_ns,4.01724e+06
-gbb_fast,cell_area_um2,927757
+gbb_fast,cell_area_um2,927877
 gbb_fast,core_area_um2,3.46022e+06
 gbb_fast,die_area_um2,3.54296e+06
 gbb_fast,excepted_endpoints,2294
 gbb_fast,exceptions,14
-gbb_fast,hold_slack_ns,0.029211
+gbb_fast,hold_slack_ns,0.07918
 gbb_fast,max_delays_ns,6.98
 gbb_fast,period_ns,6.98
-gbb_fast,power_mw,34.6248
-gbb_fast,setup_slack_ns,0.023104
+gbb_fast,power_mw,34.6249
+gbb_fast,setup_slack_ns,0.053842
 gbb_fast,synth_cells,48015
 gbb_fast,timed_endpoints,29168
-gbb_fast,wire_length_um,3.4413e+06
+gbb_fast,wire_length_um,3.43808e+06
 gbb_fix,bench_ms_cycles,1033
 gbb_fix,bench_replay_end_ns,4.14292e+06
 gbb_fix,bench_replay_start_ns,4.02042e+06
@@ -99,19 +99,19 @@ gbb_fix,wire_length_um,3.4775e+06
 gbb_lp,bench_ms_cycles,1033
 gbb_lp,bench_replay_end_ns,4.14292e+06
 gbb_lp,bench_replay_start_ns,4.02042e+06
-gbb_lp,cell_area_um2,961937
+gbb_lp,cell_area_um2,948993
 gbb_lp,core_area_um2,3.46022e+06
 gbb_lp,die_area_um2,3.54296e+06
-gbb_lp,excepted_endpoints,2397
+gbb_lp,excepted_endpoints,2381
 gbb_lp,exceptions,14
-gbb_lp,hold_slack_ns,0.08552
+gbb_lp,hold_slack_ns,0.115522
 gbb_lp,max_delays_ns,7.41
 gbb_lp,period_ns,7.41
-gbb_lp,power_mw,16.575
-gbb_lp,setup_slack_ns,0.38372
-gbb_lp,synth_cells,45993
-gbb_lp,timed_endpoints,29304
-gbb_lp,wire_length_um,3.46339e+06
+gbb_lp,power_mw,15.7429
+gbb_lp,setup_slack_ns,0.115309
+gbb_lp,synth_cells,45807
+gbb_lp,timed_endpoints,29336
+gbb_lp,wire_length_um,3.50225e+06
 gbb_metal,bench_ms_cycles,1033
 gbb_metal,bench_replay_end_ns,4.14292e+06
 gbb_metal,bench_replay_start_ns,4.02042e+06
