@@ -749,6 +749,13 @@ Make targets
        ``-model`` targets run their own checks, floorplan and scan checks and
        model checks. ``make capfix-directed``, ``capfix-directed-netlist`` and
        ``capfix-negative`` run stepping 0x03's directed benches.
+   * - ``make equiv-routed``, ``make compact-equiv-routed``
+     - the routed netlist of the base's and the derivative's layout, scan
+       chains stitched, proven against their RTL. The steppings' proofs
+       against their patched RTL are the targets ``build/fix/equiv_rtl.txt``,
+       ``build/metal/equiv_rtl.txt``, ``build/capture_fix/equiv_rtl.txt`` and
+       ``build/lp/equiv_rtl.txt``; the sign-off targets of the first three
+       make theirs first
    * - ``make eco``, ``make eco-fast``
      - the ECO rounds of ``gbb_eco`` and ``gbb_fast`` on the base's closed
        layout. ``signoff-eco`` and ``signoff-fast`` sign them off.
