@@ -1050,6 +1050,87 @@ module gbb_repair_tb;
       final_check(next);
     endtask
 
+    // records freed without reading them
+    task automatic records_skip(int count);
+      if (expected.size() < count)
+        fail($sformatf("%0d records to skip, %0d due", count, expected.size()));
+      repeat (count)
+        void'(expected.pop_front());
+    endtask
+
+    // one short window, one record a channel
+    task automatic window_records(string name, int per_window, ref int write_pointer, output window_c w);
+      bit [3:0] samples [];
+      samples = random_samples(64);
+      w = new_window(name, samples, samples.size(), 0);
+      model_replay(w);
+      send_window(samples);
+      queue_gap(w, $urandom_range(0, 40));
+      write_pointer = (write_pointer + per_window) % 192;
+      records_pending(per_window);
+      reg_expect(DUMP_WRITE, "DUMP_WRITE", write_pointer, $sformatf("after the records of window %s", name));
+    endtask
+
+    // DUMP_READ with W below R, in two laps of the ring. R' = W + 1 and W + 4 catch a pending count that is
+    // too high, and the writes that cross the wrap (R' = 0 with 4 pending, R' = W with 39) one too low.
+    task automatic test_dump_read_wrap();
+      window_c last;
+      int per_window = 39;
+      int write_pointer = 0;
+      power_on(per_window, per_window);
+      arm($urandom_range(0, 255));
+      reg_write(CTRL, 0);
+
+      // four windows freed as they arrive, R = W = 156
+      for (int n = 0; n < 4; n++) begin
+        window_records($sformatf("%c", "A" + n), per_window, write_pointer, last);
+        records_skip(per_window);
+        dump_read_write(write_pointer, 1, write_pointer, per_window);
+      end
+
+      // the fifth takes W past 191 to 3
+      window_records("E", per_window, write_pointer, last);
+      records_skip(14);
+      dump_read_write(170, 1, 170, per_window);
+
+      // pending 25: refused just past W and behind R
+      dump_read_write(4, 0, 170, 25);
+      dump_read_write(7, 0, 170, 25);
+      dump_read_write(169, 0, 170, 25);
+      dump_read_write(10, 0, 170, 25);
+      records_skip(21);
+      dump_read_write(191, 1, 191, 25);
+
+      // pending 4: records 191 and 0 read, then R crosses to 0
+      read_record();
+      read_record();
+      read_pointer = 191;
+      dump_read_write(4, 0, 191, 4);
+      dump_read_write(7, 0, 191, 4);
+      dump_read_write(190, 0, 191, 4);
+      dump_read_write(10, 0, 191, 4);
+      dump_read_write(0, 1, 0, 4);
+      records_skip(2);
+      dump_read_write(3, 1, 3, 3);
+
+      // second lap, R = W = 159 after four more windows
+      for (int n = 5; n < 9; n++) begin
+        window_records($sformatf("%c", "A" + n), per_window, write_pointer, last);
+        records_skip(per_window);
+        dump_read_write(write_pointer, 1, write_pointer, per_window);
+      end
+
+      // the tenth takes W to 6, and R crosses to W in one write
+      window_records("J", per_window, write_pointer, last);
+      dump_read_write(7, 0, 159, per_window);
+      dump_read_write(10, 0, 159, per_window);
+      dump_read_write(158, 0, 159, per_window);
+      dump_read_write(13, 0, 159, per_window);
+      records_skip(per_window);
+      dump_read_write(6, 1, 6, per_window);
+      final_check(last);
+    endtask
+
     // two windows fill the ring under the hold with two descriptor entries left, then one opens on it
     task automatic test_full_ring();
       bit [3:0] samples [];
@@ -1175,6 +1256,7 @@ module gbb_repair_tb;
       "hold_end": tb.test_hold_end();
       "channels_hold": tb.test_channels_hold();
       "dump_read": tb.test_dump_read();
+      "dump_read_wrap": tb.test_dump_read_wrap();
       "full_ring": tb.test_full_ring();
       "stop_sample": tb.test_stop_sample(k);
       default: fail($sformatf("no run named %s", test_name));
