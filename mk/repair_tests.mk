@@ -31,7 +31,8 @@ REPAIR_PLUSARGS ?=
 repair-directed: $(REPAIR_SOURCES_$(REPAIR_REVISION))
 	$(call repair_bench,$(REPAIR_REVISION)) $(if $(REPAIR_PLUSARGS),--plusargs "$(REPAIR_PLUSARGS)")
 
-# each item's mend reverted in a copy of every revision's RTL, where the item's run must fail on its figure
+# each item's mend reverted, or a surviving mutant planted, in a copy of every revision's RTL, where the
+# item's run must fail on its figure
 repair-faults: $(foreach revision,$(REPAIR_REVISIONS),$(REPAIR_SOURCES_$(revision)))
 	$(PYTHON_EXE) scripts/repair_faults.py --work $(REPAIR_DIR)/faults
 

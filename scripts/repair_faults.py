@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Plant each reverted mend of the RTL repair in copies of every revision's RTL and judge the repair bench.
+"""Plant each fault of the repair bench, a reverted mend of the RTL repair or a sign-off mutant that a run
+answers, in copies of every revision's RTL and judge the bench.
 
 Each fault's run must fail with a BENCH FAIL line that reads the item's figure. A run that passes, that
 fails only on something else (a time-out, a compile error, another check) or that leaves no log is a
@@ -23,6 +24,7 @@ FAULTS = [
     ("hold_end", "+test=hold_end", r"STATUS\.GAP_WAIT 0 expected 1 under the hold"),
     ("window_channels", "+test=channels_hold", r"window A wrote \d+ dump records expected \d+"),
     ("dump_read", "+test=dump_read", r"ERRORS 00 expected 08 after DUMP_READ|DUMP_READ reads \d+ expected \d+"),
+    ("dump_read_wrap", "+test=dump_read_wrap", r"ERRORS 00 expected 08 after DUMP_READ [47] with R 170 and W 3"),
     ("full_ring_overrun", "+test=full_ring", r"ERRORS 00 expected 01 after a window of \d+ samples on the full ring"),
     ("stop_sample", "+test=stop_sample +k=25", r"samples 26 expected 25"),
 ]
