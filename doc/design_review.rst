@@ -743,7 +743,9 @@ repair-faults``).
        which presented freed records as pending.
      - medium
      - A value R' is accepted only if (R' - R) mod 192 ≤ (W - R) mod 192.
-     - run ``dump_read``; fault ``dump_read``
+     - runs ``dump_read`` and ``dump_read_wrap`` (W below R); faults
+       ``dump_read`` and ``dump_read_wrap``, the second a mutant of the
+       pending count with W below R that sign-off's draw left alive
    * - R6
      - Row C7.
      - low
