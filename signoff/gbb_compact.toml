@@ -83,7 +83,7 @@ top = "gbb_repair_tb"
 files = ["tb/gbb_model_pkg.sv", "tests/repair/gbb_repair_tb.sv"]
 plusargs = [
   "+test=flush_number", "+test=flush_release", "+test=flush_release_end", "+test=hold_end",
-  "+test=channels_hold", "+test=dump_read", "+test=full_ring",
+  "+test=channels_hold", "+test=dump_read", "+test=dump_read_wrap", "+test=full_ring",
   "+test=stop_sample +k=1", "+test=stop_sample +k=14", "+test=stop_sample +k=25",
 ]
 
@@ -145,6 +145,12 @@ name = "repair_dump_read"
 patch = "tests/faults/repair/dump_read.patch"
 command = "make repair-directed REPAIR_REVISION=compact REPAIR_PLUSARGS=+test=dump_read"
 says = "ERRORS 00 expected 08 after DUMP_READ 3"
+
+[[fault]]
+name = "repair_dump_read_wrap"
+patch = "tests/faults/repair/dump_read_wrap.patch"
+command = "make repair-directed REPAIR_REVISION=compact REPAIR_PLUSARGS=+test=dump_read_wrap"
+says = "ERRORS 00 expected 08 after DUMP_READ 4 with R 170 and W 3"
 
 [[fault]]
 name = "repair_full_ring_overrun"
