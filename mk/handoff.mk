@@ -114,7 +114,7 @@ density: $(LAYOUT_DIR)/gbb.gds
 	$(PYTHON_EXE) scripts/density_summary.py --log $(DENSITY_DIR)/gbb_gbb_density.log \
 	  --report $(DENSITY_DIR)/gbb_gbb_density.lyrdb | tee $(DENSITY_DIR)/summary.txt
 
-# SHA-256 of each revision's routed DEF, netlist and GDS, as recorded from a release run, so that a rebuild
+# SHA-256 of each revision's routed DEF, netlist and GDS, as recorded from a named build, so that a rebuild
 # can be checked against them: make checksums writes the record, make check-checksums compares a build with it
 VIEW_SUMS ?= runs/views.sha256
 VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
@@ -126,8 +126,8 @@ VIEW_FILES = $(LAYOUT_DIR)/gbb_routed.def \
 checksums:
 	{ echo "# SHA-256 of the base's unfilled routed DEF and of the filled DEF, netlist and GDS of gbb, gbb_eco,"; \
 	  echo "# gbb_fast, gbb_fix and gbb_metal, and of the unfilled and filled DEF, netlist and GDS of gbb_compact,"; \
-	  echo "# gbb_lp and gbb_capture_fix, written by make checksums"; \
-	  echo "# from a release build; make check-checksums compares a build with these lines"; \
+	  echo "# gbb_lp and gbb_capture_fix, written by make checksums from the build that the revisions record"; \
+	  echo "# names; make check-checksums compares a build with these lines"; \
 	  sha256sum $(VIEW_FILES); } > $(VIEW_SUMS).new && mv $(VIEW_SUMS).new $(VIEW_SUMS)
 
 check-checksums:
