@@ -408,6 +408,78 @@ the cause and fix of each step.
      - 0
      - 0
      - as release-1.6; 0.94 mm2
+   * - base-3, base-4
+     - repaired RTL, 5fcf93f
+     - ``gbb``, new layout, sign-off ``--record``, then on the rebuilt layout
+     - +0.377
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 0.93 mm2 (62%)
+   * - eco-2, eco-3
+     - as base-3
+     - ``gbb_eco``, two rounds with no change
+     - (+0.150)
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 0.93 mm2 (62%)
+   * - fast-5
+     - as base-3
+     - ``gbb_fast``, three rounds at 6.98 ns
+     - +0.054 at 6.98 ns
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 0.93 mm2 (62%)
+   * - fix-6, fix-7
+     - patched, 5fcf93f
+     - ``gbb_fix``, new layout with final round
+     - (+0.136)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 0.95 mm2 (63%)
+   * - metal-4, metal-5
+     - patched, 5fcf93f
+     - ``gbb_metal``, new layout with final round
+     - (+0.080)
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 0.95 mm2 (63%)
+   * - compact-4, compact-5
+     - derivative, 5fcf93f
+     - ``gbb_compact``, new layout
+     - (+0.300)
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 0.92 mm2 (62%)
+   * - lp-7
+     - patched, 5fcf93f
+     - ``gbb_lp``, new layout
+     - (+0.115)
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 0.95 mm2 (63%)
+   * - capfix-5
+     - patched, 5fcf93f
+     - ``gbb_capture_fix``, new layout with final round and load repair
+     - (+0.102)
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 0.94 mm2 (63%)
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -431,9 +503,11 @@ insertion-lp-1, insertion-fix-2 and replay-1 of each level), *Low-power stepping
 verification of the power patch* (lp-mut-1 and the checks of the patch),
 *Clock insertion delay* (insertion-fix-1), *Release 1.6* (release-1.6),
 *Metal-only erratum fix* (capfix-1, replay-capfix-1 and the tests of the fix),
-*Release 1.7* (release-1.7), *Reset-domain crossings* (rdc-1 to rdc-7) and
-*Revisions and release status*, which gathers each revision's state after
-release 1.7 and the open items. Runs base-1,
+*Release 1.7* (release-1.7), *Reset-domain crossings* (rdc-1 to rdc-7), *RTL
+repair* (the repair's tests, layouts, sign-off runs from base-3 to capfix-5,
+replay-2 of each level, mutants-1 to mutants-3 and capture-sweep-2) and
+*Revisions and release status*, which gathers each revision's state after the
+RTL repair and the open items. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
 checkout after a pull of the commit named; release-1.0.1 ran both revisions

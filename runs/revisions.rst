@@ -30,7 +30,8 @@ delivered in eight revisions:
    * - ``gbb_lp``
      - a low-power stepping with ``gbb_metal``'s function on new base layers
        that drop into ``gbb_fix``'s place, with 31 more clock gates (ID
-       stepping 0x10, 16.6 mW against 32.3 mW on the workload)
+       stepping 0x10, 15.7 mW against ``gbb_metal``'s 32.4 mW on the
+       workload)
    * - ``gbb_capture_fix``
      - ``gbb_metal``'s function with ID stepping 0x03, a new layout on
        ``gbb_fix``'s floorplan and pins
@@ -42,11 +43,16 @@ RTL repair
 Eight faults in RTL that every revision shares were repaired in commit
 5fcf93f (*Design review*, rows R1 to R8), and every revision was laid out
 again from the repaired RTL and signed off with ``--record`` on the project's
-build: runs base-3, eco-2, fast-4, fix-6, metal-4, compact-4, lp-6 and
-capfix-3 (record *RTL repair*). No release run on a clean clone has been made
+build: runs base-3, eco-2, fast-5, fix-6, metal-4, compact-4, lp-7 and
+capfix-5 (record *RTL repair*). The layouts were then built again, and runs
+base-4, eco-3, compact-5, fix-7 and metal-5 on them passed sign-off's record
+check against those figures. No release run on a clean clone has been made
 since; the releases below describe layouts that the repair replaces, and
-``runs/views.sha256`` holds the views of the project's build of the runs
-above.
+``runs/views.sha256`` holds the views of the rebuilt layouts, the project's
+build of commit 3fb468f. The functional
+and metal-only ECOs of ``gbb_fix``, ``gbb_metal`` and ``gbb_capture_fix`` in
+releases 1.4 to 1.7 stay in ``eco/`` and ``eco/make/`` (``tools/eco_legacy.mk``),
+outside the build and CI, and ran last at commit 74da299.
 
 Release 1.7
 -----------
@@ -149,11 +155,13 @@ Mutants 93 and 103 (*First mutant run*) are proven equivalent to the design by
 hold rule with ``xfer_wdata`` compared while ``xfer_req`` is high (*Mutant
 proofs*).
 
-In every released revision a CAPTURE_STOP that meets a window sample is an
-erratum (*Interface*, Known deviations), and a flush keeps the ring's head word
-(*Specification*, Ring addressing). ``make capture-tests`` checks both on both
-capture units in CI, and ``make compact-sweep`` runs the derivative's
-write-buffer sweep (16,376 runs, all passing in run capture-sweep-1).
+Since the RTL repair a CAPTURE_STOP that meets a window sample seals the
+window before it, and a window dropped whole on a full ring sets OVERRUN, in
+every revision (*Design review*, rows R6 and R7); a flush keeps the ring's head
+word (*Specification*, Ring addressing). ``make capture-tests`` checks these on
+both capture units in CI, and ``make compact-sweep`` runs the derivative's
+write-buffer sweep (16,376 runs, all passing on the repaired RTL in run
+capture-sweep-2).
 
 Open items
 ----------
@@ -178,6 +186,11 @@ Every revision:
   (*Metal fill*).
 - No release run on a clean clone has been made since the RTL repair, so the
   layouts of record are the project's build of the runs under *RTL repair*.
+- Mutant 3 of the base's draw survived runs base-3, base-4, eco-2, eco-3 and
+  fast-5, whose bench did not yet have the run ``dump_read_wrap``. With it,
+  ``--only mutants`` runs on those three levels and the whole runs fix-7 and
+  metal-5 catch it (*RTL repair*, Sign-off); the other record runs were not
+  repeated with it.
 - A glitch on the register block's ``access`` while the core reset clears both
   halves of its handshake at once is judged by no check (*RTL repair*).
 - The repair testbench's runs of rows R1 and R7 depend on one phase of the
@@ -186,6 +199,10 @@ Every revision:
 
 By revision:
 
+- ``gbb_fix``: one 800 um window of Metal2 is at 24.92% against the kit's 25%
+  in the own density check. ``gbb_metal``: the dump channel carries 109 Metal3
+  wires against 106 at its west mouth in the own targets check. Both are open
+  (*RTL repair*, Own checks).
 - ``gbb_fix``, ``gbb_metal``, ``gbb_capture_fix``: new layouts since the RTL
   repair; their functional and metal-only ECOs of releases 1.4 to 1.7 are kept
   outside the build and ran last at commit 74da299. Sign-off's mutant draw puts
@@ -196,7 +213,8 @@ By revision:
   so up to 128 outputs leave the snapshot channel where the plan counted 64. It
   routes with no overflow, at most 155 of 178 tracks in run compact-4. Its
   pins are placed by the netlist, and whether the repaired netlist moved them
-  against release 1.7 was not checked, since that layout was not at hand. A step after global
+  against release 1.7 was not checked, since that layout was not at hand. A
+  step after global
   placement moves read registers that the placer leaves away from the channel
   (8 of 128). Sign-off runs the directed testbench only under coverage and
   mutants, so its planted fault is judged by ``make compact-directed``. The
