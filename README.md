@@ -1,43 +1,47 @@
 # gbb: GNSS L1 C/A snapshot correlator
 
-`gbb` is the GNSS L1 C/A snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. It captures each GNSS window between NTN slots (4.092 MS/s) into an 8 ms snapshot ring, replays it through four correlator lanes, writes a dump record per channel and millisecond for firmware to read over an asynchronous register port, and advances all 256 channels across each NTN gap. The block is flat: 48,064 cells and 13 SRAM macros. It is delivered in seven revisions, from the base `gbb` at 130.94 MHz to the low-power stepping `gbb_lp` (`runs/revisions.rst`, *Integration*, Revisions). *Specification*, *Interface* and *Integration* are in `doc/`, the run records in `runs/`.
+`gbb` is the GNSS L1 C/A snapshot correlator of an L-band satellite IoT modem, in IHP SG13G2. It captures each GNSS window between NTN slots (4.092 MS/s) into an 8 ms snapshot ring, replays it through four correlator lanes, writes a dump record per channel and millisecond for firmware to read over an asynchronous register port, and advances all 256 channels across each NTN gap. The block is flat: 48,015 cells (sign-off's count) and 13 SRAM macros. It is delivered in eight revisions, from the base `gbb` at 130.94 MHz to the low-power stepping `gbb_lp` (`runs/revisions.rst`, *Integration*, Revisions). *Specification*, *Interface* and *Integration* are in `doc/`, the run records in `runs/`.
 
 ![routed layout](doc/images/gbb_routed.png)
 
 ## Targets and results
 
-Release 1.7. Sign-off figures are from runs base-2, eco-1, fast-2, fix-3, metal-2, compact-3, lp-3 and capfix-1 (`runs/signoff.csv`, which run release-1.7 matched on every level); "with fill" and density from the own checks of run release-1.7; replay-window power from runs replay-1 and replay-capfix-1 (`signoff/replay/`; *Low-power stepping*); slow corner unless named.
+RTL repair (`runs/rtl_repair.rst`): every revision laid out again from the repaired RTL of commit 5fcf93f. Sign-off figures are from runs base-3, eco-2, fast-5, fix-6, metal-4, compact-4, lp-7 and capfix-5 (`runs/signoff.csv`); scan shift, IR drop, coverage and mutants from the reports of runs base-4, eco-3, fast-5, fix-7, metal-5, compact-5, lp-7 and capfix-5, the runs on the rebuilt layouts having passed sign-off's record check against the recorded figures; mutants of `gbb`, `gbb_eco` and `gbb_fast` from runs mutants-1 to mutants-3, with the repair testbench's run `dump_read_wrap`; "with fill", channels and density from the own checks of the project's build of commit 3fb468f; replay-window power from runs replay-2 (`signoff/replay/`); slow corner unless named.
 
 | target | limit | `gbb` | `gbb_eco` | `gbb_fast` | `gbb_fix` | `gbb_metal` | `gbb_compact` | `gbb_lp` | `gbb_capture_fix` |
 |---|---|---|---|---|---|---|---|---|---|
-| core clock setup | 7.637 / 7.41 / 6.98 / 7.41 / 7.41 / 7.41 / 7.41 / 7.41 ns | +0.507 ns | +0.280 ns | +0.064 ns | +0.220 ns | +0.220 ns | +0.531 ns | +0.384 ns | +0.220 ns |
-| with fill (own check) | no miss | +0.406 ns | +0.179 ns | +0.035 ns | +0.122 ns | +0.122 ns | +0.465 ns | +0.247 ns | +0.122 ns |
-| hold, all modes and corners | 0 ns, 50 ps uncertainty | +0.028 ns | +0.028 ns | +0.059 ns | +0.033 ns | +0.033 ns | +0.076 ns | +0.086 ns | +0.033 ns |
-| scan shift at 40 ns | no miss | +0.995 ns | +0.995 ns | +0.562 ns | +0.464 ns | +0.461 ns | +1.311 ns | +1.473 ns | +0.461 ns |
+| core clock setup | 7.637 / 7.41 / 6.98 / 7.41 / 7.41 / 7.41 / 7.41 / 7.41 ns | +0.377 ns | +0.150 ns | +0.054 ns | +0.136 ns | +0.080 ns | +0.300 ns | +0.115 ns | +0.102 ns |
+| with fill (own check) | no miss | +0.301 ns | +0.132 ns | +0.027 ns | +0.114 ns | +0.060 ns | +0.227 ns | +0.096 ns | +0.087 ns |
+| hold, all modes and corners | 0 ns, 50 ps uncertainty | +0.013 ns | +0.013 ns | +0.079 ns | +0.100 ns | +0.113 ns | +0.104 ns | +0.116 ns | +0.016 ns |
+| scan shift at 40 ns | no miss | +1.203 ns | +1.203 ns | +0.861 ns | +1.296 ns | +0.811 ns | +1.226 ns | +2.105 ns | +1.425 ns |
 | port budgets, crossings | *Specification*, Clocks and resets | met | met | met, bound 6.98 ns | met | met | met | met | met |
-| outline | at most 3,543,000 um2; `gbb_compact` at most 3,157,000 um2 | 3,542,957 um2, 62.0% used | same | same | same | same | 3,156,720 um2, 62.6% used | 3,542,957 um2, `gbb_fix`'s outline and pins (frozen) | `gbb_fix`'s (frozen) |
-| pins, channels, layers | edges; 75% of tracks; no TopMetal2 | met (worst channel 160 of 178) | same | met (159 of 178) | met | met | met (channel 101 of 178) | met (channel 131 of 178) | met |
-| IR drop | 1.5% per rail | 0.056% | 0.058% | 0.061% | 0.058% | 0.058% | 0.057% | 0.059% | 0.058% |
-| ECO rounds | at most 3% of instances a round | - | 0 changed | 34 resized (0.06%) | 82 changed (0.13%) | metal only, 3 spares, 4 masks | - (new layout) | - (new layout, 31 clock gates) | metal only, 1 spare used, 1 freed, 4 masks |
+| outline | at most 3,543,000 um2; `gbb_compact` at most 3,157,000 um2 | 3,542,957 um2, 62.1% used | same | same | same outline and pins, 62.8% | same, 62.6% | 3,156,720 um2, 62.4% used | same as `gbb_fix`, 62.7% | same as `gbb_fix`, 62.6% |
+| channels (own check) | 75% of tracks | met, dump channel 98 of 106 | same | same | met, dump channel 89 of 106 | **missed**: dump channel 109 of 106 | met, snapshot channel 155 of 178 | met, snapshot channel 128 of 178 | met, snapshot channel 161 of 178 |
+| IR drop | 1.5% per rail | 0.088% | 0.090% | 0.096% | 0.065% | 0.062% | 0.098% | 0.067% | 0.069% |
+| ECO rounds | at most 3% of instances a round | - | 0 changed | 47 resized, 17 moved (0.05% at most a round) | - (new layout) | - (new layout) | - (new layout) | - (new layout, 31 clock gates) | - (new layout) |
 | `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 |
-| bench, coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% / 98.9%; 30, 18 | same | same | same, with `gap_timeout` | same | 99.6% / 98.9%; 30, 18; directed testbench | 99.6% / 98.8%; 30, 18 (19 with `single_sample`, run lp-mut-1); directed testbench | 99.6% / 99.1%; 30, 18; stop-on-sample and directed testbenches |
-| DRC, LVS, density with fill | no marker; kit's density | clean; Metal2 38.60% | same GDS | clean; Metal2 38.08% | clean; Metal2 38.52% | clean; Metal2 38.51% | clean; Metal2 38.69% | clean; Metal2 38.62% | clean; Metal2 38.51% |
-| power (typical, workload), whole run; replay window | none; `gbb_lp` at most 25.8 mW | 31.2; 66.9 mW | 32.1; 68.9 mW | 33.9; 73.1 mW | 32.3; 69.1 mW | 32.3; 69.1 mW | 32.4; 70.5 mW | 16.6; 55.1 mW | 32.3; 69.1 mW |
-| size | about 32,000 cells planned | 48,064 cells | same | same | 48,193 cells, 960 spares | same cells | 48,333 cells | 45,993 cells, 960 spares | same cells |
+| coverage (lines / branches) | 90% | 99.6% / 99.1% | same | same | 99.6% / 99.1% | 99.6% / 99.1% | 99.6% / 99.1% | 99.6% / 99.1% | 99.6% / 99.1% |
+| mutants (all; control) | 26 of 30; 14 of 20 | 30; 18 (run mutants-1) | 30; 18 (run mutants-2) | 30; 18 (run mutants-3) | 30; 18 | 30; 18 | 30; 18 | 30; 19 | 30; 18 |
+| DRC, LVS | no marker | clean | clean | clean | clean | clean | clean | clean | clean |
+| density with fill (own check) | kit's density | met, Metal2 38.57% | met, 38.55% | met, 38.24% | **missed**: one Metal2 window 24.92% of 25% | met, 38.29% | met, 38.53% | met, 38.44% | met, 38.45% |
+| power (typical, workload), whole run; replay window | none; `gbb_lp` at most 25.8 mW | 31.8; 67.4 mW | 32.7; 69.4 mW | 34.6; 73.7 mW | 32.1; 68.8 mW | 32.4; 68.8 mW | 32.5; 71.3 mW | 15.7; 54.8 mW | 32.5; 69.0 mW |
+| size | about 32,000 cells planned | 48,015 cells | same | same | 48,045 cells, 59 spare clusters | 48,127 cells, 59 spare clusters | 47,983 cells | 45,807 cells, 59 spare clusters | 48,272 cells, 59 spare clusters |
 
 ## Status
 
-- Release 1.7: SIGNOFF PASS on all eight levels and own checks passing in run release-1.7, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 311d4fa (153 min), with views matching `runs/views.sha256` (*Release 1.7*).
-- `gbb_lp`: 16.58 mW on the whole workload against its goal of 25.8 mW (`gbb_metal` 32.25 mW). Its gates saved 13.0 mW at the registers' clock pins and 2.8 mW in the clock tree against `gbb_metal`; these are savings, not what the registers and the tree take (*Low-power stepping*).
-- `gbb_capture_fix` (stepping 0x03): a stop that meets a window sample acts as a stop before it, by one spare mux in four masks on `gbb_metal` (*Metal-only erratum fix*).
+- Every revision carries the RTL repair of eight faults (*Design review*, rows R1 to R8) and is a new layout of it, or timing ECO rounds on the base's new layout (`gbb_eco`, `gbb_fast`), with SIGNOFF PASS in the runs above and its final netlist proven equivalent to its RTL. Its hand-off views come from `make handoff` on the same build, and `runs/views.sha256` holds the SHA-256 of its DEF, netlist and GDS. No release run on a clean clone has been made since the repair.
+- `gbb_fix`, `gbb_metal` and `gbb_capture_fix` were a functional ECO and two metal-only changes in releases 1.4 to 1.7. They are new layouts now, and those ECO scripts stay in `eco/` and `eco/make/`, outside the build and CI; they ran last at commit 74da299.
+- `gbb_lp`: 15.74 mW on the whole workload against its goal of 25.8 mW (`gbb_metal` 32.38 mW) (*Low-power stepping*).
+- Own checks pass on six revisions; they fail on two layout targets of the plan, listed below.
 
-Open items (details in `runs/revisions.rst`):
+Open items (details in `runs/revisions.rst` and `runs/rtl_repair.rst`):
 
+- `gbb_fix`: one 800 um window of Metal2 at 24.92% against the kit's 25% (own density check); `gbb_metal`: the dump channel's Metal3 peak 109 of 106 tracks at its west mouth (own targets check). Sign-off, which runs no density deck, passes both layouts.
+- no release run on a clean clone since the RTL repair; the layouts of record are the project's build of the runs above
 - sign-off's extraction ignores fill and its density deck is off, so timing with fill and density are own checks (*Metal fill*)
-- 48,064 cells against the planned 32,000 (*Trial synthesis and the lane count*)
+- 48,015 cells against the planned 32,000 (*Trial synthesis and the lane count*)
 - control mutants 93 and 103 survive sign-off's draw and are proven equivalent (*Mutant proofs*)
 - the TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power)
-- capture deviations: the stop on a window sample in every revision but `gbb_capture_fix`; no OVERRUN for a window opened on a full ring in all, a listed miss (*Interface*, Known deviations; *Design review*, C7)
 - limits of `gbb_fix`, `gbb_metal`, `gbb_compact`, `gbb_lp` and `gbb_capture_fix`, listed by revision
 
 ## Building and checking
