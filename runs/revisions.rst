@@ -230,6 +230,7 @@ By revision:
   checks' clock-pin slew item is skipped, as in every revision, since the
   constraints set no clock-path transition (*Low-power stepping*).
 - ``gbb_capture_fix``: sign-off counts extra testbenches for coverage and
-  mutants only, so the directed benches reach a netlist through ``make
-  capfix-directed-netlist``, which was not rerun on the new layout, and their
-  planted faults are command faults of sign-off.
+  mutants only, so the directed benches reach the final netlist through ``make
+  capfix-directed-netlist`` (29 of 29 runs on the new layout's routed
+  netlist), and their planted faults are command faults of sign-off. The
+  other revisions' directed benches were not run on a netlist.

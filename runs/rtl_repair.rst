@@ -433,4 +433,8 @@ Other checks on this build: ``make repair-tests`` passed 80 of 80 runs (88 of
 88 with ``dump_read_wrap``), ``make compact-sweep`` 16,376 of 16,376 runs (run
 capture-sweep-2), ``make model`` passed unchanged (message model 7,627,100
 states, state pipeline 733), and the routed netlists' reset-domain
-crossing check passed on all eight.
+crossing check passed on all eight. ``make capfix-directed-netlist`` ran
+``gbb_capture_fix``'s extra benches on its routed netlist (the stop-on-sample
+bench, the directed bench and the repair bench with ``dump_read_wrap``): 29 of
+29 runs passed in 6 min 30 s. No other revision's extra benches were run on a
+netlist.
