@@ -283,9 +283,13 @@ chip's supply to the block's cells, so it is shared between block and chip,
 whose drops add. The block takes at most 1.5% per rail, from the TopMetal2
 crossings to its cells, and the chip keeps at most 1.5% from its pads to those
 crossings. The split is even because neither figure is known before the chip's
-grid exists. At the assumed crossings the block's static drop is 0.056% of
-1.2 V (0.67 mV, sign-off of run base-2 at 7.637 ns, recorded in *Closure of
-the base*), well inside its share.
+grid exists. Sign-off holds every revision to the block's share: the limits of
+``gbb``, ``gbb_compact`` and ``gbb_lp``, which the other revisions include, set
+1.5% per rail. At the assumed crossings the worst static drop of any revision
+is 0.098% of 1.2 V on VDD (1.18 mV, ``gbb_compact``, run compact-5) and
+0.066% on VSS (0.80 mV, ``gbb_capture_fix``, run capfix-5); the base's is
+0.088% on VDD and 0.052% on VSS (run base-4). Every revision's figures are in
+the README's targets table and in *RTL repair*, Sign-off.
 
 Antennas
 --------

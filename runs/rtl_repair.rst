@@ -336,6 +336,53 @@ check compared its figures with the recorded ones. Runs with -j 4, sign-off
      - 32.52 mW
      - 68.96 mW
 
+Static IR drop is held to 1.5% per rail, the block's share of the
+specification's 3% (*Integration*, Power), by the locked limits that commit
+74ec41f copied in. Sign-off's IR check read these drops in the reports of
+runs base-4, eco-3, fast-5, fix-7, metal-5, compact-5, lp-7 and capfix-5, each
+item printed against "at most 1.5" and passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Revision
+     - Run
+     - VDD
+     - VSS
+   * - ``gbb``
+     - base-4
+     - 0.088% (1.05 mV)
+     - 0.052% (0.62 mV)
+   * - ``gbb_eco``
+     - eco-3
+     - 0.090% (1.09 mV)
+     - 0.053% (0.64 mV)
+   * - ``gbb_fast``
+     - fast-5
+     - 0.096% (1.16 mV)
+     - 0.057% (0.68 mV)
+   * - ``gbb_fix``
+     - fix-7
+     - 0.065% (0.78 mV)
+     - 0.054% (0.64 mV)
+   * - ``gbb_metal``
+     - metal-5
+     - 0.062% (0.74 mV)
+     - 0.051% (0.61 mV)
+   * - ``gbb_compact``
+     - compact-5
+     - 0.098% (1.18 mV)
+     - 0.056% (0.68 mV)
+   * - ``gbb_lp``
+     - lp-7
+     - 0.067% (0.81 mV)
+     - 0.053% (0.64 mV)
+   * - ``gbb_capture_fix``
+     - capfix-5
+     - 0.069% (0.83 mV)
+     - 0.066% (0.80 mV)
+
 Replay-window power is sign-off's power check over the workload's replay
 window alone (runs replay-2, ``signoff/replay/`` and the ``_replay``
 configurations, ``--only power -j 2``). ``gbb_lp`` stays within its goal of

@@ -17,7 +17,7 @@ RTL repair (`runs/rtl_repair.rst`): every revision laid out again from the repai
 | port budgets, crossings | *Specification*, Clocks and resets | met | met | met, bound 6.98 ns | met | met | met | met | met |
 | outline | at most 3,543,000 um2; `gbb_compact` at most 3,157,000 um2 | 3,542,957 um2, 62.1% used | same | same | same outline and pins, 62.8% | same, 62.6% | 3,156,720 um2, 62.4% used | same as `gbb_fix`, 62.7% | same as `gbb_fix`, 62.6% |
 | channels (own check) | 75% of tracks | met, dump channel 98 of 106 | same | same | met, dump channel 89 of 106 | **missed**: dump channel 109 of 106 | met, snapshot channel 155 of 178 | met, snapshot channel 128 of 178 | met, snapshot channel 161 of 178 |
-| IR drop | 1.5% per rail | 0.088% | 0.090% | 0.096% | 0.065% | 0.062% | 0.098% | 0.067% | 0.069% |
+| IR drop, worse rail | 1.5% per rail, the block's share of 3% (*Integration*, Power) | 0.088% | 0.090% | 0.096% | 0.065% | 0.062% | 0.098% | 0.067% | 0.069% |
 | ECO rounds | at most 3% of instances a round | - | 0 changed | 47 resized, 17 moved (0.05% at most a round) | - (new layout) | - (new layout) | - (new layout) | - (new layout, 31 clock gates) | - (new layout) |
 | `bench_ms_cycles` | at most 1,054 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 | 1,032 | 1,033 | 1,033 |
 | coverage (lines / branches) | 90% | 99.6% / 99.1% | same | same | 99.6% / 99.1% | 99.6% / 99.1% | 99.6% / 99.1% | 99.6% / 99.1% | 99.6% / 99.1% |
