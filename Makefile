@@ -119,9 +119,11 @@ $(LAYOUT_DIR)/round_parasitics/parasitics/slow_1p08V_125C.spef: $(LAYOUT_DIR)/7_
 	  -j $(THREADS) --out $(LAYOUT_DIR)/round_parasitics
 endif
 
+# a layout may draw its fill by rules of its own (FILL_RULES)
+FILL_RULES ?= flow/fill_rules.json
 $(LAYOUT_DIR)/8_fill.odb: $(LAYOUT_DIR)/$(FILL_FROM).odb $(LAYOUT_DIR)/$(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-  flow/fill.tcl flow/fill_rules.json $(STAGE_INPUTS)
-	export FILL_DATABASE=$(abspath $(LAYOUT_DIR))/$(FILL_FROM).odb FILL_PERIOD=$(FILL_PERIOD) \
+  flow/fill.tcl $(FILL_RULES) $(STAGE_INPUTS)
+	export FILL_DATABASE=$(abspath $(LAYOUT_DIR))/$(FILL_FROM).odb FILL_PERIOD=$(FILL_PERIOD) FILL_RULES=$(abspath $(FILL_RULES)) \
 	  FILL_SPEF=$(abspath $(LAYOUT_DIR))/$(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef && \
 	  $(call run_stage,flow/fill.tcl,8_fill)
 

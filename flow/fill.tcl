@@ -85,7 +85,7 @@ puts "fill: $boxes keep-out boxes"
 set die [$block getDieArea]
 set outline [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-density_fill -rules $flow_dir/fill_rules.json -area $outline
+density_fill -rules [env_or FILL_RULES $flow_dir/fill_rules.json] -area $outline
 odb::dbNet_destroy $keepout
 puts "fill: [llength [$block getFills]] shapes"
 

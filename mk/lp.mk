@@ -7,7 +7,8 @@ LP_PATCHES := eco/lp/power.patch eco/lp/core_regs.patch eco/lp/tb.patch eco/lp/m
 LP_MAKE = $(MAKE) DESIGN_JSON=design_lp.json SYNTH_DIR=$(LP_DIR)/synth NETLIST=$(LP_DIR)/synth/gbb_synth.v \
   LAYOUT_DIR=$(LP_DIR) DERIVATIVE_SETTINGS=flow/lp/settings.tcl \
   DERIVATIVE_SCRIPTS="flow/lp/gate_places.tcl flow/lp/before_clock_tree.tcl flow/lp/after_clock_tree.tcl \
-  eco/fix_spares.tcl flow/lp/after_close_repair.tcl" SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41
+  eco/fix_spares.tcl flow/lp/after_close_repair.tcl" SIGNOFF_CONFIG=signoff/gbb_lp.toml FILL_PERIOD=7.41 \
+  FILL_RULES=$(STEPPING_FILL_RULES)
 
 .PHONY: lp-directed lp-sources lp-model lp-synth lp-place lp-global-route lp lp-check-floorplan lp-pins
 

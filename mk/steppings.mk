@@ -15,11 +15,15 @@ FIX_LAST := $(FIX_DIR)
 METAL_LAYOUT := $(METAL_DIR)
 CAPFIX_LAYOUT := $(CAPFIX_DIR)
 STEPPING_SCRIPTS := flow/stepping/after_clock_tree.tcl eco/fix_spares.tcl flow/lp/after_close_repair.tcl
+# fill on gbb_fix's outline keeps the kit's 0.42 um on Metal2, since with the project's 0.6 um one 800 um
+# window of Metal2 held only 24.9 to 25.6% on these layouts against the kit's 25%
+STEPPING_FILL_RULES := flow/stepping/fill_rules.json
 
 # $(call stepping_make,design name,folder,sign-off name)
 stepping_make = $(MAKE) DESIGN_JSON=design_$(1).json SYNTH_DIR=$(2)/synth NETLIST=$(2)/synth/gbb_synth.v \
   LAYOUT_DIR=$(2) DERIVATIVE_SETTINGS=flow/stepping/settings.tcl DERIVATIVE_SCRIPTS="$(STEPPING_SCRIPTS)" \
-  SIGNOFF_CONFIG=signoff/gbb_$(3).toml FILL_PERIOD=7.41 FINAL_ROUND=flow/stepping/final_round.tcl
+  SIGNOFF_CONFIG=signoff/gbb_$(3).toml FILL_PERIOD=7.41 FILL_RULES=$(STEPPING_FILL_RULES) \
+  FINAL_ROUND=flow/stepping/final_round.tcl
 
 # patched copies of the RTL, testbench, model and tests, which the base's files never see
 # $(call stepping_sources,folder,patches)
