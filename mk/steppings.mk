@@ -19,9 +19,13 @@ STEPPING_SCRIPTS := flow/stepping/after_clock_tree.tcl eco/fix_spares.tcl flow/l
 # window of Metal2 held only 24.9 to 25.6% on these layouts against the kit's 25%
 STEPPING_FILL_RULES := flow/stepping/fill_rules.json
 
+# gbb_metal adds the dump channel's keep-out to the steppings' settings
+stepping_settings = $(if $(filter metal,$(1)),flow/stepping/metal_settings.tcl,flow/stepping/settings.tcl)
+stepping_scripts = $(STEPPING_SCRIPTS)$(if $(filter metal,$(1)), flow/stepping/settings.tcl flow/stepping/dump_channel.tcl)
+
 # $(call stepping_make,design name,folder,sign-off name)
 stepping_make = $(MAKE) DESIGN_JSON=design_$(1).json SYNTH_DIR=$(2)/synth NETLIST=$(2)/synth/gbb_synth.v \
-  LAYOUT_DIR=$(2) DERIVATIVE_SETTINGS=flow/stepping/settings.tcl DERIVATIVE_SCRIPTS="$(STEPPING_SCRIPTS)" \
+  LAYOUT_DIR=$(2) DERIVATIVE_SETTINGS=$(call stepping_settings,$(1)) DERIVATIVE_SCRIPTS="$(call stepping_scripts,$(1))" \
   SIGNOFF_CONFIG=signoff/gbb_$(3).toml FILL_PERIOD=7.41 FILL_RULES=$(STEPPING_FILL_RULES) \
   FINAL_ROUND=flow/stepping/final_round.tcl
 
