@@ -180,3 +180,4 @@ include mk/needs.mk
 include mk/compact.mk
 include mk/lp_checks.mk
 include mk/repair_tests.mk
+include mk/fix_faults.mk

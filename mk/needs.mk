@@ -32,6 +32,7 @@ NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout
 NEEDS_lp-port-equivalence := $(PYTHON_EXE) patch yosys sby yosys-abc z3
 NEEDS_lp-capture-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
+NEEDS_fix-faults := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
 NEEDS_checksums := sha256sum
 NEEDS_check-checksums := sha256sum grep
 # CI builds no GDS, so it needs no KLayout
