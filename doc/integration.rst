@@ -752,7 +752,9 @@ Make targets
        ``-metal``, ``-capfix``), ``make fix-check-floorplan`` and the
        ``-model`` targets run their own checks, floorplan and scan checks and
        model checks. ``make capfix-directed``, ``capfix-directed-netlist`` and
-       ``capfix-negative`` run stepping 0x03's directed benches.
+       ``capfix-negative`` run stepping 0x03's directed benches. ``make
+       fix-faults`` plants each fault of the gap wait timeout in a copy of
+       ``gbb_fix``'s sources, where the run ``gap_timeout`` must fail.
    * - ``make equiv-routed``, ``make compact-equiv-routed``
      - the routed netlist of the base's and the derivative's layout, scan
        chains stitched, proven against their RTL. The steppings' proofs
