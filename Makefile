@@ -183,3 +183,4 @@ include mk/compact.mk
 include mk/lp_checks.mk
 include mk/repair_tests.mk
 include mk/netlist_benches.mk
+include mk/fix_faults.mk

@@ -35,6 +35,10 @@ NEEDS_lp-capture-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK
 $(foreach goal,netlist-benches netlist-benches-base netlist-benches-eco netlist-benches-fast netlist-benches-fix \
   netlist-benches-metal netlist-benches-compact netlist-benches-lp,\
   $(eval NEEDS_$(goal) := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref))
+NEEDS_repair-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
+NEEDS_repair-directed := $(NEEDS_repair-tests)
+NEEDS_repair-faults := $(NEEDS_repair-tests)
+NEEDS_fix-faults := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
 NEEDS_checksums := sha256sum
 NEEDS_check-checksums := sha256sum grep
 # CI builds no GDS, so it needs no KLayout

@@ -35,7 +35,3 @@ repair-directed: $(REPAIR_SOURCES_$(REPAIR_REVISION))
 # item's run must fail on its figure
 repair-faults: $(foreach revision,$(REPAIR_REVISIONS),$(REPAIR_SOURCES_$(revision)))
 	$(PYTHON_EXE) scripts/repair_faults.py --work $(REPAIR_DIR)/faults
-
-NEEDS_repair-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
-NEEDS_repair-directed := $(NEEDS_repair-tests)
-NEEDS_repair-faults := $(NEEDS_repair-tests)
