@@ -101,6 +101,15 @@ handoff-capfix: $(CAPFIX_LAYOUT)/gbb.gds handoff-fix
 	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_ROOT)/gbb_fix/gbb.lef $(HANDOFF_ROOT)/gbb_capture_fix/gbb.lef | \
 	  tee $(HANDOFF_ROOT)/work/gbb_capture_fix/lef_check.txt
 
+# lowest and highest density of each filled layer over the 800 um windows of every revision's GDS
+DENSITY_WINDOWS_GDS = $(LAYOUT_DIR)/gbb.gds $(ECO_LAYOUT_DIR)/gbb.gds $(FAST_LAST)/gbb.gds $(FIX_LAST)/gbb.gds \
+  $(METAL_LAYOUT)/gbb.gds $(COMPACT_DIR)/gbb.gds $(LP_DIR)/gbb.gds $(CAPFIX_LAYOUT)/gbb.gds
+.PHONY: density-windows
+density-windows:
+	mkdir -p build/density_windows
+	$(PYTHON_EXE) scripts/density_windows.py --jobs 4 $(DENSITY_WINDOWS_GDS) > build/density_windows/report.txt
+	cat build/density_windows/report.txt
+
 # metal density of the block by the kit's own deck, outside CI
 # The deck exits with 1 whenever a layer is below its minimum, as every metal of the block without fill
 # is. The summary fails instead when the deck's table or marker database is incomplete.

@@ -28,6 +28,7 @@ $(foreach goal,lp lp-sources lp-model lp-synth lp-place lp-global-route lp-check
   lp-equiv-place own-checks-lp lp-signoff,$(eval NEEDS_$(goal) := $(ECO_NEEDS) patch))
 $(foreach goal,handoff handoff-base handoff-eco handoff-fast handoff-fix handoff-metal handoff-lp handoff-capfix,$(eval NEEDS_$(goal) := $(HANDOFF_NEEDS)))
 NEEDS_density := $(LAYOUT_NEEDS) $(DECK_NEEDS)
+NEEDS_density-windows := python:$(PYTHON_EXE):klayout.db
 NEEDS_antenna-strict := $(LAYOUT_NEEDS) $(DECK_NEEDS)
 NEEDS_model := gcc timeout
 NEEDS_lp-port-equivalence := $(PYTHON_EXE) patch yosys sby yosys-abc z3
