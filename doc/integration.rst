@@ -805,6 +805,12 @@ Make targets
        (``runs/views.sha256``)
    * - ``make own-checks``, ``make density``, ``make antenna-strict``
      - own checks of a layout, outside sign-off
+   * - ``make density-windows``
+     - the lowest and highest density of each filled layer over the 800 um
+       windows of every revision's GDS
+   * - ``make netlist-benches``
+     - every revision's extra testbenches on its routed netlist (``make
+       netlist-benches-base`` to ``-lp``, and ``capfix-directed-netlist``)
    * - ``make insertion-fix``, ``make insertion``
      - clock insertion delay at the slow and fast corners and the skew at the
        port registers, of ``gbb_fix`` or of the layout that

@@ -1323,7 +1323,11 @@ Each gap takes the largest square that fits, then the smaller ones. The spaces
 are wider than the kit's minimums. Metal1 to Metal4 must reach 35% between the
 wires of the logic area, where gaps are narrow; with 1.0 um spaces Metal2 and
 Metal3 stayed near 33% and two windows of the east half stayed below 25%, so
-the space is 0.6 um there, about three times the wires' minimum space. Over
+the space is 0.6 um there, about three times the wires' minimum space. The
+layouts on ``gbb_fix``'s outline (``gbb_fix``, ``gbb_metal``, ``gbb_lp`` and
+``gbb_capture_fix``) keep only the kit's 0.42 um on Metal2, between fill
+squares and to other shapes, because with 0.6 um their Metal2 window at
+(800, 400) um held 24.9 to 25.6%. Over
 the SRAMs, whose own metal ends at Metal4, Metal5 and TopMetal1 are open and
 the maximums bind instead: 4 um squares at a 5 um pitch cover 64%, and 8 um
 squares at an 11 um pitch 53%, which keeps the windows over the macros below
