@@ -171,6 +171,20 @@ module gbb_repair_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // The core's acknowledge (u_regs.xfer_ack) rises at the edge that ends an access's core cycle. It is
+  // connected only by a landing probe (tests/repair/landing_*.sv) bound into the bench, which also
+  // drives landing_probe high.
+  wire core_ack;
+  wire landing_probe;
+  logic core_ack_before = 0;
+  longint ack_cycle = -1;
+
+  always @(negedge clk) begin
+    if (core_ack === 1'b1 && core_ack_before !== 1'b1)
+      ack_cycle = cycle - 1;
+    core_ack_before = core_ack;
+  end
+
   int gap_transfers = 0;
 
   always @(posedge clk)
@@ -288,11 +302,25 @@ module gbb_repair_tb;
         fail($sformatf("%s reads %0h expected %0h %s", name, data & mask, expected & mask, when));
     endtask
 
-    task automatic timed_write(bit [11:0] addr, bit [31:0] data, longint start);
+    // landing of the last timed access, from the core's acknowledge
+    bit landing_required = 0;
+
+    function automatic bit landing_known();
+      if (landing_probe === 1'b1)
+        return 1;
+      if (landing_required)
+        fail("no landing probe bound, so the core cycle of a timed access cannot be checked");
+      return 0;
+    endfunction
+
+    task automatic timed_write(bit [11:0] addr, bit [31:0] data, longint start, longint landing = -1);
       bit [31:0] unused;
       if (port_requests.size() != 0 || port_served != port_tickets)
         fail("register port busy before a timed access");
+      ack_cycle = -1;
       reg_access(1, addr, data, unused, start);
+      if (landing >= 0 && landing_known() && ack_cycle != landing)
+        fail($sformatf("timed access at 0x%03h landed in core cycle %0d, aimed at %0d", addr, ack_cycle, landing));
     endtask
 
     task automatic status_wait(int bit_index, bit value, int limit_us = 2000);
@@ -383,11 +411,20 @@ module gbb_repair_tb;
     endfunction
 
     // Timed accesses start at port clock edges whose phase to the core clock is always the same, so
-    // that each lands the same number of core cycles after its start.
+    // that each lands the same number of core cycles after its start. The phase is that of the first
+    // timed access, or +port_phase=N, where N ps separate a core clock rising edge from the falling
+    // port clock edge that starts the access. Because the two periods have no common factor in
+    // picoseconds at 7.637 ns, every N below the core period occurs.
     longint phase_ps = -1;
+    longint port_phase = -1;
 
     function automatic longint next_slot(longint earliest);
       longint t = (earliest + PORT_PERIOD_PS - 1) / PORT_PERIOD_PS * PORT_PERIOD_PS;
+      if (phase_ps < 0 && port_phase >= 0) begin
+        if (port_phase >= period_ps)
+          fail($sformatf("port phase %0d ps is not below the core period of %0d ps", port_phase, period_ps));
+        phase_ps = (port_phase + high_ps) % period_ps;
+      end
       if (phase_ps < 0)
         phase_ps = t % period_ps;
       for (int n = 0; n < 100000; n++) begin
@@ -708,6 +745,7 @@ module gbb_repair_tb;
     // is accepted for a window that starts in the write's own core cycle and refused for one that
     // started a cycle earlier. A FLUSH or a stop written at the same phase meets a sample in that cycle.
     longint access_delay = -1;
+    longint probe_delays[$];
 
     task automatic arm_accepted(int delay, bit [3:0] one_sample[], output bit accepted);
       bit [31:0] starts;
@@ -719,6 +757,7 @@ module gbb_repair_tb;
         drive_window(cycles_at(start) + delay, 1, one_sample);
         timed_write(ARM, {16'd0, starts[7:0], 8'd0}, start);
       join
+      probe_delays.push_back(ack_cycle - cycles_at(start));
       core_cycles(8);
       reg_read(ERRORS, data);
       accepted = (data[6:0] & ERR_ARM_LATE) == 0;
@@ -755,6 +794,16 @@ module gbb_repair_tb;
       end
       access_delay = delay;
       $display("core access %0d cycles after the port request's edge", access_delay);
+
+      // every probe must have landed where the ARM rule puts the access
+      if (landing_known()) begin
+        foreach (probe_delays[n])
+          if (probe_delays[n] != access_delay)
+            fail($sformatf("calibration access %0d landed %0d cycles after its edge, the ARM rule gives %0d", n + 1,
+                           probe_delays[n], access_delay));
+        $display("timed accesses start %0d ps after a core clock edge and land as calibrated in %0d probes",
+                 (phase_ps - high_ps + period_ps) % period_ps, probe_delays.size());
+      end
       case_name = "";
     endtask
 
@@ -778,7 +827,7 @@ module gbb_repair_tb;
         start = next_slot(now_ps() + 200000);
         fork
           drive_window(cycles_at(start) + access_delay + deltas[n], 1, samples);
-          timed_write(CTRL, CTRL_HOLD | CTRL_FLUSH, start);
+          timed_write(CTRL, CTRL_HOLD | CTRL_FLUSH, start, cycles_at(start) + access_delay);
         join
         core_cycles(80);
         seq_next = (seq_next + 1) % 256;
@@ -1195,7 +1244,7 @@ module gbb_repair_tb;
         first = stop_cycle - offset - longint'(SAMPLE_PERIOD) * k;
         fork
           drive_window(first, SAMPLE_PERIOD, samples);
-          timed_write(CTRL, CTRL_STOP, start);
+          timed_write(CTRL, CTRL_STOP, start, stop_cycle);
         join
         for (int j = 0; j < samples.size(); j++)
           if (first + longint'(SAMPLE_PERIOD) * j < stop_cycle)
@@ -1237,14 +1286,21 @@ module gbb_repair_tb;
     end
   end
 
-  // run selection: +test=NAME, and +k=N for stop_sample
+  // run selection: +test=NAME, +k=N for stop_sample, and +port_phase=N for the timed accesses
   initial begin
     int k;
+    longint phase;
     tb = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "flush_number";
     if (!$value$plusargs("k=%d", k))
       k = 25;
+    if ($value$plusargs("port_phase=%d", phase)) begin
+      if (phase < 0)
+        fail($sformatf("port phase %0d ps is negative", phase));
+      tb.port_phase = phase;
+      tb.landing_required = 1;
+    end
     ca_init();
     if (ca_self_check() != 0)
       fail("C/A code generator disagrees with IS-GPS-200, Table 3-Ia");
