@@ -182,5 +182,6 @@ include mk/needs.mk
 include mk/compact.mk
 include mk/lp_checks.mk
 include mk/repair_tests.mk
+include mk/phase_tests.mk
 include mk/netlist_benches.mk
 include mk/fix_faults.mk

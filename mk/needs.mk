@@ -39,6 +39,8 @@ $(foreach goal,netlist-benches netlist-benches-base netlist-benches-eco netlist-
 NEEDS_repair-tests := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
 NEEDS_repair-directed := $(NEEDS_repair-tests)
 NEEDS_repair-faults := $(NEEDS_repair-tests)
+NEEDS_repair-phases := $(NEEDS_repair-tests)
+NEEDS_repair-phases-netlist := $(NEEDS_repair-tests)
 NEEDS_fix-faults := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)/ihp-sg13g2/libs.ref
 NEEDS_checksums := sha256sum
 NEEDS_check-checksums := sha256sum grep
