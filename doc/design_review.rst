@@ -713,7 +713,8 @@ repair-faults``).
      - high
      - The number advances on every window start under capture, the flush
        cycle included, and only the capture itself is left out there.
-     - run ``flush_number``; fault ``flush_number``
+     - run ``flush_number``, also at six port clock phases on the RTL and
+       the routed netlist (``make repair-phases``); fault ``flush_number``
    * - R2
      - FLUSH written with HOLD_REQ 0 lowers the hold request in the flush
        cycle, so the sequencer started an extrapolation or a replay, or ended a
@@ -759,8 +760,9 @@ repair-faults``).
      - medium
      - The window-sample term is qualified by the stop in the base's capture
        unit and the derivative's, so every stepping has stepping 0x03's rule.
-     - runs ``stop_sample`` (k = 1, 14 and 25); fault ``stop_sample``;
-       ``make capture-tests``; ``make capfix-directed``
+     - runs ``stop_sample`` (k = 1, 14 and 25), also at six port clock
+       phases (``make repair-phases``); fault ``stop_sample``; ``make
+       capture-tests``; ``make capfix-directed``
    * - R8
      - Each reset's copy in the other clock domain asserted at once, so it
        cleared that domain's half of the register handshake at any time, and

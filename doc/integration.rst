@@ -769,6 +769,10 @@ Make targets
      - the repair testbench on the RTL of all eight revisions, each planted
        fault of the RTL repair on each of them, and one revision
        (``REPAIR_REVISION``) or run (``REPAIR_PLUSARGS``)
+   * - ``make repair-phases``, ``make repair-phases-netlist``
+     - the repair testbench's runs of rows R1 and R7 at six phases of the
+       port clock against the core clock (``PHASES``), on the base's RTL and
+       on a routed netlist (``PHASE_NETLIST``, by default the base's)
    * - ``make rdc-check``, ``make compact-rdc-check``, ``make rdc-planted``
      - the reset-domain crossing check of a netlist (``NETLIST``, by default
        the base's synthesized one), of the derivative's, and on planted faults

@@ -193,9 +193,11 @@ Every revision:
   repeated with it.
 - A glitch on the register block's ``access`` while the core reset clears both
   halves of its handshake at once is judged by no check (*RTL repair*).
-- The repair testbench's runs of rows R1 and R7 depend on one phase of the
-  port clock against the core clock and were run on the RTL, not on a
-  netlist.
+- The repair testbench's runs of rows R1 and R7 were run at six phases of the
+  port clock against the core clock on the base's RTL and routed netlist only
+  (*RTL repair*, Port clock phase). The netlist runs with the cells' specify
+  blocks off, so a request edge on a core edge shows the simulator's order of
+  events.
 
 By revision:
 

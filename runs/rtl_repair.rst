@@ -123,6 +123,105 @@ Each row has a test that fails before the fix and passes after it:
   to the asynchronous form (rdc-5). It runs in the landing check after
   synthesis and in every revision's own checks on the routed netlist.
 
+Port clock phase
+----------------
+
+The runs of rows R1 and R7 aim a CTRL write at one core cycle, a FLUSH at the
+cycle of a window start and a stop at the cycle of a window sample. The core
+cycle of a register access depends on where the port clock's edges fall
+against the core clock, and the testbench had measured the crossing's delay
+from the ARM rule at one phase only, that of its first timed access (6,213 ps
+after a core clock edge at 7.637 ns). ``+port_phase=N`` now sets the phase as
+the time in ps from a core clock rising edge to the falling port clock edge
+that starts a timed access. The 20 ns and 7.637 ns periods have no common
+factor in picoseconds, so every N below the core period occurs among the port
+edges.
+
+For these runs a probe is bound into the testbench that follows
+``u_regs.xfer_ack``, which rises at the end of an access's core cycle
+(``tests/repair/landing_rtl.sv`` and ``landing_netlist.sv``). Every
+calibration access must land where the ARM rule puts it, and every timed
+FLUSH and stop in the cycle it was aimed at. A run with the plusarg and no
+probe fails. Without the plusarg the eleven runs' logs are byte for byte those
+before the change.
+
+The request reaches the core's first synchronizer flop at the port clock's
+rising edge 30 ns after the start, so at 7.637 ns N = 548 ps puts it on a core
+clock edge. That is the only point at which the crossing's delay changes, and
+the phases are placed around it: on it, 1 ps either side, a quarter and half a
+core period after it, and at the phase of the runs without the plusarg. A
+shift of the port clock by any fraction of its period moves the request edge
+by the same time modulo the core period, so one core period covers every
+shift. At the coincident edge both the RTL and the netlist take the request's
+old value.
+
+``make repair-phases`` runs the four runs at the six phases on the base's RTL,
+``make repair-phases-netlist`` on a routed netlist (``PHASE_NETLIST``, by
+default the base's). The netlist was the base's routed netlist of the build
+under Layouts. Four simulations ran at a time, 19 s for the RTL (2 to 4 s a
+run) and 97 s for the netlist (12 to 23 s a run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - N (ps)
+     - Request edge after a core edge
+     - Core access after the start's cycle
+     - RTL
+     - Netlist
+   * - 547
+     - 7,636 ps (1 ps before it)
+     - 5 cycles
+     - 4 of 4 passed
+     - 4 of 4 passed
+   * - 548
+     - 0
+     - 6 cycles
+     - 4 of 4 passed
+     - 4 of 4 passed
+   * - 549
+     - 1 ps
+     - 6 cycles
+     - 4 of 4 passed
+     - 4 of 4 passed
+   * - 2457
+     - 1,909 ps
+     - 6 cycles
+     - 4 of 4 passed
+     - 4 of 4 passed
+   * - 4366
+     - 3,818 ps
+     - 6 cycles
+     - 4 of 4 passed
+     - 4 of 4 passed
+   * - 6213
+     - 5,665 ps
+     - 6 cycles
+     - 4 of 4 passed
+     - 4 of 4 passed
+
+With the fix of row R1 reverted (fault ``flush_number``) the run
+``flush_number`` failed at all six phases on the window that starts in the
+access's cycle, and the runs ``stop_sample`` passed. With the fix of row R7
+reverted (fault ``stop_sample``) the three ``stop_sample`` runs failed at all
+six phases on the stop that meets sample k, and ``flush_number`` passed. No
+timed access missed its cycle in either. The first failing lines at N = 548:
+
+.. code-block:: text
+
+   BENCH FAIL flush_number start 0 cycles from the flush: NEXT_SEQ 43 expected 44
+   BENCH FAIL stop_sample k=1 offset 0: samples 2 expected 1 (window A, ms 0, channel 0)
+   BENCH FAIL stop_sample k=14 offset 0: samples 15 expected 14 (window A, ms 0, channel 0)
+   BENCH FAIL stop_sample k=25 offset 0: samples 26 expected 25 (window A, ms 0, channel 0)
+
+Not covered: a start edge on a core edge (N = 0) fails the testbench's own
+count of the start's core cycle, which reads the cycle counter before that
+edge's update, so the phases avoid it. The netlist runs with the cells'
+specify blocks off, so the coincident edge shows the simulator's order of
+events, not a synchronizer's resolution time. The other revisions were not run
+at these phases, and at 7.41 ns only N ending in 5 occurs.
+
 Layouts
 -------
 
