@@ -17,6 +17,7 @@ $(foreach goal,floorplan pdn place congestion cts global-route route close fill 
   $(if $(filter equiv-place equiv-routed compact-equiv-routed,$(goal)),$(EQUIV_TOOL) tclsh)))
 NEEDS_pictures := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_fill-picture := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
+NEEDS_metal-picture := $(LAYOUT_NEEDS) $(PICTURE_NEEDS)
 NEEDS_own-checks := $(LAYOUT_NEEDS) $(OWN_NEEDS)
 $(foreach goal,eco signoff-eco own-checks-eco eco-fast signoff-fast own-checks-fast,\
   $(eval NEEDS_$(goal) := $(ECO_NEEDS)))

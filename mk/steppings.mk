@@ -149,3 +149,14 @@ capfix-directed-netlist: $(CAPFIX_SRC)/applied
 	  --netlist $(CAPFIX_NETLIST) --timeout 1800
 
 NEEDS_capfix-directed-netlist := $(NEEDS_capfix-directed)
+
+# Metal3 and Metal5 over gbb_metal's dump pair, its channel and the logic at the channel's west mouth
+METAL_CHANNEL_PICTURE := doc/images/gbb_metal_dump_channel.png
+.PHONY: metal-picture
+metal-picture: $(METAL_CHANNEL_PICTURE)
+
+$(METAL_CHANNEL_PICTURE): $(METAL_DIR)/7_close.odb flow/picture.tcl scripts/png_palette.py
+	LAYOUT=$(abspath $(METAL_DIR))/gbb_routed.def IMAGE=$(abspath $(METAL_DIR))/dump_channel.ppm \
+	  AREA="1250 0 2297 430" IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(METAL_DIR)/dump_channel_picture.log
+	$(PALETTE) --colours 32 $(METAL_DIR)/dump_channel.ppm $@
