@@ -480,6 +480,24 @@ the cause and fix of each step.
      - 0
      - 0
      - 0.94 mm2 (63%)
+   * - metal-6
+     - patched, 5fcf93f
+     - ``gbb_metal``, new layout, dump channel kept free of cells
+     - (+0.084)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 0.94 mm2 (62%)
+   * - fix-8, lp-8, capfix-6
+     - as fix-6, lp-7, capfix-5
+     - the same routed layouts, Metal2 fill at 0.42 um, record check
+     - as fix-6, lp-7, capfix-5
+     - 0
+     - as before
+     - 0
+     - 0
+     - as before
 
 The records, each in a file of its own in this folder, are *Trial synthesis
 and the lane count*, *First placement on the designed floorplan*, *Routing
@@ -505,8 +523,10 @@ verification of the power patch* (lp-mut-1 and the checks of the patch),
 *Metal-only erratum fix* (capfix-1, replay-capfix-1 and the tests of the fix),
 *Release 1.7* (release-1.7), *Reset-domain crossings* (rdc-1 to rdc-7), *RTL
 repair* (the repair's tests, layouts, sign-off runs from base-3 to capfix-5,
-replay-2 of each level, mutants-1 to mutants-3 and capture-sweep-2) and
-*Revisions and release status*, which gathers each revision's state after the
+replay-2 of each level, mutants-1 to mutants-3 and capture-sweep-2),
+*Metal2 fill and the dump channel* (metal-6, fix-8, lp-8, capfix-6,
+replay-3 of ``gbb_metal``, the netlist benches and the planted faults of the
+gap wait timeout), and *Revisions and release status*, which gathers each revision's state after the
 RTL repair and the open items. Runs base-1,
 base-2, eco-1 and the release runs were made with ``make signoff`` on clean checkouts of the
 commits named; eco-1 and release-eco ran the ECO part of it on the same
@@ -532,6 +552,6 @@ fix-3's and metal-1's, release-1.5 ``gbb_metal``'s and ``gbb_compact``'s equal
 to metal-2's and compact-3's, release-1.6 ``gbb_lp``'s equal to lp-3's and
 every other view equal to release-1.5's, and release-1.7 ``gbb_capture_fix``'s
 equal to capfix-1's and every other view equal to release-1.6's. The SHA-256 of each revision's filled DEF, netlist and GDS, and of the
-base's, ``gbb_compact``'s, ``gbb_lp``'s and ``gbb_capture_fix``'s unfilled routed DEF, from release-1.7 stand in ``views.sha256``, which ``make checksums`` writes and
+base's, ``gbb_compact``'s, ``gbb_lp``'s and ``gbb_capture_fix``'s unfilled routed DEF, from the project's build of *Metal2 fill and the dump channel*, stand in ``views.sha256``, which ``make checksums`` writes and
 ``make check-checksums`` compares a build with. The figures of the last recorded sign-off run stand in ``signoff.csv``,
 which the sign-off command writes.

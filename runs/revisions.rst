@@ -30,7 +30,7 @@ delivered in eight revisions:
    * - ``gbb_lp``
      - a low-power stepping with ``gbb_metal``'s function on new base layers
        that drop into ``gbb_fix``'s place, with 31 more clock gates (ID
-       stepping 0x10, 15.7 mW against ``gbb_metal``'s 32.4 mW on the
+       stepping 0x10, 15.7 mW against ``gbb_metal``'s 32.0 mW on the
        workload)
    * - ``gbb_capture_fix``
      - ``gbb_metal``'s function with ID stepping 0x03, a new layout on
@@ -48,11 +48,25 @@ capfix-5 (record *RTL repair*). The layouts were then built again, and runs
 base-4, eco-3, compact-5, fix-7 and metal-5 on them passed sign-off's record
 check against those figures. No release run on a clean clone has been made
 since; the releases below describe layouts that the repair replaces, and
-``runs/views.sha256`` holds the views of the rebuilt layouts, the project's
-build of commit 3fb468f. The functional
+``runs/views.sha256`` holds the views of the project's build (commit 3fb468f,
+and 78c0b35 for the four layouts on ``gbb_fix``'s outline, below). The functional
 and metal-only ECOs of ``gbb_fix``, ``gbb_metal`` and ``gbb_capture_fix`` in
 releases 1.4 to 1.7 stay in ``eco/`` and ``eco/make/`` (``tools/eco_legacy.mk``),
 outside the build and CI, and ran last at commit 74da299.
+
+Metal2 fill and the dump channel
+--------------------------------
+
+The four layouts on ``gbb_fix``'s outline (``gbb_fix``, ``gbb_metal``,
+``gbb_lp`` and ``gbb_capture_fix``) now keep the kit's 0.42 um on Metal2
+fill, which lifts their lowest Metal2 window from 24.92 to 25.57% to 31.43 to
+32.46%. ``gbb_metal`` was laid out again with its dump channel kept free of
+cells, and its channel's Metal3 peak fell from 109 to 53 of 106 wires. The
+routed DEFs and netlists of the other three rebuilt byte for byte. Run metal-6
+signed off ``gbb_metal`` with ``--record``, and runs fix-8, lp-8 and capfix-6
+signed off the refilled layouts with sign-off's record check against the
+recorded figures. The own checks now pass on all eight revisions (record
+*Metal2 fill and the dump channel*).
 
 Release 1.7
 -----------
@@ -201,16 +215,16 @@ Every revision:
 
 By revision:
 
-- ``gbb_fix``: one 800 um window of Metal2 is at 24.92% against the kit's 25%
-  in the own density check. ``gbb_metal``: the dump channel carries 109 Metal3
-  wires against 106 at its west mouth in the own targets check. Both are open
-  (*RTL repair*, Own checks).
+- ``gbb_fix``, ``gbb_metal``, ``gbb_lp``, ``gbb_capture_fix``: the lowest
+  Metal3 window is 25.91 to 26.19%, under a point above the kit's 25%, with
+  the project's fill rules (*Metal2 fill and the dump channel*).
 - ``gbb_fix``, ``gbb_metal``, ``gbb_capture_fix``: new layouts since the RTL
   repair; their functional and metal-only ECOs of releases 1.4 to 1.7 are kept
   outside the build and ran last at commit 74da299. Sign-off's mutant draw puts
-  no mutant in the gap wait timeout's logic, so ten planted faults of record
-  *Functional ECO of the register block* stand in; they were not rerun on the
-  new layouts.
+  no mutant in the gap wait timeout's logic, so the ten planted faults of record
+  *Functional ECO of the register block* stand in. ``make fix-faults`` plants
+  them in the repaired sources, where each fails the run ``gap_timeout``; they
+  are not run on a netlist.
 - ``gbb_compact``: the 2:1 bank select is no stage of its own under the pins,
   so up to 128 outputs leave the snapshot channel where the plan counted 64. It
   routes with no overflow, at most 155 of 178 tracks in run compact-4. Its
@@ -234,5 +248,6 @@ By revision:
 - ``gbb_capture_fix``: sign-off counts extra testbenches for coverage and
   mutants only, so the directed benches reach the final netlist through ``make
   capfix-directed-netlist`` (29 of 29 runs on the new layout's routed
-  netlist), and their planted faults are command faults of sign-off. The
-  other revisions' directed benches were not run on a netlist.
+  netlist), and their planted faults are command faults of sign-off. ``make
+  netlist-benches`` runs every other revision's extra benches on its routed
+  netlist in the same way.

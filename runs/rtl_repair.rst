@@ -574,6 +574,9 @@ gcell edges, all at the channel's west mouth (x 1504 to 1533 um), where the
 dump ring's nets meet the logic column, as the settings' note on layer
 derating had found for every channel. A wider mouth or channel changes the
 floorplan that all revisions on this outline share, so neither was tried.
+Both were mended afterwards by Metal2 fill at the kit's spacing and a soft
+blockage over ``gbb_metal``'s dump channel (*Metal2 fill and the dump
+channel*).
 
 Other checks on this build: ``make repair-tests`` passed 80 of 80 runs (88 of
 88 with ``dump_read_wrap``), ``make compact-sweep`` 16,376 of 16,376 runs (run
@@ -582,5 +585,6 @@ states, state pipeline 733), and the routed netlists' reset-domain
 crossing check passed on all eight. ``make capfix-directed-netlist`` ran
 ``gbb_capture_fix``'s extra benches on its routed netlist (the stop-on-sample
 bench, the directed bench and the repair bench with ``dump_read_wrap``): 29 of
-29 runs passed in 6 min 30 s. No other revision's extra benches were run on a
-netlist.
+29 runs passed in 6 min 30 s. The other revisions' extra benches ran on their
+routed netlists later (``make netlist-benches``, *Metal2 fill and the dump
+channel*).

@@ -115,16 +115,16 @@ gbb_lp,wire_length_um,3.50225e+06
 gbb_metal,bench_ms_cycles,1033
 gbb_metal,bench_replay_end_ns,4.14292e+06
 gbb_metal,bench_replay_start_ns,4.02042e+06
-gbb_metal,cell_area_um2,947042
+gbb_metal,cell_area_um2,940124
 gbb_metal,core_area_um2,3.46022e+06
 gbb_metal,die_area_um2,3.54296e+06
 gbb_metal,excepted_endpoints,2372
 gbb_metal,exceptions,14
-gbb_metal,hold_slack_ns,0.113127
+gbb_metal,hold_slack_ns,0.118475
 gbb_metal,max_delays_ns,7.41
 gbb_metal,period_ns,7.41
-gbb_metal,power_mw,32.3794
-gbb_metal,setup_slack_ns,0.079846
+gbb_metal,power_mw,32.0257
+gbb_metal,setup_slack_ns,0.084028
 gbb_metal,synth_cells,48127
 gbb_metal,timed_endpoints,29282
-gbb_metal,wire_length_um,3.53929e+06
+gbb_metal,wire_length_um,3.4935e+06
