@@ -314,88 +314,120 @@ Metal5 and TopMetal1, inside the block's outline, by the rules of
 (data type 22 of each layer); Activ fill is in the GDS alone. TopMetal2 carries
 no fill and belongs to the chip.
 
-The kit's density deck, run on each revision's filled GDS, gives the figures
-below (run record *Metal fill*, and run release-1.4 for ``gbb_fix`` and
-``gbb_metal``; the ECO
-revision's GDS is the base's, byte for byte). Every filled layer meets its global range over the block and the
-window rules in every 800 x 800 um window over it, so the chip adds no fill
-over the block, except on TopMetal2, and its fill must keep out of the
-block's outline on every other layer.
+The kit's density deck, run on each revision's filled GDS as an own check,
+passes every filled layer over the block and in every 800 x 800 um window, so
+the chip adds no fill over the block, except on TopMetal2, and its fill must
+keep out of the block's outline on every other layer. The figures below are
+the deck's global densities and the lowest window from ``make
+density-windows``, both on the project's build of the run records *RTL
+repair* and *Metal2 fill and the dump channel*. The four layouts on
+``gbb_fix``'s outline keep the kit's 0.42 um on Metal2 fill (*Specification*,
+metal fill).
 
-.. list-table::
+.. list-table:: Density over the block, and in brackets the lowest 800 um window
    :header-rows: 1
-   :widths: 12 16 13 13 13 13 20
+   :widths: 11 11 10 10 10 10 10 10 10 10
 
    * - Layer
      - Global rule
-     - ``gbb``, ``gbb_eco``
+     - ``gbb``
+     - ``gbb_eco``
      - ``gbb_fast``
      - ``gbb_fix``
      - ``gbb_metal``
-     - Lowest 800 um window (``gbb``)
+     - ``gbb_compact``
+     - ``gbb_lp``
+     - ``gbb_capture_fix``
    * - Activ
      - 35 to 55%
-     - 35.77%
-     - 35.77%
-     - 35.85%
-     - 35.85%
-     - 34.9%
+     - 35.79% (34.9%)
+     - 35.79% (34.9%)
+     - 35.79% (34.9%)
+     - 35.90% (34.9%)
+     - 35.82% (34.9%)
+     - 35.40% (33.7%)
+     - 35.90% (34.8%)
+     - 35.83% (34.8%)
    * - GatPoly
      - at least 15%
-     - 22.45% (no fill)
-     - 22.44%
-     - 22.35%
-     - 22.35%
-     - no window rule
+     - 22.43%
+     - 22.43%
+     - 22.43%
+     - 22.29%
+     - 22.32%
+     - 22.76%
+     - 22.34%
+     - 22.30%
    * - Metal1
      - 35 to 60%
-     - 36.63%
-     - 36.55%
-     - 36.70%
-     - 36.70%
-     - 34.4%
+     - 36.64% (34.4%)
+     - 36.64% (34.4%)
+     - 36.59% (34.3%)
+     - 36.71% (34.4%)
+     - 36.66% (34.6%)
+     - 36.05% (35.3%)
+     - 36.75% (34.8%)
+     - 36.68% (34.5%)
    * - Metal2
      - 35 to 60%
-     - 38.60%
-     - 38.08%
-     - 38.52%
-     - 38.50%
-     - 25.8%
+     - 38.57% (27.1%)
+     - 38.55% (27.1%)
+     - 38.24% (26.9%)
+     - 42.61% (31.4%)
+     - 42.32% (32.5%)
+     - 38.53% (26.7%)
+     - 42.59% (31.8%)
+     - 42.66% (31.9%)
    * - Metal3
      - 35 to 60%
-     - 39.24%
-     - 38.81%
-     - 39.20%
-     - 39.19%
-     - 26.4%
+     - 39.18% (27.3%)
+     - 39.14% (27.2%)
+     - 38.91% (26.9%)
+     - 38.77% (26.1%)
+     - 38.52% (26.2%)
+     - 38.74% (27.1%)
+     - 39.05% (26.1%)
+     - 38.79% (25.9%)
    * - Metal4
      - 35 to 60%
-     - 47.12%
-     - 45.28%
-     - 46.95%
-     - 46.95%
-     - 30.5%
+     - 46.81% (33.7%)
+     - 46.66% (33.6%)
+     - 45.70% (32.2%)
+     - 46.72% (32.2%)
+     - 46.33% (30.6%)
+     - 46.59% (31.3%)
+     - 46.46% (31.1%)
+     - 46.51% (32.4%)
    * - Metal5
      - 35 to 60%
-     - 46.03%
-     - 45.62%
-     - 45.97%
-     - 45.97%
-     - 34.6%
+     - 46.73% (35.0%)
+     - 46.70% (34.9%)
+     - 46.40% (34.4%)
+     - 46.18% (34.2%)
+     - 45.79% (34.8%)
+     - 44.73% (36.3%)
+     - 46.03% (33.5%)
+     - 46.04% (34.0%)
    * - TopMetal1
      - 25 to 70%
      - 47.46%
-     - 44.10%
-     - 47.46%
-     - 47.46%
-     - no window rule
+     - 47.09%
+     - 45.24%
+     - 46.83%
+     - 46.55%
+     - 47.37%
+     - 46.67%
+     - 46.46%
    * - TopMetal2
      - 25 to 70%
-     - 0%
-     - 0%
-     - 0%
-     - 0%
-     - no window rule
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 0.00%
 
 Over the block's 3.543 mm2 the chip's fill must bring TopMetal2 to its own
 minimum (0.886 mm2 for 25% over the block alone), by its own rules (SG13G2
