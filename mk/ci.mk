@@ -1,17 +1,25 @@
-# landing checks: the bench and its mutants, the model, the ring tests of the capture units, the erratum fix's
-# benches on its patched copy, the flow
+# landing checks: the bench and its mutants, the derivative's bench, mutants and planted faults on its own RTL,
+# the model, the ring tests of the capture units, the erratum fix's benches on its patched copy, the flow
 # through placement, equivalence of the placed netlist, the early sign-off and the floorplan targets, and the
 # derivative's and the low-power stepping's placement, floorplan targets and early sign-off, with the stepping's
 # placed netlist proved against its patched RTL
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-model ci-capfix ci-flow ci-early ci-compact ci-lp
+.PHONY: ci ci-function ci-compact-function ci-model ci-capfix ci-flow ci-early ci-compact ci-lp
 
-ci: ci-function ci-model capture-tests ci-capfix ci-flow ci-early ci-compact ci-lp
+ci: ci-function ci-compact-function ci-model capture-tests ci-capfix ci-flow ci-early ci-compact ci-lp
 
 ci-function:
 	signoff run signoff/gbb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
+
+# gbb_compact's own copies of the capture unit, the top and the snapshot memory (rtl/compact/) meet no other
+# bench here but the capture unit's ring tests: the derivative's locked bench, its directed and repair
+# benches (under coverage and mutants) and its planted faults, each of which must fail the bench or its
+# named run
+ci-compact-function:
+	signoff run signoff/gbb_compact.toml --only design,bench,coverage,mutants,faults -j $(CI_JOBS) \
+	  --out $(CI_DIR)/compact_function
 
 ci-model:
 	python3 model/test_model.py

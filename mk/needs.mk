@@ -46,7 +46,7 @@ NEEDS_fix-faults := $(SIM_TOOL) $(PYTHON_EXE) patch env:PDK_ROOT dir:$(PDK_ROOT)
 NEEDS_checksums := sha256sum
 NEEDS_check-checksums := sha256sum grep
 # CI builds no GDS, so it needs no KLayout
-$(foreach goal,ci ci-function ci-model ci-capfix ci-flow ci-early ci-lp,\
+$(foreach goal,ci ci-function ci-compact-function ci-model ci-capfix ci-flow ci-early ci-lp,\
   $(eval NEEDS_$(goal) := $(SYNTH_NEEDS) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff tclsh sha256sum cmp tee patch))
 
 # an item that is sure to be missing, to see the check stop a build: make signoff NEEDS_EXTRA=no-such-tool

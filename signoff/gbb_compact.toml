@@ -108,6 +108,12 @@ fails = "bench"
 patch = "tests/faults/compact/reread_segment_start.patch"
 fails = "bench"
 
+# a window start that leaves the window number as it was (the first window after an arm is still numbered
+# right, so only a bench that captures two windows on one arm sees it)
+[[fault]]
+patch = "tests/faults/compact/next_seq_hold.patch"
+fails = "bench"
+
 # sign-off runs the directed testbench only under coverage and mutants, where a failing run is an error
 # rather than a failed item, so this fault is judged by the project's own run of it
 [[fault]]
