@@ -762,8 +762,9 @@ Make targets
    * - ``.ci/run``
      - the landing check: installs what it uses and runs ``make ci``
    * - ``make ci``
-     - lock, bench, coverage and mutants; model checks; the ring tests of the
-       capture units; the erratum fix's model checks, locked bench, directed
+     - lock, bench, coverage and mutants; ``gbb_compact``'s bench, coverage,
+       mutants and planted faults on its own RTL (``ci-compact-function``);
+       model checks; the ring tests of the capture units; the erratum fix's model checks, locked bench, directed
        benches and negative run (``ci-capfix``); synthesis to placement with the floorplan and scan
        checks; equivalence; early sign-off; the same placement, checks and
        early sign-off for ``gbb_compact``, and for ``gbb_lp`` with its placed

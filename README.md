@@ -33,6 +33,7 @@ RTL repair (`runs/rtl_repair.rst`): every revision laid out again from the repai
 - `gbb_fix`, `gbb_metal` and `gbb_capture_fix` were a functional ECO and two metal-only changes in releases 1.4 to 1.7. They are new layouts now, and those ECO scripts stay in `eco/` and `eco/make/`, outside the build and CI; they ran last at commit 74da299.
 - `gbb_lp`: 15.74 mW on the whole workload against its goal of 25.8 mW (`gbb_metal` 32.03 mW) (*Low-power stepping*).
 - Own checks pass on all eight revisions. `make netlist-benches` passes every revision's extra testbenches on its routed netlist.
+- CI runs `gbb_compact`'s bench, coverage, mutants and planted faults on its own RTL (`make ci-compact-function`, run ci-compact-function-1 at the commit that added it: 14 of 14 bench runs, 15 of 15 faults; `runs/compact_function_ci.rst`).
 
 Open items (details in `runs/revisions.rst` and `runs/rtl_repair.rst`):
 
@@ -42,6 +43,7 @@ Open items (details in `runs/revisions.rst` and `runs/rtl_repair.rst`):
 - 48,015 cells against the planned 32,000 (*Trial synthesis and the lane count*)
 - control mutants 93 and 103 survive sign-off's draw and are proven equivalent (*Mutant proofs*)
 - the TopMetal2 feed pitch of 100 um is assumed (*Integration*, Power)
+- the low-power stepping's RTL patches (`eco/lp/`) are simulated in no bench in CI, only at its sign-off (`runs/compact_function_ci.rst`)
 - limits of `gbb_fix`, `gbb_metal`, `gbb_compact`, `gbb_lp` and `gbb_capture_fix`, listed by revision
 
 ## Building and checking
